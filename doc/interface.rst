@@ -398,3 +398,7 @@ R + 3                  ``adv_count`` reflects the response
 The top never grants a slice more writes than its last ``adv_count`` less
 the grants of the three edges before, and grants one slice per cycle, so
 ``adv_count`` = 4 keeps one stream draining back to back.
+
+A slice holds at most 32 payloads whose headers have not been inserted yet.
+The top must not send a slice a payload that would exceed this count, which
+its header queue depth and the fixed header latency guarantee.
