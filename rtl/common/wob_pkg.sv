@@ -5,7 +5,7 @@
 package wob_pkg;
 
   // Sizing
-  localparam int SLICE_ENTRIES = 128;
+  localparam int SLICE_ENTRIES = 96;
   localparam int ENTRY_BITS    = $clog2(SLICE_ENTRIES);
   localparam int SLICES        = 4;
   localparam int STREAMS       = 128;

@@ -357,11 +357,11 @@ module wob_slice
 
   // The top grants only against the advertisement
   grant_finds_ready_head : assert property (
-    @(posedge clk) !rst_n || !granted || head_ready != '0
+    @(posedge clk) rst_n !== 1'b1 || !granted || head_ready != '0
   );
 
   grant_finds_choice : assert property (
-    @(posedge clk) !rst_n || !granted || choice_valid
+    @(posedge clk) rst_n !== 1'b1 || !granted || choice_valid
   );
 
 endmodule
