@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------
+# tools.mk  Commands of the synthesis, layout and equivalence tools
+# ----------------------------------------------------------------------
+
+TOOLS_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_THREADS = 6
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+# Reads its settings from the environment (tools/synth.tcl)
+SYNTHESIZE = gatesyn $(TOOLS_DIR)/synth.tcl
+SYNTH_INPUTS = $(TOOLS_DIR)/synth.tcl
+
+# ======================================================================
+# Layout
+# ======================================================================
+
+LAYOUT = laypnr -threads $(FLOW_THREADS) -no_splash -no_init -exit
+LAYOUT_INPUTS = $(TOOLS_DIR)/tools.mk
+
+# ======================================================================
+# Equivalence
+# ======================================================================
+
+EQUIV_INPUTS = $(TOOLS_DIR)/equivalence.yaml $(TOOLS_DIR)/tools.mk
+EQUIV_BUDGET = 900
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_SLOW_LIBS),'$(lib)')))
+
+# $(call EQUIVALENCE,FOLDER,NETLIST,STAGES): proves a netlist without its
+# scan outputs equal to the RTL with scan shift off. The checker refuses links and inputs in its own
+# folder, so it runs in the real folder with its inputs in in/.
+define EQUIVALENCE
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS) $(MACRO_SLOW_LIBS),--lib $(lib)) \
+	  $(foreach dir,$(RTL_INCLUDE),-I $(dir)) $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) \
+	  --findings $(1)/in/reference.found -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(3) $(1)/in/stages
+	sed -e 's|@DESIGN@|$(DESIGN)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" \
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(FLOW_THREADS)|' \
+	  -e 's|@SCAN_ENABLE@|$(SCAN_ENABLE)|' $(TOOLS_DIR)/equivalence.yaml > $(1)/job.yaml
+	cd "$$(realpath $(1))" && eqcheck --config job.yaml > check.log 2>&1; \
+	  status=$$?; tail -5 check.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: not proved (exit $$status), see $(1)/check.log"; exit 1; fi
+endef
