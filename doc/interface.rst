@@ -136,8 +136,9 @@ holds ``iommu_req_valid`` and all its fields steady until
 transferred per cycle.
 
 A request leaves the block only after the header that allocated its slot has
-been inserted in its slice. In practice ``iommu_req_valid`` rises no earlier
-than 4 cycles after that header left the lookup.
+been inserted in its slice. ``iommu_req_valid`` rises no earlier than the
+fourth edge after the header register (I4 + 4 in section 10.2). Up to eight
+requests wait in the block while ``iommu_req_ready`` is 0.
 
 5.2 Responses
 -------------
@@ -149,7 +150,9 @@ order, no earlier than the cycle after their request was transferred, and at
 most one per cycle.
 
 A response whose tag names a slot that is not waiting for a translation is a
-stray response. It is dropped, changes no state and increments
+stray response. A slot waits from the edge at which its request is
+transferred until its response is transferred, so a second response to the
+same request is also stray. It is dropped, changes no state and increments
 ``STRAY_RESPONSES``.
 
 The physical address of a write is ``{ppn, line, 6'b0}``, 52 bits. A response
@@ -176,8 +179,9 @@ slot and sends a request.
 
 A slot with no references is idle. It keeps its translation and can still be
 hit. When a miss needs a slot, the slot manager takes one that has never been
-used since reset, else the idle slot that became idle earliest. A slot that a
-header in the lookup has just hit is never taken.
+used since reset (in slot number order), else the idle slot that became
+idle earliest. A slot that a header in the lookup has just hit is never
+taken.
 
 A slot stops accepting hits at its age limit. A hit is accepted for at least
 ``AGE_LIMIT`` cycles after the response, and never after ``AGE_LIMIT + 256``
@@ -239,8 +243,10 @@ reset alone does not corrupt the data of a read in progress.
 7.2 Registers
 -------------
 
-The registers are listed below. Writes to read-only registers are ignored,
-except that a write to a counter clears it. Unlisted addresses read 0.
+The registers are listed below. Type RC marks a read-only counter that any
+write clears. Writes to other read-only registers are ignored,
+except that a write to a counter clears it. An event in the cycle of that
+write still counts, so the counter then reads 1. Unlisted addresses read 0.
 Counters are 32 bits wide and wrap.
 
 ========  ====================  ====  ============  ==============================================
@@ -254,7 +260,7 @@ Address   Name                  Type  Reset         Function
 0x14      ``WRITES_IN``         RC    0             writes accepted from the root port
 0x18      ``WRITES_OUT``        RC    0             writes sent to the fabric
 0x1C      ``STATUS``            RO    -             bits [7:0] fabric credits held, bits [15:8] free
-                                                    or idle slots (saturating at 255)
+                                                    or idle slots (0 to 128)
 ========  ====================  ====  ============  ==============================================
 
 All registers except ``ID`` live in the core domain and are reset by the core
@@ -267,7 +273,12 @@ reset.
 --------------
 
 ``rst_n`` asserts asynchronously and is released through a synchronizer. A
-core reset discards every buffered write, every slot and every counter. The
+core reset discards every buffered write, every slot and every counter.
+``rp_ready`` rises no earlier than the fifth rising edge of ``clk`` after
+``rst_n`` is released. The fabric must return its credits no earlier than
+that edge, because credits returned while the synchronizer still holds the
+reset are lost. The core domain answers no register access until 31 cycles
+after its reset ends. The
 core reset domain includes the IOMMU's and the fabric's ends of their ports.
 The IOMMU must drop responses to requests issued before the reset, and the
 fabric must return its full credit count after it.
@@ -307,7 +318,9 @@ No.  Case                                                Outcome
                                                          granted, counted in ``FAULT_DROPS``, and its
                                                          credit returned. Later writes to the page miss.
 10   ``fab_credit`` and a write meet in one cycle.       Both count.
-11   The core reset asserts while a write is offered.    The write is not transferred.
+11   The core reset asserts while a write is offered.    The write is not transferred. A fabric write or
+                                                         IOMMU request on the ports in that cycle is void,
+                                                         since both neighbours' ends are reset too.
 12   A register read meets the core reset.               The read completes after the core reset ends
                                                          with the register's reset value, or completes
                                                          before it with the old value.
@@ -325,8 +338,8 @@ Slices are identical, so a slice takes a payload or header whose hop field is
 0 and passes the others on with the hop field less one.
 
 The slice ports are listed below. ``_in`` ports of a bus are on the west edge
-and ``_out`` ports on the east edge. Control ports are on the north edge,
-and ``clk`` in the middle of the south edge.
+and ``_out`` ports on the east edge. The control, reset and test ports are on
+the north edge, and ``clk`` is in the middle of the south edge.
 
 ============================  ====  =====  =====================================================
 Port                          Dir   Width  Function

@@ -1,0 +1,189 @@
+# ----------------------------------------------------------------------
+# setup.tcl  Settings of the top level for every stage
+# ----------------------------------------------------------------------
+
+set design    wob
+set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+source [file join $flow_dir lib flow.tcl]
+set build_dir [file normalize [flow_setting BUILD_DIR]]
+
+set_thread_count [flow_setting FLOW_THREADS 4]
+
+# Supplies and layers
+set power_net     VDD
+set ground_net    VSS
+set signal_layers M2-M7
+set clock_layers  M6-M7
+set row_height    0.270
+set site_width    0.054
+
+# Floorplan
+# Slice positions snap to the least common pitch of the routing tracks, so
+# the slices' own pins land on the top's tracks (vertical M3 M5 M7,
+# horizontal M4 M6).
+set channel       12.0
+set track_x       0.576
+set track_y       0.192
+set slice_master  wob_slice
+set row_halo      0.5
+set tap_master    TAPCELL_ASAP7_75t_R
+set tap_distance  25
+
+# SRAMs
+# The page table's last-page pair stands in the slice 0-1 channel and the
+# merge's physical-page pair in the east channel, both at the north end
+# near the grant and wakeup logic.
+set sram_master   fakeregfile_64x64
+set sram_gap      1.0
+set sram_halo     0.5
+set sram_groups {
+  gap01  u_page_table*
+  east   u_merge*
+}
+
+# Unit fences for global placement
+set unit_regions {
+  u_ingress       west
+  u_page_table    gap01
+  u_slot_manager  gap12
+  u_csr           gap23
+}
+
+# Pins
+set pin_layers {M4 M5}
+set pin_sides {
+  rp_*      west
+  fab_*     east
+  iommu_*   north
+  *         south
+}
+
+# Power grid
+set rail_width  0.018
+set rail_pitch  [expr {2 * $row_height}]
+set m5_strap    {width 0.120 spacing 0.072 pitch 2.880  offset 1.200}
+set m6_strap    {width 0.288 spacing 0.096 pitch 5.400  offset 0.513}
+set m7_strap    {width 0.544 spacing 0.128 pitch 10.800 offset 2.000}
+set m8_strap    {width 1.600 spacing 1.000 pitch 21.600 offset 4.000}
+set m9_strap    {width 1.600 spacing 1.000 pitch 21.600 offset 6.000}
+set m6_m7_cut   {0.080 0.080}
+set m8_m9_cut   {0.114 0.114}
+
+# Placement
+set place_density 0.70
+set slew_margin   10
+set cap_margin    10
+
+# ======================================================================
+# Channels
+# ======================================================================
+
+# Channel boxes {x1 y1 x2 y2} in um, from the die and the placed slices
+proc channel_boxes {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set die_x [ord::dbu_to_microns [$die xMax]]
+  set die_y [ord::dbu_to_microns [$die yMax]]
+
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "wob_slice"} {
+      set box [$inst getBBox]
+      lappend edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        ord::dbu_to_microns $value
+      }]
+    }
+  }
+  set edges [lsort -real -index 0 $edges]
+  lassign [lindex $edges 0] - bottom - top
+
+  set boxes [dict create]
+  dict set boxes west  [list 0 $bottom [lindex $edges 0 0] $top]
+  foreach k {0 1 2} {
+    dict set boxes gap$k[expr {$k + 1}] \
+      [list [lindex $edges $k 2] $bottom [lindex $edges [expr {$k + 1}] 0] $top]
+  }
+  dict set boxes east  [list [lindex $edges 3 2] $bottom $die_x $top]
+  dict set boxes north [list 0 $top $die_x $die_y]
+  dict set boxes south [list 0 0 $die_x $bottom]
+  return $boxes
+}
+
+# Standard-cell area in each channel over the room that its macros leave
+proc report_channel_utilization {} {
+  set block [ord::get_db_block]
+  puts [format "%-8s %10s %10s %8s %7s" channel room_um2 cells_um2 cells util]
+  dict for {name box} [channel_boxes] {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+    set room [expr {double($x2 - $x1) * ($y2 - $y1)}]
+    set area 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+      set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+      if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} {
+        continue
+      }
+      set inst_area [expr {double([$inst_box dx]) * [$inst_box dy]}]
+      if {[[$inst getMaster] isBlock]} {
+        set room [expr {$room - $inst_area}]
+      } elseif {![[$inst getMaster] isFiller]} {
+        set area [expr {$area + $inst_area}]
+        incr count
+      }
+    }
+    set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    puts [format "%-8s %10.1f %10.1f %8d %6.1f%%" $name [expr {$room / $dbu2}] \
+      [expr {$area / $dbu2}] $count [expr {100.0 * $area / $room}]]
+  }
+}
+
+# Share of each layer's tracks that the global route's guides take up in
+# each channel, a guide counting its length along the layer's direction.
+# The slices' areas are left out, since their own routing is not seen here.
+proc report_channel_wires {} {
+  set block  [ord::get_db_block]
+  set tech   [ord::get_db_tech]
+  set layers {M2 M3 M4 M5 M6 M7}
+  set channels [channel_boxes]
+
+  set used [dict create]
+  set guides 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in { POWER GROUND } } { continue }
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if { $layer ni $layers } { continue }
+      incr guides
+      set box [$guide getBox]
+      dict for { name channel } $channels {
+        lassign [lmap value $channel { ord::microns_to_dbu $value }] x1 y1 x2 y2
+        set dx [expr { min([$box xMax], $x2) - max([$box xMin], $x1) }]
+        set dy [expr { min([$box yMax], $y2) - max([$box yMin], $y1) }]
+        if { $dx <= 0 || $dy <= 0 } { continue }
+        set horizontal [expr { [[$tech findLayer $layer] getDirection] eq "HORIZONTAL" }]
+        dict incr used $name,$layer [expr { $horizontal ? $dx : $dy }]
+      }
+    }
+  }
+  if { $guides == 0 } { flow_fail "no route guides to measure" }
+
+  puts [format "%-8s %s" channel [join [lmap layer $layers { format %6s $layer }] ""]]
+  dict for { name channel } $channels {
+    lassign [lmap value $channel { ord::microns_to_dbu $value }] x1 y1 x2 y2
+    set row [format "%-8s" $name]
+    foreach layer $layers {
+      set tech_layer [$tech findLayer $layer]
+      set pitch [$tech_layer getPitch]
+      if { [$tech_layer getDirection] eq "HORIZONTAL" } {
+        set capacity [expr { double($y2 - $y1) / $pitch * ($x2 - $x1) }]
+      } else {
+        set capacity [expr { double($x2 - $x1) / $pitch * ($y2 - $y1) }]
+      }
+      set length [expr { [dict exists $used $name,$layer] ? [dict get $used $name,$layer] : 0 }]
+      append row [format "%5.1f%%" [expr { 100.0 * $length / $capacity }]]
+    }
+    puts $row
+  }
+}

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------
+# wob_slice.toml  Sign-off configuration of the slice partition
+# ----------------------------------------------------------------------
+
+include = "signoff/wob_slice.limits.toml"
+design  = "designs/wob_slice.json"
+
+[files]
+synth = "build/wob_slice/synth.v"
+def   = "build/wob_slice/final.def"
+gds   = "build/wob_slice/final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/wob_slice.sdc"]
+
+[[mode]]
+name = "func_bol"
+sdc  = ["constraints/wob_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wob_slice.sdc"]
+
+[[mode]]
+name = "shift_bol"
+sdc  = ["constraints/wob_slice.sdc"]
+
+# Register files
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after the floorplan"
