@@ -32,6 +32,13 @@ set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.04]]
 set_register_policy keep
 set_keep_registers
 set_clock_gating -off
+# Hierarchy
+# A level whose units are fenced keeps them as modules, optimised across
+# their borders, so that every cell still carries its unit's name.
+if { [setting SYNTH_KEEP_UNITS 0] } {
+  set_keep_hierarchy -all -across
+}
+
 read_rtl -top $design -include [setting RTL_INCLUDE .] -ignore_assertions \
   {*}[setting RTL_FILES]
 
