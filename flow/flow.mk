@@ -25,6 +25,9 @@ export SLOW_LIBS = $(foreach vt,$(VT_FLAVORS), \
   $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 export RC_TCL     = $(PLATFORM_DIR)/setRC.tcl
+
+# Pictures come from the open layout viewer, which reads DEF
+DRAW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # DFFHQx4 has no scan twin, and scan flops go in by script only.
