@@ -53,3 +53,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after the floorplan"
+
+# Scan ports in the functional modes, and every port in shift
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "func_bol"]
+input_ns  = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift", "shift_bol"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# Drivers and loads
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10

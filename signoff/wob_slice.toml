@@ -40,3 +40,32 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after the floorplan"
+
+# Port budgets of the slice, derived in the specification
+[[timing.port]]
+name      = ["ing_*", "hdr_*", "scan_*"]
+input_ns  = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name      = "egr_in_*"
+input_ns  = [0.0, 0.361]
+
+[[timing.port]]
+name      = "egr_out_*"
+output_ns = [0.0, 0.630]
+
+[[timing.port]]
+name      = ["wake_*", "grant", "adv_count*", "slot_*", "free_entry"]
+input_ns  = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.400]
+
+# Drivers and loads
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
