@@ -246,7 +246,7 @@ reset alone does not corrupt the data of a read in progress.
 The registers are listed below. Type RC marks a read-only counter that any
 write clears. Writes to other read-only registers are ignored,
 except that a write to a counter clears it. An event in the cycle of that
-write still counts, so the counter then reads 1. Unlisted addresses read 0.
+write still counts, so the counter then reads 1. Unlisted addresses and unlisted bits read 0.
 Counters are 32 bits wide and wrap.
 
 ========  ====================  ====  ============  ==============================================
@@ -274,10 +274,11 @@ reset.
 
 ``rst_n`` asserts asynchronously and is released through a synchronizer. A
 core reset discards every buffered write, every slot and every counter.
-``rp_ready`` rises no earlier than the fifth rising edge of ``clk`` after
-``rst_n`` is released. The fabric must return its credits no earlier than
-that edge, because credits returned while the synchronizer still holds the
-reset are lost. The core domain answers no register access until 31 cycles
+``iommu_rsp_ready`` rises when the synchronizer releases the reset, and
+``rp_ready`` follows no earlier than the fifth rising edge of ``clk`` after
+``rst_n`` is released. The fabric must return its credits no earlier than the
+first edge at which ``iommu_rsp_ready`` is 1, because credits returned while
+the synchronizer still holds the reset are lost. The core domain answers no register access until 31 cycles
 after its reset ends. The
 core reset domain includes the IOMMU's and the fabric's ends of their ports.
 The IOMMU must drop responses to requests issued before the reset, and the

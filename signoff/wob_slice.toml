@@ -34,6 +34,11 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["macros/fakeregfile_128x64.v"]
 
+# The top's register files, needed only to simulate the slice in place
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,1012 @@
+// ----------------------------------------------------------------------
+// wob_tb.sv  Self-checking top-level testbench of the ordering buffer
+// ----------------------------------------------------------------------
+
+module wob_tb;
+
+  import wob_tb_pkg::*;
+
+  // ====================================================================
+  // Clocks and resets
+  // ====================================================================
+
+  localparam real REG_PERIOD_NS = 5.0;
+  localparam real REG_PHASE_NS  = 1.37;
+
+  logic clk       = 1'b0;
+  logic reg_clk   = 1'b0;
+  logic rst_n;
+  logic reg_rst_n;
+
+  string test_name = "workload";
+  string case_name = "identities";
+  int    seed      = 1;
+  real   watchdog_ns = 60000.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    void'($urandom(seed));
+  end
+
+  initial begin
+    #(0.001);
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  initial begin
+    #(REG_PHASE_NS);
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = !reg_clk;
+  end
+
+  always @(negedge clk) cycle++;
+
+  // ====================================================================
+  // Design and its neighbors
+  // ====================================================================
+
+  logic         rp_valid;
+  logic         rp_ready;
+  logic [511:0] rp_data;
+  logic [63:0]  rp_be;
+  logic [63:0]  rp_addr;
+  logic [15:0]  rp_rid;
+  logic [19:0]  rp_pasid;
+  logic         rp_pasid_valid;
+  logic         iommu_req_valid;
+  logic         iommu_req_ready;
+  logic [6:0]   iommu_req_tag;
+  logic [51:0]  iommu_req_vpn;
+  logic [15:0]  iommu_req_rid;
+  logic [19:0]  iommu_req_pasid;
+  logic         iommu_req_pasid_valid;
+  logic         iommu_rsp_valid;
+  logic         iommu_rsp_ready;
+  logic [6:0]   iommu_rsp_tag;
+  logic [39:0]  iommu_rsp_ppn;
+  logic         iommu_rsp_fault;
+  logic         fab_valid;
+  logic [45:0]  fab_addr;
+  logic [511:0] fab_data;
+  logic [63:0]  fab_be;
+  logic         fab_credit;
+  logic         csr_req;
+  logic         csr_write;
+  logic [7:0]   csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [8:0]   scan_in   = '0;
+  logic [8:0]   scan_out;
+
+  wob dut (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .reg_clk               (reg_clk),
+    .reg_rst_n             (reg_rst_n),
+    .rp_valid              (rp_valid),
+    .rp_ready              (rp_ready),
+    .rp_data               (rp_data),
+    .rp_be                 (rp_be),
+    .rp_addr               (rp_addr),
+    .rp_rid                (rp_rid),
+    .rp_pasid              (rp_pasid),
+    .rp_pasid_valid        (rp_pasid_valid),
+    .iommu_req_valid       (iommu_req_valid),
+    .iommu_req_ready       (iommu_req_ready),
+    .iommu_req_tag         (iommu_req_tag),
+    .iommu_req_vpn         (iommu_req_vpn),
+    .iommu_req_rid         (iommu_req_rid),
+    .iommu_req_pasid       (iommu_req_pasid),
+    .iommu_req_pasid_valid (iommu_req_pasid_valid),
+    .iommu_rsp_valid       (iommu_rsp_valid),
+    .iommu_rsp_ready       (iommu_rsp_ready),
+    .iommu_rsp_tag         (iommu_rsp_tag),
+    .iommu_rsp_ppn         (iommu_rsp_ppn),
+    .iommu_rsp_fault       (iommu_rsp_fault),
+    .fab_valid             (fab_valid),
+    .fab_addr              (fab_addr),
+    .fab_data              (fab_data),
+    .fab_be                (fab_be),
+    .fab_credit            (fab_credit),
+    .csr_req               (csr_req),
+    .csr_write             (csr_write),
+    .csr_addr              (csr_addr),
+    .csr_wdata             (csr_wdata),
+    .csr_ack               (csr_ack),
+    .csr_rdata             (csr_rdata),
+    .scan_en               (scan_en),
+    .test_mode             (test_mode),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  wob_tb_root_port u_root_port (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rp_ready       (rp_ready),
+    .rp_valid       (rp_valid),
+    .rp_data        (rp_data),
+    .rp_be          (rp_be),
+    .rp_addr        (rp_addr),
+    .rp_rid         (rp_rid),
+    .rp_pasid       (rp_pasid),
+    .rp_pasid_valid (rp_pasid_valid)
+  );
+
+  wob_tb_iommu u_iommu (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .iommu_req_valid       (iommu_req_valid),
+    .iommu_req_ready       (iommu_req_ready),
+    .iommu_req_tag         (iommu_req_tag),
+    .iommu_req_vpn         (iommu_req_vpn),
+    .iommu_req_rid         (iommu_req_rid),
+    .iommu_req_pasid       (iommu_req_pasid),
+    .iommu_req_pasid_valid (iommu_req_pasid_valid),
+    .iommu_rsp_valid       (iommu_rsp_valid),
+    .iommu_rsp_ready       (iommu_rsp_ready),
+    .iommu_rsp_tag         (iommu_rsp_tag),
+    .iommu_rsp_ppn         (iommu_rsp_ppn),
+    .iommu_rsp_fault       (iommu_rsp_fault)
+  );
+
+  wob_tb_fabric u_fabric (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .block_ready (iommu_rsp_ready),
+    .fab_valid   (fab_valid),
+    .fab_addr    (fab_addr),
+    .fab_data    (fab_data),
+    .fab_be      (fab_be),
+    .fab_credit  (fab_credit)
+  );
+
+  wob_tb_register_port u_register_port (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .csr_req   (csr_req),
+    .csr_write (csr_write),
+    .csr_addr  (csr_addr),
+    .csr_wdata (csr_wdata),
+    .csr_ack   (csr_ack),
+    .csr_rdata (csr_rdata)
+  );
+
+  wob_tb_scoreboard u_scoreboard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rp_valid       (rp_valid),
+    .rp_ready       (rp_ready),
+    .rp_data        (rp_data),
+    .rp_be          (rp_be),
+    .rp_addr        (rp_addr),
+    .rp_rid         (rp_rid),
+    .rp_pasid       (rp_pasid),
+    .rp_pasid_valid (rp_pasid_valid),
+    .fab_valid      (fab_valid),
+    .fab_addr       (fab_addr),
+    .fab_data       (fab_data),
+    .fab_be         (fab_be)
+  );
+
+  wob_tb_port_checks u_port_checks (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .reg_clk               (reg_clk),
+    .reg_rst_n             (reg_rst_n),
+    .rp_valid              (rp_valid),
+    .rp_ready              (rp_ready),
+    .iommu_req_valid       (iommu_req_valid),
+    .iommu_req_ready       (iommu_req_ready),
+    .iommu_req_tag         (iommu_req_tag),
+    .iommu_req_vpn         (iommu_req_vpn),
+    .iommu_req_rid         (iommu_req_rid),
+    .iommu_req_pasid       (iommu_req_pasid),
+    .iommu_req_pasid_valid (iommu_req_pasid_valid),
+    .iommu_rsp_valid       (iommu_rsp_valid),
+    .iommu_rsp_ready       (iommu_rsp_ready),
+    .fab_valid             (fab_valid),
+    .fab_addr              (fab_addr),
+    .fab_be                (fab_be),
+    .csr_req               (csr_req),
+    .csr_ack               (csr_ack),
+    .csr_rdata             (csr_rdata)
+  );
+
+  // ====================================================================
+  // Common steps
+  // ====================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  // Both resets asserted at power-up and released at odd times
+  task automatic start_up();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(12);
+    #(period_ns * 0.31);
+    reg_rst_n = 1'b1;
+    wait_cycles(3);
+    #(period_ns * 0.43);
+    rst_n = 1'b1;
+    wait_ready(200);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (rp_ready !== 1'b1 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rp_ready !== 1'b1) fail($sformatf("rp_ready not 1 within %0d cycles of the core reset", limit));
+  endtask
+
+  // Core reset alone, asserted and released away from the clock edges
+  // A write offered as the reset asserts must not be taken at the next edge
+  task automatic core_reset(int cycles);
+    longint taken;
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    taken = u_root_port.accepted;
+    note($sformatf("core reset asserted, write offered %b", rp_valid));
+    wait_cycles(1);
+    if (u_root_port.accepted != taken) fail("a write was taken at the edge after the core reset asserted");
+    wait_cycles(cycles - 1);
+    #(period_ns * 0.61);
+    rst_n = 1'b1;
+    note("core reset released");
+  endtask
+
+  task automatic register_reset(real nanoseconds);
+    reg_rst_n = 1'b0;
+    #(nanoseconds);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Everything accepted has left, every response has come and every
+  // credit is back with the block
+  function automatic bit quiet();
+    return u_root_port.pending() == 0 && u_scoreboard.waiting_writes() == 0 &&
+           u_iommu.outstanding() == 0 && !u_iommu.presenting && u_fabric.credits_outside() == 0;
+  endfunction
+
+  task automatic wait_quiet(longint limit, string step);
+    longint start;
+    start = cycle;
+    while (!quiet() && cycle - start < limit) @(posedge clk);
+    if (!quiet()) begin
+      fail($sformatf("%s: not drained after %0d cycles: %0d queued, %0d writes waiting, %0d requests waiting, %0d credits outside",
+                     step, limit, u_root_port.pending(), u_scoreboard.waiting_writes(),
+                     u_iommu.outstanding(), u_fabric.credits_outside()));
+      u_scoreboard.list_waiting(8);
+      u_root_port.clear();
+    end
+    wait_cycles(40);
+    u_scoreboard.settle_faults();
+  endtask
+
+  // Counters and status against the bench's own count
+  task automatic check_counters(string step);
+    logic [31:0] value;
+    u_register_port.expect_value(REG_WRITES_IN, 32'(u_scoreboard.writes_in), {step, " WRITES_IN"});
+    u_register_port.expect_value(REG_WRITES_OUT, 32'(u_scoreboard.writes_out), {step, " WRITES_OUT"});
+    u_register_port.expect_value(REG_FAULT_DROPS, 32'(u_scoreboard.fault_drops), {step, " FAULT_DROPS"});
+    u_register_port.expect_value(REG_STRAY_RESPONSES, 32'(u_iommu.strays), {step, " STRAY_RESPONSES"});
+    u_register_port.expect_value(REG_IOMMU_REQUESTS, 32'(u_iommu.requests), {step, " IOMMU_REQUESTS"});
+    u_register_port.read(REG_STATUS, value);
+    if (value[7:0] !== 8'(u_fabric.capacity)) begin
+      fail($sformatf("%s STATUS: %0d credits held when quiet, expected %0d", step, value[7:0], u_fabric.capacity));
+    end
+    if (value[15:8] !== 8'(SLOTS)) begin
+      fail($sformatf("%s STATUS: %0d free or idle slots when quiet, expected %0d", step, value[15:8], SLOTS));
+    end
+  endtask
+
+  // Identities spread over the slices, each with a stream of its own
+  logic [36:0] identities [$];
+
+  function automatic void pick_identities(int count, int slice_mask, int start);
+    bit used [STREAMS];
+    int rid;
+    int pick;
+    logic [36:0] identity;
+    logic [6:0]  stream;
+    identities.delete();
+    rid  = start;
+    pick = 0;
+    while (identities.size() < count && rid < start + 200000) begin
+      identity = {rid[0], 20'(rid * 7 + 3), 16'(rid)};
+      stream   = stream_of(identity);
+      if (!used[stream] && slice_mask[stream[1:0]]) begin
+        used[stream] = 1'b1;
+        identities.push_back(identity);
+      end
+      rid++;
+    end
+    if (identities.size() < count) fail("could not pick the identities");
+  endfunction
+
+  function automatic logic [63:0] address(logic [51:0] vpn, int line);
+    return {vpn, 6'(line), 6'h15};
+  endfunction
+
+  // ====================================================================
+  // Test: sustained random traffic, the power workload
+  // ====================================================================
+
+  task automatic test_workload();
+    int          writes;
+    logic [51:0] page [$];
+    int          which;
+    longint      first;
+    longint      last;
+    longint      start_cycle;
+    real         ingress;
+    real         egress;
+
+    writes = 6000;
+    u_iommu.latency_min = 1;
+    u_iommu.latency_max = 60;
+    u_fabric.capacity   = 64;
+    fault_permille      = 0;
+    pick_identities(32, 4'hF, 100 + seed * 977);
+    foreach (identities[index]) page.push_back(52'(64'h1_0000 + index * 4096 + seed));
+    u_scoreboard.keep_times = 1;
+
+    // Warm every stream's page, then the steady run
+    foreach (identities[index]) void'(u_root_port.push(identities[index], address(page[index], 0)));
+    wait_quiet(4000, "workload warm-up");
+    start_cycle = cycle;
+    u_scoreboard.accept_cycle.delete();
+    u_scoreboard.deliver_cycle.delete();
+    for (int count = 0; count < writes; count++) begin
+      which = $urandom_range(identities.size() - 1);
+      if ($urandom_range(99) == 0) page[which] = page[which] + 1;
+      void'(u_root_port.push(identities[which], address(page[which], $urandom_range(63))));
+    end
+
+    // Hold the fabric briefly so that a backlog absorbs the stalls of
+    // streams that miss; without one every miss costs an egress cycle.
+    u_fabric.stall = 1;
+    wait_cycles(100);
+    u_fabric.stall = 0;
+    wait_quiet(40000, "workload");
+
+    // Rate over the middle 80% of the writes
+    if (u_scoreboard.accept_cycle.size() == writes && u_scoreboard.deliver_cycle.size() == writes) begin
+      first   = u_scoreboard.accept_cycle[writes / 10];
+      last    = u_scoreboard.accept_cycle[writes * 9 / 10];
+      ingress = gbps(writes * 8 / 10, real'(last - first) * period_ns);
+      first   = u_scoreboard.deliver_cycle[writes / 10];
+      last    = u_scoreboard.deliver_cycle[writes * 9 / 10];
+      egress  = gbps(writes * 8 / 10, real'(last - first) * period_ns);
+      $display("FIGURE ingress_gbps %.2f", ingress);
+      $display("FIGURE egress_gbps %.2f", egress);
+      $display("FIGURE cycles %0d", cycle - start_cycle);
+    end else begin
+      fail($sformatf("workload: %0d writes in and %0d out of %0d", u_scoreboard.accept_cycle.size(),
+                     u_scoreboard.deliver_cycle.size(), writes));
+    end
+    check_counters("workload");
+  endtask
+
+  // ====================================================================
+  // Test: response-to-fabric latency without contention
+  // ====================================================================
+
+  task automatic test_latency();
+    int unsigned first_id;
+    int          tag;
+    longint      respond;
+    longint      latency;
+    longint      worst;
+    logic [51:0] vpn;
+
+    worst = 0;
+    u_iommu.hold = 1;
+    pick_identities(8, 4'hF, 4000);
+    foreach (identities[index]) begin
+      vpn = 52'h2_0000 + 52'(index);
+      first_id = u_root_port.push(identities[index], address(vpn, 3));
+      if (index % 2 == 1) begin
+        void'(u_root_port.push(identities[index], address(vpn, 4)));
+        void'(u_root_port.push(identities[index], address(vpn, 5)));
+      end
+      wait_cycles(40);
+      if (u_iommu.outstanding() != 1) begin
+        fail($sformatf("latency: %0d requests waiting after one miss", u_iommu.outstanding()));
+        break;
+      end
+      tag = u_iommu.last_request_tag;
+      u_scoreboard.watch_id    = first_id;
+      u_scoreboard.watch_cycle = -1;
+      respond = cycle + 3;
+      u_iommu.respond_at(tag, respond);
+      wait_cycles(60);
+      if (u_iommu.last_response_cycle != respond) begin
+        fail($sformatf("latency: response left at %0d, not %0d", u_iommu.last_response_cycle, respond));
+      end
+      if (u_scoreboard.watch_cycle < 0) begin
+        fail($sformatf("latency: write %0d not on the fabric 57 cycles after its response", first_id));
+        break;
+      end
+      latency = u_scoreboard.watch_cycle - respond;
+      note($sformatf("latency: slice %0d, %0d cycles", stream_of(identities[index]) % 4, latency));
+      if (latency > worst) worst = latency;
+      wait_quiet(200, "latency");
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 10) fail($sformatf("latency: %0d cycles from response to fabric, more than 10", worst));
+    u_iommu.hold = 0;
+    check_counters("latency");
+  endtask
+
+  // ====================================================================
+  // Test: one stream of one slice back to back
+  // ====================================================================
+
+  task automatic test_one_stream();
+    int     writes;
+    int     gaps;
+    longint first;
+    longint last;
+    logic [36:0] identity;
+
+    writes = 2000;
+    u_fabric.capacity = 64;
+    for (int slice = 0; slice < 4; slice += 3) begin
+      pick_identities(1, 1 << slice, 7000 + slice * 100);
+      identity = identities[0];
+      void'(u_root_port.push(identity, address(52'h3_0000 + 52'(slice), 0)));
+      wait_quiet(400, "one stream warm-up");
+
+      u_scoreboard.keep_times = 1;
+      u_scoreboard.accept_cycle.delete();
+      u_scoreboard.deliver_cycle.delete();
+      for (int count = 0; count < writes; count++) begin
+        void'(u_root_port.push(identity, address(52'h3_0000 + 52'(slice), count % 64)));
+      end
+      wait_quiet(6000, "one stream");
+      u_scoreboard.keep_times = 0;
+
+      if (u_scoreboard.deliver_cycle.size() != writes) begin
+        fail($sformatf("one stream: %0d of %0d writes delivered", u_scoreboard.deliver_cycle.size(), writes));
+        continue;
+      end
+      gaps = 0;
+      for (int index = 100; index < writes - 100; index++) begin
+        if (u_scoreboard.accept_cycle[index] != u_scoreboard.accept_cycle[index - 1] + 1) gaps++;
+        if (u_scoreboard.deliver_cycle[index] != u_scoreboard.deliver_cycle[index - 1] + 1) gaps++;
+      end
+      first = u_scoreboard.deliver_cycle[100];
+      last  = u_scoreboard.deliver_cycle[writes - 100];
+      $display("FIGURE single_stream_egress_gbps %.2f",
+               gbps(writes - 200, real'(last - first) * period_ns));
+      if (gaps != 0) begin
+        fail($sformatf("one stream in slice %0d: %0d idle cycles in the steady window", slice, gaps));
+      end
+    end
+    check_counters("one stream");
+  endtask
+
+  // ====================================================================
+  // Test: slots recycled under a backlog
+  // ====================================================================
+
+  task automatic test_recycle();
+    int          writes;
+    int          which;
+    logic [51:0] page [$];
+    int          first_tags [int];
+
+    writes = 1600;
+    u_iommu.latency_min = 100;
+    u_iommu.latency_max = 300;
+    pick_identities(8, 4'hF, 9000);
+    foreach (identities[index]) page.push_back(52'h4_0000 + 52'(index * 65536));
+    for (int count = 0; count < writes; count++) begin
+      which = count % identities.size();
+      if ((count / identities.size()) % 2 == 0) page[which] = page[which] + 1;
+      void'(u_root_port.push(identities[which], address(page[which], count % 64)));
+    end
+    wait_quiet(60000, "recycle");
+
+    // Never-used slots first, then every slot reused
+    if (u_iommu.tag_order.size() < SLOTS) begin
+      fail($sformatf("recycle: only %0d requests", u_iommu.tag_order.size()));
+    end else begin
+      for (int index = 0; index < SLOTS; index++) first_tags[u_iommu.tag_order[index]] = 1;
+      if (first_tags.num() != SLOTS) begin
+        fail($sformatf("recycle: the first %0d requests used %0d distinct slots", SLOTS, first_tags.num()));
+      end
+    end
+    foreach (u_iommu.tag_uses[tag]) begin
+      if (u_iommu.tag_uses[tag] < 2) fail($sformatf("recycle: slot %0d used %0d times", tag, u_iommu.tag_uses[tag]));
+    end
+    note($sformatf("recycle: %0d requests for %0d writes", u_iommu.requests, writes));
+    check_counters("recycle");
+  endtask
+
+  // ====================================================================
+  // Test: a response at each offset around a hit on its slot
+  // ====================================================================
+
+  task automatic test_race();
+    int          tag;
+    longint      start;
+    longint      requests;
+    int unsigned hit_id;
+    logic [51:0] vpn;
+    logic [36:0] identity;
+
+    pick_identities(28, 4'hF, 11000);
+    u_iommu.hold = 1;
+    for (int offset = -3; offset <= 10; offset++) begin
+      for (int follow = 0; follow < 2; follow++) begin
+        identity = identities[(offset + 3) * 2 + follow];
+        vpn      = 52'h5_0000 + 52'((offset + 3) * 2 + follow);
+        requests = u_iommu.requests;
+        void'(u_root_port.push(identity, address(vpn, 0)));
+        wait_cycles(30);
+        if (u_iommu.requests != requests + 1) begin
+          fail($sformatf("race offset %0d: no request for the first write", offset));
+          continue;
+        end
+        tag = u_iommu.last_request_tag;
+
+        // The hit is offered at start; a second one follows it when asked
+        start  = cycle + 10;
+        hit_id = u_root_port.push(identity, address(vpn, 1), start);
+        if (follow) void'(u_root_port.push(identity, address(vpn, 2), start + 1));
+        u_iommu.respond_at(tag, start + offset);
+        wait_cycles(20);
+        if (!u_root_port.accept_at.exists(hit_id) || u_root_port.accept_at[hit_id] != start) begin
+          fail($sformatf("race offset %0d: the hit was not taken at edge %0d", offset, start));
+        end
+        wait_quiet(300, $sformatf("race offset %0d follow %0d", offset, follow));
+        if (u_iommu.requests != requests + 1) begin
+          fail($sformatf("race offset %0d: %0d requests for one page", offset, u_iommu.requests - requests));
+        end
+      end
+    end
+    u_iommu.hold = 0;
+
+    // Responses in the cycle after their request
+    u_iommu.latency_min = 1;
+    u_iommu.latency_max = 1;
+    foreach (identities[index]) begin
+      void'(u_root_port.push(identities[index], address(52'h5_1000 + 52'(index), 0)));
+      void'(u_root_port.push(identities[index], address(52'h5_1000 + 52'(index), 1)));
+    end
+    wait_quiet(2000, "race latency 1");
+    check_counters("race");
+  endtask
+
+  // ====================================================================
+  // Test: back-pressure on every port
+  // ====================================================================
+
+  task automatic test_backpressure();
+    logic [31:0] status;
+    longint      requests;
+    bit          fell;
+
+    pick_identities(16, 4'hF, 13000);
+
+    // IOMMU rarely ready, rp_valid pulsed between edges
+    u_root_port.wiggle = 1;
+    u_iommu.ready_permille = 100;
+    for (int count = 0; count < 600; count++) begin
+      void'(u_root_port.push(identities[count % 16], address(52'h6_0000 + 52'(count / 16), count % 64)));
+    end
+    wait_quiet(20000, "backpressure iommu");
+    u_iommu.ready_permille = 1000;
+    u_root_port.wiggle = 0;
+
+    // Fabric stopped: credits run out and the slices fill
+    u_fabric.stall = 1;
+    fell = 0;
+    for (int count = 0; count < 1200; count++) begin
+      void'(u_root_port.push(identities[count % 4], address(52'h6_1000 + 52'(count % 4), count % 64)));
+    end
+    for (int step = 0; step < 3000; step++) begin
+      @(posedge clk);
+      if (rp_ready === 1'b0) fell = 1;
+    end
+    if (!fell) fail("backpressure: rp_ready never fell with the fabric stopped");
+    if (u_root_port.pending() == 0) fail("backpressure: every write taken with the fabric stopped");
+    u_register_port.read(REG_STATUS, status);
+    if (status[7:0] !== 8'd0) fail($sformatf("backpressure: STATUS shows %0d credits with none returned", status[7:0]));
+    u_fabric.stall = 0;
+    wait_quiet(20000, "backpressure fabric");
+
+    // Every slot waiting for a response
+    u_iommu.hold = 1;
+    requests = u_iommu.requests;
+    for (int count = 0; count < 200; count++) begin
+      void'(u_root_port.push(identities[count % 16], address(52'h6_2000 + 52'(count), 0)));
+    end
+    wait_cycles(800);
+    if (u_iommu.outstanding() != SLOTS) begin
+      fail($sformatf("backpressure: %0d requests waiting with every slot taken", u_iommu.outstanding()));
+    end
+    u_register_port.read(REG_STATUS, status);
+    if (status[15:8] !== 8'd0) fail($sformatf("backpressure: STATUS shows %0d free slots, expected 0", status[15:8]));
+    u_iommu.release_all();
+    wait_quiet(20000, "backpressure slots");
+    if (u_iommu.requests - requests != 200) begin
+      fail($sformatf("backpressure: %0d requests for 200 pages", u_iommu.requests - requests));
+    end
+    check_counters("backpressure");
+  endtask
+
+  // ====================================================================
+  // Test: a directed case and the reference model's results
+  // ====================================================================
+
+  localparam int CASE_WORDS = 4096;
+  localparam int CASE_BITS  = 768;
+
+  localparam logic [7:0] CASE_WRITE     = 8'h01;
+  localparam logic [7:0] CASE_STRAY     = 8'h02;
+  localparam logic [7:0] CASE_AGE_LIMIT = 8'h03;
+  localparam logic [7:0] CASE_LATENCY   = 8'h04;
+  localparam logic [7:0] CASE_FAULT     = 8'h05;
+  localparam logic [7:0] CASE_FINISH    = 8'h06;
+  localparam logic [7:0] CASE_FABRIC    = 8'h10;
+  localparam logic [7:0] CASE_COUNTER   = 8'h11;
+  localparam logic [7:0] CASE_END       = 8'hFF;
+
+  logic [CASE_BITS-1:0] case_memory [0:CASE_WORDS-1];
+
+  typedef struct {
+    logic [45:0]  addr;
+    logic [511:0] data;
+    logic [63:0]  be;
+  } fabric_write_t;
+
+  fabric_write_t fabric_log [$];
+  bit            logging = 0;
+
+  always @(posedge clk) begin
+    if (logging && rst_n && fab_valid) fabric_log.push_back('{addr: fab_addr, data: fab_data, be: fab_be});
+  end
+
+  task automatic test_case();
+    string        file;
+    logic [7:0]   kind;
+    logic [39:0]  time_field;
+    logic [15:0]  aux;
+    logic [36:0]  identity;
+    logic [63:0]  addr;
+    longint       base;
+    longint       finish;
+    int unsigned  id;
+    int           tag;
+    int           position [int unsigned];
+    longint       scheduled [int unsigned];
+    int           last_position [int];
+    int           last_order [int];
+    int           expected_writes;
+    int           stream;
+    logic [31:0]  value;
+    fabric_write_t seen;
+
+    file = {"tests/cases/", case_name, ".hex"};
+    foreach (case_memory[index]) case_memory[index] = '0;
+    $readmemh(file, case_memory);
+    if (case_memory[0][767:760] == 8'h00) begin
+      fail({"case: cannot read ", file});
+      return;
+    end
+    note({"case: ", file});
+
+    // Settings ahead of the traffic
+    for (int index = 0; index < CASE_WORDS; index++) begin
+      kind = case_memory[index][767:760];
+      if (kind == CASE_END || kind == 8'h00) break;
+      case (kind)
+        CASE_AGE_LIMIT: begin
+          u_register_port.write(REG_AGE_LIMIT, case_memory[index][31:0]);
+          u_register_port.expect_value(REG_AGE_LIMIT, case_memory[index][31:0], "AGE_LIMIT");
+        end
+        CASE_LATENCY: begin
+          u_iommu.latency_min = int'(case_memory[index][15:0]);
+          u_iommu.latency_max = int'(case_memory[index][15:0]);
+        end
+        CASE_FAULT: fault_pages[{case_memory[index][676:640], case_memory[index][639:588]}] = 1'b1;
+        default: ;
+      endcase
+    end
+
+    // Traffic at the stated edges
+    wait_cycles(20);
+    base   = cycle + 20;
+    finish = base;
+    logging = 1;
+    for (int index = 0; index < CASE_WORDS; index++) begin
+      kind       = case_memory[index][767:760];
+      time_field = case_memory[index][759:720];
+      aux        = case_memory[index][719:704];
+      if (kind == CASE_END || kind == 8'h00) break;
+      case (kind)
+        CASE_WRITE: begin
+          identity = case_memory[index][676:640];
+          addr     = case_memory[index][639:576];
+          wait_until_cycle(base + longint'(time_field) - 8);
+          id = u_root_port.push(identity, addr, base + longint'(time_field));
+          scheduled[id] = base + longint'(time_field);
+          if (data_of(id) !== case_memory[index][511:0] || be_of(id) !== case_memory[index][575:512]) begin
+            fail($sformatf("case: write %0d of the file differs from the bench's payload", id));
+          end
+          if (stream_of(identity) != 7'(aux)) begin
+            fail($sformatf("case: identity %h hashes to stream %0d, the file says %0d",
+                           identity, stream_of(identity), aux));
+          end
+        end
+        CASE_STRAY: begin
+          wait_until_cycle(base + longint'(time_field) - 3);
+          tag = aux[15] ? u_iommu.last_request_tag : int'(aux[6:0]);
+          if (u_iommu.outstanding() != 0) fail("case: a stray response is due while requests wait");
+          u_iommu.inject_stray(tag, base + longint'(time_field));
+        end
+        CASE_FINISH: finish = base + longint'(time_field);
+        default: ;
+      endcase
+    end
+    wait_until_cycle(finish);
+    wait_quiet(20000, "case");
+    logging = 0;
+
+    // The model's timing rests on every write being taken on time
+    foreach (scheduled[write_id]) begin
+      if (!u_root_port.accept_at.exists(write_id)) begin
+        fail($sformatf("case: write %0d never taken", write_id));
+      end else if (u_root_port.accept_at[write_id] > scheduled[write_id] + 4) begin
+        fail($sformatf("case: write %0d taken at edge %0d, offered from %0d", write_id,
+                       u_root_port.accept_at[write_id], scheduled[write_id]));
+      end
+    end
+
+    // Fabric writes: the same multiset and each stream in order
+    foreach (fabric_log[index]) position[fabric_log[index].data[31:0]] = index;
+    if (position.num() != fabric_log.size()) fail("case: a write reached the fabric twice");
+    expected_writes = 0;
+    for (int index = 0; index < CASE_WORDS; index++) begin
+      kind = case_memory[index][767:760];
+      if (kind == CASE_END || kind == 8'h00) break;
+      if (kind == CASE_FABRIC) begin
+        expected_writes++;
+        id     = case_memory[index][31:0];
+        stream = int'(case_memory[index][719:704]);
+        if (!position.exists(id)) begin
+          fail($sformatf("case: expected write %0d of stream %0d never reached the fabric", id, stream));
+          continue;
+        end
+        seen = fabric_log[position[id]];
+        if (seen.addr !== case_memory[index][621:576] || seen.data !== case_memory[index][511:0] ||
+            seen.be !== case_memory[index][575:512]) begin
+          fail($sformatf("case: write %0d at %h, the model expects %h", id, seen.addr, case_memory[index][621:576]));
+        end
+        if (last_order.exists(stream) && int'(case_memory[index][759:720]) <= last_order[stream]) begin
+          fail("case: the file lists a stream out of order");
+        end
+        if (last_position.exists(stream) && position[id] < last_position[stream]) begin
+          fail($sformatf("case: stream %0d write %0d reached the fabric ahead of an older write", stream, id));
+        end
+        last_order[stream]    = int'(case_memory[index][759:720]);
+        last_position[stream] = position[id];
+      end
+    end
+    if (expected_writes != fabric_log.size()) begin
+      fail($sformatf("case: %0d fabric writes, the model expects %0d", fabric_log.size(), expected_writes));
+    end
+
+    // Counters as the model gives them
+    for (int index = 0; index < CASE_WORDS; index++) begin
+      kind = case_memory[index][767:760];
+      if (kind == CASE_END || kind == 8'h00) break;
+      if (kind == CASE_COUNTER) begin
+        u_register_port.read(case_memory[index][711:704], value);
+        if (value !== case_memory[index][31:0]) begin
+          fail($sformatf("case: register 0x%02h reads %0d, the model expects %0d",
+                         case_memory[index][711:704], value, case_memory[index][31:0]));
+        end
+      end
+    end
+    note($sformatf("case: %0d fabric writes, %0d requests, %0d faulting writes, %0d strays",
+                   fabric_log.size(), u_iommu.requests, u_scoreboard.fault_drops, u_iommu.strays));
+    check_counters("case");
+  endtask
+
+  // ====================================================================
+  // Test: each reset alone in mid-traffic
+  // ====================================================================
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit          done;
+
+    pick_identities(16, 4'hF, 15000);
+    u_iommu.latency_min = 40;
+    u_iommu.latency_max = 200;
+    u_fabric.capacity   = 40;
+
+    // Core reset with requests and writes in flight, a write offered at the edge
+    for (int round = 0; round < 3; round++) begin
+      for (int count = 0; count < 1500; count++) begin
+        void'(u_root_port.push(identities[count % 16], address(52'h7_0000 + 52'(round * 64 + count / 24), count % 64)));
+      end
+      wait_cycles(300 + round * 157);
+      if (u_iommu.outstanding() == 0) fail("resets: no request outstanding at the core reset");
+      if (rp_valid !== 1'b1) fail("resets: no write offered at the core reset");
+      core_reset(6 + round);
+
+      // A read at once after the reset ends answers when the core is up
+      u_register_port.read(REG_WRITES_IN, value);
+      if (value > u_scoreboard.writes_in) fail($sformatf("resets: WRITES_IN %0d after the core reset", value));
+      wait_quiet(40000, "resets core");
+      check_counters("resets core");
+    end
+
+    // Register reset alone, mid-handshake, with core traffic running
+    u_register_port.write(REG_AGE_LIMIT, 32'h0000_1234);
+    for (int count = 0; count < 800; count++) begin
+      void'(u_root_port.push(identities[count % 16], address(52'h7_1000 + 52'(count / 32), count % 64)));
+    end
+    for (int round = 0; round < 4; round++) begin
+      fork
+        u_register_port.access(1'b0, REG_ID, '0, rdata, done);
+        begin
+          #(REG_PERIOD_NS * (1.3 + 0.9 * round));
+          register_reset(REG_PERIOD_NS * 2.7);
+        end
+      join
+      if (done && rdata !== ID_VALUE) fail($sformatf("resets: ID read as %h around a register reset", rdata));
+      u_register_port.read(REG_ID, rdata);
+      if (rdata !== ID_VALUE) fail($sformatf("resets: ID read as %h just after a register reset", rdata));
+    end
+    u_register_port.expect_value(REG_AGE_LIMIT, 32'h0000_1234, "AGE_LIMIT after a register reset");
+    wait_quiet(20000, "resets register");
+    check_counters("resets register");
+
+    // A register read that meets the core reset: the old value or the reset value
+    for (int round = 0; round < 10; round++) begin
+      u_register_port.write(REG_AGE_LIMIT, 32'h0000_2345);
+      fork
+        u_register_port.access(1'b0, REG_AGE_LIMIT, '0, rdata, done);
+        begin
+          #(REG_PERIOD_NS * 0.5 + period_ns * (0.37 + 1.3 * round));
+          rst_n = 1'b0;
+          wait_cycles(4);
+          #(period_ns * 0.61);
+          rst_n = 1'b1;
+        end
+      join
+      if (!done) fail("resets: read abandoned by a core reset");
+      else if (rdata[15:0] !== 16'h2345 && rdata[15:0] !== AGE_LIMIT_RESET[15:0]) begin
+        fail($sformatf("resets: AGE_LIMIT read as %h across a core reset", rdata));
+      end
+      wait_ready(200);
+    end
+    wait_quiet(2000, "resets read");
+    check_counters("resets read");
+  endtask
+
+  // ====================================================================
+  // Test: every register
+  // ====================================================================
+
+  task automatic test_registers();
+    logic [31:0] value;
+
+    // Reset values and the unmapped space
+    u_register_port.expect_value(REG_ID, ID_VALUE, "ID");
+    u_register_port.expect_value(8'h03, ID_VALUE, "ID at byte 3");
+    u_register_port.expect_value(REG_AGE_LIMIT, AGE_LIMIT_RESET, "AGE_LIMIT");
+    for (int address = 'h08; address <= 'h18; address += 4) begin
+      u_register_port.expect_value(8'(address), 32'h0, $sformatf("counter 0x%02h", address));
+    end
+    wait_cycles(100);
+    u_register_port.read(REG_STATUS, value);
+    if (value[15:0] !== {8'(SLOTS), 8'(u_fabric.capacity)}) begin
+      fail($sformatf("STATUS reads %h after reset, expected %h in bits 15:0", value, {8'(SLOTS), 8'(u_fabric.capacity)}));
+    end
+    for (int address = 'h20; address < 'h100; address += 4) begin
+      u_register_port.expect_value(8'(address), 32'h0, $sformatf("unmapped 0x%02h", address));
+    end
+
+    // Writes: read-only registers ignore them, AGE_LIMIT keeps 16 bits
+    u_register_port.write(REG_ID, 32'hFFFF_FFFF);
+    u_register_port.expect_value(REG_ID, ID_VALUE, "ID after a write");
+    u_register_port.write(8'h40, 32'hFFFF_FFFF);
+    u_register_port.expect_value(8'h40, 32'h0, "unmapped after a write");
+    u_register_port.write(REG_STATUS, 32'hFFFF_FFFF);
+    u_register_port.read(REG_STATUS, value);
+    if (value[15:0] !== {8'(SLOTS), 8'(u_fabric.capacity)}) fail($sformatf("STATUS reads %h after a write", value));
+    u_register_port.write(REG_AGE_LIMIT, 32'hDEAD_BEEF);
+    u_register_port.read(REG_AGE_LIMIT, value);
+    if (value[15:0] !== 16'hBEEF) fail($sformatf("AGE_LIMIT reads %h after writing deadbeef", value));
+
+    // Only bits 15:0 of AGE_LIMIT are specified, so the rest is left unchecked
+    u_register_port.write(8'h06, 32'h0000_1000);
+    u_register_port.read(REG_AGE_LIMIT, value);
+    if (value[15:0] !== 16'h1000) fail($sformatf("AGE_LIMIT reads %h after a write at byte 6", value));
+
+    // Counters count, read back and clear on a write
+    pick_identities(8, 4'hF, 17000);
+    fault_permille = 150;
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 400; index++) begin
+        void'(u_root_port.push(identities[index % 8], address(52'h8_0000 + 52'(index / 8), index % 64)));
+      end
+      wait_quiet(10000, "registers traffic");
+      u_iommu.inject_stray(5, cycle + 4);
+      u_iommu.inject_stray(77, cycle + 9);
+      wait_cycles(40);
+      check_counters("registers");
+      if (u_scoreboard.fault_drops == 0) fail("registers: no faulting write in the traffic");
+
+      for (int address = 'h08; address <= 'h18; address += 4) begin
+        u_register_port.write(8'(address), round == 0 ? 32'h0 : 32'hFFFF_FFFF);
+        u_register_port.expect_value(8'(address), 32'h0, $sformatf("counter 0x%02h after its clear", address));
+      end
+      u_scoreboard.clear_counters();
+      u_iommu.requests = 0;
+      u_iommu.strays   = 0;
+    end
+    fault_permille = 0;
+    u_register_port.read(REG_AGE_LIMIT, value);
+    if (value[15:0] !== 16'h1000) fail($sformatf("AGE_LIMIT reads %h after traffic", value));
+  endtask
+
+  // ====================================================================
+  // Run
+  // ====================================================================
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s not finished after %.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    #(0.002);
+    note($sformatf("test %s seed %0d, core clock %.3f ns", test_name, seed, period_ns));
+    start_up();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "one_stream":   test_one_stream();
+      "recycle":      test_recycle();
+      "race":         test_race();
+      "case":         test_case();
+      "backpressure": test_backpressure();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      default:        fail({"unknown test ", test_name});
+    endcase
+    wait_cycles(20);
+    note($sformatf("%0d writes in, %0d out, %0d discarded by resets", u_scoreboard.accept_count,
+                   u_scoreboard.deliver_count, u_scoreboard.discarded));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
