@@ -60,6 +60,7 @@ module wob
 
   // Resets
   logic                   core_rst_n;
+  logic                   ready_rst_n;
   logic                   reg_domain_rst_n;
   logic                   slice_rst_n;
 
@@ -67,6 +68,8 @@ module wob
   logic                   head_valid;
   logic                   head_take;
   logic [STREAM_BITS-1:0] head_stream;
+  logic [7:0]             head_row_high;
+  logic [15:0]            head_row_low;
   logic [OWNER_BITS-1:0]  head_owner;
   logic [VPN_BITS-1:0]    head_vpn;
   logic [LINE_BITS-1:0]   head_line;
@@ -158,6 +161,16 @@ module wob
     .rst_out_n (core_rst_n)
   );
 
+  // A second copy gates rp_ready and iommu_rsp_ready, apart from the
+  // synchronous reset tree. It also resets the fabric credits, which must
+  // count from the edge at which iommu_rsp_ready rises.
+  wob_reset_sync u_ready_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (ready_rst_n)
+  );
+
   wob_reset_sync u_reg_reset_sync (
     .clk       (reg_clk),
     .rst_in_n  (reg_rst_n),
@@ -177,6 +190,7 @@ module wob
   wob_ingress u_ingress (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .ready_rst_n      (ready_rst_n),
     .scan_en          (scan_en),
     .slices_ready     (slice_rst_n),
     .rp_valid         (rp_valid),
@@ -195,6 +209,8 @@ module wob
     .head_valid       (head_valid),
     .head_take        (head_take),
     .head_stream      (head_stream),
+    .head_row_high    (head_row_high),
+    .head_row_low     (head_row_low),
     .head_owner       (head_owner),
     .head_vpn         (head_vpn),
     .head_line        (head_line),
@@ -209,9 +225,12 @@ module wob
   ) u_page_table (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .head_valid          (head_valid),
     .head_take           (head_take),
     .head_stream         (head_stream),
+    .head_row_high       (head_row_high),
+    .head_row_low        (head_row_low),
     .head_owner          (head_owner),
     .head_vpn            (head_vpn),
     .head_line           (head_line),
@@ -254,6 +273,7 @@ module wob
   wob_slot_manager u_slot_manager (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .age_limit           (age_limit),
     .check_slot          (check_slot),
     .check_stream        (check_stream),
@@ -288,6 +308,8 @@ module wob
   ) u_iommu_port (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .ready_rst_n           (ready_rst_n),
+    .scan_en               (scan_en),
     .miss_valid            (decide_valid && !decide_hit),
     .miss_slot             (decide_slot),
     .miss_vpn              (decide_vpn),
@@ -321,6 +343,7 @@ module wob
   wob_merge u_merge (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .credit_rst_n  (ready_rst_n),
     .adv_count     (adv_count),
     .grant         (grant),
     .slot_valid    (slot_valid),

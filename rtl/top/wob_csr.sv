@@ -183,23 +183,42 @@ module wob_csr
     end
   end
 
-  // A write clears a counter, and an event at the same edge is kept
+  // A write clears a counter, and an event at the same edge is kept. Each
+  // counter is two 16-bit halves. The upper half steps when the lower half
+  // wraps, which a registered flag (lower half all ones) tells ahead of time.
   assign counter_event = {write_out_event, write_in_event, request_event, stray_event, fault_event};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic clear;
+    logic        clear;
+    logic        step;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;
 
     assign clear = access && request_write && request_word == COUNTER_WORD + 6'(index);
+    assign step  = counter_event[index];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        counter[index] <= '0;
+        low      <= '0;
+        high     <= '0;
+        low_full <= 1'b0;
       end else if (clear) begin
-        counter[index] <= 32'(counter_event[index]);
-      end else begin
-        counter[index] <= counter[index] + 32'(counter_event[index]);
+        low      <= 16'(step);
+        high     <= '0;
+        low_full <= 1'b0;
+      end else if (step) begin
+        low      <= low + 1'b1;
+        high     <= low_full ? high + 1'b1 : high;
+        low_full <= low == 16'hFFFE;
       end
     end
+
+    assign counter[index] = {high, low};
+
+    low_full_exact : assert property (
+      @(posedge clk) disable iff (!rst_n) low_full == (low == 16'hFFFF)
+    );
   end
 
 endmodule

@@ -5,10 +5,11 @@
 module wob_ingress
   import wob_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   ready_rst_n,
   input  logic                   scan_en,
   input  logic                   slices_ready,
 
@@ -33,6 +34,8 @@ module wob_ingress
   output logic                   head_valid,
   input  logic                   head_take,
   output logic [STREAM_BITS-1:0] head_stream,
+  output logic [7:0]             head_row_high,
+  output logic [15:0]            head_row_low,
   output logic [OWNER_BITS-1:0]  head_owner,
   output logic [VPN_BITS-1:0]    head_vpn,
   output logic [LINE_BITS-1:0]   head_line,
@@ -43,6 +46,7 @@ module wob_ingress
   output logic                   write_accepted
 );
 
+  localparam int ROW_BITS     = 8 + 16;
   localparam int HEADER_BITS  = IDENTITY_BITS + IDENTITY_BITS + VPN_BITS + LINE_BITS;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
@@ -59,6 +63,15 @@ module wob_ingress
     return x3 ^ (x3 >> 17);
   endfunction
 
+  // Owner-tag row of a stream, decoded in two groups
+  function automatic logic [ROW_BITS-1:0] stream_rows(input logic [STREAM_BITS-1:0] stream);
+    logic [ROW_BITS-1:0] rows;
+    rows = '0;
+    rows[5'd16 + 5'(stream[STREAM_BITS-1:4])] = 1'b1;
+    rows[5'(stream[3:0])]                     = 1'b1;
+    return rows;
+  endfunction
+
   logic                     ready_q;
   logic                     transfer;
   logic                     input_clk;
@@ -70,6 +83,8 @@ module wob_ingress
   logic [LINE_BITS-1:0]     i1_line;
   logic [IDENTITY_BITS-1:0] i1_identity;
   logic [IDENTITY_BITS-1:0] i1_hash;
+  logic [ROW_BITS-1:0]      i1_rows;
+  logic [STREAM_BITS-1:0]   rp_stream;
   logic [HEADER_BITS-1:0]   i1_header;
   logic                     unused_offset;
 
@@ -82,6 +97,8 @@ module wob_ingress
   logic                     enqueue;
   logic                     dequeue;
   logic [HEADER_BITS-1:0]   head;
+  logic [HEADER_BITS-1:0]   queue_head;
+  logic [STREAM_BITS-1:0]   queue_stream;
 
   logic [CREDIT_BITS-1:0]   credit [SLICES];
   logic [SLICES-1:0]        credit_ok;
@@ -101,12 +118,17 @@ module wob_ingress
     .gated_clk (input_clk)
   );
 
+  // The stream's owner-tag row is decoded ahead of the register, so that a
+  // header passing the empty queue reads the owner tags from registers.
+  assign rp_stream = STREAM_BITS'(identity_hash({rp_pasid_valid, rp_pasid, rp_rid}));
+
   always_ff @(posedge input_clk) begin
     i1_data     <= rp_data;
     i1_be       <= rp_be;
     i1_vpn      <= rp_addr[ADDR_BITS-1:12];
     i1_line     <= rp_addr[11:6];
     i1_identity <= {rp_pasid_valid, rp_pasid, rp_rid};
+    i1_rows     <= stream_rows(rp_stream);
   end
 
   // Offset within the line
@@ -134,21 +156,45 @@ module wob_ingress
   // Header queue
   // ======================================================================
 
-  // An empty queue passes the I1 header straight to the lookup
-  assign queue_empty = queue_count == '0;
-  assign head_valid  = !queue_empty || i1_valid;
-  assign head        = queue_empty ? i1_header : queue[read_pointer];
+  // Headers wait here only while the lookup admits none. Ready counts the
+  // queue after this edge and the transfer that may still come, so two
+  // entries hold every header that arrives before it falls. An empty queue
+  // passes the I1 header straight to the lookup.
+  assign queue_empty  = queue_count == '0;
+  assign head_valid   = !queue_empty || i1_valid;
+  assign queue_head  = queue[read_pointer];
+  assign head        = queue_empty ? i1_header : queue_head;
 
   assign {head_owner, head_stream, head_pasid_valid, head_pasid, head_rid, head_vpn, head_line} = head;
+
+  assign queue_stream = queue_head[HEADER_BITS-OWNER_BITS-1 -: STREAM_BITS];
+
+  assign {head_row_high, head_row_low} = queue_empty ? i1_rows : stream_rows(queue_stream);
 
   assign enqueue          = i1_valid && !(queue_empty && head_take);
   assign dequeue          = head_take && !queue_empty;
   assign queue_count_next = queue_count + COUNT_BITS'(enqueue) - COUNT_BITS'(dequeue);
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      queue[write_pointer] <= i1_header;
+  // One clock gate an entry
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic                   written;
+    logic                   entry_clk;
+    logic [HEADER_BITS-1:0] header;
+
+    assign written = enqueue && write_pointer == POINTER_BITS'(entry);
+
+    wob_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (written),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      header <= i1_header;
     end
+
+    assign queue[entry] = header;
   end
 
   always_ff @(posedge clk) begin
@@ -195,7 +241,17 @@ module wob_ingress
     end
   end
 
-  // Ready falls with the reset itself, not at the next edge
-  assign rp_ready = ready_q && rst_n;
+  head_rows_agree : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    head_valid |-> {head_row_high, head_row_low} == stream_rows(head_stream)
+  );
+
+  queue_bounded : assert property (
+    @(posedge clk) disable iff (!rst_n) queue_count <= COUNT_BITS'(QUEUE_DEPTH)
+  );
+
+  // Ready falls with the reset itself, not at the next edge. Its reset copy
+  // is apart from the reset tree, so the gating stays a short path.
+  assign rp_ready = ready_q && ready_rst_n;
 
 endmodule

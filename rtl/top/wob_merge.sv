@@ -7,6 +7,7 @@ module wob_merge
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              credit_rst_n,
 
   // Slice control ports
   input  logic [SLICES-1:0][2:0]            adv_count,
@@ -107,8 +108,11 @@ module wob_merge
   // Fabric credits
   // ======================================================================
 
+  // Credits are reset by the copy that gates iommu_rsp_ready, so they count
+  // from the first edge at which the fabric may return one. The two reset
+  // synchronizers can release a cycle apart.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!credit_rst_n) begin
       credit_returned <= 1'b0;
       credits         <= '0;
     end else begin

@@ -9,11 +9,14 @@ module wob_page_table
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  // Header queue head
+  // Header queue head, with its stream row decoded in two groups
   input  logic                   head_valid,
   output logic                   head_take,
   input  logic [STREAM_BITS-1:0] head_stream,
+  input  logic [7:0]             head_row_high,
+  input  logic [15:0]            head_row_low,
   input  logic [OWNER_BITS-1:0]  head_owner,
   input  logic [VPN_BITS-1:0]    head_vpn,
   input  logic [LINE_BITS-1:0]   head_line,
@@ -72,6 +75,8 @@ module wob_page_table
   logic [63:0]            high_data;
   logic [63:0]            read_word;
   logic                   unused_word;
+  logic [OWNER_BITS-1:0]  head_stored_owner;
+  logic                   head_stored_valid;
 
   // I2
   logic                   i2_valid;
@@ -82,8 +87,11 @@ module wob_page_table
   logic [RID_BITS-1:0]    i2_rid;
   logic [PASID_BITS-1:0]  i2_pasid;
   logic                   i2_pasid_valid;
-  logic [OWNER_BITS-1:0]  i2_stored_owner;
-  logic                   i2_stored_valid;
+  logic                   i2_owner_match;
+  logic                   i2_near_stream;
+  logic                   i2_near_page;
+  logic                   i2_far_stream;
+  logic                   i2_far_page;
 
   // I3
   logic                   i3_valid;
@@ -103,8 +111,6 @@ module wob_page_table
   logic                   i4_new_slot;
   logic [SLOT_BITS-1:0]   i4_slot;
   logic [STREAM_BITS-1:0] i4_stream;
-  logic [OWNER_BITS-1:0]  i4_owner;
-  logic [VPN_BITS-1:0]    i4_vpn;
   logic [LINE_BITS-1:0]   i4_line;
   logic [RID_BITS-1:0]    i4_rid;
   logic [PASID_BITS-1:0]  i4_pasid;
@@ -163,17 +169,38 @@ module wob_page_table
     .wr_data (entry_word)
   );
 
-  always_ff @(posedge clk) begin
-    if (entry_write) begin
-      owner_tag[i3_stream] <= i3_owner;
+  // Owner tags and valid bits, one clock gate a row. The gate also opens
+  // during reset to clear the valid bit.
+  for (genvar row = 0; row < STREAMS; row++) begin : g_owner
+    logic                  row_clk;
+    logic [OWNER_BITS-1:0] tag;
+    logic                  valid;
+
+    wob_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (!rst_n || (entry_write && i3_stream == STREAM_BITS'(row))),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      tag   <= i3_owner;
+      valid <= rst_n;
     end
+
+    assign owner_tag[row]   = tag;
+    assign entry_valid[row] = valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else if (entry_write) begin
-      entry_valid[i3_stream] <= 1'b1;
+  // Owner read, an AND-OR over the rows
+  always_comb begin
+    head_stored_owner = '0;
+    head_stored_valid = 1'b0;
+    for (int row = 0; row < STREAMS; row++) begin
+      if (head_row_high[row / 16] && head_row_low[row % 16]) begin
+        head_stored_owner = head_stored_owner | owner_tag[row];
+        head_stored_valid = head_stored_valid | entry_valid[row];
+      end
     end
   end
 
@@ -197,8 +224,11 @@ module wob_page_table
     i2_rid          <= head_rid;
     i2_pasid        <= head_pasid;
     i2_pasid_valid  <= head_pasid_valid;
-    i2_stored_owner <= owner_tag[head_stream];
-    i2_stored_valid <= entry_valid[head_stream];
+    i2_owner_match  <= head_stored_valid && head_stored_owner == head_owner;
+    i2_near_stream  <= i2_stream == head_stream;
+    i2_near_page    <= i2_owner == head_owner && i2_vpn == head_vpn;
+    i2_far_stream   <= i3_stream == head_stream;
+    i2_far_page     <= i3_owner == head_owner && i3_vpn == head_vpn;
   end
 
   // ======================================================================
@@ -215,25 +245,21 @@ module wob_page_table
   assign near_slot    = i3_slot;
   assign far_slot     = i4_slot;
 
-  // Updates one and two headers ahead have not reached the entry yet
-  assign near_forward = i3_valid && i3_stream == i2_stream;
-  assign far_forward  = i4_valid && i4_stream == i2_stream;
+  // Updates one and two headers ahead have not reached the entry yet. The
+  // headers that are in I3 and I4 now were in I2 and I3 when this one was
+  // admitted, so their streams and pages were compared then.
+  assign near_forward = i3_valid && i2_near_stream;
+  assign far_forward  = i4_valid && i2_far_stream;
 
   // A slot that the header in I3 is taking still shows its old owner
-  assign stored_hit = i2_stored_valid
-                   && i2_stored_owner == i2_owner
+  assign stored_hit = i2_owner_match
                    && stored_vpn == i2_vpn
                    && check_usable
                    && !(i3_valid && !i3_hit && i3_slot == stored_slot);
 
   // A slot taken in I3 is new and always usable
-  assign near_hit = i3_owner == i2_owner
-                 && i3_vpn == i2_vpn
-                 && (!i3_hit || near_hittable);
-
-  assign far_hit = i4_owner == i2_owner
-                && i4_vpn == i2_vpn
-                && far_hittable;
+  assign near_hit = i2_near_page && (!i3_hit || near_hittable);
+  assign far_hit  = i2_far_page && far_hittable;
 
   always_comb begin
     if (near_forward) begin
@@ -306,8 +332,6 @@ module wob_page_table
     i4_new_slot    <= !i3_hit;
     i4_slot        <= i3_slot;
     i4_stream      <= i3_stream;
-    i4_owner       <= i3_owner;
-    i4_vpn         <= i3_vpn;
     i4_line        <= i3_line;
     i4_rid         <= i3_rid;
     i4_pasid       <= i3_pasid;

@@ -7,6 +7,7 @@ module wob_slot_manager
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [15:0]            age_limit,
 
   // Lookup checks
@@ -51,14 +52,38 @@ module wob_slot_manager
   localparam int TICK_BITS  = 7;
   localparam int STAMP_BITS = TIME_BITS - TICK_BITS;
   localparam int PAIR_BITS  = SLOT_BITS - 1;
+  localparam int HIGH_BITS  = 3;
+  localparam int LOW_BITS   = SLOT_BITS - HIGH_BITS;
 
-  // Slot states
-  localparam logic [2:0] FREE  = 3'd0;
-  localparam logic [2:0] ALLOC = 3'd1;
-  localparam logic [2:0] WAIT  = 3'd2;
-  localparam logic [2:0] READY = 3'd3;
-  localparam logic [2:0] FAULT = 3'd4;
-  localparam logic [2:0] AGED  = 3'd5;
+  // Slot states, encoded so that bit 2 is clear exactly in the hittable ones
+  localparam logic [2:0] ALLOC = 3'b000;
+  localparam logic [2:0] WAIT  = 3'b001;
+  localparam logic [2:0] READY = 3'b010;
+  localparam logic [2:0] FREE  = 3'b100;
+  localparam logic [2:0] FAULT = 3'b110;
+  localparam logic [2:0] AGED  = 3'b111;
+
+  // Slot selects, decoded in two groups. The upper index bits select a
+  // group only when the event is valid.
+  localparam int HIGHS = 1 << HIGH_BITS;
+  localparam int LOWS  = 1 << LOW_BITS;
+
+  typedef struct packed {
+    logic [HIGHS-1:0] high;
+    logic [LOWS-1:0]  low;
+  } select_t;
+
+  function automatic select_t decode(input logic valid, input logic [SLOT_BITS-1:0] slot);
+    select_t select;
+    select = '0;
+    select.high[slot[SLOT_BITS-1 -: HIGH_BITS]] = valid;
+    select.low[slot[LOW_BITS-1:0]]              = 1'b1;
+    return select;
+  endfunction
+
+  function automatic logic selected(input select_t select, input int slot);
+    return select.high[slot / LOWS] && select.low[slot % LOWS];
+  endfunction
 
   logic [2:0]             state         [SLOTS];
   logic [STREAM_BITS-1:0] owner_stream  [SLOTS];
@@ -67,10 +92,27 @@ module wob_slot_manager
   logic [SLOT_BITS-1:0]   next_slot     [SLOTS];
   logic [SLOT_BITS-1:0]   previous_slot [SLOTS];
   logic [SLOTS-1:0]       hittable;
-  logic [SLOTS-1:0]       idle;
+  logic [SLOTS-1:0]       waiting;
 
   logic                   released;
   logic [SLOT_BITS-1:0]   released_slot;
+
+  // Decoded slot numbers
+  select_t                apply_select;
+  select_t                release_select;
+  select_t                wake_select;
+  select_t                sent_select;
+  select_t                next_remove_select;
+  select_t                next_append_select;
+  select_t                previous_remove_select;
+  select_t                previous_append_select;
+
+  // Shared reference counts
+  logic [REF_BITS-1:0]    apply_references;
+  logic [REF_BITS-1:0]    apply_count;
+  logic [REF_BITS-1:0]    release_references;
+  logic [REF_BITS-1:0]    release_count;
+  logic                   apply_idle;
 
   logic [SLOT_BITS:0]     fresh_next;
   logic [SLOT_BITS-1:0]   head;
@@ -79,32 +121,42 @@ module wob_slot_manager
 
   logic                   remove;
   logic                   append;
+  logic                   link_append;
   logic [SLOT_BITS-1:0]   prior;
   logic [SLOT_BITS-1:0]   following;
   logic                   remove_head;
   logic                   remove_tail;
   logic [SLOT_BITS:0]     count_after;
+  logic [SLOT_BITS:0]     count_less;
+  logic [SLOT_BITS:0]     count_more;
   logic [SLOT_BITS-1:0]   head_after;
   logic [SLOT_BITS-1:0]   tail_after;
 
-  logic [TIME_BITS-1:0]   now;
+  logic [STAMP_BITS-1:0]  tick;
+  logic [TICK_BITS-1:0]   phase;
+  logic                   phase_full;
   logic [TIME_BITS-1:0]   age_bound;
   logic [PAIR_BITS-1:0]   sweep_pair;
+  logic [PAIR_BITS-1:0]   read_pair;
+  logic [STAMP_BITS-1:0]  read_stamp [2];
+  logic [1:0]             read_ready;
   logic [1:0]             aged;
+  logic [PAIR_BITS-1:0]   swept_pair;
+  logic [1:0]             swept_aged;
 
   // ======================================================================
   // Slot views
   // ======================================================================
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_view
-    assign hittable[slot] = state[slot] == ALLOC || state[slot] == WAIT || state[slot] == READY;
-    assign idle[slot]     = state[slot] != FREE && references[slot] == '0;
+    assign hittable[slot] = !state[slot][2];
+    assign waiting[slot]  = state[slot] == WAIT;
   end
 
   assign check_usable     = hittable[check_slot] && owner_stream[check_slot] == check_stream;
   assign near_hittable    = hittable[near_slot];
   assign far_hittable     = hittable[far_slot];
-  assign response_waiting = state[response_slot] == WAIT;
+  assign response_waiting = waiting[response_slot];
 
   // ======================================================================
   // Miss candidates
@@ -152,38 +204,97 @@ module wob_slot_manager
   end
 
   // ======================================================================
+  // Reference counts
+  // ======================================================================
+
+  // Only the applied slot and the released slot change in a cycle, so one
+  // incrementer and one decrementer serve all slots. Both give zero during
+  // reset, when every count is clocked.
+  assign apply_references   = references[apply_slot];
+  assign apply_count        = rst_n ? apply_references + 1'b1 : '0;
+  assign release_references = references[released_slot];
+  assign release_count      = rst_n ? release_references - 1'b1 : '0;
+
+  // Slots are taken in number order, so the FREE ones are those from
+  // fresh_next up
+  assign apply_idle = {1'b0, apply_slot} < fresh_next && apply_references == '0;
+
+  // Event slots
+  assign apply_select   = decode(apply_valid, apply_slot);
+  assign release_select = decode(released, released_slot);
+  assign wake_select    = decode(wake_valid, wake_slot);
+  assign sent_select    = decode(sent_valid, sent_slot);
+
+  // ======================================================================
   // Idle list
   // ======================================================================
 
   // One removal (a hit on an idle slot, or a miss taking one) and one append
   // (a last release) can meet at an edge. A hit and the last release of the
   // same slot cancel, so that slot is neither removed nor appended.
-  assign remove = apply_valid && (apply_hit ? idle[apply_slot] : !apply_fresh);
+  assign remove = apply_valid && (apply_hit ? apply_idle : !apply_fresh);
   assign append = released
-               && references[released_slot] == REF_BITS'(1)
+               && release_references == REF_BITS'(1)
                && !(apply_valid && apply_slot == released_slot);
 
   assign prior       = previous_slot[apply_slot];
   assign following   = next_slot[apply_slot];
   assign remove_head = remove && apply_slot == head;
   assign remove_tail = remove && apply_slot == tail;
-  assign count_after = list_count - (SLOT_BITS+1)'(remove);
+  assign count_less  = list_count - 1'b1;
+  assign count_more  = list_count + 1'b1;
+  assign count_after = remove ? count_less : list_count;
   assign head_after  = remove_head ? following : head;
   assign tail_after  = remove_tail ? prior : tail;
+  assign link_append = append && count_after != '0;
 
-  always_ff @(posedge clk) begin
-    if (remove && !remove_head) begin
-      next_slot[prior] <= following;
+  assign next_remove_select     = decode(remove && !remove_head, prior);
+  assign next_append_select     = decode(link_append, tail_after);
+  assign previous_remove_select = decode(remove && !remove_tail, following);
+  assign previous_append_select = decode(append, released_slot);
+
+  // Each row has its own clock gate, so a row is clocked only when one of
+  // the two link updates of the cycle lands on it. The append wins where
+  // both do.
+  for (genvar row = 0; row < SLOTS; row++) begin : g_link
+    logic                 next_by_remove;
+    logic                 next_by_append;
+    logic                 previous_by_remove;
+    logic                 previous_by_append;
+    logic                 next_clk;
+    logic                 previous_clk;
+    logic [SLOT_BITS-1:0] next;
+    logic [SLOT_BITS-1:0] previous;
+
+    assign next_by_remove     = selected(next_remove_select, row);
+    assign next_by_append     = selected(next_append_select, row);
+    assign previous_by_remove = selected(previous_remove_select, row);
+    assign previous_by_append = selected(previous_append_select, row);
+
+    wob_clock_gate u_next_gate (
+      .clk       (clk),
+      .enable    (next_by_remove || next_by_append),
+      .scan_en   (scan_en),
+      .gated_clk (next_clk)
+    );
+
+    wob_clock_gate u_previous_gate (
+      .clk       (clk),
+      .enable    (previous_by_remove || previous_by_append),
+      .scan_en   (scan_en),
+      .gated_clk (previous_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      next <= next_by_append ? released_slot : following;
     end
-    if (append && count_after != '0) begin
-      next_slot[tail_after] <= released_slot;
+
+    always_ff @(posedge previous_clk) begin
+      previous <= previous_by_append ? tail_after : prior;
     end
-    if (remove && !remove_tail) begin
-      previous_slot[following] <= prior;
-    end
-    if (append) begin
-      previous_slot[released_slot] <= tail_after;
-    end
+
+    assign next_slot[row]     = next;
+    assign previous_slot[row] = previous;
   end
 
   always_ff @(posedge clk) begin
@@ -194,7 +305,7 @@ module wob_slot_manager
     end else begin
       head       <= append && count_after == '0 ? released_slot : head_after;
       tail       <= append ? released_slot : tail_after;
-      list_count <= count_after + (SLOT_BITS+1)'(append);
+      list_count <= remove == append ? list_count : (remove ? count_less : count_more);
     end
   end
 
@@ -202,27 +313,46 @@ module wob_slot_manager
   // Age sweep
   // ======================================================================
 
-  // Stamps count 128-cycle ticks and the sweep visits two slots a cycle. A
-  // slot stops taking hits between AGE_LIMIT + 3 and AGE_LIMIT + 194 cycles
-  // after its response register.
+  // Stamps count 128-cycle ticks and the sweep visits two slots a cycle. The
+  // sweep reads a pair at one edge, compares at the next and applies at the
+  // third, if the slot is still READY by then. A slot stops taking hits
+  // between AGE_LIMIT + 4 and AGE_LIMIT + 195 cycles after its response
+  // register.
   assign age_bound = TIME_BITS'(age_limit) + TIME_BITS'((1 << TICK_BITS) - 1);
 
   for (genvar half = 0; half < 2; half++) begin : g_sweep
     logic [SLOT_BITS-1:0] slot;
     logic [TIME_BITS-1:0] elapsed;
 
-    assign slot    = {sweep_pair, half[0]};
-    assign elapsed = {now[TIME_BITS-1:TICK_BITS] - stamp[slot], now[TICK_BITS-1:0]};
-    assign aged[half] = state[slot] == READY && elapsed > age_bound;
+    assign slot = {sweep_pair, half[0]};
+
+    always_ff @(posedge clk) begin
+      read_stamp[half] <= stamp[slot];
+      read_ready[half] <= state[slot] == READY;
+    end
+
+    assign elapsed    = {tick - read_stamp[half], phase};
+    assign aged[half] = read_ready[half] && elapsed > age_bound;
   end
 
+  // The tick steps when the phase wraps, which a registered flag tells ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now        <= '0;
+      phase      <= '0;
+      tick       <= '0;
+      phase_full <= 1'b0;
       sweep_pair <= '0;
+      read_pair  <= '0;
+      swept_pair <= '0;
+      swept_aged <= '0;
     end else begin
-      now        <= now + 1'b1;
+      phase      <= phase + 1'b1;
+      tick       <= phase_full ? tick + 1'b1 : tick;
+      phase_full <= phase == TICK_BITS'((1 << TICK_BITS) - 2);
       sweep_pair <= sweep_pair + 1'b1;
+      read_pair  <= sweep_pair;
+      swept_pair <= read_pair;
+      swept_aged <= aged;
     end
   end
 
@@ -230,51 +360,100 @@ module wob_slot_manager
   // Slot state
   // ======================================================================
 
-  // Later assignments win. Each event finds the slot in a different state,
-  // except that a miss may take an idle slot that the sweep has just aged.
+  // Each slot has clock gates for its state, its count, its owner and its
+  // stamp. Later events of the state win. Each event finds the slot in a
+  // different state, except that a miss may take an idle slot that the
+  // sweep has just aged.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic taken;
-    logic increment;
-    logic decrement;
+    logic                   applied;
+    logic                   taken;
+    logic                   drained;
+    logic                   counted;
+    logic                   woken;
+    logic                   sent;
+    logic                   expired;
+    logic                   state_clk;
+    logic                   count_clk;
+    logic                   owner_clk;
+    logic                   stamp_clk;
+    logic [2:0]             state_next;
+    logic [2:0]             current;
+    logic [REF_BITS-1:0]    count;
+    logic [STREAM_BITS-1:0] owner;
+    logic [STAMP_BITS-1:0]  response_tick;
 
-    assign taken     = apply_valid && !apply_hit && apply_slot == SLOT_BITS'(slot);
-    assign increment = apply_valid && apply_slot == SLOT_BITS'(slot);
-    assign decrement = released && released_slot == SLOT_BITS'(slot);
+    assign applied = selected(apply_select, slot);
+    assign drained = selected(release_select, slot);
+    assign taken   = applied && !apply_hit;
+    assign counted = applied != drained;
+    assign woken   = selected(wake_select, slot);
+    assign sent    = selected(sent_select, slot);
+    assign expired = swept_aged[slot & 1]
+                  && swept_pair == PAIR_BITS'(slot >> 1)
+                  && state[slot] == READY;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (!rst_n) begin
-        state[slot]      <= FREE;
-        references[slot] <= '0;
+        state_next = FREE;
+      end else if (taken) begin
+        state_next = ALLOC;
+      end else if (sent) begin
+        state_next = WAIT;
+      end else if (woken) begin
+        state_next = wake_fault ? FAULT : READY;
       end else begin
-        if (sweep_pair == PAIR_BITS'(slot >> 1) && aged[slot & 1]) begin
-          state[slot] <= AGED;
-        end
-        if (wake_valid && wake_slot == SLOT_BITS'(slot)) begin
-          state[slot] <= wake_fault ? FAULT : READY;
-        end
-        if (sent_valid && sent_slot == SLOT_BITS'(slot)) begin
-          state[slot] <= WAIT;
-        end
-        if (taken) begin
-          state[slot] <= ALLOC;
-        end
-        if (increment && !decrement) begin
-          references[slot] <= references[slot] + 1'b1;
-        end
-        if (decrement && !increment) begin
-          references[slot] <= references[slot] - 1'b1;
-        end
+        state_next = AGED;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (taken) begin
-        owner_stream[slot] <= apply_stream;
-      end
-      if (wake_valid && wake_slot == SLOT_BITS'(slot)) begin
-        stamp[slot] <= now[TIME_BITS-1:TICK_BITS];
-      end
+    wob_clock_gate u_state_gate (
+      .clk       (clk),
+      .enable    (!rst_n || taken || sent || woken || expired),
+      .scan_en   (scan_en),
+      .gated_clk (state_clk)
+    );
+
+    wob_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (!rst_n || counted),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    wob_clock_gate u_owner_gate (
+      .clk       (clk),
+      .enable    (taken),
+      .scan_en   (scan_en),
+      .gated_clk (owner_clk)
+    );
+
+    wob_clock_gate u_stamp_gate (
+      .clk       (clk),
+      .enable    (woken),
+      .scan_en   (scan_en),
+      .gated_clk (stamp_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      current <= state_next;
     end
+
+    always_ff @(posedge count_clk) begin
+      count <= applied ? apply_count : release_count;
+    end
+
+    always_ff @(posedge owner_clk) begin
+      owner <= apply_stream;
+    end
+
+    always_ff @(posedge stamp_clk) begin
+      response_tick <= tick;
+    end
+
+    assign state[slot]        = current;
+    assign references[slot]   = count;
+    assign owner_stream[slot] = owner;
+    assign stamp[slot]        = response_tick;
   end
 
   // ======================================================================
@@ -288,12 +467,12 @@ module wob_slot_manager
 
   taken_slot_idle : assert property (
     @(posedge clk) disable iff (!rst_n)
-    apply_valid && !apply_hit && !apply_fresh |-> idle[apply_slot] && apply_slot == head
+    apply_valid && !apply_hit && !apply_fresh |-> apply_idle && apply_slot == head
   );
 
   release_held : assert property (
     @(posedge clk) disable iff (!rst_n)
-    released |-> references[released_slot] != '0
+    released |-> release_references != '0
   );
 
   release_translated : assert property (
