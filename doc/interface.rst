@@ -311,7 +311,9 @@ No.  Case                                                Outcome
      stream window.
 5    A stream is popped and appended in one cycle.       Both take effect and the order is kept.
 6    An idle slot is reallocated while a header that     The hit takes the reference and the
-     hit it is in the lookup.                            reallocation takes another slot.
+     hit it is in the lookup.                            reallocation takes another slot. A younger header
+                                                         that reads an entry whose slot an older header has
+                                                         just taken misses.
 7    Two identities share a stream and write the same    Each reuses the slot only if its own owner tag
      page.                                               matches, so the second misses and re-requests.
 8    A response comes for a slot that is not waiting.    Dropped, counted in ``STRAY_RESPONSES``.

@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------
+# Makefile  Build, check and sign-off targets of Godetia-WOB
+# ----------------------------------------------------------------------
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/wob/wob.mk
+include murphi/model.mk
+
+PYTHON ?= python3
+LEVELS  = wob_slice wob
+
+.PHONY: help ci ci-function ci-early ci-tests signoff
+
+help:
+	@echo "make ci        checks run on every landing"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make model     protocol models (outside CI)"
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+ci: ci-tests ci-function ci-flow ci-early
+	@echo "ci: all steps passed"
+
+ci-tests:
+	$(PYTHON) -m pytest -q tests
+
+ci-function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	done
+
+ci-early: build/wob_slice/global.def
+	signoff run signoff/wob_slice.toml --early build/wob_slice/global.def --out build/signoff/wob_slice.early
+	signoff run signoff/wob.toml --early $(WOB_NETLIST) --out build/signoff/wob.early
