@@ -20,6 +20,9 @@ SYNTH_INPUTS = $(TOOLS_DIR)/synth.tcl
 LAYOUT = laypnr -threads $(FLOW_THREADS) -no_splash -no_init -exit
 LAYOUT_INPUTS = $(TOOLS_DIR)/tools.mk
 
+# The tree builder trades skew for slack unless a skew limit bounds it
+export CLOCK_TREE_OPTIONS = -max_skew 20
+
 # ======================================================================
 # Equivalence
 # ======================================================================
