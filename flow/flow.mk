@@ -24,7 +24,12 @@ export SLOW_LIBS = $(foreach vt,$(VT_FLAVORS), \
   $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+export FAST_LIBS    = $(subst _SS_,_FF_,$(SLOW_LIBS))
+export TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 export RC_TCL     = $(PLATFORM_DIR)/setRC.tcl
+export PLATFORM_DIR
+CELL_GDS    = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Pictures come from the open layout viewer, which reads DEF
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
@@ -53,6 +58,15 @@ export RTL_INCLUDE = rtl/common
 
 export SDC_FILE = $(wildcard constraints/$(DESIGN).sdc)
 SDC_INPUTS = $(SDC_FILE) $(wildcard constraints/*.tcl)
+
+# The final database comes from the ECO stage where a level has one
+export FINISH_SOURCE = $(if $(wildcard flow/$(DESIGN)/eco.tcl),eco,route)
+
+VIEW_DIR = $(BUILD)/views
+VIEWS    = $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,slow fast typical,$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_LIBS_slow    = $(SLOW_LIBS)
+VIEW_LIBS_fast    = $(FAST_LIBS)
+VIEW_LIBS_typical = $(TYPICAL_LIBS)
 
 SCAN_ENABLE  = scan_en
 SCAN_OUTPUTS = scan_out
@@ -87,6 +101,12 @@ $(eval $(call content_key,pdn,$(BUILD)/floorplan.def $(FLOW_LIB) $(SETUP) flow/$
 $(eval $(call content_key,scan,$(BUILD)/pdn.def $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/scan.tcl $(SCAN_TCL)))
 $(eval $(call content_key,global,$(BUILD)/scan.def $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/global.tcl $(SCAN_TCL)))
 $(eval $(call content_key,place,$(BUILD)/global.def $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/place.tcl))
+$(eval $(call content_key,clock,$(BUILD)/place.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/clock.tcl $(LAYOUT_INPUTS)))
+$(eval $(call content_key,route,$(BUILD)/clock.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/route.tcl $(LAYOUT_INPUTS)))
+$(eval $(call content_key,eco,$(BUILD)/route.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/eco.tcl $(LAYOUT_INPUTS)))
+$(eval $(call content_key,finish,$(BUILD)/$(FINISH_SOURCE).def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/finish.tcl $(LAYOUT_INPUTS)))
+$(eval $(call content_key,gds,$(BUILD)/final.def scripts/gds_merge.py))
+$(eval $(call content_key,views,$(BUILD)/final.def $(BUILD)/final.spef $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/views.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,equivalence,$(BUILD)/global.noscan.v $(RTL_FILES) $(EQUIV_INPUTS)))
 
 $(BUILD):
@@ -94,7 +114,7 @@ $(BUILD):
 
 FORCE:
 
-.PHONY: FORCE synth floorplan pdn scan global place equivalence ci-flow flow-clean
+.PHONY: FORCE synth floorplan pdn scan global place clock route eco finish gds views level-checks picture equivalence ci-flow flow-clean
 
 # ======================================================================
 # Stages
@@ -106,6 +126,12 @@ pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 global: $(BUILD)/global.odb
 place: $(BUILD)/place.odb
+clock: $(BUILD)/clock.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.odb $(BUILD)/synth.v gds views
+gds: $(BUILD)/final.gds
+views: $(VIEWS)
 equivalence: $(BUILD)/equivalence.pass
 
 $(NETLIST): $(BUILD)/synth.key
@@ -118,7 +144,7 @@ $(NETLIST): $(BUILD)/synth.key
 # $(call layout_stage,STAGE)
 define layout_stage
 	$(LAYOUT) flow/$(DESIGN)/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
-	@grep -h "^OUTLINE\|^TIMING\|^SCAN" $(BUILD)/$(1).log || true
+	@grep -h "^OUTLINE\|^TIMING\|^SCAN\|^CLOCK\|^ROUTE" $(BUILD)/$(1).log || true
 endef
 
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.key
@@ -136,10 +162,66 @@ $(BUILD)/global.odb $(BUILD)/global.def $(BUILD)/global.v $(BUILD)/global.noscan
 $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.key
 	$(call layout_stage,place)
 
+$(BUILD)/clock.odb $(BUILD)/clock.def &: $(BUILD)/clock.key
+	$(call layout_stage,clock)
+
+$(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.key
+	$(call layout_stage,route)
+
+$(BUILD)/eco.odb $(BUILD)/eco.def &: $(BUILD)/eco.key
+	$(call layout_stage,eco)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.clock.tsv &: $(BUILD)/finish.key
+	$(call layout_stage,finish)
+
+# Sign-off takes the synthesized netlist under the level's own name
+$(BUILD)/synth.v: $(NETLIST)
+	cp $< $@
+
+# The register files have no layout of their own and stay empty cells
+$(BUILD)/final.gds: $(BUILD)/gds.key
+	klayout -zz -r scripts/gds_merge.py -rd def=$(BUILD)/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd allow_empty='$(subst $(space),|,$(MACRO_NAMES_$(DESIGN)))' > $(BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds.log; rm -f $@; exit 1; }
+	@grep -h "^GDS" $(BUILD)/gds.log
+
+# Each corner's view in a session of its own
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/views.key
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(VIEW_LIBS_$*)" $(LAYOUT) flow/$(DESIGN)/views.tcl \
+	  > $(VIEW_DIR)/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib
+
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key
 	rm -f $@
 	$(call EQUIVALENCE,$(BUILD)/equivalence,$(BUILD)/global.noscan.v,$(SYNTH_DIR)/stages)
 	touch $@
+
+# The layout tool draws no pictures, so the open viewer takes the DEF
+picture: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/$(DESIGN)/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ $(DRAW) flow/$(DESIGN)/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# ======================================================================
+# Own checks
+# ======================================================================
+
+# Targets that sign-off does not measure at this level: the slice's share
+# (350 ps) of the top's 600 ps insertion, the specification's skew, its
+# limit on low clock trunks and its SLVT share.
+CLOCK_LIMITS = --max-insertion 350 --max-skew 100 --max-low-share 10
+SLVT_LIMIT   = --max-slvt 28
+
+level-checks: $(BUILD)/final.def $(BUILD)/final.clock.tsv
+	python3 scripts/clock_report.py --arrivals $(BUILD)/final.clock.tsv --def $(BUILD)/final.def \
+	  $(CLOCK_LIMITS) > $(BUILD)/clock_report.txt || { cat $(BUILD)/clock_report.txt; exit 1; }
+	python3 scripts/vt_share.py $(BUILD)/final.def $(SLVT_LIMIT) > $(BUILD)/vt_share.txt \
+	  || { cat $(BUILD)/vt_share.txt; exit 1; }
+	@cat $(BUILD)/clock_report.txt $(BUILD)/vt_share.txt
 
 # ======================================================================
 # Continuous integration
@@ -151,4 +233,5 @@ ci-flow: $(BUILD)/global.odb $(BUILD)/equivalence.pass
 	  --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 flow-clean:
-	rm -rf $(BUILD)/*.key $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(SYNTH_DIR) $(BUILD)/equivalence*
+	rm -rf $(BUILD)/*.key $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(SYNTH_DIR) $(BUILD)/equivalence* \
+	  $(BUILD)/final.* $(BUILD)/synth.v $(VIEW_DIR)

@@ -37,6 +37,32 @@ proc read_kit_timing {} {
   }
 }
 
+# Tool options that the flow passes on unread, from the tool layer
+proc tool_options { name } {
+  if { [info exists ::env($name)] } { return [string trim $::env($name)] }
+  return {}
+}
+
+# Slow and fast corners in one session, for repair after the clock tree.
+# The register files have one typical view, which serves both corners.
+proc read_corner_timing {} {
+  define_corners slow fast
+  foreach corner { slow fast } {
+    set libs [flow_setting [string toupper $corner]_LIBS]
+    foreach lib [concat $libs [flow_setting MACRO_SLOW_LIBS]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_stage_corners { stage } {
+  read_corner_timing
+  read_db [stage_file $stage odb]
+  read_constraints [flow_setting SDC_FILE]
+  source [flow_setting RC_TCL]
+  set_dont_use [flow_setting DONT_USE_CELLS]
+}
+
 proc load_stage { stage } {
   read_kit_timing
   read_db [stage_file $stage odb]
@@ -226,9 +252,9 @@ proc macros_of { master_name } {
 }
 
 # Stands a list of macros in a column from bottom to top, spread evenly
-# over the height between low and high, at the manufacturing grid and on
-# row boundaries.
-proc place_macro_column { insts x low high orientation row_height } {
+# over the height between low and high, with each origin on a multiple of
+# grid (rows and pin tracks both).
+proc place_macro_column { insts x low high orientation grid } {
   set count [llength $insts]
   if { $count == 0 } { return }
   set height [ord::dbu_to_microns [[[lindex $insts 0] getMaster] getHeight]]
@@ -237,7 +263,7 @@ proc place_macro_column { insts x low high orientation row_height } {
   set index 0
   foreach inst $insts {
     set y [expr { $low + $gap / 2 + $index * ($height + $gap) }]
-    set y [expr { $low + floor(($y - $low) / $row_height) * $row_height }]
+    set y [expr { max(ceil($low / $grid), round($y / $grid)) * $grid }]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     incr index
@@ -342,6 +368,115 @@ proc report_stage_timing { stage } {
   report_design_area
 }
 
+# Setup and hold over every corner loaded, with the SLVT share.
+proc report_corner_timing { stage } {
+  set report [file join $::build_dir $stage.timing.rpt]
+  report_checks -path_delay max -group_path_count 20 -fields { slew capacitance fanout } \
+    -format full_clock_expanded > $report
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded >> $report
+  report_clock_skew >> $report
+  set wns  [sta::worst_slack -max]
+  set tns  [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
+  lassign [cell_mix] cells slvt
+  set line [format "%-10s WNS %8.1f ps  TNS %10.1f ps  hold %7.1f ps  cells %6d  SLVT %4.1f%%" \
+    $stage $wns $tns $hold $cells $slvt]
+  puts "TIMING $line"
+  set out [open [file join $::build_dir $stage.timing.txt] w]
+  puts $out $line
+  close $out
+  report_design_area
+}
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# Nets of the clock tree from a port through buffers, stopping at clock
+# gates, and the ones among them that reach register clock pins.
+proc ungated_leaf_nets { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set queue [list $net]
+  set leaves {}
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        foreach out [$inst getITerms] {
+          if { [$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL" } { lappend queue [$out getNet] }
+        }
+      } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* $master] } {
+        incr sinks
+      }
+    }
+    if { $sinks } { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } { return $iterm }
+  }
+  return NULL
+}
+
+proc iterm_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Hangs each macro's clock pins on a buffer of its own, a sibling of the
+# nearest leaf buffer of the ungated tree, so the macro is clocked with the
+# registers around it. The buffer is given, because the macros' clock pins
+# load it far more than a leaf's registers do.
+proc hang_macro_clocks { port insts pins buffer_master } {
+  set block [ord::get_db_block]
+  set drivers [lmap net [ungated_leaf_nets $port] { net_driver $net }]
+  if { ![llength $drivers] } { flow_fail "the clock tree of $port has no leaf buffers" }
+  set index 0
+  foreach inst $insts {
+    set clock_pin [$inst findITerm [lindex $pins 0]]
+    lassign [iterm_center $clock_pin] x y
+    set best {}
+    foreach driver $drivers {
+      lassign [iterm_center $driver] dx dy
+      set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+      if { $best eq "" || $distance < [lindex $best 0] } { set best [list $distance $driver] }
+    }
+    set leaf_buffer [[lindex $best 1] getInst]
+    set parent ""
+    foreach iterm [$leaf_buffer getITerms] {
+      if { [$iterm getIoType] eq "INPUT" } { set parent [$iterm getNet] }
+    }
+    foreach pin $pins { [$inst findITerm $pin] connect $parent }
+    set toward [expr { $x < [lindex [iterm_center [lindex $best 1]] 0] ? 1.5 : -1.5 }]
+    insert_buffer -buffer_cell $buffer_master \
+      -load_pins [lmap pin $pins { get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin }] \
+      -location [list [expr { [ord::dbu_to_microns $x] + $toward }] [ord::dbu_to_microns $y]] \
+      -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
+    incr index
+  }
+  return $index
+}
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+# Markers in a report of the router's checker, one "violation type" each
+proc count_markers { report } {
+  if { ![file exists $report] } { flow_fail "no router report $report" }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
 # ======================================================================
 # Power grid
 # ======================================================================
@@ -369,13 +504,13 @@ proc write_netlist_without { file port_base } {
   write_verilog -remove_cells [flow_setting NETLIST_SKIP_CELLS] $file
 }
 
-# Placed standard cells, taps aside, and the share of them in SLVT.
+# Placed standard cells, taps and fill aside, and the share of them in SLVT.
 proc cell_mix {} {
   set cells 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || [string match TAPCELL* [$master getName]] } { continue }
+    if { [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } { continue }
     incr cells
     if { [string match *_SL [$master getName]] } { incr slvt }
   }

@@ -62,9 +62,9 @@ foreach { west east } $srams {
 set sram_width [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
 set core_low   $core_margin
 set core_high  [expr { $core_margin + $core_height }]
-place_macro_column $west_srams $core_margin $core_low $core_high MY $row_height
+place_macro_column $west_srams $core_margin $core_low $core_high MY $sram_grid
 place_macro_column $east_srams [expr { $core_margin + $core_width - $sram_width }] \
-  $core_low $core_high R0 $row_height
+  $core_low $core_high R0 $sram_grid
 add_macro_keepouts $srams $sram_halo_x $sram_halo_y
 check_macros
 

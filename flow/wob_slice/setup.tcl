@@ -29,6 +29,9 @@ set top_channel      12.0
 set sram_master      fakeregfile_128x64
 set sram_halo_x      1.08
 set sram_halo_y      0.54
+# SRAM origins sit on the least common multiple of the row height and the
+# M4 track pitch, so that their M4 pins lie on tracks, which the router needs.
+set sram_grid        2.160
 set tap_master       TAPCELL_ASAP7_75t_R
 set tap_distance     25
 
@@ -64,3 +67,4 @@ set place_density    0.62
 set slew_margin      10
 set cap_margin       10
 set setup_margin     0
+set hold_margin      5
