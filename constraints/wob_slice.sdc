@@ -36,10 +36,9 @@ set_clock_uncertainty -hold  8                   [get_clocks core_clk]
 # Test control
 # ======================================================================
 
-# Scan enable and test mode are static. They are held low in the
+# Scan enable is static. It is held low in the
 # functional modes and high in shift, so each mode times its own paths.
 set_case_analysis $shifting [get_ports scan_en]
-set_case_analysis $shifting [get_ports test_mode]
 
 # ======================================================================
 # Electrical

@@ -379,7 +379,6 @@ Port                          Dir   Width  Function
 ``slot_fault``                out   1      the slot faulted
 ``free_entry``                out   1      one entry freed this cycle
 ``scan_en``                   in    1      scan shift enable
-``test_mode``                 in    1      test mode
 ``scan_in``                   in    8      chain inputs
 ``scan_out``                  out   8      chain outputs
 ============================  ====  =====  =====================================================

@@ -41,7 +41,7 @@ model = ["macros/fakeregfile_64x64.v"]
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after the floorplan"

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set extraction_rules [file join [flow_setting PLATFORM_DIR] rcx_patterns.rules]
 set route_low_layer  M2
 set route_high_layer [lindex [split $signal_layers -] end]
-set case_ports       {scan_en test_mode}
+set case_ports       {scan_en}
 
 load_stage_corners route
 set ::clock_tree_built 1

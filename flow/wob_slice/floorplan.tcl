@@ -97,7 +97,7 @@ set die_middle [expr { $die_width / 2 }]
 place_pin -pin_name clk -layer $north_layer -location [list $die_middle 0] -force_to_die_boundary
 
 set north_ports {}
-foreach pattern {wake_* grant adv_count* slot_* free_entry rst_n test_mode scan_en scan_in* scan_out*} {
+foreach pattern {wake_* grant adv_count* slot_* free_entry rst_n scan_en scan_in* scan_out*} {
   lappend north_ports {*}[bus_ports $pattern]
 }
 place_row_pins north $north_layer $north_ports \

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set case_ports {scan_en test_mode}
+set case_ports {scan_en}
 
 load_stage global
 estimate_parasitics -placement

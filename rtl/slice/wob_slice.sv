@@ -56,7 +56,6 @@ module wob_slice
   output logic                  free_entry,
 
   input  logic                  scan_en,
-  input  logic                  test_mode,
   input  logic [7:0]            scan_in,
   output logic [7:0]            scan_out
 );

@@ -447,7 +447,6 @@ module wob
     .slot_fault          (slot_fault[0]),
     .free_entry          (free_entry[0]),
     .scan_en             (scan_en),
-    .test_mode           (test_mode),
     .scan_in             (chain[0]),
     .scan_out            (chain[1])
   );
@@ -499,7 +498,6 @@ module wob
     .slot_fault          (slot_fault[1]),
     .free_entry          (free_entry[1]),
     .scan_en             (scan_en),
-    .test_mode           (test_mode),
     .scan_in             (chain[1]),
     .scan_out            (chain[2])
   );
@@ -551,7 +549,6 @@ module wob
     .slot_fault          (slot_fault[2]),
     .free_entry          (free_entry[2]),
     .scan_en             (scan_en),
-    .test_mode           (test_mode),
     .scan_in             (chain[2]),
     .scan_out            (chain[3])
   );
@@ -603,7 +600,6 @@ module wob
     .slot_fault          (slot_fault[3]),
     .free_entry          (free_entry[3]),
     .scan_en             (scan_en),
-    .test_mode           (test_mode),
     .scan_in             (chain[3]),
     .scan_out            (chain[4])
   );
