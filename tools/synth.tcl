@@ -33,10 +33,12 @@ set_register_policy keep
 set_keep_registers
 set_clock_gating -off
 # Hierarchy
-# A level whose units are fenced keeps them as modules, optimised across
-# their borders, so that every cell still carries its unit's name.
+# A level whose units are fenced keeps them as modules with the ports of
+# the RTL. Optimising across the borders turned the 75 signals between the
+# page table and the slot manager into 2,053, which then had to go round a
+# slice between their channels.
 if { [setting SYNTH_KEEP_UNITS 0] } {
-  set_keep_hierarchy -all -across
+  set_keep_hierarchy -all -in_place
 }
 
 read_rtl -top $design -include [setting RTL_INCLUDE .] -ignore_assertions \
