@@ -108,29 +108,100 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Unit fences
 # ======================================================================
 
-# The four units of the inner channels are fenced by instance name. The
-# IOMMU port and merge stay free: their pins and the slices' north edges
-# draw them into the north and east channels, which also keep room for the
-# cells of no unit. Only registers keep their module's name in a flat
-# netlist, and the rest follow them by their wires.
+proc boxes_overlap { a b } {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr { $ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2 }]
+}
+
+# Placement regions are exclusive to their group during global placement,
+# so a fence is sized to its unit rather than given a whole channel, and
+# the rest of each channel stays open to the unfenced units.
 set block [ord::get_db_block]
-foreach { unit channel_name } $unit_regions {
-  set region [odb::dbRegion_create $block $unit]
-  $region setRegionType INCLUSIVE
-  lassign [lmap value [dict get $channels $channel_name] { ord::microns_to_dbu $value }] x1 y1 x2 y2
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-  set group [odb::dbGroup_create $region $unit]
-  set count 0
+set dbu2  [expr { double([$block getDbUnitsPerMicron]) ** 2 }]
+set die_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
+
+set taken {}
+foreach { unit home side } $unit_fences {
+  set members {}
+  set area 0.0
   foreach inst [$block getInsts] {
-    if { [regexp "^$unit\[./\]" [$inst getName]] } {
-      $group addInst $inst
-      incr count
-    }
+    if { [[$inst getMaster] isBlock] || ![regexp "^$unit\[./\]" [$inst getName]] } { continue }
+    lappend members $inst
+    set area [expr { $area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu2 }]
   }
-  if { $count == 0 } {
+  if { [llength $members] == 0 } {
     flow_fail "unit $unit has no cells"
   }
-  puts [format "OUTLINE fence %-15s %6d cells in %s" $unit $count $channel_name]
+  set need [expr { $area / $fence_utilization }]
+
+  # Home box and the room that its macros and slice halos leave
+  set home_box [dict get $channels $home]
+  lassign $home_box x1 y1 x2 y2
+  set room [expr { ($x2 - $x1 - 2 * $row_halo) * ($y2 - $y1) }]
+  set srams 0
+  foreach sram [macros_of $sram_master] {
+    set sram_box [lmap value [list [[$sram getBBox] xMin] [[$sram getBBox] yMin] \
+      [[$sram getBBox] xMax] [[$sram getBBox] yMax]] { ord::dbu_to_microns $value }]
+    if { [boxes_overlap $sram_box $home_box] } {
+      lassign $sram_box sx1 sy1 sx2 sy2
+      set room [expr { $room - ($x2 - $x1) * ($sy2 - $sy1 + 2 * $sram_halo) }]
+      incr srams
+    }
+  }
+
+  # A small unit without macros takes only the length that it needs, at
+  # the end of its channel that faces its spill side.
+  if { $need < $room && $srams == 0 } {
+    set length [expr { $need / ($x2 - $x1 - 2 * $row_halo) }]
+    if { $side eq "north" } {
+      set y1 [expr { $y2 - $length }]
+    } else {
+      set y2 [expr { $y1 + $length }]
+    }
+    set room $need
+  }
+  set boxes [list [list $x1 $y1 $x2 $y2]]
+
+  # Spill into the north or south channel
+  if { $need > $room } {
+    lassign [dict get $channels $side] - sy1 - sy2
+    set span [expr { ($need - $room) / ($sy2 - $sy1 - $row_halo) }]
+    if { $span > $spill_limit } {
+      puts [format "OUTLINE fence %-15s free, %7.1f um2 of cells need %7.1f um2 against %7.1f um2" \
+        $unit $area $need $room]
+      continue
+    }
+    set middle [expr { ($x1 + $x2) / 2 }]
+    set sx1 [expr { min(max(0.0, $middle - $span / 2), $die_x - $span) }]
+    lappend boxes [list $sx1 $sy1 [expr { $sx1 + $span }] $sy2]
+  }
+
+  set clash {}
+  foreach box $boxes {
+    foreach { other other_box } $taken {
+      if { [boxes_overlap $box $other_box] } { lappend clash $other }
+    }
+  }
+  if { [llength $clash] } {
+    puts [format "OUTLINE fence %-15s free, its span meets %s" $unit [lsort -unique $clash]]
+    continue
+  }
+
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box { ord::microns_to_dbu $value }] bx1 by1 bx2 by2
+    odb::dbBox_create $region $bx1 $by1 $bx2 $by2
+    lappend taken $unit $box
+  }
+  set group [odb::dbGroup_create $region $unit]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "OUTLINE fence %-15s %6d cells, %7.1f um2 at %.0f%% in %s" $unit [llength $members] \
+    $area [expr { 100.0 * $area / max($need, $room) }] \
+    [join [lmap box $boxes { format "{%.1f %.1f %.1f %.1f}" {*}$box }]]]
 }
 
 # ======================================================================

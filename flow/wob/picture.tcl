@@ -10,12 +10,10 @@ foreach lef [concat [flow_setting CELL_LEFS] [flow_setting MACRO_LEFS]] {
 }
 read_def [flow_setting PICTURE_DEF]
 
-# Cells, macros and the upper straps, without the signal wires that hide
-# the channels at this size
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M5 M6 M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-save_image -width 800 [flow_setting PICTURE]
+# Outline, slices, SRAMs and rows only. The viewer runs without a window,
+# where display controls are refused, so the options go to save_image.
+save_image -width 800 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Misc/Instances/Names false} \
+  [flow_setting PICTURE]

@@ -10,12 +10,13 @@ set build_dir [file normalize [flow_setting BUILD_DIR]]
 set_thread_count [flow_setting FLOW_THREADS 4]
 
 # Supplies and layers
-set power_net     VDD
-set ground_net    VSS
-set signal_layers M2-M7
-set clock_layers  M6-M7
-set row_height    0.270
-set site_width    0.054
+set power_net         VDD
+set ground_net        VSS
+set signal_layers     M2-M7
+set clock_layers      M6-M7
+set clock_wire_layers {M6 M7}
+set row_height        0.270
+set site_width        0.054
 
 # Floorplan
 # Slice positions snap to the least common pitch of the routing tracks, so
@@ -31,8 +32,10 @@ set tap_distance  25
 
 # SRAMs
 # The page table's last-page pair stands in the slice 0-1 channel and the
-# merge's physical-page pair in the east channel, both at the north end
-# near the grant and wakeup logic.
+# merge's physical-page pair in the east channel, both at the north end.
+# A pair in the middle of its channel splits the unit's logic in two, and
+# one at the south end of the slice 0-1 channel stretches the loop from
+# the I3 slot register through the slot manager.
 set sram_master   fakeregfile_64x64
 set sram_gap      1.0
 set sram_halo     0.5
@@ -41,12 +44,22 @@ set sram_groups {
   east   u_merge*
 }
 
-# Unit fences for global placement
-set unit_regions {
-  u_ingress       west
-  u_page_table    gap01
-  u_slot_manager  gap12
-  u_csr           gap23
+# Unit fences
+# Each unit is fenced to its home channel and, where the home is too small
+# at fence_utilization, a span of the north or south channel beside it,
+# centred on the home and at most spill_limit wide. A unit that needs more,
+# or whose span would meet another fence, is left to global placement. The
+# ingress queue sits at the north end of its channel, next to the owner
+# tags that it reads. The IOMMU port is left free, so that its response
+# register can stand between the north pins and the slot state it wakes.
+set fence_utilization [flow_setting FENCE_UTILIZATION 0.70]
+set spill_limit       [flow_setting SPILL_LIMIT 200.0]
+set unit_fences {
+  u_page_table    gap01  north
+  u_slot_manager  gap12  south
+  u_ingress       west   north
+  u_csr           gap23  south
+  u_merge         east   north
 }
 
 # Pins
@@ -70,7 +83,7 @@ set m6_m7_cut   {0.080 0.080}
 set m8_m9_cut   {0.114 0.114}
 
 # Placement
-set place_density 0.70
+set place_density 0.60
 set slew_margin   10
 set cap_margin    10
 
@@ -136,6 +149,46 @@ proc report_channel_utilization {} {
     set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
     puts [format "%-8s %10.1f %10.1f %8d %6.1f%%" $name [expr {$room / $dbu2}] \
       [expr {$area / $dbu2}] $count [expr {100.0 * $area / $room}]]
+  }
+}
+
+# Cells of each unit by channel, as a share of the unit's own area
+proc report_unit_channels {} {
+  set block [ord::get_db_block]
+  set channels [channel_boxes]
+  set names [dict keys $channels]
+  set area [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isFiller] } { continue }
+    if { ![regexp {^(u_[a-z_]+)[./]} [$inst getName] -> unit] || [string match u_slice* $unit] } {
+      set unit top
+    }
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set where other
+    dict for { name channel } $channels {
+      lassign $channel x1 y1 x2 y2
+      if { $x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2 } {
+        set where $name
+        break
+      }
+    }
+    dict incr area $unit,total [expr { [$box dx] * [$box dy] }]
+    dict incr area $unit,$where [expr { [$box dx] * [$box dy] }]
+  }
+  set units [lsort -unique [lmap key [dict keys $area] { lindex [split $key ,] 0 }]]
+  puts [format "%-16s %9s %s" unit area_um2 [join [lmap name $names { format %6s $name }] ""]]
+  set dbu2 [expr { double([$block getDbUnitsPerMicron]) ** 2 }]
+  foreach unit $units {
+    set total [dict get $area $unit,total]
+    set row [format "%-16s %9.1f " $unit [expr { $total / $dbu2 }]]
+    foreach name $names {
+      set part [expr { [dict exists $area $unit,$name] ? [dict get $area $unit,$name] : 0 }]
+      append row [format "%5.0f%%" [expr { 100.0 * $part / $total }]]
+    }
+    puts $row
   }
 }
 

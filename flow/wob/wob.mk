@@ -36,18 +36,20 @@ WOB_ENV = DESIGN=wob BUILD_DIR=$(WOB_BUILD) SYNTH_DIR=$(WOB_SYNTH) NETLIST=$(WOB
 
 WOB_SETUP = $(FLOW_LIB) flow/wob/setup.tcl $(WOB_SDC) $(SLICE_VIEWS)
 
-WOB_STAGES = $(foreach stage,floorplan pdn place route,$(WOB_BUILD)/$(stage).odb)
+WOB_STAGES = $(foreach stage,floorplan pdn global place route,$(WOB_BUILD)/$(stage).odb)
 $(SLICE_VIEWS) $(SLICE_FAST_VIEW) $(WOB_NETLIST) $(WOB_STAGES): FLOW_THREADS = $(WOB_THREADS)
 
-.PHONY: wob-views wob-synth wob-floorplan wob-pdn wob-place wob-route wob-picture wob-clean
+.PHONY: wob-views wob-synth wob-floorplan wob-pdn wob-global wob-place wob-route wob-congestion wob-picture wob-clean
 
-wob-views:     $(SLICE_VIEWS) $(SLICE_FAST_VIEW)
-wob-synth:     $(WOB_NETLIST)
-wob-floorplan: $(WOB_BUILD)/floorplan.odb
-wob-pdn:       $(WOB_BUILD)/pdn.odb
-wob-place:     $(WOB_BUILD)/place.odb
-wob-route:     $(WOB_BUILD)/route.odb
-wob-picture:   $(WOB_BUILD)/route.png
+wob-views:      $(SLICE_VIEWS) $(SLICE_FAST_VIEW)
+wob-synth:      $(WOB_NETLIST)
+wob-floorplan:  $(WOB_BUILD)/floorplan.odb
+wob-pdn:        $(WOB_BUILD)/pdn.odb
+wob-global:     $(WOB_BUILD)/global.odb
+wob-place:      $(WOB_BUILD)/place.odb
+wob-route:      $(WOB_BUILD)/route.odb
+wob-congestion: $(WOB_BUILD)/congestion.png
+wob-picture:    $(WOB_BUILD)/route.png
 
 # ======================================================================
 # Slice views
@@ -74,11 +76,12 @@ $(SLICE_FAST_VIEW): $(SLICE_DATABASE) scripts/slice_views.tcl constraints/wob_sl
 # Synthesis
 # ======================================================================
 
-# The slice is a cell of its Liberty view here
+# The slice is a cell of its Liberty view here. The units stay modules, so
+# that every cell keeps its unit's name for the fences.
 $(WOB_NETLIST): $(WOB_RTL) $(WOB_SDC) $(SYNTH_INPUTS) $(SLICE_VIEWS)
 	@test -n "$(WOB_SDC)" || { echo "no constraints for wob"; exit 1; }
 	mkdir -p $(WOB_SYNTH)
-	$(WOB_ENV) $(SYNTHESIZE) > $(WOB_BUILD)/synth.log 2>&1 || { tail -20 $(WOB_BUILD)/synth.log; exit 1; }
+	$(WOB_ENV) SYNTH_KEEP_UNITS=1 $(SYNTHESIZE) > $(WOB_BUILD)/synth.log 2>&1 || { tail -20 $(WOB_BUILD)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(WOB_BUILD)/synth.log
 
 # ======================================================================
@@ -98,11 +101,21 @@ $(WOB_BUILD)/floorplan.odb: $(WOB_NETLIST) $(WOB_SETUP) flow/wob/floorplan.tcl
 $(WOB_BUILD)/pdn.odb: $(WOB_BUILD)/floorplan.odb $(WOB_SETUP) flow/wob/pdn.tcl
 	$(call wob_stage,pdn)
 
-$(WOB_BUILD)/place.odb: $(WOB_BUILD)/pdn.odb $(WOB_SETUP) flow/wob/place.tcl
+$(WOB_BUILD)/global.odb: $(WOB_BUILD)/pdn.odb $(WOB_SETUP) flow/wob/global.tcl
+	$(call wob_stage,global)
+
+$(WOB_BUILD)/place.odb: $(WOB_BUILD)/global.odb $(WOB_SETUP) flow/wob/place.tcl
 	$(call wob_stage,place)
 
 $(WOB_BUILD)/route.odb: $(WOB_BUILD)/place.odb $(WOB_SETUP) flow/wob/route.tcl
 	$(call wob_stage,route)
+
+# Overflow of the global route by channel, and its map
+$(WOB_BUILD)/congestion.png: $(WOB_BUILD)/route.odb scripts/channel_report.py
+	python3 scripts/channel_report.py $(WOB_BUILD)/route.def $(WOB_BUILD)/route.congestion.rpt \
+	  --slice-lef $(WOB_VIEWS)/wob_slice.lef --picture $@ > $(WOB_BUILD)/congestion.txt \
+	  || { cat $(WOB_BUILD)/congestion.txt; exit 1; }
+	@cat $(WOB_BUILD)/congestion.txt
 
 # The layout tool draws no pictures, so the open viewer takes the DEF
 $(WOB_BUILD)/route.png: $(WOB_BUILD)/route.odb flow/wob/picture.tcl
@@ -112,4 +125,5 @@ $(WOB_BUILD)/route.png: $(WOB_BUILD)/route.odb flow/wob/picture.tcl
 	  || { tail -20 $(WOB_BUILD)/picture.log; exit 1; }
 
 wob-clean:
-	rm -rf $(WOB_BUILD)/*.odb $(WOB_BUILD)/*.def $(WOB_BUILD)/*.log $(WOB_BUILD)/*.rpt $(WOB_SYNTH)
+	rm -rf $(WOB_BUILD)/*.odb $(WOB_BUILD)/*.def $(WOB_BUILD)/*.log $(WOB_BUILD)/*.rpt \
+	  $(WOB_BUILD)/*.txt $(WOB_BUILD)/*.json $(WOB_BUILD)/*.png $(WOB_SYNTH)
