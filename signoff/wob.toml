@@ -58,8 +58,8 @@ reason = "scan flip-flops are swapped in and chains stitched after the floorplan
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "func_bol"]
-input_ns  = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 
 [[timing.port]]
 name      = "*"
