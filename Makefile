@@ -22,17 +22,26 @@ help:
 # Continuous integration
 # ======================================================================
 
-ci: ci-tests ci-function ci-flow ci-early
+# Sign-off groups that need only the sources, at each level. Mutants run
+# from the first landing whose bench passes; open items are in
+# signoff/pending.
+SIGNOFF_CORES ?= 12
+
+ci: ci-tests ci-function ci-flow ci-early ci-floorplan-check
 	@echo "ci: all steps passed"
 
 ci-tests:
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests/model tests/constraints
 
 ci-function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	    --out build/signoff/$$level.function || exit 1; \
 	done
 
-ci-early: build/wob_slice/global.def
+ci-early: build/wob_slice/global.def $(WOB_NETLIST)
 	signoff run signoff/wob_slice.toml --early build/wob_slice/global.def --out build/signoff/wob_slice.early
 	signoff run signoff/wob.toml --early $(WOB_NETLIST) --out build/signoff/wob.early
+
+ci-floorplan-check: build/wob_slice/global.def
+	$(PYTHON) -m pytest -q tests/flow

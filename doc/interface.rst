@@ -100,7 +100,8 @@ Port                        Dir   Width  Clock     Function
 ==========================  ====  =====  ========  ===========================================
 
 The port budgets are 0.470 ns for ``rp_``, 0.590 ns for ``iommu_``, 0.530 ns
-for ``fab_`` and 2.5 ns for ``csr_``, in each direction.
+for ``fab_`` and 2.5 ns for ``csr_``, in each direction. The scan ports keep
+0.200 ns in the functional modes and 0.470 ns in shift.
 
 4 Root-port write interface
 ===========================

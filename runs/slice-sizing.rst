@@ -36,7 +36,7 @@ has ten macros and the block 44 (40 in the slices, 4 at the top). The
 block buffers 384 writes, and the miss coverage scales with that count.
 
 At 192 entries every field needs a second macro, and the slice would hold
-20 (60 in the block).
+20 (84 in the block).
 
 3 Notes
 =======

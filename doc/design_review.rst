@@ -1,0 +1,129 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst  Review findings on the plan and their cover
+.. ----------------------------------------------------------------------
+
+===========================
+Godetia-WOB design review
+===========================
+
+1 Findings
+==========
+
+Before design work started, the plan was reviewed by engineers who had no part
+in it and were given only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets, and reported the faults that they
+could show. The plan was fixed as listed below, and each finding names the
+run that covers it. A testbench run is named by its plusargs, a protocol
+model run by its make target, and a layout run by the title of its record.
+
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| No.  | Failing case                       | Severity | Fix, or the reason for none        | Covered by                                       |
++======+====================================+==========+====================================+==================================================+
+| R1   | A grant takes four edges to show   | high     | Each stream keeps its head and the | ``+test=one_stream``, one stream in slice 0 and  |
+|      | in the advertisement, not three.   |          | three entries behind it, and a     | in slice 3 with no idle cycle in or out.         |
+|      | With an advertisement of three at  |          | slice advertises 0 to 4.           | ``make model-pipeline-drain`` and                |
+|      | most, one stream drains three      |          |                                    | ``make model-pipeline-drain-no-FULL_WINDOW``.    |
+|      | writes in four cycles (40.8 GB/s), |          |                                    |                                                  |
+|      | or the top grants more than the    |          |                                    |                                                  |
+|      | slice holds.                       |          |                                    |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R2   | The ready bits in a slice were     | high     | The header that allocated a slot   | ``+test=recycle``, every slot reused under a     |
+|      | only ever set. A stream whose      |          | carries a new-slot flag, its slice | backlog with the physical address of each write  |
+|      | backlog crosses a page gets a      |          | clears the slot's bits on          | checked.                                         |
+|      | recycled slot with its old bit at  |          | insertion, and the IOMMU request   | ``make model-message-no-NEW_SLOT_CLEAR``,        |
+|      | 1, and drains with another page's  |          | leaves only after that insertion.  | ``make model-pipeline-no-NEW_SLOT_CLEAR`` and    |
+|      | physical address.                  |          |                                    | ``make model-message-no-REQUEST_AFTER_INSERT``.  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R3   | A response one edge ahead of the   | high     | An inserted write takes its ready  | ``+test=race``, a response at each offset from   |
+|      | sample of a hit at I4 is lost. The |          | bit from its slice's own slot      | -3 to +10 cycles around one or two hits on its   |
+|      | write is inserted after the wakeup |          | bits, with a wakeup of the same    | slot.                                            |
+|      | with its ready bit at 0, and its   |          | cycle forwarded.                   | ``make model-pipeline-no-WAKEUP_FORWARD``.       |
+|      | stream never drains.               |          |                                    |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R4   | In a two-by-two floorplan the cut  | high     | The slices stand in a row and pass | "wob-place-2: second placement and global route  |
+|      | between the slice columns carried  |          | both buses through their own       | of wob", with the global route's overflow by     |
+|      | about 1,230 bus bits against 1,311 |          | routing, so every bus crossing at  | channel and its congestion map.                  |
+|      | M4 and M6 tracks, and each split   |          | the top is a hop between facing    | The detailed route of the top, which would give  |
+|      | or join crossed up to 640 bits     |          | edges.                             | the routed congestion, has not been run.         |
+|      | through one 12 um channel.         |          |                                    |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R5   | The top's flip-flop arrays came to | high     | The payload goes straight to its   | "wob-place-2: second placement and global route  |
+|      | about 10,700, and the west channel |          | slice and only the header passes   | of wob", with the synthesized cell count and the |
+|      | held 117% of its area in           |          | the lookup. The owner tags and     | placed utilization of each channel.              |
+|      | flip-flops alone.                  |          | slot manager stand in the channels |                                                  |
+|      |                                    |          | between slices, and the top is     |                                                  |
+|      |                                    |          | expected near 21,000 cells.        |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R6   | A core reset alone with IOMMU      | high     | The IOMMU's end of the port is in  | ``+test=resets``, a core reset in mid-traffic    |
+|      | requests outstanding. The free     |          | the core reset domain and drops    | with requests outstanding. ``+test=registers``   |
+|      | list starts again, a reused tag    |          | responses to older requests. The   | and ``+test=case +case=faults``, which inject    |
+|      | meets the old response, and a      |          | block drops and counts a response  | stray responses.                                 |
+|      | write goes to another requester's  |          | whose slot is not waiting.         | ``make model-message-no-IOMMU_RESET_DROP`` and   |
+|      | physical page.                     |          |                                    | ``make model-message-no-STRAY_NO_WAKEUP``.       |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R7   | Fabric credits returned during a   | high     | The fabric's end of the port is in | ``+test=resets``, core reset pulses of half a    |
+|      | core reset alone are lost or       |          | the core reset domain and returns  | cycle to two cycles over a fabric write. The     |
+|      | counted twice, and the block then  |          | its full credit count after the    | fabric model fails any write that finds no       |
+|      | overruns the fabric or stops       |          | reset. The block's counter resets  | credit, in every run.                            |
+|      | sending.                           |          | to zero.                           |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R8   | Freeing a slot at zero references  | high     | Idle slots keep their translation  | ``+test=case +case=reuse``, sparse sequential    |
+|      | makes a sparse stream miss on      |          | and are reallocated oldest first,  | streams with their request count, then a request |
+|      | every write. Keeping a referenced  |          | and every slot stops taking hits   | sent again after the age limit.                  |
+|      | slot without bound lets writes use |          | at the AGE_LIMIT register's age    | ``+test=sweep``, the idle order and the age      |
+|      | a translation long after the IOMMU |          | after its response (4,096 cycles   | expiry against a slot model.                     |
+|      | invalidated it.                    |          | at reset).                         |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R9   | A core reset in mid-handshake      | medium   | The crossing's data registers are  | ``+test=resets``, with register reads that meet  |
+|      | cleared the read data while the    |          | not reset, and every ready and     | the core reset, a register reset in              |
+|      | register domain captured it, and a |          | acknowledge output is gated by its | mid-handshake and a write offered as the core    |
+|      | registered ready completed a       |          | domain's reset as it asserts.      | reset asserts. The port checks of every run.     |
+|      | transfer at the edge where reset   |          |                                    |                                                  |
+|      | arrived.                           |          |                                    |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R10  | Sign-off puts 10% OCV on the       | medium   | The long-life set-up applies 1.166 | The sign-off timing run of the top, with its     |
+|      | typical-only macros, so their aged |          | late and 0.90 early to the macros. | derate report at the slow corner.                |
+|      | late derate is 1.166, not 1.113.   |          |                                    | It has not been run.                             |
+|      | The read paths at I2, E7 and E8    |          |                                    |                                                  |
+|      | are affected.                      |          |                                    |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R11  | Above 128 entries the 64-bit-wide  | medium   | The documents state the macro      | "Run record: slice sizing (synthesis)".          |
+|      | 128-deep macros no longer hold a   |          | count that follows from the chosen |                                                  |
+|      | field, and 192 entries need twenty |          | depth (84 for 129 to 192 entries). |                                                  |
+|      | macros a slice, so the count of 44 |          |                                    |                                                  |
+|      | holds only up to 128.              |          |                                    |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+
+
+2 State of the cover
+====================
+
+The testbench runs above pass in the sign-off bench check, except
+``+test=sweep``, which is in the testbench but not yet among the sign-off
+runs. The protocol model runs give the results recorded in the Godetia-WOB
+protocol models, section 6. The state of each finding's cover is listed
+below.
+
+=====  ===========================================================================
+No.    State
+=====  ===========================================================================
+R1     Met. One stream drains at 54.42 GB/s in slices 0 and 3.
+R2     Met in the testbench and the models.
+R3     Met in the testbench and the models.
+R4     Open. The global route shows no overflow from the bus hops in the gap
+       channels, but the top has not been routed in detail.
+R5     Open. The top's logic synthesizes to 33,352 cells and places at 47,607,
+       above the 21,000 expected and the specification's 32,000. The channels
+       are placed at 11% to 78%, and the top misses timing by 252 ps.
+R6     Met in the testbench and the models.
+R7     Met in the testbench.
+R8     Met in ``+test=case +case=reuse``. ``+test=sweep`` is not yet a
+       sign-off run.
+R9     Met in the testbench.
+R10    Open at the top. The set-up applies 1.166, and the flow's timer starts
+       a path at a 64x64 macro at 254 ps (218 ps x 1.166) in wob-place-2, but
+       the top's sign-off timing run has not been made. The slice's first
+       sign-off, in slice-route-1, passed slack in every mode under the same
+       set-up.
+R11    Met. ``SLICE_ENTRIES`` is 96, so a slice has ten macros and the block 44.
+=====  ===========================================================================

@@ -1,0 +1,30 @@
+.. ----------------------------------------------------------------------
+.. index.rst  Table of the layout runs and their records
+.. ----------------------------------------------------------------------
+
+===========
+Run table
+===========
+
+Every run that decided something has a record beside this table. Setup
+slack is at the slow corner in the ``func`` mode with the long-life
+derates, hold at the fast corner with the aging derate. Figures before the
+clock tree use ideal clocks, and every figure that rests on the
+register files' typical-only views is an estimate.
+
+The runs are listed below, oldest first.
+
+===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
+Record               Level       Stage reached    WNS (ps)   TNS (ps)    Hold (ps)  Overflow     DRC      Cells
+===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
+slice-sizing         wob_slice   synthesis        -          -           -          -            -        27,701
+wob-place-1          wob         global route     -2,396     -3,697,000  -          5,531,244    -        140,952
+                                 (stopped)
+slice-clock-1        wob_slice   clock tree       +2.3       0           +4.9       -            -        43,679
+slice-route-1        wob_slice   routed           +9.8       0           +0.7       0            0        44,479
+slice-eco-1          wob_slice   routed, ECO      +2.3       0           +2.1       0            0        46,455
+wob-place-2          wob         global route     -252       -2,590      -          5,296        -        47,607
+===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
+
+The DRC column counts router markers. The kit's DRC deck runs in the
+sign-off command, whose results are given in each record.
