@@ -2,9 +2,9 @@
 .. slice-route-1.rst  Routing, hand-off views and first sign-off
 .. ----------------------------------------------------------------------
 
-==================================================
+======================================================
 slice-route-1: routing and first sign-off of the slice
-==================================================
+======================================================
 
 1 Run
 =====

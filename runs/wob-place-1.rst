@@ -46,17 +46,17 @@ every channel between 73% and 96% full. The placed utilization of each
 channel is listed below (cells, taps and buffers over the room that the
 SRAMs leave).
 
-========  ==========  ==========  ======  ======
-Channel   Room (um2)  Cells (um2) Cells   Util
-========  ==========  ==========  ======  ======
-west      2413.7      1850.9      17963   76.7%
-gap01     1998.3      1689.1      14175   84.5%
-gap12     2466.5      2230.4      15808   90.4%
-gap23     2466.5      1800.0      18113   73.0%
-east      2039.8      1814.0      18351   88.9%
-north     3826.6      3659.4      31727   95.6%
-south     3842.1      3678.5      34179   95.7%
-========  ==========  ==========  ======  ======
+========  ==========  ===========  ======  ======
+Channel   Room (um2)  Cells (um2)  Cells   Util
+========  ==========  ===========  ======  ======
+west      2413.7      1850.9       17963   76.7%
+gap01     1998.3      1689.1       14175   84.5%
+gap12     2466.5      2230.4       15808   90.4%
+gap23     2466.5      1800.0       18113   73.0%
+east      2039.8      1814.0       18351   88.9%
+north     3826.6      3659.4       31727   95.6%
+south     3842.1      3678.5       34179   95.7%
+========  ==========  ===========  ======  ======
 
 Timing at SS in the ``func`` mode after placement, on estimated wires:
 

@@ -43,20 +43,20 @@ def test_placed_slice_passes(placed_text):
 
 # Damaged copies
 def test_turned_register_file_fails(placed_text, tmp_path):
-    damaged, count = re.subn(r"(fakeregfile_128x64 \+ FIXED \( \d+ \d+ \) )MY", r"\1R0", placed_text, count=1)
+    damaged, count = re.subn(r"(fakeregfile_128x64 \+ FIXED \( \d+ \d+ \) )FN", r"\1N", placed_text, count=1)
     assert count == 1
     path = tmp_path / "turned.def"
     path.write_text(damaged)
     result = run_check(path)
     assert result.returncode != 0
-    assert "FAIL" in result.stdout + result.stderr
+    assert "not FN" in result.stdout
 
 
 def test_pin_on_wrong_edge_fails(placed_text, tmp_path):
     die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", placed_text)
     east_x = die.group(3)
-    pattern = r"(- ing_in_data\[0\] \+ NET ing_in_data\[0\].*?PLACED \( )(\d+)( \d+ \) )(\w+)"
-    damaged, count = re.subn(pattern, lambda m: m.group(1) + east_x + m.group(3) + "W", placed_text, count=1, flags=re.S)
+    pattern = r"(- ing_in_data\[0\] \+ NET ing_in_data\[0\] .*?\+ FIXED \( )(\d+)( \d+ \) )(\w+)"
+    damaged, count = re.subn(pattern, lambda m: m.group(1) + east_x + m.group(3) + m.group(4), placed_text, count=1, flags=re.S)
     assert count == 1
     path = tmp_path / "pin.def"
     path.write_text(damaged)
