@@ -396,7 +396,8 @@ Edge                   Event
 =====================  =================================================================
 I1                     top input register; payload on slice 0's ``ing_in_``
 I1 + 1 + k             slice ``k`` registers the payload and allocates an entry
-I4                     top header register; header on slice 0's ``hdr_in_``
+I4                     top header register, no earlier than I1 + 4; header on
+                       slice 0's ``hdr_in_``
 I4 + 1 + k             slice ``k`` registers the header
 I4 + 2 + k             header inserted: stream appended, slot bits cleared if new
 G                      top grant register, ``grant`` = 1 to one slice

@@ -57,19 +57,19 @@ module wob
 );
 
   localparam int SPACE_BITS = 4;
+  localparam int REVOKES    = 4;
 
   // Resets
   logic                   core_rst_n;
   logic                   ready_rst_n;
+  logic                   response_rst_n;
   logic                   reg_domain_rst_n;
   logic                   slice_rst_n;
 
   // Ingress to lookup
   logic                   head_valid;
-  logic                   head_take;
+  logic                   head_room;
   logic [STREAM_BITS-1:0] head_stream;
-  logic [7:0]             head_row_high;
-  logic [15:0]            head_row_low;
   logic [OWNER_BITS-1:0]  head_owner;
   logic [VPN_BITS-1:0]    head_vpn;
   logic [LINE_BITS-1:0]   head_line;
@@ -78,25 +78,22 @@ module wob
   logic                   head_pasid_valid;
   logic                   write_accepted;
 
-  // Lookup to slot manager and request queue
+  // Lookup to slot manager and request queue, registered both ways
   logic [SLOT_BITS:0]     slots_available;
   logic [SPACE_BITS-1:0]  request_space;
-  logic [SLOT_BITS-1:0]   check_slot;
-  logic [STREAM_BITS-1:0] check_stream;
-  logic                   check_usable;
-  logic [SLOT_BITS-1:0]   near_slot;
-  logic                   near_hittable;
-  logic [SLOT_BITS-1:0]   far_slot;
-  logic                   far_hittable;
   logic [SLOT_BITS-1:0]   victim_first;
   logic                   victim_first_fresh;
   logic [SLOT_BITS-1:0]   victim_second;
   logic                   victim_second_fresh;
+  logic [REVOKES-1:0]                  revoke_valid;
+  logic [REVOKES-1:0][STREAM_BITS-1:0] revoke_stream;
   logic                   decide_valid;
   logic                   decide_hit;
   logic [SLOT_BITS-1:0]   decide_slot;
   logic                   decide_fresh;
   logic [STREAM_BITS-1:0] decide_stream;
+  logic [SLOT_BITS-1:0]   decide_previous_slot;
+  logic                   decide_previous_named;
   logic [VPN_BITS-1:0]    decide_vpn;
   logic [RID_BITS-1:0]    decide_rid;
   logic [PASID_BITS-1:0]  decide_pasid;
@@ -161,14 +158,22 @@ module wob
     .rst_out_n (core_rst_n)
   );
 
-  // A second copy gates rp_ready and iommu_rsp_ready, apart from the
-  // synchronous reset tree. It also resets the fabric credits, which must
-  // count from the edge at which iommu_rsp_ready rises.
+  // Each ready port has its own copy, apart from the synchronous reset
+  // tree, so that the copy is placed at its port and the gating stays one
+  // gate. The response copy also resets the fabric credits, which must count
+  // from the edge at which iommu_rsp_ready rises.
   wob_reset_sync u_ready_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
     .rst_out_n (ready_rst_n)
+  );
+
+  wob_reset_sync u_response_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (response_rst_n)
   );
 
   wob_reset_sync u_reg_reset_sync (
@@ -207,10 +212,8 @@ module wob
     .payload_be       (ing_be[0]),
     .free_entry       (free_entry),
     .head_valid       (head_valid),
-    .head_take        (head_take),
+    .head_room        (head_room),
     .head_stream      (head_stream),
-    .head_row_high    (head_row_high),
-    .head_row_low     (head_row_low),
     .head_owner       (head_owner),
     .head_vpn         (head_vpn),
     .head_line        (head_line),
@@ -221,86 +224,79 @@ module wob
   );
 
   wob_page_table #(
-    .SPACE_BITS (SPACE_BITS)
+    .SPACE_BITS (SPACE_BITS),
+    .REVOKES    (REVOKES)
   ) u_page_table (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .scan_en             (scan_en),
-    .head_valid          (head_valid),
-    .head_take           (head_take),
-    .head_stream         (head_stream),
-    .head_row_high       (head_row_high),
-    .head_row_low        (head_row_low),
-    .head_owner          (head_owner),
-    .head_vpn            (head_vpn),
-    .head_line           (head_line),
-    .head_rid            (head_rid),
-    .head_pasid          (head_pasid),
-    .head_pasid_valid    (head_pasid_valid),
-    .slots_available     (slots_available),
-    .request_space       (request_space),
-    .check_slot          (check_slot),
-    .check_stream        (check_stream),
-    .check_usable        (check_usable),
-    .near_slot           (near_slot),
-    .near_hittable       (near_hittable),
-    .far_slot            (far_slot),
-    .far_hittable        (far_hittable),
-    .victim_first        (victim_first),
-    .victim_first_fresh  (victim_first_fresh),
-    .victim_second       (victim_second),
-    .victim_second_fresh (victim_second_fresh),
-    .decide_valid        (decide_valid),
-    .decide_hit          (decide_hit),
-    .decide_slot         (decide_slot),
-    .decide_fresh        (decide_fresh),
-    .decide_stream       (decide_stream),
-    .decide_vpn          (decide_vpn),
-    .decide_rid          (decide_rid),
-    .decide_pasid        (decide_pasid),
-    .decide_pasid_valid  (decide_pasid_valid),
-    .hdr_valid           (hdr_valid[0]),
-    .hdr_hop             (hdr_hop[0]),
-    .hdr_stream          (hdr_stream[0]),
-    .hdr_slot            (hdr_slot[0]),
-    .hdr_new_slot        (hdr_new_slot[0]),
-    .hdr_line            (hdr_line[0]),
-    .hdr_rid             (hdr_rid[0]),
-    .hdr_pasid           (hdr_pasid[0]),
-    .hdr_pasid_valid     (hdr_pasid_valid[0])
+    .clk                   (clk),
+    .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
+    .head_valid            (head_valid),
+    .head_room             (head_room),
+    .head_stream           (head_stream),
+    .head_owner            (head_owner),
+    .head_vpn              (head_vpn),
+    .head_line             (head_line),
+    .head_rid              (head_rid),
+    .head_pasid            (head_pasid),
+    .head_pasid_valid      (head_pasid_valid),
+    .slots_available       (slots_available),
+    .request_space         (request_space),
+    .victim_first          (victim_first),
+    .victim_first_fresh    (victim_first_fresh),
+    .victim_second         (victim_second),
+    .victim_second_fresh   (victim_second_fresh),
+    .revoke_valid          (revoke_valid),
+    .revoke_stream         (revoke_stream),
+    .decide_valid          (decide_valid),
+    .decide_hit            (decide_hit),
+    .decide_slot           (decide_slot),
+    .decide_fresh          (decide_fresh),
+    .decide_stream         (decide_stream),
+    .decide_previous_slot  (decide_previous_slot),
+    .decide_previous_named (decide_previous_named),
+    .decide_vpn            (decide_vpn),
+    .decide_rid            (decide_rid),
+    .decide_pasid          (decide_pasid),
+    .decide_pasid_valid    (decide_pasid_valid),
+    .hdr_valid             (hdr_valid[0]),
+    .hdr_hop               (hdr_hop[0]),
+    .hdr_stream            (hdr_stream[0]),
+    .hdr_slot              (hdr_slot[0]),
+    .hdr_new_slot          (hdr_new_slot[0]),
+    .hdr_line              (hdr_line[0]),
+    .hdr_rid               (hdr_rid[0]),
+    .hdr_pasid             (hdr_pasid[0]),
+    .hdr_pasid_valid       (hdr_pasid_valid[0])
   );
 
   wob_slot_manager u_slot_manager (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .scan_en             (scan_en),
-    .age_limit           (age_limit),
-    .check_slot          (check_slot),
-    .check_stream        (check_stream),
-    .check_usable        (check_usable),
-    .near_slot           (near_slot),
-    .near_hittable       (near_hittable),
-    .far_slot            (far_slot),
-    .far_hittable        (far_hittable),
-    .victim_first        (victim_first),
-    .victim_first_fresh  (victim_first_fresh),
-    .victim_second       (victim_second),
-    .victim_second_fresh (victim_second_fresh),
-    .slots_available     (slots_available),
-    .apply_valid         (decide_valid),
-    .apply_hit           (decide_hit),
-    .apply_slot          (decide_slot),
-    .apply_fresh         (decide_fresh),
-    .apply_stream        (decide_stream),
-    .sent_valid          (sent_valid),
-    .sent_slot           (sent_slot),
-    .wake_valid          (wake_valid),
-    .wake_slot           (wake_slot),
-    .wake_fault          (wake_fault),
-    .release_valid       (release_valid),
-    .release_slot        (release_slot),
-    .response_slot       (response_slot),
-    .response_waiting    (response_waiting)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .age_limit            (age_limit),
+    .victim_first         (victim_first),
+    .victim_first_fresh   (victim_first_fresh),
+    .victim_second        (victim_second),
+    .victim_second_fresh  (victim_second_fresh),
+    .slots_available      (slots_available),
+    .apply_valid          (decide_valid),
+    .apply_hit            (decide_hit),
+    .apply_slot           (decide_slot),
+    .apply_fresh          (decide_fresh),
+    .apply_stream         (decide_stream),
+    .apply_previous_slot  (decide_previous_slot),
+    .apply_previous_named (decide_previous_named),
+    .revoke_valid         (revoke_valid),
+    .revoke_stream        (revoke_stream),
+    .sent_valid           (sent_valid),
+    .sent_slot            (sent_slot),
+    .wake_valid           (wake_valid),
+    .wake_slot            (wake_slot),
+    .wake_fault           (wake_fault),
+    .release_valid        (release_valid),
+    .release_slot         (release_slot),
+    .response_slot        (response_slot),
+    .response_waiting     (response_waiting)
   );
 
   wob_iommu_port #(
@@ -308,7 +304,7 @@ module wob
   ) u_iommu_port (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
-    .ready_rst_n           (ready_rst_n),
+    .ready_rst_n           (response_rst_n),
     .scan_en               (scan_en),
     .miss_valid            (decide_valid && !decide_hit),
     .miss_slot             (decide_slot),
@@ -343,7 +339,7 @@ module wob
   wob_merge u_merge (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .credit_rst_n  (ready_rst_n),
+    .credit_rst_n  (response_rst_n),
     .adv_count     (adv_count),
     .grant         (grant),
     .slot_valid    (slot_valid),

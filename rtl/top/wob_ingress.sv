@@ -32,10 +32,8 @@ module wob_ingress
 
   // Header queue head
   output logic                   head_valid,
-  input  logic                   head_take,
+  input  logic                   head_room,
   output logic [STREAM_BITS-1:0] head_stream,
-  output logic [7:0]             head_row_high,
-  output logic [15:0]            head_row_low,
   output logic [OWNER_BITS-1:0]  head_owner,
   output logic [VPN_BITS-1:0]    head_vpn,
   output logic [LINE_BITS-1:0]   head_line,
@@ -46,7 +44,6 @@ module wob_ingress
   output logic                   write_accepted
 );
 
-  localparam int ROW_BITS     = 8 + 16;
   localparam int HEADER_BITS  = IDENTITY_BITS + IDENTITY_BITS + VPN_BITS + LINE_BITS;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
@@ -63,15 +60,6 @@ module wob_ingress
     return x3 ^ (x3 >> 17);
   endfunction
 
-  // Owner-tag row of a stream, decoded in two groups
-  function automatic logic [ROW_BITS-1:0] stream_rows(input logic [STREAM_BITS-1:0] stream);
-    logic [ROW_BITS-1:0] rows;
-    rows = '0;
-    rows[5'd16 + 5'(stream[STREAM_BITS-1:4])] = 1'b1;
-    rows[5'(stream[3:0])]                     = 1'b1;
-    return rows;
-  endfunction
-
   logic                     ready_q;
   logic                     transfer;
   logic                     input_clk;
@@ -83,8 +71,6 @@ module wob_ingress
   logic [LINE_BITS-1:0]     i1_line;
   logic [IDENTITY_BITS-1:0] i1_identity;
   logic [IDENTITY_BITS-1:0] i1_hash;
-  logic [ROW_BITS-1:0]      i1_rows;
-  logic [STREAM_BITS-1:0]   rp_stream;
   logic [HEADER_BITS-1:0]   i1_header;
   logic                     unused_offset;
 
@@ -96,9 +82,9 @@ module wob_ingress
   logic                     queue_empty;
   logic                     enqueue;
   logic                     dequeue;
+  logic                     head_take;
   logic [HEADER_BITS-1:0]   head;
   logic [HEADER_BITS-1:0]   queue_head;
-  logic [STREAM_BITS-1:0]   queue_stream;
 
   logic [CREDIT_BITS-1:0]   credit [SLICES];
   logic [SLICES-1:0]        credit_ok;
@@ -118,17 +104,12 @@ module wob_ingress
     .gated_clk (input_clk)
   );
 
-  // The stream's owner-tag row is decoded ahead of the register, so that a
-  // header passing the empty queue reads the owner tags from registers.
-  assign rp_stream = STREAM_BITS'(identity_hash({rp_pasid_valid, rp_pasid, rp_rid}));
-
   always_ff @(posedge input_clk) begin
     i1_data     <= rp_data;
     i1_be       <= rp_be;
     i1_vpn      <= rp_addr[ADDR_BITS-1:12];
     i1_line     <= rp_addr[11:6];
     i1_identity <= {rp_pasid_valid, rp_pasid, rp_rid};
-    i1_rows     <= stream_rows(rp_stream);
   end
 
   // Offset within the line
@@ -156,20 +137,18 @@ module wob_ingress
   // Header queue
   // ======================================================================
 
-  // Headers wait here only while the lookup admits none. Ready counts the
-  // queue after this edge and the transfer that may still come, so two
-  // entries hold every header that arrives before it falls. An empty queue
-  // passes the I1 header straight to the lookup.
-  assign queue_empty  = queue_count == '0;
-  assign head_valid   = !queue_empty || i1_valid;
+  // Headers wait here only while the page table's border is full. Ready
+  // counts the queue after this edge and the transfer that may still come,
+  // so two entries hold every header that arrives before it falls. An empty
+  // queue passes the I1 header straight to the border. The border's room is
+  // a register, so the head is taken without a path through the lookup.
+  assign queue_empty = queue_count == '0;
+  assign head_valid  = !queue_empty || i1_valid;
+  assign head_take   = head_valid && head_room;
   assign queue_head  = queue[read_pointer];
   assign head        = queue_empty ? i1_header : queue_head;
 
   assign {head_owner, head_stream, head_pasid_valid, head_pasid, head_rid, head_vpn, head_line} = head;
-
-  assign queue_stream = queue_head[HEADER_BITS-OWNER_BITS-1 -: STREAM_BITS];
-
-  assign {head_row_high, head_row_low} = queue_empty ? i1_rows : stream_rows(queue_stream);
 
   assign enqueue          = i1_valid && !(queue_empty && head_take);
   assign dequeue          = head_take && !queue_empty;
@@ -240,11 +219,6 @@ module wob_ingress
       ready_q <= ready_next;
     end
   end
-
-  head_rows_agree : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    head_valid |-> {head_row_high, head_row_low} == stream_rows(head_stream)
-  );
 
   queue_bounded : assert property (
     @(posedge clk) disable iff (!rst_n) queue_count <= COUNT_BITS'(QUEUE_DEPTH)

@@ -5,18 +5,17 @@
 module wob_page_table
   import wob_pkg::*;
 #(
-  parameter int SPACE_BITS = 4
+  parameter int SPACE_BITS = 4,
+  parameter int REVOKES    = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
 
-  // Header queue head, with its stream row decoded in two groups
+  // Header queue head
   input  logic                   head_valid,
-  output logic                   head_take,
+  output logic                   head_room,
   input  logic [STREAM_BITS-1:0] head_stream,
-  input  logic [7:0]             head_row_high,
-  input  logic [15:0]            head_row_low,
   input  logic [OWNER_BITS-1:0]  head_owner,
   input  logic [VPN_BITS-1:0]    head_vpn,
   input  logic [LINE_BITS-1:0]   head_line,
@@ -28,18 +27,13 @@ module wob_page_table
   input  logic [SLOT_BITS:0]     slots_available,
   input  logic [SPACE_BITS-1:0]  request_space,
 
-  // Slot checks
-  output logic [SLOT_BITS-1:0]   check_slot,
-  output logic [STREAM_BITS-1:0] check_stream,
-  input  logic                   check_usable,
-  output logic [SLOT_BITS-1:0]   near_slot,
-  input  logic                   near_hittable,
-  output logic [SLOT_BITS-1:0]   far_slot,
-  input  logic                   far_hittable,
-  input  logic [SLOT_BITS-1:0]   victim_first,
-  input  logic                   victim_first_fresh,
-  input  logic [SLOT_BITS-1:0]   victim_second,
-  input  logic                   victim_second_fresh,
+  // Slot manager, registered both ways
+  input  logic [SLOT_BITS-1:0]                victim_first,
+  input  logic                                victim_first_fresh,
+  input  logic [SLOT_BITS-1:0]                victim_second,
+  input  logic                                victim_second_fresh,
+  input  logic [REVOKES-1:0]                  revoke_valid,
+  input  logic [REVOKES-1:0][STREAM_BITS-1:0] revoke_stream,
 
   // Decision (I3)
   output logic                   decide_valid,
@@ -47,6 +41,8 @@ module wob_page_table
   output logic [SLOT_BITS-1:0]   decide_slot,
   output logic                   decide_fresh,
   output logic [STREAM_BITS-1:0] decide_stream,
+  output logic [SLOT_BITS-1:0]   decide_previous_slot,
+  output logic                   decide_previous_named,
   output logic [VPN_BITS-1:0]    decide_vpn,
   output logic [RID_BITS-1:0]    decide_rid,
   output logic [PASID_BITS-1:0]  decide_pasid,
@@ -65,18 +61,53 @@ module wob_page_table
 );
 
   localparam int ENTRY_BITS_USED = SLOT_BITS + VPN_BITS;
+  localparam int ROW_BITS        = 8 + 16;
+
+  typedef struct packed {
+    logic [STREAM_BITS-1:0] stream;
+    logic [OWNER_BITS-1:0]  owner;
+    logic [VPN_BITS-1:0]    vpn;
+    logic [LINE_BITS-1:0]   line;
+    logic [RID_BITS-1:0]    rid;
+    logic [PASID_BITS-1:0]  pasid;
+    logic                   pasid_valid;
+  } header_t;
+
+  // Owner-tag row of a stream, decoded in two groups
+  function automatic logic [ROW_BITS-1:0] stream_rows(input logic [STREAM_BITS-1:0] stream);
+    logic [ROW_BITS-1:0] rows;
+    rows = '0;
+    rows[5'd16 + 5'(stream[STREAM_BITS-1:4])] = 1'b1;
+    rows[5'(stream[3:0])]                     = 1'b1;
+    return rows;
+  endfunction
+
+  // Border
+  header_t                head;
+  header_t                spare;
+  logic                   spare_valid;
+  header_t                border;
+  logic                   border_valid;
+  logic [ROW_BITS-1:0]    border_rows;
+  logic                   border_load;
+  header_t                border_next;
+  logic                   border_clk;
+  logic                   spare_clk;
+  logic                   accept;
+  logic                   lookup_take;
 
   // Stored entries
   logic [OWNER_BITS-1:0]  owner_tag [STREAMS];
   logic [STREAMS-1:0]     entry_valid;
+  logic [STREAMS-1:0]     entry_revoked;
   logic                   entry_write;
   logic [63:0]            entry_word;
   logic [63:0]            low_data;
   logic [63:0]            high_data;
   logic [63:0]            read_word;
   logic                   unused_word;
-  logic [OWNER_BITS-1:0]  head_stored_owner;
-  logic                   head_stored_valid;
+  logic [OWNER_BITS-1:0]  border_stored_owner;
+  logic                   border_stored_valid;
 
   // I2
   logic                   i2_valid;
@@ -88,6 +119,7 @@ module wob_page_table
   logic [PASID_BITS-1:0]  i2_pasid;
   logic                   i2_pasid_valid;
   logic                   i2_owner_match;
+  logic                   i2_entry_valid;
   logic                   i2_near_stream;
   logic                   i2_near_page;
   logic                   i2_far_stream;
@@ -99,6 +131,8 @@ module wob_page_table
   logic [SLOT_BITS-1:0]   i3_slot;
   logic                   i3_fresh;
   logic [STREAM_BITS-1:0] i3_stream;
+  logic [SLOT_BITS-1:0]   i3_previous_slot;
+  logic                   i3_previous_named;
   logic [OWNER_BITS-1:0]  i3_owner;
   logic [VPN_BITS-1:0]    i3_vpn;
   logic [LINE_BITS-1:0]   i3_line;
@@ -109,6 +143,7 @@ module wob_page_table
   // I4
   logic                   i4_valid;
   logic                   i4_new_slot;
+  logic                   i4_named;
   logic [SLOT_BITS-1:0]   i4_slot;
   logic [STREAM_BITS-1:0] i4_stream;
   logic [LINE_BITS-1:0]   i4_line;
@@ -118,18 +153,84 @@ module wob_page_table
 
   // Compare
   logic [1:0]             in_lookup;
+  logic                   border_revoked;
+  logic                   i2_revoked;
+  logic                   i3_revoked;
+  logic                   i4_revoked;
   logic                   near_forward;
   logic                   far_forward;
+  logic                   near_named;
+  logic                   far_named;
+  logic                   stored_named;
   logic [SLOT_BITS-1:0]   stored_slot;
   logic [VPN_BITS-1:0]    stored_vpn;
   logic                   stored_hit;
   logic                   near_hit;
   logic                   far_hit;
   logic                   hit;
+  logic                   named;
   logic                   first_taken;
   logic [SLOT_BITS-1:0]   victim;
   logic                   victim_fresh;
   logic [SLOT_BITS-1:0]   hit_slot;
+
+  // ======================================================================
+  // Border
+  // ======================================================================
+
+  // The next header waits in a register at the border, so the owner tags and
+  // the last-page SRAMs are addressed from flip-flops. A spare register
+  // takes the queue head while the border header is held, which lets the
+  // queue see a registered room flag and still pass one header a cycle.
+  assign head = '{
+    stream:      head_stream,
+    owner:       head_owner,
+    vpn:         head_vpn,
+    line:        head_line,
+    rid:         head_rid,
+    pasid:       head_pasid,
+    pasid_valid: head_pasid_valid
+  };
+
+  assign head_room   = !spare_valid;
+  assign accept      = head_valid && !spare_valid;
+  assign border_load = !border_valid || lookup_take;
+  assign border_next = spare_valid ? spare : head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      border_valid <= 1'b0;
+      spare_valid  <= 1'b0;
+    end else if (border_load) begin
+      border_valid <= spare_valid || accept;
+      spare_valid  <= 1'b0;
+    end else begin
+      spare_valid  <= spare_valid || accept;
+    end
+  end
+
+  wob_clock_gate u_border_gate (
+    .clk       (clk),
+    .enable    (border_load && (spare_valid || head_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (border_clk)
+  );
+
+  always_ff @(posedge border_clk) begin
+    border      <= border_next;
+    border_rows <= stream_rows(border_next.stream);
+  end
+
+  wob_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (accept && border_valid && !lookup_take),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= head;
+  end
 
   // ======================================================================
   // Admission
@@ -137,10 +238,10 @@ module wob_page_table
 
   // A header enters I2 only if every header in I2 and I3, and itself, could
   // miss. The pipeline then never waits for a slot or a request entry.
-  assign in_lookup = 2'(i2_valid) + 2'(i3_valid);
-  assign head_take = head_valid
-                  && slots_available > (SLOT_BITS+1)'(in_lookup)
-                  && request_space > SPACE_BITS'(in_lookup);
+  assign in_lookup   = 2'(i2_valid) + 2'(i3_valid);
+  assign lookup_take = border_valid
+                    && slots_available > (SLOT_BITS+1)'(in_lookup)
+                    && request_space > SPACE_BITS'(in_lookup);
 
   // ======================================================================
   // Last-page entries (I2 read, I4 write)
@@ -151,8 +252,8 @@ module wob_page_table
 
   wob_sram_64x64 u_entry_low (
     .clk     (clk),
-    .rd_en   (head_take && !head_stream[STREAM_BITS-1]),
-    .rd_addr (head_stream[STREAM_BITS-2:0]),
+    .rd_en   (lookup_take && !border.stream[STREAM_BITS-1]),
+    .rd_addr (border.stream[STREAM_BITS-2:0]),
     .rd_data (low_data),
     .wr_en   (entry_write && !i3_stream[STREAM_BITS-1]),
     .wr_addr (i3_stream[STREAM_BITS-2:0]),
@@ -161,31 +262,60 @@ module wob_page_table
 
   wob_sram_64x64 u_entry_high (
     .clk     (clk),
-    .rd_en   (head_take && head_stream[STREAM_BITS-1]),
-    .rd_addr (head_stream[STREAM_BITS-2:0]),
+    .rd_en   (lookup_take && border.stream[STREAM_BITS-1]),
+    .rd_addr (border.stream[STREAM_BITS-2:0]),
     .rd_data (high_data),
     .wr_en   (entry_write && i3_stream[STREAM_BITS-1]),
     .wr_addr (i3_stream[STREAM_BITS-2:0]),
     .wr_data (entry_word)
   );
 
-  // Owner tags and valid bits, one clock gate a row. The gate also opens
-  // during reset to clear the valid bit.
+  // A stream is revoked when the slot manager reports that the slot its
+  // entry names was taken by another stream, faulted or aged
+  function automatic logic revoked(
+    input logic [REVOKES-1:0]                  valid,
+    input logic [REVOKES-1:0][STREAM_BITS-1:0] streams,
+    input logic [STREAM_BITS-1:0]              stream
+  );
+    logic any;
+    any = 1'b0;
+    for (int index = 0; index < REVOKES; index++) begin
+      any = any || (valid[index] && streams[index] == stream);
+    end
+    return any;
+  endfunction
+
+  // Owner tags, one clock gate a row. The valid bit of a row is set by the
+  // row's miss and cleared by a revocation. A miss wins, because a
+  // revocation in the same cycle concerns the slot that the miss replaces.
   for (genvar row = 0; row < STREAMS; row++) begin : g_owner
     logic                  row_clk;
+    logic                  written;
     logic [OWNER_BITS-1:0] tag;
     logic                  valid;
 
+    assign written            = entry_write && i3_stream == STREAM_BITS'(row);
+    assign entry_revoked[row] = revoked(revoke_valid, revoke_stream, STREAM_BITS'(row));
+
     wob_clock_gate u_gate (
       .clk       (clk),
-      .enable    (!rst_n || (entry_write && i3_stream == STREAM_BITS'(row))),
+      .enable    (written),
       .scan_en   (scan_en),
       .gated_clk (row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      tag   <= i3_owner;
-      valid <= rst_n;
+      tag <= i3_owner;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else if (written) begin
+        valid <= 1'b1;
+      end else if (entry_revoked[row]) begin
+        valid <= 1'b0;
+      end
     end
 
     assign owner_tag[row]   = tag;
@@ -194,15 +324,17 @@ module wob_page_table
 
   // Owner read, an AND-OR over the rows
   always_comb begin
-    head_stored_owner = '0;
-    head_stored_valid = 1'b0;
+    border_stored_owner = '0;
+    border_stored_valid = 1'b0;
     for (int row = 0; row < STREAMS; row++) begin
-      if (head_row_high[row / 16] && head_row_low[row % 16]) begin
-        head_stored_owner = head_stored_owner | owner_tag[row];
-        head_stored_valid = head_stored_valid | entry_valid[row];
+      if (border_rows[16 + row / 16] && border_rows[row % 16]) begin
+        border_stored_owner = border_stored_owner | owner_tag[row];
+        border_stored_valid = border_stored_valid | entry_valid[row];
       end
     end
   end
+
+  assign border_revoked = revoked(revoke_valid, revoke_stream, border.stream);
 
   // ======================================================================
   // I2 register
@@ -212,23 +344,24 @@ module wob_page_table
     if (!rst_n) begin
       i2_valid <= 1'b0;
     end else begin
-      i2_valid <= head_take;
+      i2_valid <= lookup_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    i2_stream       <= head_stream;
-    i2_owner        <= head_owner;
-    i2_vpn          <= head_vpn;
-    i2_line         <= head_line;
-    i2_rid          <= head_rid;
-    i2_pasid        <= head_pasid;
-    i2_pasid_valid  <= head_pasid_valid;
-    i2_owner_match  <= head_stored_valid && head_stored_owner == head_owner;
-    i2_near_stream  <= i2_stream == head_stream;
-    i2_near_page    <= i2_owner == head_owner && i2_vpn == head_vpn;
-    i2_far_stream   <= i3_stream == head_stream;
-    i2_far_page     <= i3_owner == head_owner && i3_vpn == head_vpn;
+    i2_stream       <= border.stream;
+    i2_owner        <= border.owner;
+    i2_vpn          <= border.vpn;
+    i2_line         <= border.line;
+    i2_rid          <= border.rid;
+    i2_pasid        <= border.pasid;
+    i2_pasid_valid  <= border.pasid_valid;
+    i2_owner_match  <= border_stored_owner == border.owner;
+    i2_entry_valid  <= border_stored_valid && !border_revoked;
+    i2_near_stream  <= i2_stream == border.stream;
+    i2_near_page    <= i2_owner == border.owner && i2_vpn == border.vpn;
+    i2_far_stream   <= i3_stream == border.stream;
+    i2_far_page     <= i3_owner == border.owner && i3_vpn == border.vpn;
   end
 
   // ======================================================================
@@ -240,10 +373,10 @@ module wob_page_table
   assign stored_vpn  = read_word[VPN_BITS-1:0];
   assign unused_word = ^read_word[63:ENTRY_BITS_USED];
 
-  assign check_slot   = stored_slot;
-  assign check_stream = i2_stream;
-  assign near_slot    = i3_slot;
-  assign far_slot     = i4_slot;
+  // Revocations of this cycle, for the headers in I2, I3 and I4
+  assign i2_revoked = revoked(revoke_valid, revoke_stream, i2_stream);
+  assign i3_revoked = revoked(revoke_valid, revoke_stream, i3_stream);
+  assign i4_revoked = revoked(revoke_valid, revoke_stream, i4_stream);
 
   // Updates one and two headers ahead have not reached the entry yet. The
   // headers that are in I3 and I4 now were in I2 and I3 when this one was
@@ -251,25 +384,31 @@ module wob_page_table
   assign near_forward = i3_valid && i2_near_stream;
   assign far_forward  = i4_valid && i2_far_stream;
 
-  // A slot that the header in I3 is taking still shows its old owner
-  assign stored_hit = i2_owner_match
-                   && stored_vpn == i2_vpn
-                   && check_usable
-                   && !(i3_valid && !i3_hit && i3_slot == stored_slot);
+  // A slot taken by a miss ahead stays named. A slot hit ahead loses its
+  // name with a revocation of its stream, and a slot that the header in
+  // I3 is taking from another stream still shows its old owner here.
+  assign near_named   = !i3_hit || !i3_revoked;
+  assign far_named    = i4_named && (i4_new_slot || !i4_revoked);
+  assign stored_named = i2_entry_valid
+                     && !i2_revoked
+                     && !(i3_valid && !i3_hit && i3_slot == stored_slot);
 
-  // A slot taken in I3 is new and always usable
-  assign near_hit = i2_near_page && (!i3_hit || near_hittable);
-  assign far_hit  = i2_far_page && far_hittable;
+  assign stored_hit = i2_owner_match && stored_vpn == i2_vpn && stored_named;
+  assign near_hit   = i2_near_page && near_named;
+  assign far_hit    = i2_far_page && far_named;
 
   always_comb begin
     if (near_forward) begin
       hit      = near_hit;
+      named    = near_named;
       hit_slot = i3_slot;
     end else if (far_forward) begin
       hit      = far_hit;
+      named    = far_named;
       hit_slot = i4_slot;
     end else begin
       hit      = stored_hit;
+      named    = stored_named;
       hit_slot = stored_slot;
     end
   end
@@ -295,26 +434,30 @@ module wob_page_table
   end
 
   always_ff @(posedge clk) begin
-    i3_slot        <= hit ? hit_slot : victim;
-    i3_fresh       <= !hit && victim_fresh;
-    i3_stream      <= i2_stream;
-    i3_owner       <= i2_owner;
-    i3_vpn         <= i2_vpn;
-    i3_line        <= i2_line;
-    i3_rid         <= i2_rid;
-    i3_pasid       <= i2_pasid;
-    i3_pasid_valid <= i2_pasid_valid;
+    i3_slot           <= hit ? hit_slot : victim;
+    i3_fresh          <= !hit && victim_fresh;
+    i3_stream         <= i2_stream;
+    i3_previous_slot  <= hit_slot;
+    i3_previous_named <= named;
+    i3_owner          <= i2_owner;
+    i3_vpn            <= i2_vpn;
+    i3_line           <= i2_line;
+    i3_rid            <= i2_rid;
+    i3_pasid          <= i2_pasid;
+    i3_pasid_valid    <= i2_pasid_valid;
   end
 
-  assign decide_valid       = i3_valid;
-  assign decide_hit         = i3_hit;
-  assign decide_slot        = i3_slot;
-  assign decide_fresh       = i3_fresh;
-  assign decide_stream      = i3_stream;
-  assign decide_vpn         = i3_vpn;
-  assign decide_rid         = i3_rid;
-  assign decide_pasid       = i3_pasid;
-  assign decide_pasid_valid = i3_pasid_valid;
+  assign decide_valid          = i3_valid;
+  assign decide_hit            = i3_hit;
+  assign decide_slot           = i3_slot;
+  assign decide_fresh          = i3_fresh;
+  assign decide_stream         = i3_stream;
+  assign decide_previous_slot  = i3_previous_slot;
+  assign decide_previous_named = i3_previous_named;
+  assign decide_vpn            = i3_vpn;
+  assign decide_rid            = i3_rid;
+  assign decide_pasid          = i3_pasid;
+  assign decide_pasid_valid    = i3_pasid_valid;
 
   // ======================================================================
   // I4 register
@@ -330,6 +473,7 @@ module wob_page_table
 
   always_ff @(posedge clk) begin
     i4_new_slot    <= !i3_hit;
+    i4_named       <= near_named;
     i4_slot        <= i3_slot;
     i4_stream      <= i3_stream;
     i4_line        <= i3_line;
@@ -347,5 +491,18 @@ module wob_page_table
   assign hdr_rid         = i4_rid;
   assign hdr_pasid       = i4_pasid;
   assign hdr_pasid_valid = i4_pasid_valid;
+
+  // ======================================================================
+  // Assertions
+  // ======================================================================
+
+  border_rows_agree : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    border_valid |-> border_rows == stream_rows(border.stream)
+  );
+
+  spare_behind_border : assert property (
+    @(posedge clk) disable iff (!rst_n) spare_valid |-> border_valid
+  );
 
 endmodule

@@ -4,22 +4,15 @@
 
 module wob_slot_manager
   import wob_pkg::*;
-(
+#(
+  localparam int REVOKES = 4
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic [15:0]            age_limit,
 
-  // Lookup checks
-  input  logic [SLOT_BITS-1:0]   check_slot,
-  input  logic [STREAM_BITS-1:0] check_stream,
-  output logic                   check_usable,
-  input  logic [SLOT_BITS-1:0]   near_slot,
-  output logic                   near_hittable,
-  input  logic [SLOT_BITS-1:0]   far_slot,
-  output logic                   far_hittable,
-
-  // Candidates for a miss
+  // Candidates for a miss, registered
   output logic [SLOT_BITS-1:0]   victim_first,
   output logic                   victim_first_fresh,
   output logic [SLOT_BITS-1:0]   victim_second,
@@ -32,6 +25,12 @@ module wob_slot_manager
   input  logic [SLOT_BITS-1:0]   apply_slot,
   input  logic                   apply_fresh,
   input  logic [STREAM_BITS-1:0] apply_stream,
+  input  logic [SLOT_BITS-1:0]   apply_previous_slot,
+  input  logic                   apply_previous_named,
+
+  // Streams whose entry no longer names a hittable slot, registered
+  output logic [REVOKES-1:0]                  revoke_valid,
+  output logic [REVOKES-1:0][STREAM_BITS-1:0] revoke_stream,
 
   // Request transferred, response accepted, write drained
   input  logic                   sent_valid,
@@ -93,6 +92,8 @@ module wob_slot_manager
   logic [SLOT_BITS-1:0]   previous_slot [SLOTS];
   logic [SLOTS-1:0]       hittable;
   logic [SLOTS-1:0]       waiting;
+  logic [SLOTS-1:0]       named;
+  logic [SLOTS-1:0]       lost;
 
   logic                   released;
   logic [SLOT_BITS-1:0]   released_slot;
@@ -102,6 +103,7 @@ module wob_slot_manager
   select_t                release_select;
   select_t                wake_select;
   select_t                sent_select;
+  select_t                moved_select;
   select_t                next_remove_select;
   select_t                next_append_select;
   select_t                previous_remove_select;
@@ -115,7 +117,9 @@ module wob_slot_manager
   logic                   apply_idle;
 
   logic [SLOT_BITS:0]     fresh_next;
+  logic [SLOT_BITS:0]     fresh_after;
   logic [SLOT_BITS-1:0]   head;
+  logic [SLOT_BITS-1:0]   second;
   logic [SLOT_BITS-1:0]   tail;
   logic [SLOT_BITS:0]     list_count;
 
@@ -130,7 +134,11 @@ module wob_slot_manager
   logic [SLOT_BITS:0]     count_less;
   logic [SLOT_BITS:0]     count_more;
   logic [SLOT_BITS-1:0]   head_after;
+  logic [SLOT_BITS-1:0]   second_after;
   logic [SLOT_BITS-1:0]   tail_after;
+  logic [SLOT_BITS-1:0]   head_next;
+  logic [SLOT_BITS-1:0]   second_next;
+  logic [SLOT_BITS:0]     count_next;
 
   logic [STAMP_BITS-1:0]  tick;
   logic [TICK_BITS-1:0]   phase;
@@ -143,6 +151,7 @@ module wob_slot_manager
   logic [1:0]             aged;
   logic [PAIR_BITS-1:0]   swept_pair;
   logic [1:0]             swept_aged;
+  logic [SLOT_BITS-1:0]   swept_slot [2];
 
   // ======================================================================
   // Slot views
@@ -153,9 +162,6 @@ module wob_slot_manager
     assign waiting[slot]  = state[slot] == WAIT;
   end
 
-  assign check_usable     = hittable[check_slot] && owner_stream[check_slot] == check_stream;
-  assign near_hittable    = hittable[near_slot];
-  assign far_hittable     = hittable[far_slot];
   assign response_waiting = waiting[response_slot];
 
   // ======================================================================
@@ -163,27 +169,35 @@ module wob_slot_manager
   // ======================================================================
 
   // Slots never used since reset go first, in number order, then the idle
-  // list from its oldest end
-  always_comb begin
-    victim_first_fresh  = fresh_next < (SLOT_BITS+1)'(SLOTS);
-    victim_second_fresh = fresh_next < (SLOT_BITS+1)'(SLOTS - 1);
-    victim_first        = victim_first_fresh ? fresh_next[SLOT_BITS-1:0] : head;
-    if (victim_second_fresh) begin
-      victim_second = fresh_next[SLOT_BITS-1:0] + SLOT_BITS'(1);
-    end else if (victim_first_fresh) begin
-      victim_second = head;
-    end else begin
-      victim_second = next_slot[head];
-    end
-  end
-
-  assign slots_available = (SLOT_BITS+1)'(SLOTS) - fresh_next + list_count;
+  // list from its oldest end. The candidates are formed from the state after
+  // the edge and registered, so the lookup reads them from flip-flops.
+  assign fresh_after = fresh_next + (SLOT_BITS+1)'(apply_valid && !apply_hit && apply_fresh);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fresh_next <= '0;
-    end else if (apply_valid && !apply_hit && apply_fresh) begin
-      fresh_next <= fresh_next + 1'b1;
+      fresh_next          <= '0;
+      victim_first        <= '0;
+      victim_first_fresh  <= 1'b1;
+      victim_second       <= SLOT_BITS'(1);
+      victim_second_fresh <= 1'b1;
+      slots_available     <= (SLOT_BITS+1)'(SLOTS);
+    end else begin
+      fresh_next          <= fresh_after;
+      victim_first_fresh  <= fresh_after < (SLOT_BITS+1)'(SLOTS);
+      victim_second_fresh <= fresh_after < (SLOT_BITS+1)'(SLOTS - 1);
+      slots_available     <= (SLOT_BITS+1)'(SLOTS) - fresh_after + count_next;
+      if (fresh_after < (SLOT_BITS+1)'(SLOTS)) begin
+        victim_first <= fresh_after[SLOT_BITS-1:0];
+      end else begin
+        victim_first <= head_next;
+      end
+      if (fresh_after < (SLOT_BITS+1)'(SLOTS - 1)) begin
+        victim_second <= fresh_after[SLOT_BITS-1:0] + SLOT_BITS'(1);
+      end else if (fresh_after < (SLOT_BITS+1)'(SLOTS)) begin
+        victim_second <= head_next;
+      end else begin
+        victim_second <= second_next;
+      end
     end
   end
 
@@ -224,6 +238,7 @@ module wob_slot_manager
   assign release_select = decode(released, released_slot);
   assign wake_select    = decode(wake_valid, wake_slot);
   assign sent_select    = decode(sent_valid, sent_slot);
+  assign moved_select   = decode(apply_valid && !apply_hit && apply_previous_named, apply_previous_slot);
 
   // ======================================================================
   // Idle list
@@ -244,9 +259,25 @@ module wob_slot_manager
   assign count_less  = list_count - 1'b1;
   assign count_more  = list_count + 1'b1;
   assign count_after = remove ? count_less : list_count;
-  assign head_after  = remove_head ? following : head;
+  assign head_after  = remove_head ? second : head;
   assign tail_after  = remove_tail ? prior : tail;
   assign link_append = append && count_after != '0;
+
+  // The second entry is kept in a register beside the head, so that both
+  // candidates can be formed for the next cycle
+  always_comb begin
+    if (remove_head) begin
+      second_after = next_slot[second];
+    end else if (remove && apply_slot == second) begin
+      second_after = following;
+    end else begin
+      second_after = second;
+    end
+  end
+
+  assign head_next   = append && count_after == '0 ? released_slot : head_after;
+  assign second_next = append && count_after == (SLOT_BITS+1)'(1) ? released_slot : second_after;
+  assign count_next  = remove == append ? list_count : (remove ? count_less : count_more);
 
   assign next_remove_select     = decode(remove && !remove_head, prior);
   assign next_append_select     = decode(link_append, tail_after);
@@ -300,12 +331,14 @@ module wob_slot_manager
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head       <= '0;
+      second     <= '0;
       tail       <= '0;
       list_count <= '0;
     end else begin
-      head       <= append && count_after == '0 ? released_slot : head_after;
+      head       <= head_next;
+      second     <= second_next;
       tail       <= append ? released_slot : tail_after;
-      list_count <= remove == append ? list_count : (remove ? count_less : count_more);
+      list_count <= count_next;
     end
   end
 
@@ -324,7 +357,8 @@ module wob_slot_manager
     logic [SLOT_BITS-1:0] slot;
     logic [TIME_BITS-1:0] elapsed;
 
-    assign slot = {sweep_pair, half[0]};
+    assign slot             = {sweep_pair, half[0]};
+    assign swept_slot[half] = {swept_pair, half[0]};
 
     always_ff @(posedge clk) begin
       read_stamp[half] <= stamp[slot];
@@ -372,6 +406,8 @@ module wob_slot_manager
     logic                   woken;
     logic                   sent;
     logic                   expired;
+    logic                   moved;
+    logic                   entry;
     logic                   state_clk;
     logic                   count_clk;
     logic                   owner_clk;
@@ -391,6 +427,7 @@ module wob_slot_manager
     assign expired = swept_aged[slot & 1]
                   && swept_pair == PAIR_BITS'(slot >> 1)
                   && state[slot] == READY;
+    assign moved   = selected(moved_select, slot);
 
     always_comb begin
       if (!rst_n) begin
@@ -450,10 +487,52 @@ module wob_slot_manager
       response_tick <= tick;
     end
 
+    // Named while the owner stream's last-page entry holds this slot and
+    // the page table has not been told otherwise. A miss names its new slot
+    // and unnames the one that its stream held before.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry <= 1'b0;
+      end else if (taken) begin
+        entry <= 1'b1;
+      end else if (moved || lost[slot]) begin
+        entry <= 1'b0;
+      end
+    end
+
+    assign named[slot] = entry;
+    assign lost[slot]  = entry && !moved && (taken || (woken && wake_fault) || expired);
+
     assign state[slot]        = current;
     assign references[slot]   = count;
     assign owner_stream[slot] = owner;
     assign stamp[slot]        = response_tick;
+  end
+
+  // ======================================================================
+  // Revocations
+  // ======================================================================
+
+  // A named slot is lost when another stream takes it, when it faults or
+  // when it ages. Each event has its own message, carrying the old owner, so
+  // the page table can clear that stream's valid bit a cycle later. A miss
+  // that moves its stream off a slot in the same cycle sends none.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      revoke_valid <= '0;
+    end else begin
+      revoke_valid[0] <= apply_valid && !apply_hit && lost[apply_slot];
+      revoke_valid[1] <= wake_valid && lost[wake_slot];
+      revoke_valid[2] <= swept_aged[0] && lost[swept_slot[0]];
+      revoke_valid[3] <= swept_aged[1] && lost[swept_slot[1]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    revoke_stream[0] <= owner_stream[apply_slot];
+    revoke_stream[1] <= owner_stream[wake_slot];
+    revoke_stream[2] <= owner_stream[swept_slot[0]];
+    revoke_stream[3] <= owner_stream[swept_slot[1]];
   end
 
   // ======================================================================
@@ -479,6 +558,10 @@ module wob_slot_manager
     @(posedge clk) disable iff (!rst_n)
     released |-> state[released_slot] == READY || state[released_slot] == FAULT
               || state[released_slot] == AGED
+  );
+
+  named_hittable : assert property (
+    @(posedge clk) disable iff (!rst_n) (named & ~hittable) == '0
   );
 
 endmodule
