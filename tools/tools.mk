@@ -23,6 +23,11 @@ LAYOUT_INPUTS = $(TOOLS_DIR)/tools.mk
 # The tree builder trades skew for slack unless a skew limit bounds it
 export CLOCK_TREE_OPTIONS = -max_skew 20
 
+# Repair takes out a lone repeater behind a port that does not pay for
+# itself, and the port then meets logic. This setting is stored in the
+# database, so it holds for every later stage.
+export PORT_BUFFER_OPTIONS = -keep_port_buffers 1
+
 # ======================================================================
 # Equivalence
 # ======================================================================
@@ -51,3 +56,12 @@ define EQUIVALENCE
 	  status=$$?; tail -5 check.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: not proved (exit $$status), see $(1)/check.log"; exit 1; fi
 endef
+
+# ======================================================================
+# Simulation
+# ======================================================================
+
+# $(SIMULATE) FOLDER TOP LIST [+ARG...]: one four-state run of the sources
+# listed in LIST, one path a line, with its log in FOLDER/simulation.log
+SIMULATE        = $(TOOLS_DIR)/simulate.sh
+SIMULATE_INPUTS = $(TOOLS_DIR)/simulate.sh
