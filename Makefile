@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/wob/wob.mk
+include flow/checks.mk
 include murphi/model.mk
 
 PYTHON ?= python3

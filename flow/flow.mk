@@ -100,7 +100,7 @@ $(eval $(call content_key,floorplan,$(NETLIST) $(SDC_INPUTS) $(FLOW_LIB) $(SETUP
 $(eval $(call content_key,pdn,$(BUILD)/floorplan.def $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/pdn.tcl))
 $(eval $(call content_key,scan,$(BUILD)/pdn.def $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/scan.tcl $(SCAN_TCL)))
 $(eval $(call content_key,global,$(BUILD)/scan.def $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/global.tcl $(SCAN_TCL)))
-$(eval $(call content_key,place,$(BUILD)/global.def $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/place.tcl))
+$(eval $(call content_key,place,$(BUILD)/global.def $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/place.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,clock,$(BUILD)/place.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/clock.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,route,$(BUILD)/clock.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/route.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,eco,$(BUILD)/route.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/eco.tcl $(LAYOUT_INPUTS)))

@@ -10,6 +10,7 @@ load_stage global
 estimate_parasitics -placement
 
 # Port buffers
+set_opt_config {*}[tool_options PORT_BUFFER_OPTIONS]
 buffer_ports
 
 # Design rules

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------
+# checks.mk  Scan shift and four-state simulation checks
+# ----------------------------------------------------------------------
+
+ifndef FLOW_ROOT
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+CHECKS_DIR = build/checks
+CELL_LIBS  = $(strip $(SLOW_LIBS))
+
+.PHONY: scan-shift scan-shift-wob_slice scan-shift-wob four-state four-state-rtl four-state-netlist
+
+# ======================================================================
+# Scan shift
+# ======================================================================
+
+# Chain lengths come from the log of the stage that stitched them. The
+# top's core chains pass through every slice, whose own lengths come from
+# the slice's log.
+scan-shift: scan-shift-wob_slice scan-shift-wob
+
+scan-shift-wob_slice: $(SIMULATE_INPUTS)
+	@for file in build/wob_slice/final.v build/wob_slice/global.log; do \
+	  test -f $$file || { echo "scan shift: no $$file, run the slice flow first"; exit 1; }; done
+	python3 scripts/scan_shift.py --design wob_slice --netlist build/wob_slice/final.v \
+	  --models macros/fakeregfile_128x64.v --package rtl/common/wob_pkg.sv --lib $(CELL_LIBS) \
+	  --bench tests/scan/wob_slice_scan_tb.sv --report build/wob_slice/global.log \
+	  --folder $(CHECKS_DIR)/scan/wob_slice --simulate '$(SIMULATE)'
+
+scan-shift-wob: $(SIMULATE_INPUTS)
+	@for file in build/wob/final.v build/wob/global.log build/wob_slice/final.v build/wob_slice/global.log; do \
+	  test -f $$file || { echo "scan shift: no $$file, run the top and slice flows first"; exit 1; }; done
+	python3 scripts/scan_shift.py --design wob --netlist build/wob/final.v build/wob_slice/final.v \
+	  --models macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v --package rtl/common/wob_pkg.sv \
+	  --lib $(CELL_LIBS) --bench tests/scan/wob_scan_tb.sv --report build/wob/global.log \
+	  --through build/wob_slice/global.log --through-module wob_slice \
+	  --folder $(CHECKS_DIR)/scan/wob --simulate '$(SIMULATE)'
+
+# ======================================================================
+# Four-state reset check
+# ======================================================================
+
+# The top's RTL, then its final netlist with the slices' netlists inside.
+# Every register and register file word starts unknown.
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl: $(SIMULATE_INPUTS)
+	python3 scripts/four_state.py --design designs/wob.json --models macros/fakeregfile_64x64.v \
+	  macros/fakeregfile_128x64.v --lib $(CELL_LIBS) --bench tests/four_state/wob_four_state_tb.sv \
+	  --folder $(CHECKS_DIR)/four_state/rtl --simulate '$(SIMULATE)'
+
+four-state-netlist: $(SIMULATE_INPUTS)
+	@for file in build/wob/final.v build/wob_slice/final.v; do \
+	  test -f $$file || { echo "four-state: no $$file, run the top and slice flows first"; exit 1; }; done
+	python3 scripts/four_state.py --design designs/wob.json --netlist build/wob/final.v build/wob_slice/final.v \
+	  --models macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v --lib $(CELL_LIBS) \
+	  --bench tests/four_state/wob_four_state_tb.sv --folder $(CHECKS_DIR)/four_state/netlist \
+	  --simulate '$(SIMULATE)'
