@@ -82,7 +82,8 @@
    "+test=case +case=reuse",
    "+test=backpressure",
    "+test=resets",
-   "+test=registers"
+   "+test=registers",
+   "+test=sweep"
   ]
  },
  "spec": "doc/specification.rst",

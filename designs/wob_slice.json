@@ -70,7 +70,8 @@
    "+test=case +case=reuse",
    "+test=backpressure",
    "+test=resets",
-   "+test=registers"
+   "+test=registers",
+   "+test=sweep"
   ],
   "instance": "dut.u_slice0"
  },

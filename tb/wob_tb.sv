@@ -29,6 +29,7 @@ module wob_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
     void'($urandom(seed));
+    if (test_name == "sweep") watchdog_ns = 100000.0;
   end
 
   initial begin
@@ -230,8 +231,13 @@ module wob_tb;
     while (cycle < target) @(posedge clk);
   endtask
 
-  // Both resets asserted at power-up and released at odd times
+  // Both resets asserted at power-up and released at odd times. Each reset
+  // starts high and falls before the first clock edge, so the synchronizers
+  // see a falling edge whatever state they power up in.
   task automatic start_up();
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    #(period_ns * 0.1);
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
     wait_cycles(12);
@@ -905,6 +911,28 @@ module wob_tb;
     end
     wait_quiet(2000, "resets read");
     check_counters("resets read");
+
+    // Core reset pulses while the fabric takes a write every cycle: one
+    // between two edges, one over an edge and one over two. The block holds
+    // no credit after each, so a write that outlives the reset shows.
+    u_iommu.latency_min = 2;
+    u_iommu.latency_max = 8;
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      for (int count = 0; count < 600; count++) begin
+        void'(u_root_port.push(identities[count % 16], address(52'h7_2000 + 52'(pulse * 16 + count % 16), count % 64)));
+      end
+      wait_cycles(150);
+      for (int step = 0; step < 400 && fab_valid !== 1'b1; step++) @(posedge clk);
+      if (fab_valid !== 1'b1) fail($sformatf("resets pulse %0d: no fabric write to meet", pulse));
+      #(period_ns * 0.2);
+      rst_n = 1'b0;
+      #(period_ns * (pulse == 0 ? 0.5 : real'(pulse)));
+      rst_n = 1'b1;
+      note($sformatf("core reset pulse of %.1f cycles", pulse == 0 ? 0.5 : real'(pulse)));
+      wait_ready(200);
+      wait_quiet(20000, "resets pulse");
+      check_counters("resets pulse");
+    end
   endtask
 
   // ====================================================================
@@ -975,10 +1003,543 @@ module wob_tb;
   endtask
 
   // ====================================================================
+  // Test: every stream, slot and window position against a slot model
+  // ====================================================================
+
+  // The model decides each write's reuse as the interface specification
+  // does, and takes never-used slots in number order, then idle slots in
+  // the order in which they became idle. Every miss must then request
+  // exactly the slot that the model took for it.
+
+  typedef enum int {SLOT_UNUSED, SLOT_HELD, SLOT_READY, SLOT_FAULT} slot_state_t;
+
+  typedef struct {
+    logic [36:0] identity;
+    logic [51:0] vpn;
+    int          slot;
+  } expected_request_t;
+
+  // Chain beyond the window, misses a step, entries a slice takes a step,
+  // cycles for a faulting chain to drop
+  localparam int CHAIN     = 6;
+  localparam int BATCH     = 32;
+  localparam int SLICE_CAP = 72;
+  localparam int DROP_GAP  = 26;
+
+  // Slots, stream entries and writes
+  bit                model_on = 0;
+  int                model_fresh;
+  int                model_idle [$];
+  int                model_refs [SLOTS];
+  int                model_owner [SLOTS];
+  slot_state_t       model_state [SLOTS];
+  longint            model_answered [SLOTS];
+  int                model_age_limit;
+  bit                entry_valid [STREAMS];
+  logic [36:0]       entry_identity [STREAMS];
+  logic [51:0]       entry_vpn [STREAMS];
+  int                entry_slot [STREAMS];
+  int                write_slot [int unsigned];
+  expected_request_t expected_requests [$];
+  longint            model_hits = 0;
+  longint            model_misses = 0;
+
+  // Two identities a stream, and fresh pages
+  logic [36:0]       home_identity [STREAMS];
+  logic [36:0]       other_identity [STREAMS];
+  int unsigned       next_page = 0;
+
+  function automatic void model_reset();
+    model_fresh = 0;
+    model_idle.delete();
+    foreach (model_refs[slot]) begin
+      model_refs[slot]     = 0;
+      model_owner[slot]    = -1;
+      model_state[slot]    = SLOT_UNUSED;
+      model_answered[slot] = 0;
+    end
+    foreach (entry_valid[stream]) entry_valid[stream] = 1'b0;
+    write_slot.delete();
+    expected_requests.delete();
+    model_age_limit = int'(AGE_LIMIT_RESET);
+  endfunction
+
+  // 0 while a hit is certain, 1 once the limit has certainly passed, 2 between
+  function automatic int age_of(int slot, longint earliest, longint latest);
+    if (latest - model_answered[slot] < longint'(model_age_limit) - 8) return 0;
+    if (earliest - model_answered[slot] > longint'(model_age_limit + AGE_TOLERANCE) + 8) return 1;
+    return 2;
+  endfunction
+
+  // 1 for a hit, 0 for a miss, 2 when the age leaves it open
+  function automatic int reuse_of(logic [36:0] identity, logic [51:0] vpn, longint earliest, longint latest);
+    int stream;
+    int slot;
+    stream = int'(stream_of(identity));
+    slot   = entry_slot[stream];
+    if (!entry_valid[stream] || entry_vpn[stream] != vpn || entry_identity[stream] != identity) return 0;
+    if (model_owner[slot] != stream) return 0;
+    if (model_state[slot] == SLOT_HELD) return 1;
+    if (model_state[slot] != SLOT_READY) return 0;
+    case (age_of(slot, earliest, latest))
+      0:       return 1;
+      1:       return 0;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int victim();
+    if (model_fresh < SLOTS) return model_fresh;
+    if (model_idle.size() == 0) return -1;
+    return model_idle[0];
+  endfunction
+
+  // One write through the model. Expect is 1 or 0 where the plan needs a
+  // hit or a miss, so that a slip in the plan shows.
+  function automatic int model_write(logic [36:0] identity, logic [51:0] vpn, int line, int expect_hit = -1);
+    int          stream;
+    int          slot;
+    int          decision;
+    int unsigned id;
+
+    stream   = int'(stream_of(identity));
+    decision = reuse_of(identity, vpn, cycle + 2, cycle + 2 * longint'(u_root_port.pending()) + 48);
+    if (decision == 2) fail($sformatf("sweep: the age of slot %0d leaves a reuse open", entry_slot[stream]));
+    if (expect_hit >= 0 && decision != expect_hit) begin
+      fail($sformatf("sweep: the plan needs a %s for stream %0d, the model gives a %s", expect_hit ? "hit" : "miss",
+                     stream, decision == 1 ? "hit" : "miss"));
+    end
+
+    if (decision == 1) begin
+      slot = entry_slot[stream];
+      if (model_refs[slot] == 0) begin
+        foreach (model_idle[index]) begin
+          if (model_idle[index] == slot) begin
+            model_idle.delete(index);
+            break;
+          end
+        end
+      end
+      model_hits++;
+    end else begin
+      slot = victim();
+      if (slot < 0) begin
+        fail("sweep: a miss finds no free or idle slot");
+        slot = 0;
+      end else if (model_fresh < SLOTS) begin
+        model_fresh++;
+      end else begin
+        void'(model_idle.pop_front());
+      end
+      model_owner[slot]      = stream;
+      model_state[slot]      = SLOT_HELD;
+      entry_valid[stream]    = 1'b1;
+      entry_identity[stream] = identity;
+      entry_vpn[stream]      = vpn;
+      entry_slot[stream]     = slot;
+      expected_requests.push_back('{identity: identity, vpn: vpn, slot: slot});
+      model_misses++;
+    end
+
+    model_refs[slot]++;
+    id = u_root_port.push(identity, address(vpn, line));
+    write_slot[id] = slot;
+    return slot;
+  endfunction
+
+  function automatic void model_release(int unsigned id);
+    int slot;
+    if (!write_slot.exists(id)) return;
+    slot = write_slot[id];
+    write_slot.delete(id);
+    model_refs[slot]--;
+    if (model_refs[slot] == 0) model_idle.push_back(slot);
+  endfunction
+
+  // Writes of a faulting slot leave no trace on the fabric
+  function automatic void model_drop(int slot);
+    int unsigned ids [$];
+    foreach (write_slot[id]) if (write_slot[id] == slot) ids.push_back(id);
+    foreach (ids[index]) model_release(ids[index]);
+  endfunction
+
+  // Ports seen by the model
+  bit model_reset_seen = 0;
+
+  always @(negedge rst_n) begin
+    model_reset_seen = 1;
+    if (model_on) model_reset();
+  end
+
+  always @(posedge clk) begin
+    int found;
+    logic [36:0] identity;
+    if (model_on && rst_n === 1'b1 && !model_reset_seen) begin
+      if (fab_valid === 1'b1) model_release(fab_data[31:0]);
+      if (iommu_req_valid === 1'b1 && iommu_req_ready === 1'b1) begin
+        identity = {iommu_req_pasid_valid, iommu_req_pasid, iommu_req_rid};
+        found    = -1;
+        foreach (expected_requests[index]) begin
+          if (found < 0 && expected_requests[index].identity == identity &&
+              expected_requests[index].vpn == iommu_req_vpn) begin
+            found = index;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("sweep: request for slot %0d, vpn %h, identity %h, which the slot model does not expect",
+                         iommu_req_tag, iommu_req_vpn, identity));
+        end else begin
+          if (int'(iommu_req_tag) != expected_requests[found].slot) begin
+            fail($sformatf("sweep: stream %0d vpn %h requested slot %0d, the slot model takes slot %0d",
+                           stream_of(identity), iommu_req_vpn, iommu_req_tag, expected_requests[found].slot));
+          end
+          expected_requests.delete(found);
+        end
+      end
+    end
+    model_reset_seen = 0;
+  end
+
+  // ====================================================================
+  // Sweep steps
+  // ====================================================================
+
+  task automatic await_requests();
+    longint start;
+    start = cycle;
+    while ((u_root_port.pending() != 0 || expected_requests.size() != 0) && cycle - start < 4000) @(posedge clk);
+    wait_cycles(4);
+    if (expected_requests.size() != 0) begin
+      fail($sformatf("sweep: %0d requests of the slot model never came, the first for slot %0d",
+                     expected_requests.size(), expected_requests[0].slot));
+      expected_requests.delete();
+    end
+  endtask
+
+  // Writes on answered slots are all gone
+  function automatic bit answered_drained();
+    foreach (write_slot[id]) if (model_state[write_slot[id]] != SLOT_HELD) return 0;
+    return 1;
+  endfunction
+
+  // Answers in the given order. A faulting slot's writes never show on the
+  // fabric, so its answer waits until every answered write has left and
+  // the next answer waits until its own writes have been dropped. Its
+  // place in the idle order is then known.
+  task automatic answer(int tags [$]);
+    longint at;
+    longint start;
+    int     tag;
+    bit     fault;
+
+    at = cycle + 2;
+    foreach (tags[index]) begin
+      tag   = tags[index];
+      fault = fault_of(u_iommu.waiting[tag].identity, u_iommu.waiting[tag].vpn);
+      if (fault) begin
+        start = cycle;
+        while (!answered_drained() && cycle - start < 2000) @(posedge clk);
+        if (!answered_drained()) fail("sweep: answered writes still buffered after 2000 cycles");
+        if (at < cycle + 2) at = cycle + 2;
+      end
+      u_iommu.respond_at(tag, at);
+      model_state[tag]    = fault ? SLOT_FAULT : SLOT_READY;
+      model_answered[tag] = at;
+      if (fault) begin
+        wait_until_cycle(at + DROP_GAP);
+        model_drop(tag);
+        at = cycle + 2;
+      end else begin
+        at = at + longint'($urandom_range(4, 1));
+      end
+    end
+  endtask
+
+  task automatic answer_shuffled();
+    int tags [$];
+    int pick;
+    int held;
+    await_requests();
+    foreach (u_iommu.waiting[tag]) tags.push_back(tag);
+    for (int index = tags.size() - 1; index > 0; index--) begin
+      pick        = $urandom_range(index);
+      held        = tags[index];
+      tags[index] = tags[pick];
+      tags[pick]  = held;
+    end
+    answer(tags);
+  endtask
+
+  // A run that has failed stops here, since the model no longer follows
+  // the block
+  task automatic step_end(string step);
+    int held;
+    wait_quiet(8000, step);
+    held = 0;
+    foreach (model_refs[slot]) if (model_refs[slot] != 0) held++;
+    if (held != 0 || write_slot.num() != 0) begin
+      fail($sformatf("%s: the slot model still holds %0d slots and %0d writes", step, held, write_slot.num()));
+    end
+    if (model_idle.size() != model_fresh) begin
+      fail($sformatf("%s: %0d idle slots in the model for %0d used", step, model_idle.size(), model_fresh));
+    end
+    if (errors != 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  // An idle slot that its stream can hit
+  function automatic bit revisitable(int slot);
+    int stream;
+    stream = model_owner[slot];
+    if (stream < 0 || model_refs[slot] != 0 || model_state[slot] != SLOT_READY) return 0;
+    if (!entry_valid[stream] || entry_slot[stream] != slot) return 0;
+    return age_of(slot, cycle, cycle + 400) == 0;
+  endfunction
+
+  // Hits on idle slots at chosen places of the idle order. Without faults
+  // also a write to a page whose slot went to another stream, and a second
+  // identity of a stream writing that stream's page.
+  task automatic revisit_phase(bit faulting);
+    int picks [$];
+    int length;
+    int start;
+    int stream;
+    int first;
+    logic [36:0] identity;
+
+    // Four in order, three in reverse, the tail and the middle
+    length = model_idle.size();
+    if (length >= 12) begin
+      start = $urandom_range(length - 6, 1);
+      for (int index = start; index < start + 4; index++) picks.push_back(model_idle[index]);
+      start = $urandom_range(length - 5, 1);
+      for (int index = start + 2; index >= start; index--) picks.push_back(model_idle[index]);
+      picks.push_back(model_idle[length - 1]);
+      picks.push_back(model_idle[length / 2]);
+    end
+
+    // Page of a slot taken by another stream
+    first = $urandom_range(STREAMS - 1);
+    for (int offset = 0; offset < STREAMS && !faulting; offset++) begin
+      stream = (first + offset) % STREAMS;
+      if (entry_valid[stream] && model_owner[entry_slot[stream]] != stream &&
+          !fault_of(entry_identity[stream], entry_vpn[stream])) begin
+        void'(model_write(entry_identity[stream], entry_vpn[stream], offset % 64, 0));
+        break;
+      end
+    end
+
+    // Same page, other owner tag
+    stream = $urandom_range(STREAMS - 1);
+    if (entry_valid[stream] && !faulting) begin
+      identity = entry_identity[stream] == home_identity[stream] ? other_identity[stream] : home_identity[stream];
+      void'(model_write(identity, entry_vpn[stream], 17, 0));
+    end
+
+    // Hits while idle
+    foreach (picks[index]) begin
+      stream = model_owner[picks[index]];
+      if (revisitable(picks[index])) void'(model_write(entry_identity[stream], entry_vpn[stream], index, 1));
+    end
+
+    // The head last, so that the next miss meets its hit in the lookup
+    if (model_idle.size() != 0 && revisitable(model_idle[0])) begin
+      stream = model_owner[model_idle[0]];
+      void'(model_write(entry_identity[stream], entry_vpn[stream], 33, 1));
+    end
+  endtask
+
+  // Misses in groups of one to four streams whose chains interleave, so
+  // that later writes of a chain meet the forwarding paths and the stored
+  // page alike. The stream of each miss follows from the slot it takes.
+  task automatic miss_phase(logic [6:0] mask, bit faulting, inout int planned);
+    int          load [4];
+    int          group [$];
+    logic [51:0] group_vpn [$];
+    int          size;
+    int          stream;
+    int          taken;
+    logic [51:0] vpn;
+    bit          full;
+
+    foreach (load[slice]) load[slice] = 0;
+    taken = 0;
+    full  = 0;
+    while (planned < SLOTS && taken < BATCH && !full) begin
+      size = 1 + (planned / 3) % 4;
+      group.delete();
+      group_vpn.delete();
+      for (int member = 0; member < size && planned < SLOTS && taken < BATCH; member++) begin
+        stream = int'(7'(victim()) ^ mask);
+        if (load[stream % 4] + CHAIN > SLICE_CAP) begin
+          full = 1;
+          break;
+        end
+        vpn = 52'h9_0000 + 52'(next_page * 5);
+        next_page++;
+        if (faulting) fault_pages[{home_identity[stream], vpn}] = 1'b1;
+        void'(model_write(home_identity[stream], vpn, member, 0));
+        group.push_back(stream);
+        group_vpn.push_back(vpn);
+        load[stream % 4] += CHAIN;
+        planned++;
+        taken++;
+      end
+      // Rest of each chain
+      for (int link = 1; link < CHAIN; link++) begin
+        foreach (group[member]) void'(model_write(home_identity[group[member]], group_vpn[member], (link * 9 + member) % 64, 1));
+      end
+    end
+  endtask
+
+  // Every slot taken once by the stream that the mask gives it
+  task automatic sweep_round(int round, logic [6:0] mask, bit faulting);
+    int planned;
+    int step;
+    planned = 0;
+    step    = 0;
+    while (planned < SLOTS && step < 12) begin
+      revisit_phase(faulting);
+      miss_phase(mask, faulting, planned);
+      answer_shuffled();
+      step_end($sformatf("sweep round %0d step %0d", round, step));
+      step++;
+    end
+    if (planned < SLOTS) fail($sformatf("sweep round %0d: %0d misses planned", round, planned));
+  endtask
+
+  // A short limit, under which each page hits well inside it and misses
+  // well past it. The misses past the limit take the next slots, which go
+  // through the same steps.
+  task automatic sweep_expiry();
+    int          streams [$];
+    int          tags [$];
+    int          stream;
+    logic [51:0] vpn;
+    longint      last;
+
+    // One held chain a slice takes a hit every cycle from the stored page
+    // while the short limit ages every old slot, so that the page table sees
+    // revocations of other streams in the cycles of those lookups
+    for (int slice = 0; slice < 4; slice++) begin
+      stream = int'(7'(victim()) & 7'h7C) | slice;
+      vpn    = 52'h9_0000 + 52'(next_page * 5);
+      next_page++;
+      void'(model_write(home_identity[stream], vpn, slice, 0));
+      streams.push_back(stream);
+    end
+    fork
+      u_register_port.write(REG_AGE_LIMIT, 32'd256);
+      for (int count = 0; count < 300; count++) begin
+        stream = streams[count % 4];
+        void'(model_write(home_identity[stream], entry_vpn[stream], count % 64, 1));
+        @(posedge clk);
+      end
+    join
+    model_age_limit = 256;
+    answer_shuffled();
+    step_end("sweep aging");
+    streams.delete();
+
+    // First pages under the short limit
+    for (int member = 0; member < BATCH; member++) begin
+      stream = int'(7'(victim()) ^ 7'h19);
+      vpn    = 52'h9_0000 + 52'(next_page * 5);
+      next_page++;
+      void'(model_write(home_identity[stream], vpn, member, 0));
+      void'(model_write(home_identity[stream], vpn, member + 1, 1));
+      streams.push_back(stream);
+    end
+
+    for (int stage = 0; stage < 5; stage++) begin
+      await_requests();
+      tags.delete();
+      foreach (streams[member]) tags.push_back(entry_slot[streams[member]]);
+      answer(tags);
+
+      // Well inside the limit
+      foreach (streams[member]) begin
+        stream = streams[member];
+        wait_until_cycle(model_answered[entry_slot[stream]] + 120);
+        void'(model_write(entry_identity[stream], entry_vpn[stream], 40, 1));
+      end
+
+      // Well past it
+      last = 0;
+      foreach (tags[member]) if (model_answered[tags[member]] > last) last = model_answered[tags[member]];
+      wait_until_cycle(last + 2 * 256 + 48);
+      foreach (streams[member]) begin
+        stream = streams[member];
+        void'(model_write(entry_identity[stream], entry_vpn[stream], 41, 0));
+      end
+    end
+    answer_shuffled();
+    step_end("sweep expiry");
+  endtask
+
+  task automatic test_sweep();
+    logic [36:0] saved_identity [$];
+    logic [51:0] saved_vpn [$];
+
+    u_iommu.hold      = 1;
+    u_fabric.capacity = 64;
+    fault_permille    = 0;
+
+    // Write numbers start high so that the upper bits of the low data word
+    // change during the run
+    u_root_port.next_id = 32'h0005_7000;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      home_identity[stream]  = identity_in_stream(stream, 1'b1, 20'(stream * 40503 + 7), stream * 300);
+      other_identity[stream] = identity_in_stream(stream, 1'b0, 20'h5_A5A5 ^ 20'(stream), stream * 300 + 1000);
+    end
+    model_reset();
+    model_on = 1;
+
+    // One slot idle from the start, hit again from the head of the idle
+    // order in round 0
+    void'(model_write(home_identity[127], 52'h9_0001, 0, 0));
+    answer_shuffled();
+    step_end("sweep start");
+    u_register_port.write(REG_AGE_LIMIT, 32'h0000_FFFF);
+    model_age_limit = 'hFFFF;
+
+    // Masks give every slot each slice once in the rounds without faults,
+    // and every stream slots of both values of each bit
+    sweep_round(0, 7'h00, 0);
+    sweep_round(1, 7'h7F, 0);
+    sweep_round(2, 7'h33, 1);
+    sweep_round(3, 7'h2A, 0);
+    sweep_round(4, 7'h4C, 1);
+    sweep_round(5, 7'h55, 0);
+    sweep_expiry();
+    check_counters("sweep");
+
+    // A core reset forgets every page, so each stream's last page misses
+    // and takes the slots in number order
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (entry_valid[stream]) begin
+        saved_identity.push_back(entry_identity[stream]);
+        saved_vpn.push_back(entry_vpn[stream]);
+      end
+    end
+    core_reset(5);
+    wait_ready(200);
+    foreach (saved_vpn[index]) void'(model_write(saved_identity[index], saved_vpn[index], index % 64, 0));
+    answer_shuffled();
+    step_end("sweep after reset");
+    note($sformatf("sweep: %0d hits and %0d misses predicted", model_hits, model_misses));
+    check_counters("sweep after reset");
+    model_on = 0;
+  endtask
+
+  // ====================================================================
   // Run
   // ====================================================================
 
   initial begin
+    #(0.003);
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s not finished after %.0f ns", test_name, watchdog_ns));
     $display("BENCH FAIL watchdog");
@@ -999,6 +1560,7 @@ module wob_tb;
       "backpressure": test_backpressure();
       "resets":       test_resets();
       "registers":    test_registers();
+      "sweep":        test_sweep();
       default:        fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);

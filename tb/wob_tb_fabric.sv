@@ -25,6 +25,7 @@ module wob_tb_fabric
   int     owed      = 0;
   bit     credit_on = 0;
   longint received  = 0;
+  bit     reset_seen = 0;
 
   function automatic int credits_outside();
     return occupancy + owed;
@@ -39,12 +40,15 @@ module wob_tb_fabric
   end
 
   always @(negedge rst_n) begin
-    occupancy = 0;
-    owed      = capacity;
+    occupancy  = 0;
+    owed       = capacity;
+    reset_seen = 1;
   end
 
+  // A write on the port in the cycle in which the reset asserted is void,
+  // also when the reset has ended again by the next edge
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !reset_seen) begin
       // A credit returned at this edge cannot yet cover a write at it
       if (fab_valid) begin
         received++;
@@ -65,6 +69,7 @@ module wob_tb_fabric
         owed++;
       end
     end
+    reset_seen = 0;
     credit_on <= owed > 0;
   end
 

@@ -116,9 +116,12 @@ module wob_tb_port_checks
 
   logic        held_valid = 1'b0;
   logic [95:0] held_fields;
+  bit          reset_seen = 0;
+
+  always @(negedge rst_n) reset_seen = 1;
 
   always @(posedge clk) begin
-    if (rst_n && held_valid) begin
+    if (rst_n && !reset_seen && held_valid) begin
       if (iommu_req_valid !== 1'b1) begin
         fail("iommu_req_valid fell before iommu_req_ready");
       end else if ({iommu_req_tag, iommu_req_vpn, iommu_req_rid, iommu_req_pasid, iommu_req_pasid_valid}
@@ -126,8 +129,9 @@ module wob_tb_port_checks
         fail("iommu request fields changed before iommu_req_ready");
       end
     end
-    held_valid  <= rst_n && iommu_req_valid === 1'b1 && iommu_req_ready !== 1'b1;
+    held_valid  <= rst_n && !reset_seen && iommu_req_valid === 1'b1 && iommu_req_ready !== 1'b1;
     held_fields <= {iommu_req_tag, iommu_req_vpn, iommu_req_rid, iommu_req_pasid, iommu_req_pasid_valid};
+    reset_seen = 0;
   end
 
   // ====================================================================

@@ -55,6 +55,8 @@ module wob_tb_scoreboard
   int unsigned watch_id = 0;
   longint      watch_cycle = -1;
 
+  bit reset_seen = 0;
+
   function automatic int waiting_writes();
     int count;
     count = 0;
@@ -108,6 +110,7 @@ module wob_tb_scoreboard
     discarded += expected.num();
     expected.delete();
     clear_counters();
+    reset_seen = 1;
   end
 
   always @(posedge clk) begin
@@ -136,8 +139,8 @@ module wob_tb_scoreboard
       if (keep_times) accept_cycle.push_back(cycle);
     end
 
-    // Fabric write
-    if (fab_valid && rst_n) begin
+    // Fabric write, void in the cycle in which the reset asserted
+    if (fab_valid && rst_n && !reset_seen) begin
       id = fab_data[31:0];
       deliver_count++;
       if (keep_times) deliver_cycle.push_back(cycle);
@@ -167,6 +170,7 @@ module wob_tb_scoreboard
         writes_out++;
       end
     end
+    reset_seen = 0;
   end
 
 endmodule
