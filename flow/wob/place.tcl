@@ -4,19 +4,33 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+set case_ports {scan_en test_mode}
+
 load_stage global
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layers $clock_wire_layers
+estimate_parasitics -placement
 
 # ======================================================================
-# Repair and legalization
+# Design rules
+# ======================================================================
+
+# Scan enable and test mode are constant in every timing mode, so their
+# nets get no slew and repair would leave scan_en driving every flop from
+# its port. Their case analysis is lifted for this repair, which builds
+# the enable's buffer tree, and the constraints are read again.
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_constraints [flow_setting SDC_FILE]
+
+# ======================================================================
+# Setup
 # ======================================================================
 
 # Setup repair may swap pins and rebuild cones. Keeping the logic as
 # synthesized left 358 failing registers where this leaves 10.
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 check_supplies $power_net $ground_net

@@ -7,7 +7,7 @@ set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_dir lib flow.tcl]
 set build_dir [file normalize [flow_setting BUILD_DIR]]
 
-set_thread_count [flow_setting FLOW_THREADS 4]
+set_thread_count [flow_setting FLOW_THREADS 6]
 
 # Supplies and layers
 set power_net         VDD
@@ -82,10 +82,60 @@ set m9_strap    {width 1.600 spacing 1.000 pitch 21.600 offset 6.000}
 set m6_m7_cut   {0.080 0.080}
 set m8_m9_cut   {0.114 0.114}
 
+# Scan
+# Chains 0 to 7 take the core-clock flops in horizontal bands and then the
+# slices' chains of the same index; chain 8 takes the register-clock flops.
+set scan_chains      8
+set scan_enable      scan_en
+set scan_column      4.0
+set register_chain   8
+set register_clock   reg_clk
+
 # Placement
 set place_density 0.60
 set slew_margin   10
 set cap_margin    10
+set setup_margin  0
+set hold_margin   5
+
+# Clock tree
+set sram_clock_pins {rclk wclk}
+
+# Routing
+set route_adjustment 0.20
+set detail_route_wns -60
+
+
+# ======================================================================
+# Corners
+# ======================================================================
+
+# Slow and fast corners in one session, each with the slice view of its
+# own corner. The register files' typical view serves both. Port budgets
+# follow the tree once it is built.
+proc load_top_corners { stage { tree_built 1 } } {
+  define_corners slow fast
+  foreach corner { slow fast } {
+    set libs [concat [flow_setting [string toupper $corner]_LIBS] [flow_setting SRAM_LIBS] \
+      [flow_setting SLICE_[string toupper $corner]_LIB]]
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db [stage_file $stage odb]
+  if { $tree_built } { set ::clock_tree_built 1 }
+  read_constraints [flow_setting SDC_FILE]
+  source [flow_setting RC_TCL]
+  set_dont_use [flow_setting DONT_USE_CELLS]
+  if { $tree_built } { set_propagated_clock [all_clocks] }
+}
+
+# Gcells over capacity in a global route's congestion report, which the
+# router leaves unwritten when there are none
+proc congested_gcells { report } {
+  if { ![file exists $report] } { return 0 }
+  return [count_markers $report]
+}
 
 # ======================================================================
 # Channels

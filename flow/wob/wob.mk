@@ -13,64 +13,71 @@ endif
 # ======================================================================
 
 WOB_BUILD   = build/wob
-WOB_VIEWS   = $(WOB_BUILD)/views
 WOB_SYNTH   = $(WOB_BUILD)/synth
 WOB_NETLIST = $(WOB_SYNTH)/wob.v
 WOB_RTL     = $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
-WOB_SDC     = $(firstword $(wildcard constraints/wob.sdc) $(wildcard $(WOB_BUILD)/scratch/wob.sdc))
-WOB_THREADS = 4
+WOB_SDC     = constraints/wob.sdc
+WOB_SDC_INPUTS = $(WOB_SDC) $(wildcard constraints/*.tcl)
+WOB_THREADS = 6
 
-# The slice's views are written from its latest stage database
-SLICE_STAGE    ?= place
-SLICE_DATABASE  = build/wob_slice/$(SLICE_STAGE).odb
-SLICE_VIEWS     = $(WOB_VIEWS)/wob_slice.lef $(WOB_VIEWS)/wob_slice_slow.lib
-SLICE_FAST_VIEW = $(WOB_VIEWS)/wob_slice_fast.lib
-FAST_LIBS       = $(subst _SS_,_FF_,$(SLOW_LIBS))
+# The routed slice as its own flow wrote it. These paths are absolute, so
+# that make takes them as given and never rebuilds the slice from here.
+SLICE_DIR       = $(abspath build/wob_slice)
+SLICE_LEF       = $(SLICE_DIR)/views/wob_slice.lef
+SLICE_SLOW_LIB  = $(SLICE_DIR)/views/wob_slice_slow.lib
+SLICE_FAST_LIB  = $(SLICE_DIR)/views/wob_slice_fast.lib
+SLICE_VIEWS     = $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+SLICE_FINAL     = $(foreach kind,v spef gds clock.tsv,$(SLICE_DIR)/final.$(kind))
 
-WOB_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(WOB_VIEWS)/wob_slice.lef
-WOB_MACRO_LIBS = $(KIT_LIB_DIR)/fakeregfile_64x64.lib $(WOB_VIEWS)/wob_slice_slow.lib
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+SRAM_LIB = $(KIT_LIB_DIR)/fakeregfile_64x64.lib
 
 WOB_ENV = DESIGN=wob BUILD_DIR=$(WOB_BUILD) SYNTH_DIR=$(WOB_SYNTH) NETLIST=$(WOB_NETLIST) \
   SDC_FILE=$(WOB_SDC) RTL_FILES="$(WOB_RTL)" FLOW_THREADS=$(WOB_THREADS) \
-  MACRO_LEFS="$(WOB_MACRO_LEFS)" MACRO_SLOW_LIBS="$(WOB_MACRO_LIBS)"
+  MACRO_LEFS="$(SRAM_LEF) $(SLICE_LEF)" MACRO_SLOW_LIBS="$(SRAM_LIB) $(SLICE_SLOW_LIB)" \
+  SRAM_LIBS="$(SRAM_LIB)" SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
 
-WOB_SETUP = $(FLOW_LIB) flow/wob/setup.tcl $(WOB_SDC) $(SLICE_VIEWS)
-
-WOB_STAGES = $(foreach stage,floorplan pdn global place route,$(WOB_BUILD)/$(stage).odb)
-$(SLICE_VIEWS) $(SLICE_FAST_VIEW) $(WOB_NETLIST) $(WOB_STAGES): FLOW_THREADS = $(WOB_THREADS)
-
-.PHONY: wob-views wob-synth wob-floorplan wob-pdn wob-global wob-place wob-route wob-congestion wob-picture wob-clean
-
-wob-views:      $(SLICE_VIEWS) $(SLICE_FAST_VIEW)
-wob-synth:      $(WOB_NETLIST)
-wob-floorplan:  $(WOB_BUILD)/floorplan.odb
-wob-pdn:        $(WOB_BUILD)/pdn.odb
-wob-global:     $(WOB_BUILD)/global.odb
-wob-place:      $(WOB_BUILD)/place.odb
-wob-route:      $(WOB_BUILD)/route.odb
-wob-congestion: $(WOB_BUILD)/congestion.png
-wob-picture:    $(WOB_BUILD)/route.png
+WOB_SETUP = $(FLOW_LIB) flow/wob/setup.tcl $(WOB_SDC_INPUTS) $(SLICE_VIEWS) $(LAYOUT_INPUTS)
 
 # ======================================================================
-# Slice views
+# Content keys
 # ======================================================================
 
-# $(call slice_view,CORNER,LIBS)
-define slice_view
-	mkdir -p $(WOB_VIEWS)
-	SLICE_DATABASE=$(SLICE_DATABASE) SLICE_SDC=constraints/wob_slice.sdc VIEW_DIR=$(WOB_VIEWS) \
-	  VIEW_CORNER=$(1) VIEW_LIBS="$(2)" FLOW_THREADS=$(WOB_THREADS) \
-	  VIEW_MACRO_LIBS="$(subst _SS_,_$(if $(filter fast,$(1)),FF,SS)_,$(KIT_LIB_DIR)/fakeregfile_128x64.lib)" \
-	  $(LAYOUT) scripts/slice_views.tcl > $(WOB_VIEWS)/$(1).log 2>&1 \
-	  || { tail -20 $(WOB_VIEWS)/$(1).log; exit 1; }
-	@grep -h "^VIEWS" $(WOB_VIEWS)/$(1).log
-endef
+# content_key writes its keys under $(BUILD), the slice's folder once
+# flow.mk is read, so BUILD points at the top's folder only while the
+# keys are made.
+SLICE_BUILD := $(BUILD)
+BUILD       := $(WOB_BUILD)
+$(eval $(call content_key,synth,$(WOB_RTL) $(WOB_SDC_INPUTS) $(SYNTH_INPUTS) $(SLICE_VIEWS)))
+$(eval $(call content_key,floorplan,$(WOB_NETLIST) $(WOB_SETUP) flow/wob/floorplan.tcl))
+$(eval $(call content_key,pdn,$(WOB_BUILD)/floorplan.def $(WOB_SETUP) flow/wob/pdn.tcl))
+$(eval $(call content_key,scan,$(WOB_BUILD)/pdn.def $(WOB_SETUP) flow/wob/scan.tcl scripts/scan_swap.tcl))
+$(eval $(call content_key,global,$(WOB_BUILD)/scan.def $(WOB_SETUP) flow/wob/global.tcl scripts/scan_stitch.tcl))
+$(eval $(call content_key,place,$(WOB_BUILD)/global.def $(WOB_SETUP) flow/wob/place.tcl))
+$(eval $(call content_key,clock,$(WOB_BUILD)/place.def $(WOB_SETUP) flow/wob/clock.tcl))
+$(eval $(call content_key,route,$(WOB_BUILD)/clock.def $(WOB_SETUP) flow/wob/route.tcl))
+$(eval $(call content_key,finish,$(WOB_BUILD)/route.def $(WOB_SETUP) flow/wob/finish.tcl))
+$(eval $(call content_key,gds,$(WOB_BUILD)/final.def scripts/gds_merge.py $(SLICE_DIR)/final.gds $(SLICE_LEF)))
+$(eval $(call content_key,flat,$(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef $(SLICE_FINAL) $(WOB_SDC_INPUTS) \
+  $(SLICE_VIEWS) scripts/top_flat_timing.tcl))
+BUILD       := $(SLICE_BUILD)
 
-$(SLICE_VIEWS) &: $(SLICE_DATABASE) scripts/slice_views.tcl constraints/wob_slice.sdc
-	$(call slice_view,slow,$(SLOW_LIBS))
+$(WOB_BUILD):
+	mkdir -p $@
 
-$(SLICE_FAST_VIEW): $(SLICE_DATABASE) scripts/slice_views.tcl constraints/wob_slice.sdc
-	$(call slice_view,fast,$(FAST_LIBS))
+WOB_STAGES = floorplan pdn scan global place clock route
+
+.PHONY: wob-synth $(addprefix wob-,$(WOB_STAGES)) wob-finish wob-gds wob-flat wob-clock-report \
+  wob-congestion wob-picture wob-clean
+
+wob-synth:        $(WOB_NETLIST)
+$(foreach stage,$(WOB_STAGES),$(eval wob-$(stage): $(WOB_BUILD)/$(stage).odb))
+wob-finish:       $(WOB_BUILD)/final.odb $(WOB_BUILD)/synth.v wob-gds
+wob-gds:          $(WOB_BUILD)/final.gds
+wob-flat:         $(WOB_BUILD)/flat.done
+wob-clock-report: $(WOB_BUILD)/clock_report.txt
+wob-congestion:   $(WOB_BUILD)/congestion.png
+wob-picture:      $(WOB_BUILD)/final.png
 
 # ======================================================================
 # Synthesis
@@ -78,11 +85,14 @@ $(SLICE_FAST_VIEW): $(SLICE_DATABASE) scripts/slice_views.tcl constraints/wob_sl
 
 # The slice is a cell of its Liberty view here. The units stay modules, so
 # that every cell keeps its unit's name for the fences.
-$(WOB_NETLIST): $(WOB_RTL) $(WOB_SDC) $(SYNTH_INPUTS) $(SLICE_VIEWS)
-	@test -n "$(WOB_SDC)" || { echo "no constraints for wob"; exit 1; }
+$(WOB_NETLIST): $(WOB_BUILD)/synth.key
 	mkdir -p $(WOB_SYNTH)
 	$(WOB_ENV) SYNTH_KEEP_UNITS=1 $(SYNTHESIZE) > $(WOB_BUILD)/synth.log 2>&1 || { tail -20 $(WOB_BUILD)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(WOB_BUILD)/synth.log
+
+# Sign-off takes the synthesized netlist under the level's own name
+$(WOB_BUILD)/synth.v: $(WOB_NETLIST)
+	cp $< $@
 
 # ======================================================================
 # Layout stages
@@ -92,38 +102,92 @@ $(WOB_NETLIST): $(WOB_RTL) $(WOB_SDC) $(SYNTH_INPUTS) $(SLICE_VIEWS)
 define wob_stage
 	$(WOB_ENV) $(LAYOUT) flow/wob/$(1).tcl > $(WOB_BUILD)/$(1).log 2>&1 \
 	  || { tail -30 $(WOB_BUILD)/$(1).log; exit 1; }
-	@grep -h "^OUTLINE\|^TIMING\|^FLOW-FAIL" $(WOB_BUILD)/$(1).log || true
+	@grep -h "^OUTLINE\|^TIMING\|^SCAN\|^CLOCK\|^ROUTE\|^FLOW-FAIL" $(WOB_BUILD)/$(1).log || true
 endef
 
-$(WOB_BUILD)/floorplan.odb: $(WOB_NETLIST) $(WOB_SETUP) flow/wob/floorplan.tcl
+$(WOB_BUILD)/floorplan.odb $(WOB_BUILD)/floorplan.def &: $(WOB_BUILD)/floorplan.key
 	$(call wob_stage,floorplan)
 
-$(WOB_BUILD)/pdn.odb: $(WOB_BUILD)/floorplan.odb $(WOB_SETUP) flow/wob/pdn.tcl
+$(WOB_BUILD)/pdn.odb $(WOB_BUILD)/pdn.def &: $(WOB_BUILD)/pdn.key
 	$(call wob_stage,pdn)
 
-$(WOB_BUILD)/global.odb: $(WOB_BUILD)/pdn.odb $(WOB_SETUP) flow/wob/global.tcl
+$(WOB_BUILD)/scan.odb $(WOB_BUILD)/scan.def &: $(WOB_BUILD)/scan.key
+	$(call wob_stage,scan)
+
+$(WOB_BUILD)/global.odb $(WOB_BUILD)/global.def &: $(WOB_BUILD)/global.key
 	$(call wob_stage,global)
 
-$(WOB_BUILD)/place.odb: $(WOB_BUILD)/global.odb $(WOB_SETUP) flow/wob/place.tcl
+$(WOB_BUILD)/place.odb $(WOB_BUILD)/place.def &: $(WOB_BUILD)/place.key
 	$(call wob_stage,place)
 
-$(WOB_BUILD)/route.odb: $(WOB_BUILD)/place.odb $(WOB_SETUP) flow/wob/route.tcl
+$(WOB_BUILD)/clock.odb $(WOB_BUILD)/clock.def &: $(WOB_BUILD)/clock.key
+	$(call wob_stage,clock)
+
+$(WOB_BUILD)/route.odb $(WOB_BUILD)/route.def &: $(WOB_BUILD)/route.key
 	$(call wob_stage,route)
 
+$(WOB_BUILD)/final.odb $(WOB_BUILD)/final.def $(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef &: $(WOB_BUILD)/finish.key
+	$(call wob_stage,finish)
+
+# The register files have no layout of their own and stay empty cells
+$(WOB_BUILD)/final.gds: $(WOB_BUILD)/gds.key
+	klayout -zz -r scripts/gds_merge.py -rd def=$(WOB_BUILD)/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF)" \
+	  -rd gds="$(CELL_GDS) $(SLICE_DIR)/final.gds" \
+	  -rd allow_empty='fakeregfile_64x64|fakeregfile_128x64' > $(WOB_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(WOB_BUILD)/gds.log; rm -f $@; exit 1; }
+	@grep -h "^GDS" $(WOB_BUILD)/gds.log
+
+# ======================================================================
+# Own checks
+# ======================================================================
+
+# Flat timing of the top with the four slices' routed netlists, one
+# session a mode and corner
+FLAT_RUNS = $(foreach mode,func func_bol shift shift_bol,$(foreach corner,slow fast,$(mode).$(corner)))
+
+$(WOB_BUILD)/flat.done: $(WOB_BUILD)/flat.key
+	mkdir -p $(WOB_BUILD)/flat
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%.*}; corner=$${run#*.}; \
+	  $(WOB_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(WOB_BUILD)/flat SLICE_DIR=$(SLICE_DIR) \
+	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)' )" \
+	    $(LAYOUT) scripts/top_flat_timing.tcl > $(WOB_BUILD)/flat/$$run.log 2>&1 \
+	    || { tail -20 $(WOB_BUILD)/flat/$$run.log; exit 1; }; \
+	  grep -h "^FLAT" $(WOB_BUILD)/flat/$$run.log; \
+	done
+	touch $@
+
+# Insertion from the clock port to every sink through the slices, skew at
+# both corners, and the share of trunk wire on M1 to M4
+WOB_CLOCK_LIMITS = --max-insertion 600 --max-skew 100 --max-low-share 10
+WOB_CLOCK_SINKS  = (S?DFF\w*|SDFH\w*)/CLK|fakeregfile\w*/[rw]clk|wob_slice/clk
+
+$(WOB_BUILD)/clock_report.txt: $(WOB_BUILD)/flat.done $(WOB_BUILD)/final.def scripts/clock_report.py
+	@cmp -s <(cut -f1 $(WOB_BUILD)/flat/func.slow.clock.tsv) <(cut -f1 $(WOB_BUILD)/flat/func.fast.clock.tsv) \
+	  || { echo "the corners' clock sink lists differ"; exit 1; }
+	paste $(WOB_BUILD)/flat/func.slow.clock.tsv <(cut -f2,3 $(WOB_BUILD)/flat/func.fast.clock.tsv) \
+	  > $(WOB_BUILD)/final.clock.tsv
+	python3 scripts/clock_report.py --arrivals $(WOB_BUILD)/final.clock.tsv --def $(WOB_BUILD)/final.def \
+	  $(WOB_CLOCK_LIMITS) --sinks '$(WOB_CLOCK_SINKS)' > $@.next || { cat $@.next; exit 1; }
+	mv $@.next $@
+	@cat $@
+
 # Overflow of the global route by channel, and its map
-$(WOB_BUILD)/congestion.png: $(WOB_BUILD)/route.odb scripts/channel_report.py
-	python3 scripts/channel_report.py $(WOB_BUILD)/route.def $(WOB_BUILD)/route.congestion.rpt \
-	  --slice-lef $(WOB_VIEWS)/wob_slice.lef --picture $@ > $(WOB_BUILD)/congestion.txt \
+# The report is left only by a route that overflows, and the channels are
+# read from the placement that it started from.
+$(WOB_BUILD)/congestion.png: $(WOB_BUILD)/route.congestion.rpt scripts/channel_report.py
+	python3 scripts/channel_report.py $(WOB_BUILD)/clock.def $(WOB_BUILD)/route.congestion.rpt \
+	  --slice-lef $(SLICE_LEF) --picture $@ > $(WOB_BUILD)/congestion.txt \
 	  || { cat $(WOB_BUILD)/congestion.txt; exit 1; }
 	@cat $(WOB_BUILD)/congestion.txt
 
 # The layout tool draws no pictures, so the open viewer takes the DEF
-$(WOB_BUILD)/route.png: $(WOB_BUILD)/route.odb flow/wob/picture.tcl
-	@test -n "$(DRAW)" || { echo "tools.mk gives no DRAW command for pictures"; exit 1; }
-	$(WOB_ENV) PICTURE_DEF=$(WOB_BUILD)/route.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(DRAW) flow/wob/picture.tcl > $(WOB_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(WOB_BUILD)/picture.log; exit 1; }
+$(WOB_BUILD)/final.png: $(WOB_BUILD)/final.def flow/wob/picture.tcl
+	$(WOB_ENV) PICTURE_DEF=$(WOB_BUILD)/final.def PICTURE=$@ $(DRAW) flow/wob/picture.tcl \
+	  > $(WOB_BUILD)/picture.log 2>&1 || { tail -20 $(WOB_BUILD)/picture.log; exit 1; }
 
 wob-clean:
-	rm -rf $(WOB_BUILD)/*.odb $(WOB_BUILD)/*.def $(WOB_BUILD)/*.log $(WOB_BUILD)/*.rpt \
-	  $(WOB_BUILD)/*.txt $(WOB_BUILD)/*.json $(WOB_BUILD)/*.png $(WOB_SYNTH)
+	rm -rf $(WOB_BUILD)/*.key $(WOB_BUILD)/*.odb $(WOB_BUILD)/*.def $(WOB_BUILD)/*.log $(WOB_BUILD)/*.rpt \
+	  $(WOB_BUILD)/*.txt $(WOB_BUILD)/*.json $(WOB_BUILD)/*.png $(WOB_BUILD)/final.* $(WOB_BUILD)/flat* \
+	  $(WOB_BUILD)/synth.v $(WOB_SYNTH)

@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------
+# finish.tcl  Final database, netlist, parasitics and timing
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set extraction_rules [file join [flow_setting PLATFORM_DIR] rcx_patterns.rules]
+set physical_cells   {FILLER* DECAP*}
+
+load_top_corners route
+
+# Database, DEF and netlist
+# Written ahead of extraction, which drops the router's patches.
+save_stage final
+write_verilog -remove_cells [concat [flow_setting NETLIST_SKIP_CELLS] $physical_cells] [stage_file final v]
+
+# Parasitics
+extract_parasitics -ext_model_file $extraction_rules
+write_spef [stage_file final spef]
+read_spef [stage_file final spef]
+
+report_corner_timing final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_file final electrical.rpt]
