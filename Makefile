@@ -36,11 +36,15 @@ ci-tests:
 
 ci-function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	    --out build/signoff/$$level.function || exit 1; \
 	done
 
-ci-early: build/wob_slice/global.def $(WOB_NETLIST)
+# The top is synthesized against the slice's routed views, so the slice's
+# flow runs to its views first.
+ci-early: build/wob_slice/global.def
+	$(MAKE) views
+	$(MAKE) wob-synth
 	signoff run signoff/wob_slice.toml --early build/wob_slice/global.def --out build/signoff/wob_slice.early
 	signoff run signoff/wob.toml --early $(WOB_NETLIST) --out build/signoff/wob.early
 
