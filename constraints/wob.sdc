@@ -112,10 +112,11 @@ budget_in  $core 530 [get_ports fab_credit]
 budget_out $core 530 [get_ports {fab_valid fab_addr* fab_data* fab_be*}]
 
 # Scan chains 0 to 7
-# Scan data moves only in shift, at 10 ns. In the functional modes the
-# tester's register sits at the pin, so the ports keep 200 ps and the
-# chain's first and last hops get the rest of the cycle.
-set scan_budget 200
+# Scan data moves only in shift, at 10 ns, where every port keeps the
+# root port's 470 ps. In the functional modes the tester's register sits
+# at the pin, so the ports keep 200 ps and the chain's first and last hops
+# get the rest of the cycle.
+set scan_budget [expr {$shifting ? 470 : 200}]
 budget_in  $core $scan_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 budget_out $core $scan_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
