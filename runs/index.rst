@@ -24,7 +24,14 @@ slice-clock-1        wob_slice   clock tree       +2.3       0           +4.9   
 slice-route-1        wob_slice   routed           +9.8       0           +0.7       0            0        44,479
 slice-eco-1          wob_slice   routed, ECO      +2.3       0           +2.1       0            0        46,455
 wob-place-2          wob         global route     -252       -2,590      -          5,296        -        47,607
+wob-clock-1          wob         global route     -705       -982,000    -175.6     843,983      -        94,435
+                                 (stopped)
+slice-eco-2          wob_slice   routed, ECO      +14.0      0           +2.7       0            0        47,091
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
+
+Where a record gives the sign-off command's own slack, the flow's figures
+above are the lower ones: slice-eco-2's layout signs off at +51.0 ps setup
+and +8.5 ps hold in every mode and corner.
 
 The DRC column counts router markers. The kit's DRC deck runs in the
 sign-off command, whose results are given in each record.
