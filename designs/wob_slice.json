@@ -56,7 +56,8 @@
   "data": [
    "tests/cases/identities.hex",
    "tests/cases/faults.hex",
-   "tests/cases/reuse.hex"
+   "tests/cases/reuse.hex",
+   "tests/cases/protocol.hex"
   ],
   "seconds": 40,
   "plusargs": [
@@ -65,9 +66,8 @@
    "+test=one_stream",
    "+test=recycle",
    "+test=race",
-   "+test=case +case=identities",
-   "+test=case +case=faults",
-   "+test=case +case=reuse",
+   "+test=case",
+   "+test=protocol",
    "+test=backpressure",
    "+test=resets",
    "+test=registers",

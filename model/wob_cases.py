@@ -234,10 +234,27 @@ def reuse_case():
     return case
 
 
+def protocol_case():
+    """Owner-tag counterexample of the protocol models, at three spacings."""
+    case = model.Case(latency=20)
+    first, second = sharing_pair(0x400)
+    other = next(identity for identity in identities_in_streams(8, 0xA00)
+                 if model.stream_of(identity) != model.stream_of(first))
+
+    # A, C and B on one page, B before A's request, while it waits and after its response
+    for step, (start, gap) in enumerate(((0, 1), (100, 8), (200, 30))):
+        page = 0xC_0000 + step
+        case.add_write(start, first, address(page, 0))
+        case.add_write(start + gap, other, address(page, 1))
+        case.add_write(start + 2 * gap, second, address(page, 2))
+    return case
+
+
 CASES = {
     "identities": identities_case,
     "faults": faults_case,
     "reuse": reuse_case,
+    "protocol": protocol_case,
 }
 
 

@@ -19,17 +19,15 @@ module wob_tb;
   logic reg_rst_n;
 
   string test_name = "workload";
-  string case_name = "identities";
   int    seed      = 1;
   real   watchdog_ns = 60000.0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
     void'($urandom(seed));
-    if (test_name == "sweep") watchdog_ns = 100000.0;
+    if (test_name == "sweep" || test_name == "protocol") watchdog_ns = 100000.0;
   end
 
   initial begin
@@ -691,7 +689,7 @@ module wob_tb;
     if (logging && rst_n && fab_valid) fabric_log.push_back('{addr: fab_addr, data: fab_data, be: fab_be});
   end
 
-  task automatic test_case();
+  task automatic replay_case(string name);
     string        file;
     logic [7:0]   kind;
     logic [39:0]  time_field;
@@ -711,7 +709,9 @@ module wob_tb;
     logic [31:0]  value;
     fabric_write_t seen;
 
-    file = {"tests/cases/", case_name, ".hex"};
+    file = {"tests/cases/", name, ".hex"};
+    fabric_log.delete();
+    fault_pages.delete();
     foreach (case_memory[index]) case_memory[index] = '0;
     $readmemh(file, case_memory);
     if (case_memory[0][767:760] == 8'h00) begin
@@ -836,6 +836,639 @@ module wob_tb;
     note($sformatf("case: %0d fabric writes, %0d requests, %0d faulting writes, %0d strays",
                    fabric_log.size(), u_iommu.requests, u_scoreboard.fault_drops, u_iommu.strays));
     check_counters("case");
+  endtask
+
+  // Every case file in turn unless one is named. A core reset between
+  // files restarts the slots, the counters and the write numbers, which
+  // the files take from 1.
+  string case_files [$] = '{"identities", "faults", "reuse", "protocol"};
+
+  task automatic test_case();
+    string chosen;
+    if ($value$plusargs("case=%s", chosen)) begin
+      replay_case(chosen);
+      return;
+    end
+    foreach (case_files[index]) begin
+      if (index > 0) begin
+        core_reset(4);
+        wait_ready(200);
+        u_root_port.next_id = 1;
+        u_root_port.accept_at.delete();
+        u_scoreboard.delivered.delete();
+      end
+      replay_case(case_files[index]);
+    end
+  endtask
+
+  // ====================================================================
+  // Test: counterexamples of the protocol models
+  // ====================================================================
+
+  // Streams S and T share slice 1, U is in slice 2 and the far stream in
+  // slice 3. A and B are two identities of S, C is T's identity.
+  localparam int STREAM_S   = 5;
+  localparam int STREAM_T   = 9;
+  localparam int STREAM_U   = 18;
+  localparam int STREAM_FAR = 7;
+
+  logic [36:0] identity_a;
+  logic [36:0] identity_b;
+  logic [36:0] identity_c;
+  logic [36:0] identity_u;
+  logic [36:0] identity_far;
+  logic [36:0] filler_identity [32];
+  int          filled;
+  int unsigned next_protocol_page = 0;
+  int          request_delay = 0;
+
+  // Fabric edge of each write, and the edge at which iommu_req_valid rose
+  longint fabric_at [int unsigned];
+  longint request_rise = -1;
+  logic   request_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && fab_valid === 1'b1) fabric_at[fab_data[31:0]] = cycle;
+    if (iommu_req_valid === 1'b1 && request_before !== 1'b1) request_rise = cycle - 1;
+    request_before = iommu_req_valid;
+  end
+
+  function automatic logic [51:0] new_page();
+    next_protocol_page++;
+    return 52'hC_1000 + 52'(next_protocol_page);
+  endfunction
+
+  // Latest transfer of a request for this identity and page from an edge on, or -1
+  function automatic int transfer_of(logic [36:0] identity, logic [51:0] vpn, longint since);
+    for (int index = u_iommu.transfers.size() - 1; index >= 0; index--) begin
+      if (u_iommu.transfers[index].identity == identity && u_iommu.transfers[index].vpn == vpn &&
+          u_iommu.transfers[index].at >= since) return index;
+    end
+    return -1;
+  endfunction
+
+  task automatic await_transfer(logic [36:0] identity, logic [51:0] vpn, longint since, string step, output int index);
+    longint start;
+    start = cycle;
+    index = transfer_of(identity, vpn, since);
+    while (index < 0 && cycle - start < 2000) begin
+      @(posedge clk);
+      index = transfer_of(identity, vpn, since);
+    end
+    if (index < 0) fail($sformatf("%s: no request for stream %0d vpn %h", step, stream_of(identity), vpn));
+  endtask
+
+  task automatic await_fabric(int unsigned id, string step);
+    longint start;
+    start = cycle;
+    while (!fabric_at.exists(id) && cycle - start < 2000) @(posedge clk);
+    if (!fabric_at.exists(id)) fail($sformatf("%s: write %0d not on the fabric", step, id));
+  endtask
+
+  task automatic expect_taken(int unsigned id, longint at, string step);
+    if (!u_root_port.accept_at.exists(id) || u_root_port.accept_at[id] != at) begin
+      fail($sformatf("%s: write %0d not taken at edge %0d", step, id, at));
+    end
+  endtask
+
+  // A held request answered at an edge, which the write must wait for
+  task automatic answer_late(int index, int unsigned id, int delay, string step);
+    longint at;
+    at = cycle + longint'(delay);
+    u_iommu.respond_at(u_iommu.transfers[index].tag, at);
+    wait_until_cycle(at);
+    if (fabric_at.exists(id)) fail($sformatf("%s: write %0d on the fabric before its response at %0d", step, id, at));
+  endtask
+
+  task automatic protocol_start(int number, string run);
+    core_reset(4);
+    wait_ready(200);
+    fabric_at.delete();
+    fault_pages.delete();
+    u_iommu.hold           = 1;
+    u_iommu.ready_permille = 1000;
+    u_iommu.latency_min    = 1;
+    u_iommu.latency_max    = 1;
+    filled = 0;
+    note($sformatf("protocol case %0d, %s", number, run));
+  endtask
+
+  // Held misses on other streams, one a slot in number order
+  task automatic fill_slots(int count);
+    longint start;
+    for (int index = 0; index < count; index++) begin
+      void'(u_root_port.push(filler_identity[index % 32], address(52'hF_0000 + 52'(index), index % 64)));
+    end
+    start = cycle;
+    while (u_iommu.outstanding() < count && cycle - start < 2000) @(posedge clk);
+    if (u_iommu.outstanding() < count) fail($sformatf("fill: %0d of %0d slots held", u_iommu.outstanding(), count));
+    filled = count;
+  endtask
+
+  // Write, answered at once and drained, leaving its slot idle
+  task automatic use_slot(logic [36:0] identity, logic [51:0] vpn, int expected_tag, string step);
+    int unsigned id;
+    int          index;
+    bit          held;
+    held = u_iommu.hold;
+    u_iommu.hold = 0;
+    id = u_root_port.push(identity, address(vpn, 0));
+    await_transfer(identity, vpn, 0, step, index);
+    if (index >= 0 && u_iommu.transfers[index].tag != expected_tag) begin
+      fail($sformatf("%s: slot %0d requested, %0d expected", step, u_iommu.transfers[index].tag, expected_tag));
+    end
+    await_fabric(id, step);
+    u_iommu.hold = held;
+  endtask
+
+  task automatic protocol_end(string step, int requests, int strays, int drops);
+    u_iommu.release_all();
+    wait_quiet(4000, step);
+    check_counters(step);
+    u_register_port.expect_value(REG_IOMMU_REQUESTS, 32'(filled + requests), {step, " IOMMU_REQUESTS"});
+    u_register_port.expect_value(REG_STRAY_RESPONSES, 32'(strays), {step, " STRAY_RESPONSES"});
+    u_register_port.expect_value(REG_FAULT_DROPS, 32'(drops), {step, " FAULT_DROPS"});
+  endtask
+
+  // ====================================================================
+  // Protocol cases
+  // ====================================================================
+
+  // A faulted slot reallocated by the other owner tag (case 1)
+  task automatic protocol_fault_reuse();
+    logic [51:0] page;
+    int unsigned id;
+    int          first;
+    int          second;
+
+    protocol_start(1, "message-no-NEW_SLOT_CLEAR");
+    fill_slots(SLOTS - 1);
+    page = new_page();
+    fault_pages[{identity_a, page}] = 1'b1;
+    u_iommu.hold = 0;
+    void'(u_root_port.push(identity_a, address(page, 0)));
+    await_transfer(identity_a, page, 0, "case 1", first);
+    wait_cycles(60);
+    u_iommu.hold = 1;
+    id = u_root_port.push(identity_b, address(page, 1));
+    await_transfer(identity_b, page, 0, "case 1", second);
+    if (first >= 0 && second >= 0) begin
+      if (u_iommu.transfers[second].tag != u_iommu.transfers[first].tag) begin
+        fail($sformatf("case 1: B took slot %0d, not the faulted slot %0d", u_iommu.transfers[second].tag,
+                       u_iommu.transfers[first].tag));
+      end
+      answer_late(second, id, 30, "case 1");
+    end
+    protocol_end("case 1", 2, 0, 1);
+  endtask
+
+  // A miss in slice 3 answered at the first chance (case 2)
+  task automatic protocol_request_after_insert();
+    logic [51:0] page;
+    int unsigned id;
+    int          index;
+    longint      start;
+
+    protocol_start(2, "message-no-REQUEST_AFTER_INSERT");
+    u_iommu.hold = 0;
+    page  = new_page();
+    start = cycle + 4;
+    id    = u_root_port.push(identity_far, address(page, 0), start);
+    await_transfer(identity_far, page, 0, "case 2", index);
+    expect_taken(id, start, "case 2");
+    if (index >= 0) begin
+      request_delay = int'(u_iommu.transfers[index].at - start);
+      note($sformatf("case 2: iommu_req_valid rose %0d edges after the write", request_rise - start));
+      if (request_rise - start < 7) begin
+        fail($sformatf("case 2: iommu_req_valid rose %0d edges after the write, fewer than 7", request_rise - start));
+      end
+    end
+    await_fabric(id, "case 2");
+    protocol_end("case 2", 1, 0, 0);
+  endtask
+
+  // The same tag before and after a core reset (case 4)
+  task automatic protocol_reset_drop();
+    logic [51:0] old_page;
+    logic [51:0] page;
+    int          first;
+    int          first_tag;
+    int          second;
+
+    protocol_start(4, "message-no-IOMMU_RESET_DROP");
+    old_page = new_page();
+    page     = new_page();
+    void'(u_root_port.push(identity_a, address(old_page, 0)));
+    await_transfer(identity_a, old_page, 0, "case 4", first);
+    first_tag = first >= 0 ? u_iommu.transfers[first].tag : -1;
+    if (first >= 0) u_iommu.respond_at(first_tag, cycle + 8);
+    core_reset(4);
+    wait_ready(200);
+    u_iommu.hold = 0;
+    void'(u_root_port.push(identity_a, address(page, 1)));
+    await_transfer(identity_a, page, 0, "case 4", second);
+    if (second >= 0 && u_iommu.transfers[second].tag != first_tag) begin
+      fail($sformatf("case 4: slot %0d after the reset, %0d before", u_iommu.transfers[second].tag, first_tag));
+    end
+    protocol_end("case 4", 1, 0, 0);
+  endtask
+
+  // A stray naming the new slot before its request is valid (case 5)
+  task automatic protocol_stray_early();
+    logic [51:0] page;
+    int unsigned id;
+    int          index;
+    int          strays;
+    longint      start;
+
+    protocol_start(5, "message-no-WAIT_NEEDS_REQUEST");
+    strays = 0;
+    for (int offset = 1; offset < request_delay; offset++) begin
+      page  = new_page();
+      start = cycle + 6;
+      id    = u_root_port.push(identity_a, address(page, offset), start);
+      u_iommu.inject_stray(offset - 1, start + offset);
+      await_transfer(identity_a, page, 0, "case 5", index);
+      expect_taken(id, start, "case 5");
+      if (index < 0) continue;
+      strays++;
+      if (u_iommu.transfers[index].tag != offset - 1) fail($sformatf("case 5: slot %0d requested", u_iommu.transfers[index].tag));
+      if (request_rise < start + offset) fail($sformatf("case 5: stray at %0d after iommu_req_valid rose", start + offset));
+      answer_late(index, id, 20, "case 5");
+      await_fabric(id, "case 5");
+    end
+    protocol_end("case 5", request_delay - 1, strays, 0);
+  endtask
+
+  // Strays for the reallocated slot before its transfer and for an idle
+  // slot (case 6)
+  task automatic protocol_stray_valid();
+    logic [51:0] page;
+    int unsigned id;
+    int          index;
+    longint      start;
+    longint      requests;
+
+    protocol_start(6, "message-no-STRAY_NO_WAKEUP");
+    fill_slots(SLOTS - 2);
+    use_slot(identity_u, new_page(), SLOTS - 2, "case 6");
+    use_slot(identity_c, new_page(), SLOTS - 1, "case 6");
+    u_iommu.ready_permille = 0;
+    wait_cycles(2);
+    page     = new_page();
+    requests = u_iommu.requests;
+    id       = u_root_port.push(identity_a, address(page, 0));
+    start    = cycle;
+    while (iommu_req_valid !== 1'b1 && cycle - start < 100) @(posedge clk);
+    if (iommu_req_tag !== 7'(SLOTS - 2)) fail($sformatf("case 6: slot %0d requested, not the oldest idle", iommu_req_tag));
+    u_iommu.inject_stray(SLOTS - 2, cycle + 3);
+    u_iommu.inject_stray(SLOTS - 1, cycle + 6);
+    wait_cycles(12);
+    if (u_iommu.requests != requests || iommu_req_valid !== 1'b1) fail("case 6: the request did not wait for iommu_req_ready");
+    u_iommu.ready_permille = 1000;
+    await_transfer(identity_a, page, 0, "case 6", index);
+    if (index >= 0) answer_late(index, id, 20, "case 6");
+    protocol_end("case 6", 3, 2, 0);
+  endtask
+
+  // A page reallocated on the stream's own slot, then the old page (case 7)
+  task automatic protocol_forward(int gap);
+    logic [51:0] first_page;
+    logic [51:0] page;
+    int          index;
+    longint      start;
+
+    protocol_start(7, $sformatf("pipeline-no-FORWARD_LAST_PAGE, gap %0d", gap));
+    fill_slots(SLOTS - 2);
+    first_page = new_page();
+    use_slot(identity_a, first_page, SLOTS - 2, "case 7");
+    use_slot(identity_u, new_page(), SLOTS - 1, "case 7");
+    u_iommu.hold = 0;
+    page  = new_page();
+    start = cycle + 6;
+    void'(u_root_port.push(identity_a, address(page, 1), start));
+    void'(u_root_port.push(identity_a, address(first_page, 2), start + gap));
+    await_transfer(identity_a, page, 0, "case 7", index);
+    if (index >= 0 && u_iommu.transfers[index].tag != SLOTS - 2) fail("case 7: the new page did not take the oldest idle slot");
+    await_transfer(identity_a, first_page, start, "case 7", index);
+    if (index >= 0 && u_iommu.transfers[index].tag != SLOTS - 1) begin
+      fail($sformatf("case 7 gap %0d: the old page took slot %0d", gap, u_iommu.transfers[index].tag));
+    end
+    protocol_end("case 7", 4, 0, 0);
+  endtask
+
+  // A hit meeting the release of its slot, then another stream's miss (case 8)
+  task automatic protocol_hit_keeps_slot();
+    logic [51:0] page;
+    int unsigned first;
+    int unsigned second;
+    int          index;
+    int          count;
+    longint      start;
+
+    protocol_start(8, "pipeline-no-HIT_KEEPS_SLOT");
+    fill_slots(SLOTS - 1);
+    u_iommu.hold = 0;
+    count = 0;
+    for (int offset = request_delay - 2; offset <= request_delay + 14; offset++) begin
+      page   = new_page();
+      start  = cycle + 6;
+      first  = u_root_port.push(identity_a, address(page, 0), start);
+      second = u_root_port.push(identity_a, address(page, 1), start + offset);
+      void'(u_root_port.push(identity_c, address(page, 2), start + offset + 5));
+      await_transfer(identity_c, page, 0, "case 8", index);
+      await_fabric(second, "case 8");
+      if (index >= 0 && fabric_at.exists(second) && u_iommu.transfers[index].at <= fabric_at[second]) begin
+        fail($sformatf("case 8 offset %0d: the other stream took the slot before the hit drained", offset));
+      end
+      if (fabric_at.exists(first)) begin
+        note($sformatf("case 8: hit at %0d, first write on the fabric at %0d", offset, fabric_at[first] - start));
+      end
+      count += 2;
+      wait_cycles(30);
+    end
+    protocol_end("case 8", count, 0, 0);
+  endtask
+
+  // Another stream of the slice reallocates an answered slot (case 9)
+  task automatic protocol_new_slot_clear();
+    logic [51:0] first_page;
+    logic [51:0] second_page;
+    int unsigned first;
+    int unsigned id;
+    int          index;
+    int          held;
+    longint      start;
+
+    protocol_start(9, "pipeline-no-NEW_SLOT_CLEAR");
+    fill_slots(SLOTS - 2);
+    u_iommu.hold = 0;
+    first_page  = new_page();
+    second_page = new_page();
+    start = cycle + 6;
+    first = u_root_port.push(identity_a, address(first_page, 0), start);
+    void'(u_root_port.push(identity_a, address(second_page, 1), start + request_delay + 1));
+    await_transfer(identity_a, first_page, 0, "case 9", index);
+    u_iommu.hold = 1;
+    await_transfer(identity_a, second_page, 0, "case 9", held);
+    await_fabric(first, "case 9");
+    id = u_root_port.push(identity_c, address(second_page, 2));
+    await_transfer(identity_c, second_page, 0, "case 9", index);
+    if (index >= 0) begin
+      if (u_iommu.transfers[index].tag != SLOTS - 2) fail("case 9: T did not reallocate the answered slot");
+      answer_late(index, id, 30, "case 9");
+    end
+    protocol_end("case 9", 3, 0, 0);
+  endtask
+
+  // A wakeup meeting the insertion of a second write (case 10). A second
+  // write taken late cannot leave 10 cycles after the response, so it is
+  // held to the latency of a translated hit instead.
+  task automatic protocol_wakeup_forward();
+    logic [36:0] identity;
+    logic [51:0] page;
+    int unsigned first;
+    int unsigned second;
+    longint      start;
+    longint      answered;
+    longint      hit_latency;
+    longint      limit;
+    int          count;
+
+    protocol_start(10, "pipeline-no-WAKEUP_FORWARD");
+    u_iommu.hold = 0;
+    count = 0;
+    for (int which = 0; which < 2; which++) begin
+      identity = which == 0 ? identity_a : identity_far;
+
+      // Latency of a translated hit
+      page  = new_page();
+      first = u_root_port.push(identity, address(page, 0));
+      await_fabric(first, "case 10");
+      start  = cycle + 6;
+      second = u_root_port.push(identity, address(page, 1), start);
+      await_fabric(second, "case 10");
+      hit_latency = fabric_at.exists(second) ? fabric_at[second] - start : 0;
+      count++;
+
+      for (int offset = 1; offset <= request_delay + 2; offset++) begin
+        page   = new_page();
+        start  = cycle + 6;
+        first  = u_root_port.push(identity, address(page, 0), start);
+        second = u_root_port.push(identity, address(page, 1), start + offset);
+        await_fabric(second, "case 10");
+        expect_taken(second, start + offset, "case 10");
+        answered = u_iommu.last_response_cycle;
+        limit    = answered + 10 > start + offset + hit_latency ? answered + 10 : start + offset + hit_latency;
+        if (fabric_at.exists(first) && fabric_at[first] - answered > 10) begin
+          fail($sformatf("case 10 offset %0d: first write %0d cycles after the response", offset, fabric_at[first] - answered));
+        end
+        if (fabric_at.exists(second) && fabric_at[second] > limit) begin
+          fail($sformatf("case 10 offset %0d: second write %0d cycles after the response, limit %0d", offset,
+                         fabric_at[second] - answered, limit - answered));
+        end
+        count++;
+        wait_cycles(20);
+      end
+      note($sformatf("case 10: stream %0d, translated hit in %0d cycles", stream_of(identity), hit_latency));
+    end
+    protocol_end("case 10", count, 0, 0);
+  endtask
+
+  // A miss behind a hit on the only idle slot (case 11)
+  task automatic protocol_skip_hit_slot(int gap);
+    logic [51:0] page;
+    logic [51:0] other_page;
+    int unsigned hit;
+    int          index;
+    longint      start;
+
+    protocol_start(11, $sformatf("pipeline-no-SKIP_HIT_SLOT, gap %0d", gap));
+    fill_slots(SLOTS - 1);
+    u_iommu.hold = 0;
+    page       = new_page();
+    other_page = new_page();
+    start = cycle + 6;
+    void'(u_root_port.push(identity_a, address(page, 0), start));
+    hit = u_root_port.push(identity_a, address(page, 1), start + 1);
+    await_fabric(hit, "case 11");
+    start = cycle + 6;
+    hit = u_root_port.push(identity_a, address(page, 2), start);
+    void'(u_root_port.push(identity_a, address(other_page, 3), start + gap));
+    await_transfer(identity_a, other_page, 0, "case 11", index);
+    await_fabric(hit, "case 11");
+    if (index >= 0 && fabric_at.exists(hit) && u_iommu.transfers[index].at <= fabric_at[hit]) begin
+      fail($sformatf("case 11 gap %0d: the miss took the slot of the hit in the lookup", gap));
+    end
+    protocol_end("case 11", 2, 0, 0);
+  endtask
+
+  // A reallocation one cycle ahead of a hit on the same slot (case 12)
+  task automatic protocol_owner_at_choice(int gap);
+    logic [51:0] page;
+    int          index;
+    longint      start;
+
+    protocol_start(12, $sformatf("pipeline-no-OWNER_AT_CHOICE, gap %0d", gap));
+    fill_slots(SLOTS - 2);
+    page = new_page();
+    use_slot(identity_a, page, SLOTS - 2, "case 12");
+    use_slot(identity_u, new_page(), SLOTS - 1, "case 12");
+    u_iommu.hold = 0;
+    start = cycle + 6;
+    void'(u_root_port.push(identity_c, address(page, 1), start));
+    void'(u_root_port.push(identity_a, address(page, 2), start + gap));
+    await_transfer(identity_c, page, 0, "case 12", index);
+    if (index >= 0 && u_iommu.transfers[index].tag != SLOTS - 2) fail("case 12: T did not reallocate the oldest idle slot");
+    await_transfer(identity_a, page, start, "case 12", index);
+    if (index >= 0 && u_iommu.transfers[index].tag != SLOTS - 1) begin
+      fail($sformatf("case 12 gap %0d: S took slot %0d", gap, u_iommu.transfers[index].tag));
+    end
+    protocol_end("case 12", 4, 0, 0);
+  endtask
+
+  // A miss waiting for the request register behind a reallocation (case 13)
+  task automatic protocol_stall_reread();
+    logic [51:0] first_page;
+    logic [51:0] second_page;
+    int unsigned first;
+    int          index;
+    longint      start;
+
+    protocol_start(13, "pipeline-no-STALL_REREAD");
+    fill_slots(SLOTS - 2);
+    u_iommu.hold = 0;
+    first_page  = new_page();
+    second_page = new_page();
+    start = cycle + 6;
+    first = u_root_port.push(identity_a, address(first_page, 0), start);
+    void'(u_root_port.push(identity_c, address(first_page, 1), start + request_delay + 1));
+    await_transfer(identity_a, first_page, 0, "case 13", index);
+    u_iommu.hold = 1;
+    await_transfer(identity_c, first_page, 0, "case 13", index);
+    await_fabric(first, "case 13");
+
+    // The register stays busy with the reallocation's request
+    u_iommu.hold = 0;
+    u_iommu.ready_permille = 0;
+    wait_cycles(2);
+    start = cycle + 4;
+    void'(u_root_port.push(identity_a, address(second_page, 2), start));
+    void'(u_root_port.push(identity_a, address(first_page, 3), start + 2));
+    wait_cycles(request_delay + 16);
+    u_iommu.ready_permille = 1000;
+    await_transfer(identity_a, second_page, 0, "case 13", index);
+    if (index >= 0 && u_iommu.transfers[index].tag != SLOTS - 2) fail("case 13: S did not reallocate the answered slot");
+    await_transfer(identity_a, first_page, start, "case 13", index);
+    protocol_end("case 13", 4, 0, 0);
+  endtask
+
+  // Two misses while the IOMMU is not ready (case 14)
+  task automatic protocol_request_stall();
+    logic [51:0] page;
+    longint      start;
+    int          first;
+    int          second;
+
+    protocol_start(14, "pipeline-no-REQUEST_MISS_STALL");
+    u_iommu.hold = 0;
+    u_iommu.ready_permille = 0;
+    wait_cycles(2);
+    page  = new_page();
+    start = cycle + 4;
+    void'(u_root_port.push(identity_c, address(page, 0), start));
+    void'(u_root_port.push(identity_a, address(page, 1), start + 1));
+    while (iommu_req_valid !== 1'b1 && cycle - start < 100) @(posedge clk);
+    wait_cycles(10);
+    if (u_iommu.requests != 0) fail("case 14: a request transferred while iommu_req_ready was 0");
+    u_iommu.ready_permille = 1000;
+    await_transfer(identity_c, page, 0, "case 14", first);
+    await_transfer(identity_a, page, 0, "case 14", second);
+    if (first >= 0 && second >= 0 && u_iommu.transfers[first].tag == u_iommu.transfers[second].tag) begin
+      fail("case 14: both misses requested one slot");
+    end
+    protocol_end("case 14", 2, 0, 0);
+  endtask
+
+  // Four translated writes on four credits (case 15)
+  task automatic protocol_full_window();
+    logic [51:0] page;
+    int unsigned ids [4];
+    int          index;
+
+    u_fabric.capacity = 4;
+    protocol_start(15, "pipeline-drain-no-FULL_WINDOW");
+    page = new_page();
+    foreach (ids[write]) ids[write] = u_root_port.push(identity_far, address(page, write));
+    await_transfer(identity_far, page, 0, "case 15", index);
+    wait_cycles(30);
+    if (index >= 0) u_iommu.respond_at(u_iommu.transfers[index].tag, cycle + 2);
+    foreach (ids[write]) await_fabric(ids[write], "case 15");
+    for (int write = 1; write < 4; write++) begin
+      if (fabric_at.exists(ids[write]) && fabric_at.exists(ids[write - 1]) &&
+          fabric_at[ids[write]] != fabric_at[ids[write - 1]] + 1) begin
+        fail($sformatf("case 15: write %0d of 4 not on the fabric the cycle after the one before", write + 1));
+      end
+    end
+    protocol_end("case 15", 1, 0, 0);
+    u_fabric.capacity = 64;
+  endtask
+
+  // A fifth write of the page appended as the head is popped (case 16)
+  task automatic protocol_pop_append();
+    logic [51:0] page;
+    int unsigned ids [5];
+    int          index;
+    longint      answer_at;
+    int          count;
+
+    protocol_start(16, "pipeline-drain-no-POP_APPEND");
+    count = 0;
+    for (int offset = -10; offset <= 6; offset++) begin
+      page = new_page();
+      for (int write = 0; write < 4; write++) ids[write] = u_root_port.push(identity_a, address(page, write));
+      await_transfer(identity_a, page, 0, "case 16", index);
+      if (index < 0) break;
+      answer_at = cycle + 16;
+      u_iommu.respond_at(u_iommu.transfers[index].tag, answer_at);
+      ids[4] = u_root_port.push(identity_a, address(page, 4), answer_at + offset);
+      foreach (ids[write]) await_fabric(ids[write], "case 16");
+      if (fabric_at.exists(ids[3]) && fabric_at[ids[3]] - answer_at > 13) begin
+        fail($sformatf("case 16 offset %0d: the fourth write left %0d cycles after the response", offset,
+                       fabric_at[ids[3]] - answer_at));
+      end
+      count++;
+      wait_cycles(10);
+    end
+    protocol_end("case 16", count, 0, 0);
+  endtask
+
+  task automatic test_protocol();
+    identity_a   = identity_in_stream(STREAM_S, 1'b1, 20'h0_5A5A, 100);
+    identity_b   = identity_in_stream(STREAM_S, 1'b0, 20'h0_0000, 200);
+    identity_c   = identity_in_stream(STREAM_T, 1'b1, 20'h0_1234, 300);
+    identity_u   = identity_in_stream(STREAM_U, 1'b1, 20'h0_4321, 400);
+    identity_far = identity_in_stream(STREAM_FAR, 1'b0, 20'h0_0000, 500);
+    foreach (filler_identity[index]) begin
+      filler_identity[index] = identity_in_stream(32 + index, 1'b1, 20'(index * 3 + 11), 2000 + index * 10);
+    end
+
+    protocol_request_after_insert();
+    protocol_fault_reuse();
+    protocol_reset_drop();
+    protocol_stray_early();
+    protocol_stray_valid();
+    protocol_forward(2);
+    protocol_forward(1);
+    protocol_hit_keeps_slot();
+    protocol_new_slot_clear();
+    protocol_wakeup_forward();
+    for (int gap = 1; gap <= 3; gap++) protocol_skip_hit_slot(gap);
+    for (int gap = 1; gap <= 3; gap++) protocol_owner_at_choice(gap);
+    protocol_stall_reread();
+    protocol_request_stall();
+    protocol_full_window();
+    protocol_pop_append();
   endtask
 
   // ====================================================================
@@ -1557,6 +2190,7 @@ module wob_tb;
       "recycle":      test_recycle();
       "race":         test_race();
       "case":         test_case();
+      "protocol":     test_protocol();
       "backpressure": test_backpressure();
       "resets":       test_resets();
       "registers":    test_registers();

@@ -30,6 +30,13 @@ module wob_tb_iommu
   } request_t;
 
   typedef struct {
+    int          tag;
+    logic [36:0] identity;
+    logic [51:0] vpn;
+    longint      at;
+  } transfer_t;
+
+  typedef struct {
     logic [6:0]  tag;
     logic [39:0] ppn;
     logic        fault;
@@ -61,6 +68,7 @@ module wob_tb_iommu
   int     last_response_tag   = -1;
   int     tag_uses [SLOTS];
   int     tag_order [$];
+  transfer_t transfers [$];
 
   function automatic int outstanding();
     return waiting.num();
@@ -124,6 +132,7 @@ module wob_tb_iommu
     strays   = 0;
     waiting.delete();
     extra.delete();
+    transfers.delete();
     presenting = 0;
     reset_seen = 1;
     iommu_rsp_valid <= 1'b0;
@@ -149,6 +158,7 @@ module wob_tb_iommu
       requests++;
       tag_uses[iommu_req_tag]++;
       tag_order.push_back(int'(iommu_req_tag));
+      transfers.push_back('{tag: int'(iommu_req_tag), identity: identity, vpn: iommu_req_vpn, at: cycle});
       last_request_cycle = cycle;
       last_request_tag   = int'(iommu_req_tag);
       if (trace) note($sformatf("iommu: request tag %0d vpn %h identity %h", iommu_req_tag, iommu_req_vpn, identity));

@@ -127,3 +127,4 @@ def test_directed_case_counts():
     assert faults.counters[model.REG_FAULT_DROPS] == 8
     assert faults.counters[model.REG_STRAY_RESPONSES] == 2
     assert model.run(cases.reuse_case()).requests == 35
+    assert model.run(cases.protocol_case()).requests == 9
