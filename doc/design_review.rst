@@ -56,8 +56,8 @@ model run by its make target, and a layout run by the title of its record.
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | R6   | A core reset alone with IOMMU      | high     | The IOMMU's end of the port is in  | ``+test=resets``, a core reset in mid-traffic    |
 |      | requests outstanding. The free     |          | the core reset domain and drops    | with requests outstanding. ``+test=registers``   |
-|      | list starts again, a reused tag    |          | responses to older requests. The   | and ``+test=case +case=faults``, which inject    |
-|      | meets the old response, and a      |          | block drops and counts a response  | stray responses.                                 |
+|      | list starts again, a reused tag    |          | responses to older requests. The   | and ``+test=case`` (its faults file), which      |
+|      | meets the old response, and a      |          | block drops and counts a response  | inject stray responses.                          |
 |      | write goes to another requester's  |          | whose slot is not waiting.         | ``make model-message-no-IOMMU_RESET_DROP`` and   |
 |      | physical page.                     |          |                                    | ``make model-message-no-STRAY_NO_WAKEUP``.       |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
@@ -67,7 +67,7 @@ model run by its make target, and a layout run by the title of its record.
 |      | overruns the fabric or stops       |          | reset. The block's counter resets  | credit, in every run.                            |
 |      | sending.                           |          | to zero.                           |                                                  |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
-| R8   | Freeing a slot at zero references  | high     | Idle slots keep their translation  | ``+test=case +case=reuse``, sparse sequential    |
+| R8   | Freeing a slot at zero references  | high     | Idle slots keep their translation  | ``+test=case`` (its reuse file), sparse          |
 |      | makes a sparse stream miss on      |          | and are reallocated oldest first,  | streams with their request count, then a request |
 |      | every write. Keeping a referenced  |          | and every slot stops taking hits   | sent again after the age limit.                  |
 |      | slot without bound lets writes use |          | at the AGE_LIMIT register's age    | ``+test=sweep``, the idle order and the age      |
@@ -98,9 +98,10 @@ model run by its make target, and a layout run by the title of its record.
 2 State of the cover
 ====================
 
-The testbench runs above pass in the sign-off bench check, except
-``+test=sweep``, which is in the testbench but not yet among the sign-off
-runs. The protocol model runs give the results recorded in the Godetia-WOB
+The testbench runs above pass in the sign-off bench check. The
+``+test=case`` run replays every case file (identities, faults, reuse and
+the protocol models' third counterexample), and ``+test=protocol`` plays the
+other counterexamples of the protocol models as directed cases. The protocol model runs give the results recorded in the Godetia-WOB
 protocol models, section 6. The state of each finding's cover is listed
 below.
 
@@ -117,8 +118,7 @@ R5     Open. The top's logic synthesizes to 33,352 cells and places at 47,607,
        are placed at 11% to 78%, and the top misses timing by 252 ps.
 R6     Met in the testbench and the models.
 R7     Met in the testbench.
-R8     Met in ``+test=case +case=reuse``. ``+test=sweep`` is not yet a
-       sign-off run.
+R8     Met in ``+test=case`` (reuse file) and ``+test=sweep``.
 R9     Met in the testbench.
 R10    Open at the top. The set-up applies 1.166, and the flow's timer starts
        a path at a 64x64 macro at 254 ps (218 ps x 1.166) in wob-place-2, but
