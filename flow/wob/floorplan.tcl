@@ -114,72 +114,168 @@ proc boxes_overlap { a b } {
   return [expr { $ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2 }]
 }
 
+proc cell_area { inst } {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr { [$master getWidth] * double([$master getHeight]) / $dbu / $dbu }]
+}
+
+proc is_register { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getName] eq "CLK" } { return 1 }
+  }
+  return 0
+}
+
+# Fence one group of cells with the given boxes
+proc make_fence { name members boxes area room } {
+  global fence_taken fenced
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box { ord::microns_to_dbu $value }] bx1 by1 bx2 by2
+    odb::dbBox_create $region $bx1 $by1 $bx2 $by2
+    lappend fence_taken $name $box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+    dict set fenced [$inst getName] $name
+  }
+  puts [format "OUTLINE fence %-15s %6d cells, %7.1f um2 at %.0f%% in %s" $name [llength $members] \
+    $area [expr { 100.0 * $area / $room }] \
+    [join [lmap box $boxes { format "{%.1f %.1f %.1f %.1f}" {*}$box }]]]
+}
+
 # Placement regions are exclusive to their group during global placement,
 # so a fence is sized to its unit rather than given a whole channel, and
 # the rest of each channel stays open to the unfenced units.
 set block [ord::get_db_block]
-set dbu2  [expr { double([$block getDbUnitsPerMicron]) ** 2 }]
 set die_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set fence_taken {}
+set fenced [dict create]
 
-set taken {}
+# Grant arbiter: its registers and their fan-in logic inside the merge
+set arbiter {}
+set pattern "^u_merge/([join $arbiter_registers |])"
+append pattern {\\?\[}
+foreach inst [$block getInsts] {
+  if { [regexp $pattern [$inst getName]] } { lappend arbiter $inst }
+}
+set visit $arbiter
+while { [llength $visit] } {
+  set inst [lindex $visit end]
+  set visit [lrange $visit 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { ![$driver isOutputSignal] } { continue }
+      set source [$driver getInst]
+      if { [lsearch -exact $arbiter $source] >= 0 || [is_register $source]
+           || [[$source getMaster] isBlock] || ![string match u_merge/* [$source getName]] } {
+        continue
+      }
+      lappend arbiter $source
+      lappend visit $source
+    }
+  }
+}
+if { [llength $arbiter] < [expr { 4 * [llength $arbiter_registers] }] } {
+  flow_fail "grant arbiter: only [llength $arbiter] cells found"
+}
+
+set pin_x {}
+foreach slice $slices {
+  foreach mterm [[$slice getMaster] getMTerms] {
+    foreach pin_pattern $arbiter_pins {
+      if { [string match $pin_pattern [$mterm getName]] } {
+        set pin_box [$mterm getBBox]
+        lappend pin_x [expr { [ord::dbu_to_microns [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]] \
+          + [ord::dbu_to_microns [[$slice getBBox] xMin]] }]
+      }
+    }
+  }
+}
+set arbiter_area [tcl::mathop::+ {*}[lmap inst $arbiter { cell_area $inst }]]
+lassign [dict get $channels north] - ny1 - ny2
+set length [expr { $arbiter_area / $arbiter_utilization / ($ny2 - $ny1 - $row_halo) }]
+set middle [expr { [tcl::mathop::+ {*}$pin_x] / [llength $pin_x] }]
+make_fence u_merge_arbiter $arbiter \
+  [list [list [expr { $middle - $length / 2 }] $ny1 [expr { $middle + $length / 2 }] $ny2]] \
+  $arbiter_area [expr { $arbiter_area / $arbiter_utilization }]
+
 foreach { unit home side } $unit_fences {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] || ![regexp "^$unit\[./\]" [$inst getName]] } { continue }
+    if { [dict exists $fenced [$inst getName]] } { continue }
     lappend members $inst
-    set area [expr { $area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu2 }]
+    set area [expr { $area + [cell_area $inst] }]
   }
   if { [llength $members] == 0 } {
     flow_fail "unit $unit has no cells"
   }
   set need [expr { $area / $fence_utilization }]
 
-  # Home box and the room that its macros and slice halos leave
-  set home_box [dict get $channels $home]
-  lassign $home_box x1 y1 x2 y2
-  set room [expr { ($x2 - $x1 - 2 * $row_halo) * ($y2 - $y1) }]
-  set srams 0
-  foreach sram [macros_of $sram_master] {
-    set sram_box [lmap value [list [[$sram getBBox] xMin] [[$sram getBBox] yMin] \
-      [[$sram getBBox] xMax] [[$sram getBBox] yMax]] { ord::dbu_to_microns $value }]
-    if { [boxes_overlap $sram_box $home_box] } {
-      lassign $sram_box sx1 sy1 sx2 sy2
-      set room [expr { $room - ($x2 - $x1) * ($sy2 - $sy1 + 2 * $sram_halo) }]
-      incr srams
-    }
-  }
-
-  # A small unit without macros takes only the length that it needs, at
-  # the end of its channel that faces its spill side.
-  if { $need < $room && $srams == 0 } {
-    set length [expr { $need / ($x2 - $x1 - 2 * $row_halo) }]
-    if { $side eq "north" } {
-      set y1 [expr { $y2 - $length }]
-    } else {
-      set y2 [expr { $y1 + $length }]
-    }
+  # A home in the north or south channel is a span centred on a vertical
+  # channel
+  if { $home in {north south} } {
+    lassign [dict get $channels $home] - y1 - y2
+    lassign [dict get $channels $side] cx1 - cx2 -
+    set length [expr { $need / ($y2 - $y1 - $row_halo) }]
+    set middle [expr { ($cx1 + $cx2) / 2 }]
+    set boxes [list [list [expr { $middle - $length / 2 }] $y1 [expr { $middle + $length / 2 }] $y2]]
     set room $need
-  }
-  set boxes [list [list $x1 $y1 $x2 $y2]]
+  } else {
+    set home_box [dict get $channels $home]
+    lassign $home_box x1 y1 x2 y2
 
-  # Spill into the north or south channel
-  if { $need > $room } {
-    lassign [dict get $channels $side] - sy1 - sy2
-    set span [expr { ($need - $room) / ($sy2 - $sy1 - $row_halo) }]
-    if { $span > $spill_limit } {
-      puts [format "OUTLINE fence %-15s free, %7.1f um2 of cells need %7.1f um2 against %7.1f um2" \
-        $unit $area $need $room]
-      continue
+    # Room that the macros and slice halos leave
+    set room [expr { ($x2 - $x1 - 2 * $row_halo) * ($y2 - $y1) }]
+    set srams 0
+    foreach sram [macros_of $sram_master] {
+      set sram_box [lmap value [list [[$sram getBBox] xMin] [[$sram getBBox] yMin] \
+        [[$sram getBBox] xMax] [[$sram getBBox] yMax]] { ord::dbu_to_microns $value }]
+      if { [boxes_overlap $sram_box $home_box] } {
+        lassign $sram_box sx1 sy1 sx2 sy2
+        set room [expr { $room - ($x2 - $x1) * ($sy2 - $sy1 + 2 * $sram_halo) }]
+        incr srams
+      }
     }
-    set middle [expr { ($x1 + $x2) / 2 }]
-    set sx1 [expr { min(max(0.0, $middle - $span / 2), $die_x - $span) }]
-    lappend boxes [list $sx1 $sy1 [expr { $sx1 + $span }] $sy2]
+
+    # A small unit without macros takes only the length that it needs, at
+    # the end of its channel that faces its spill side.
+    if { $need < $room && $srams == 0 } {
+      set length [expr { $need / ($x2 - $x1 - 2 * $row_halo) }]
+      if { $side eq "north" } {
+        set y1 [expr { $y2 - $length }]
+      } else {
+        set y2 [expr { $y1 + $length }]
+      }
+      set room $need
+    }
+    set boxes [list [list $x1 $y1 $x2 $y2]]
+
+    # Spill into the north or south channel
+    if { $need > $room } {
+      lassign [dict get $channels $side] - sy1 - sy2
+      set span [expr { ($need - $room) / ($sy2 - $sy1 - $row_halo) }]
+      if { $span > $spill_limit } {
+        puts [format "OUTLINE fence %-15s free, %7.1f um2 of cells need %7.1f um2 against %7.1f um2" \
+          $unit $area $need $room]
+        continue
+      }
+      set middle [expr { ($x1 + $x2) / 2 }]
+      set sx1 [expr { min(max(0.0, $middle - $span / 2), $die_x - $span) }]
+      lappend boxes [list $sx1 $sy1 [expr { $sx1 + $span }] $sy2]
+    }
   }
 
   set clash {}
   foreach box $boxes {
-    foreach { other other_box } $taken {
+    foreach { other other_box } $fence_taken {
       if { [boxes_overlap $box $other_box] } { lappend clash $other }
     }
   }
@@ -187,21 +283,7 @@ foreach { unit home side } $unit_fences {
     puts [format "OUTLINE fence %-15s free, its span meets %s" $unit [lsort -unique $clash]]
     continue
   }
-
-  set region [odb::dbRegion_create $block $unit]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign [lmap value $box { ord::microns_to_dbu $value }] bx1 by1 bx2 by2
-    odb::dbBox_create $region $bx1 $by1 $bx2 $by2
-    lappend taken $unit $box
-  }
-  set group [odb::dbGroup_create $region $unit]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "OUTLINE fence %-15s %6d cells, %7.1f um2 at %.0f%% in %s" $unit [llength $members] \
-    $area [expr { 100.0 * $area / max($need, $room) }] \
-    [join [lmap box $boxes { format "{%.1f %.1f %.1f %.1f}" {*}$box }]]]
+  make_fence $unit $members $boxes $area [expr { max($need, $room) }]
 }
 
 # ======================================================================

@@ -48,19 +48,35 @@ set sram_groups {
 # Each unit is fenced to its home channel and, where the home is too small
 # at fence_utilization, a span of the north or south channel beside it,
 # centred on the home and at most spill_limit wide. A unit that needs more,
-# or whose span would meet another fence, is left to global placement. The
-# ingress queue sits at the north end of its channel, next to the owner
-# tags that it reads. The IOMMU port is left free, so that its response
-# register can stand between the north pins and the slot state it wakes.
+# or whose span would meet another fence, is left to global placement. A
+# home in the north or south channel is a span centred on the channel named
+# in the last column. The ingress queue sits at the north end of its
+# channel, next to the owner tags that it reads. The IOMMU port is left
+# free, so that its response register can stand between the north pins and
+# the slot state it wakes.
+#
+# The slot manager and the page table are left free as well. Fenced to the
+# slice 1-2 and 2-3 channels at 65%, the slot manager placed 205 ps worse
+# than free. The page table's per-row owner compare makes its north span
+# 151 um long, and fenced there it placed 265 ps worse than free.
 set fence_utilization [flow_setting FENCE_UTILIZATION 0.70]
 set spill_limit       [flow_setting SPILL_LIMIT 200.0]
 set unit_fences {
-  u_page_table    gap01  north
-  u_slot_manager  gap12  south
   u_ingress       west   north
-  u_csr           gap23  south
+  u_csr           south  gap23
   u_merge         east   north
 }
+
+# Grant arbiter
+# The merge's grant and credit registers, with the logic that feeds them,
+# are fenced in the north channel centred on the slices' adv_count pins,
+# since the grant loop runs from those pins back to the slices' grant pins
+# in one cycle. Its fence is sized at a quarter of the usual utilization,
+# because its 127 cells would fill a 2 um span before their flops gain
+# scan.
+set arbiter_registers   {grant grant_previous grant_oldest last_granted credits}
+set arbiter_pins        {adv_count* grant}
+set arbiter_utilization [expr { $fence_utilization / 4 }]
 
 # Pins
 set pin_layers {M4 M5}

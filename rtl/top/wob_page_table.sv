@@ -97,7 +97,7 @@ module wob_page_table
   logic                   lookup_take;
 
   // Stored entries
-  logic [OWNER_BITS-1:0]  owner_tag [STREAMS];
+  logic [STREAMS-1:0]     owner_match;
   logic [STREAMS-1:0]     entry_valid;
   logic [STREAMS-1:0]     entry_revoked;
   logic                   entry_write;
@@ -106,7 +106,7 @@ module wob_page_table
   logic [63:0]            high_data;
   logic [63:0]            read_word;
   logic                   unused_word;
-  logic [OWNER_BITS-1:0]  border_stored_owner;
+  logic                   border_owner_match;
   logic                   border_stored_valid;
 
   // I2
@@ -318,17 +318,20 @@ module wob_page_table
       end
     end
 
-    assign owner_tag[row]   = tag;
+    assign owner_match[row] = tag == border.owner;
     assign entry_valid[row] = valid;
   end
 
-  // Owner read, an AND-OR over the rows
+  // Owner check, an AND-OR over the rows. Each row compares its own tag
+  // with the border's owner, so that one match bit a row reaches the AND-OR
+  // in place of the 30 tag bits, which took thousands of repair buffers
+  // across the channels.
   always_comb begin
-    border_stored_owner = '0;
+    border_owner_match  = 1'b0;
     border_stored_valid = 1'b0;
     for (int row = 0; row < STREAMS; row++) begin
       if (border_rows[16 + row / 16] && border_rows[row % 16]) begin
-        border_stored_owner = border_stored_owner | owner_tag[row];
+        border_owner_match  = border_owner_match | owner_match[row];
         border_stored_valid = border_stored_valid | entry_valid[row];
       end
     end
@@ -356,7 +359,7 @@ module wob_page_table
     i2_rid          <= border.rid;
     i2_pasid        <= border.pasid;
     i2_pasid_valid  <= border.pasid_valid;
-    i2_owner_match  <= border_stored_owner == border.owner;
+    i2_owner_match  <= border_owner_match;
     i2_entry_valid  <= border_stored_valid && !border_revoked;
     i2_near_stream  <= i2_stream == border.stream;
     i2_near_page    <= i2_owner == border.owner && i2_vpn == border.vpn;

@@ -97,6 +97,11 @@ module wob_slot_manager
 
   logic                   released;
   logic [SLOT_BITS-1:0]   released_slot;
+  logic [REF_BITS-1:0]    released_references;
+  logic [REF_BITS-1:0]    released_after;
+  logic                   draining;
+  logic [SLOT_BITS-1:0]   draining_slot;
+  logic [REF_BITS-1:0]    draining_references;
 
   // Decoded slot numbers
   select_t                apply_select;
@@ -115,6 +120,11 @@ module wob_slot_manager
   logic [REF_BITS-1:0]    release_references;
   logic [REF_BITS-1:0]    release_count;
   logic                   apply_idle;
+  logic                   moved_valid;
+  logic                   apply_moved;
+  logic                   wake_moved;
+  logic                   wake_taken;
+  logic                   wake_expired;
 
   logic [SLOT_BITS:0]     fresh_next;
   logic [SLOT_BITS:0]     fresh_after;
@@ -128,6 +138,15 @@ module wob_slot_manager
   logic                   link_append;
   logic [SLOT_BITS-1:0]   prior;
   logic [SLOT_BITS-1:0]   following;
+  logic [SLOT_BITS-1:0]   second_following;
+  logic                   next_remove_write;
+  logic                   next_append_write;
+  logic                   previous_remove_write;
+  logic                   previous_append_write;
+  logic [SLOT_BITS-1:0]   written_prior;
+  logic [SLOT_BITS-1:0]   written_following;
+  logic [SLOT_BITS-1:0]   written_tail;
+  logic [SLOT_BITS-1:0]   written_slot;
   logic                   remove_head;
   logic                   remove_tail;
   logic [SLOT_BITS:0]     count_after;
@@ -217,16 +236,38 @@ module wob_slot_manager
     released_slot <= release_slot;
   end
 
+  // A release is applied one edge after it is registered, from a count read
+  // in between, so that no 128-way read of the released slot's count lies on
+  // the idle list's paths. The read takes in the changes of the edge that
+  // ends it, which are a hit on the slot and the release ahead of it.
+  assign released_references = references[released_slot];
+  assign released_after      = released_references
+                             + REF_BITS'(apply_valid && apply_slot == released_slot)
+                             - REF_BITS'(draining && draining_slot == released_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+    end else begin
+      draining <= released;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    draining_slot       <= released_slot;
+    draining_references <= released_after;
+  end
+
   // ======================================================================
   // Reference counts
   // ======================================================================
 
-  // Only the applied slot and the released slot change in a cycle, so one
+  // Only the applied slot and the drained slot change in a cycle, so one
   // incrementer and one decrementer serve all slots. Both give zero during
   // reset, when every count is clocked.
   assign apply_references   = references[apply_slot];
   assign apply_count        = rst_n ? apply_references + 1'b1 : '0;
-  assign release_references = references[released_slot];
+  assign release_references = draining_references;
   assign release_count      = rst_n ? release_references - 1'b1 : '0;
 
   // Slots are taken in number order, so the FREE ones are those from
@@ -235,10 +276,11 @@ module wob_slot_manager
 
   // Event slots
   assign apply_select   = decode(apply_valid, apply_slot);
-  assign release_select = decode(released, released_slot);
+  assign release_select = decode(draining, draining_slot);
   assign wake_select    = decode(wake_valid, wake_slot);
   assign sent_select    = decode(sent_valid, sent_slot);
-  assign moved_select   = decode(apply_valid && !apply_hit && apply_previous_named, apply_previous_slot);
+  assign moved_valid    = apply_valid && !apply_hit && apply_previous_named;
+  assign moved_select   = decode(moved_valid, apply_previous_slot);
 
   // ======================================================================
   // Idle list
@@ -248,12 +290,39 @@ module wob_slot_manager
   // (a last release) can meet at an edge. A hit and the last release of the
   // same slot cancel, so that slot is neither removed nor appended.
   assign remove = apply_valid && (apply_hit ? apply_idle : !apply_fresh);
-  assign append = released
+  assign append = draining
                && release_references == REF_BITS'(1)
-               && !(apply_valid && apply_slot == released_slot);
+               && !(apply_valid && apply_slot == draining_slot);
 
-  assign prior       = previous_slot[apply_slot];
-  assign following   = next_slot[apply_slot];
+  // Link reads take in the writes of the edge before, which reach the rows
+  // one edge late
+  function automatic logic [SLOT_BITS-1:0] next_of(input logic [SLOT_BITS-1:0] slot,
+                                                   input logic [SLOT_BITS-1:0] stored);
+    if (next_append_write && written_tail == slot) begin
+      return written_slot;
+    end else if (next_remove_write && written_prior == slot) begin
+      return written_following;
+    end else begin
+      return stored;
+    end
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] previous_of(input logic [SLOT_BITS-1:0] slot,
+                                                       input logic [SLOT_BITS-1:0] stored);
+    if (previous_append_write && written_slot == slot) begin
+      return written_tail;
+    end else if (previous_remove_write && written_following == slot) begin
+      return written_prior;
+    end else begin
+      return stored;
+    end
+  endfunction
+
+  always_comb begin
+    prior            = previous_of(apply_slot, previous_slot[apply_slot]);
+    following        = next_of(apply_slot, next_slot[apply_slot]);
+    second_following = next_of(second, next_slot[second]);
+  end
   assign remove_head = remove && apply_slot == head;
   assign remove_tail = remove && apply_slot == tail;
   assign count_less  = list_count - 1'b1;
@@ -267,7 +336,7 @@ module wob_slot_manager
   // candidates can be formed for the next cycle
   always_comb begin
     if (remove_head) begin
-      second_after = next_slot[second];
+      second_after = second_following;
     end else if (remove && apply_slot == second) begin
       second_after = following;
     end else begin
@@ -275,18 +344,40 @@ module wob_slot_manager
     end
   end
 
-  assign head_next   = append && count_after == '0 ? released_slot : head_after;
-  assign second_next = append && count_after == (SLOT_BITS+1)'(1) ? released_slot : second_after;
+  assign head_next   = append && count_after == '0 ? draining_slot : head_after;
+  assign second_next = append && count_after == (SLOT_BITS+1)'(1) ? draining_slot : second_after;
   assign count_next  = remove == append ? list_count : (remove ? count_less : count_more);
 
-  assign next_remove_select     = decode(remove && !remove_head, prior);
-  assign next_append_select     = decode(link_append, tail_after);
-  assign previous_remove_select = decode(remove && !remove_tail, following);
-  assign previous_append_select = decode(append, released_slot);
+  // Link writes are registered and decoded at the next edge, so that no
+  // 128-way decode of a slot read in the same cycle lies on their paths
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_remove_write     <= 1'b0;
+      next_append_write     <= 1'b0;
+      previous_remove_write <= 1'b0;
+      previous_append_write <= 1'b0;
+    end else begin
+      next_remove_write     <= remove && !remove_head;
+      next_append_write     <= link_append;
+      previous_remove_write <= remove && !remove_tail;
+      previous_append_write <= append;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_prior     <= prior;
+    written_following <= following;
+    written_tail      <= tail_after;
+    written_slot      <= draining_slot;
+  end
+
+  assign next_remove_select     = decode(next_remove_write, written_prior);
+  assign next_append_select     = decode(next_append_write, written_tail);
+  assign previous_remove_select = decode(previous_remove_write, written_following);
+  assign previous_append_select = decode(previous_append_write, written_slot);
 
   // Each row has its own clock gate, so a row is clocked only when one of
-  // the two link updates of the cycle lands on it. The append wins where
-  // both do.
+  // the two link writes lands on it. The append wins where both do.
   for (genvar row = 0; row < SLOTS; row++) begin : g_link
     logic                 next_by_remove;
     logic                 next_by_append;
@@ -317,11 +408,11 @@ module wob_slot_manager
     );
 
     always_ff @(posedge next_clk) begin
-      next <= next_by_append ? released_slot : following;
+      next <= next_by_append ? written_slot : written_following;
     end
 
     always_ff @(posedge previous_clk) begin
-      previous <= previous_by_append ? tail_after : prior;
+      previous <= previous_by_append ? written_tail : written_prior;
     end
 
     assign next_slot[row]     = next;
@@ -337,7 +428,7 @@ module wob_slot_manager
     end else begin
       head       <= head_next;
       second     <= second_next;
-      tail       <= append ? released_slot : tail_after;
+      tail       <= append ? draining_slot : tail_after;
       list_count <= count_next;
     end
   end
@@ -517,12 +608,23 @@ module wob_slot_manager
   // when it ages. Each event has its own message, carrying the old owner, so
   // the page table can clear that stream's valid bit a cycle later. A miss
   // that moves its stream off a slot in the same cycle sends none.
+  //
+  // The taken and woken slots' terms of lost are formed from their slot
+  // numbers rather than read back from the 128 decoded rows.
+  assign apply_moved  = moved_valid && apply_previous_slot == apply_slot;
+  assign wake_moved   = moved_valid && apply_previous_slot == wake_slot;
+  assign wake_taken   = apply_valid && !apply_hit && apply_slot == wake_slot;
+  assign wake_expired = swept_aged[wake_slot[0]]
+                     && swept_pair == wake_slot[SLOT_BITS-1:1]
+                     && state[wake_slot] == READY;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       revoke_valid <= '0;
     end else begin
-      revoke_valid[0] <= apply_valid && !apply_hit && lost[apply_slot];
-      revoke_valid[1] <= wake_valid && lost[wake_slot];
+      revoke_valid[0] <= apply_valid && !apply_hit && named[apply_slot] && !apply_moved;
+      revoke_valid[1] <= wake_valid && named[wake_slot] && !wake_moved
+                      && (wake_taken || wake_fault || wake_expired);
       revoke_valid[2] <= swept_aged[0] && lost[swept_slot[0]];
       revoke_valid[3] <= swept_aged[1] && lost[swept_slot[1]];
     end
@@ -551,13 +653,13 @@ module wob_slot_manager
 
   release_held : assert property (
     @(posedge clk) disable iff (!rst_n)
-    released |-> release_references != '0
+    draining |-> release_references != '0
   );
 
   release_translated : assert property (
     @(posedge clk) disable iff (!rst_n)
-    released |-> state[released_slot] == READY || state[released_slot] == FAULT
-              || state[released_slot] == AGED
+    draining |-> state[draining_slot] == READY || state[draining_slot] == FAULT
+              || state[draining_slot] == AGED
   );
 
   named_hittable : assert property (
