@@ -27,6 +27,7 @@ wob-place-2          wob         global route     -252       -2,590      -      
 wob-clock-1          wob         global route     -705       -982,000    -175.6     843,983      -        94,435
                                  (stopped)
 slice-eco-2          wob_slice   routed, ECO      +14.0      0           +2.7       0            0        47,091
+wob-place-3          wob         placement        -117.1     -2,969      -          239,363      -        73,089
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
