@@ -27,6 +27,7 @@ wob-place-2          wob         global route     -252       -2,590      -      
 wob-clock-1          wob         global route     -705       -982,000    -175.6     843,983      -        94,435
                                  (stopped)
 slice-eco-2          wob_slice   routed, ECO      +14.0      0           +2.7       0            0        47,091
+slice-signoff-1      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
 wob-place-3          wob         placement        -117.1     -2,969      -          239,363      -        73,089
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 

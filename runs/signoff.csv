@@ -1,0 +1,18 @@
+name,figure,value
+wob_slice,bench_cycles,6141
+wob_slice,bench_egress_gbps,54.42
+wob_slice,bench_ingress_gbps,54.42
+wob_slice,bench_latency_cycles,9
+wob_slice,bench_single_stream_egress_gbps,54.42
+wob_slice,cell_area_um2,5748.34
+wob_slice,core_area_um2,12407.2
+wob_slice,die_area_um2,13007.7
+wob_slice,excepted_endpoints,0
+wob_slice,exceptions,1
+wob_slice,hold_slack_ns,0.008531
+wob_slice,period_ns,1.176
+wob_slice,power_mw,72.4575
+wob_slice,setup_slack_ns,0.051004
+wob_slice,synth_cells,27632
+wob_slice,timed_endpoints,58080
+wob_slice,wire_length_um,261204
