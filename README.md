@@ -73,8 +73,14 @@ Known misses and weaknesses, beyond the table:
 - Each of the sixteen counterexamples of the protocol models is a directed
   case of the bench (`test=protocol`, `test=case`); cases 13 and 14 check
   only their outcome at the ports.
-- Four mutants survive at the top and one in the slice; the reasons are in
-  the testbench's notes of slice-signoff-1 and wob-place-3.
+- Mutants pass their bars at both levels, but survivors remain and still
+  need better tests: at the top, a slot's new-slot clear that sets instead
+  of clearing (read only behind a not-ready miss of the same stream), the
+  slot manager's tick stuck in bit 9 (shows only when the tick wraps after
+  65,536 cycles, longer than the bench's time budget), and a forced row
+  select of the owner-tag compare that no run tells apart; in the slice, a
+  lost reset of `slot_fault`, which differs only while the slice is in
+  reset.
 
 ## Issues
 
