@@ -29,7 +29,7 @@ help:
 SIGNOFF_CORES ?= 12
 
 ci: ci-tests ci-function ci-flow ci-early ci-floorplan-check
-	@echo "ci: all steps passed"
+	@echo "ci: 5 passed, 0 failed"
 
 ci-tests:
 	$(PYTHON) -m pytest -q tests/model tests/constraints
