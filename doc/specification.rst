@@ -803,21 +803,21 @@ Figure                          Result          Limit           Run
 ``egress_gbps``                 54.42 GB/s      54.4 or more    ``+test=workload +seed=1``
 one stream, egress              54.42 GB/s      54.4 or more    ``+test=one_stream``
 ``latency_cycles``              9               10 or fewer     ``+test=latency``
-slice setup, routed             +7.3 ps         0 or more       slice-eco-1
-slice hold, routed              +2.0 ps         0 or more       slice-eco-1
-slice clock insertion, SS       244.3 ps        section 5.6     slice-eco-1
-slice skew                      31.3 ps         100 ps          slice-eco-1
-slice non-leaf clock on M1-M4   6.7%            10%             slice-eco-1
-top WNS, placed                 -252 ps         0 or more       wob-place-2
-top global route overflow       5,296 tracks    none            wob-place-2
+slice setup, signed off         +51.0 ps        0 or more       slice-signoff-1
+slice hold, signed off          +8.5 ps         0 or more       slice-signoff-1
+slice clock latency, SS         196 ps          section 5.6     slice-signoff-1
+slice skew                      23.1 ps         100 ps          slice-signoff-1
+slice non-leaf clock on M1-M4   2.4%            10%             slice-eco-2
+slice static IR drop            0.59%           1.0%            slice-signoff-1
+slice power (workload)          72.5 mW         none            slice-signoff-1
+top WNS, placed                 -117.1 ps       0 or more       wob-place-3
+top global route overflow       239,363 tracks  none            wob-place-3
 ==============================  ==============  ==============  ============================================
 
-The bench figures are those of the sign-off bench check, at both levels. The
-slice's timing, clock and SLVT figures are those of its last layout in
-slice-eco-1, after the clock-buffer and port-buffer changes, whose cell count
-was not recorded. Its last timing sign-off passed slack in every mode and
-corner on the layout before those changes, and sign-off has not been run
-again since. Power and IR drop have not been measured at either level. The
-top has no clock tree, detailed route or sign-off yet. The
-register files have typical-only views, so every timing figure that depends
-on them is an estimate.
+The bench figures are those of the sign-off bench check, at both levels.
+The slice's figures are those of its whole sign-off run, which passed every
+check that applies. The top has no clock tree on its current placement, no
+detailed route and no sign-off run yet, so its IR drop, power and clock
+insertion through the slices are not measured. The register files have
+typical-only views, so every timing figure that depends on them is an
+estimate.
