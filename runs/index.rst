@@ -29,6 +29,9 @@ wob-clock-1          wob         global route     -705       -982,000    -175.6 
 slice-eco-2          wob_slice   routed, ECO      +14.0      0           +2.7       0            0        47,091
 slice-signoff-1      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
 wob-place-3          wob         placement        -117.1     -2,969      -          239,363      -        73,089
+wob-place-4          wob         clock tree       -62.0      -80         -          233,052      -        72,449
+                                 (placed)
+                                 after repair     +17.8      0           +4.7       -            -        85,194
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures

@@ -85,6 +85,8 @@ module wob
   logic                   victim_first_fresh;
   logic [SLOT_BITS-1:0]   victim_second;
   logic                   victim_second_fresh;
+  logic [SLOT_BITS-1:0]   victim_third;
+  logic                   victim_third_fresh;
   logic [REVOKES-1:0]                  revoke_valid;
   logic [REVOKES-1:0][STREAM_BITS-1:0] revoke_stream;
   logic                   decide_valid;
@@ -245,6 +247,8 @@ module wob
     .victim_first_fresh    (victim_first_fresh),
     .victim_second         (victim_second),
     .victim_second_fresh   (victim_second_fresh),
+    .victim_third          (victim_third),
+    .victim_third_fresh    (victim_third_fresh),
     .revoke_valid          (revoke_valid),
     .revoke_stream         (revoke_stream),
     .decide_valid          (decide_valid),
@@ -278,6 +282,8 @@ module wob
     .victim_first_fresh   (victim_first_fresh),
     .victim_second        (victim_second),
     .victim_second_fresh  (victim_second_fresh),
+    .victim_third         (victim_third),
+    .victim_third_fresh   (victim_third_fresh),
     .slots_available      (slots_available),
     .apply_valid          (decide_valid),
     .apply_hit            (decide_hit),

@@ -32,6 +32,8 @@ module wob_page_table
   input  logic                                victim_first_fresh,
   input  logic [SLOT_BITS-1:0]                victim_second,
   input  logic                                victim_second_fresh,
+  input  logic [SLOT_BITS-1:0]                victim_third,
+  input  logic                                victim_third_fresh,
   input  logic [REVOKES-1:0]                  revoke_valid,
   input  logic [REVOKES-1:0][STREAM_BITS-1:0] revoke_stream,
 
@@ -100,6 +102,7 @@ module wob_page_table
   logic [STREAMS-1:0]     owner_match;
   logic [STREAMS-1:0]     entry_valid;
   logic [STREAMS-1:0]     entry_revoked;
+  logic [REVOKES-1:0]     revoke_current;
   logic                   entry_write;
   logic [63:0]            entry_word;
   logic [63:0]            low_data;
@@ -153,6 +156,7 @@ module wob_page_table
 
   // Compare
   logic [1:0]             in_lookup;
+  logic [1:0]             unapplied;
   logic                   border_revoked;
   logic                   i2_revoked;
   logic                   i3_revoked;
@@ -169,7 +173,7 @@ module wob_page_table
   logic                   far_hit;
   logic                   hit;
   logic                   named;
-  logic                   first_taken;
+  logic [2:0]             candidate_taken;
   logic [SLOT_BITS-1:0]   victim;
   logic                   victim_fresh;
   logic [SLOT_BITS-1:0]   hit_slot;
@@ -237,10 +241,13 @@ module wob_page_table
   // ======================================================================
 
   // A header enters I2 only if every header in I2 and I3, and itself, could
-  // miss. The pipeline then never waits for a slot or a request entry.
+  // miss. The pipeline then never waits for a slot or a request entry. The
+  // slot manager applies a decision one edge after I3, so the header in I4
+  // is counted against the slots as well.
   assign in_lookup   = 2'(i2_valid) + 2'(i3_valid);
+  assign unapplied   = in_lookup + 2'(i4_valid);
   assign lookup_take = border_valid
-                    && slots_available > (SLOT_BITS+1)'(in_lookup)
+                    && slots_available > (SLOT_BITS+1)'(unapplied)
                     && request_space > SPACE_BITS'(in_lookup);
 
   // ======================================================================
@@ -285,6 +292,15 @@ module wob_page_table
     return any;
   endfunction
 
+  // A revocation leaves the slot manager an edge after I4. If the header in
+  // I4 missed on the same stream, its entry has been rewritten since, and
+  // the revocation concerns the slot that the miss replaced, so it is
+  // dropped.
+  for (genvar index = 0; index < REVOKES; index++) begin : g_revoke
+    assign revoke_current[index] = revoke_valid[index]
+                                && !(i4_valid && i4_new_slot && i4_stream == revoke_stream[index]);
+  end
+
   // Owner tags, one clock gate a row. The valid bit of a row is set by the
   // row's miss and cleared by a revocation. A miss wins, because a
   // revocation in the same cycle concerns the slot that the miss replaces.
@@ -295,7 +311,7 @@ module wob_page_table
     logic                  valid;
 
     assign written            = entry_write && i3_stream == STREAM_BITS'(row);
-    assign entry_revoked[row] = revoked(revoke_valid, revoke_stream, STREAM_BITS'(row));
+    assign entry_revoked[row] = revoked(revoke_current, revoke_stream, STREAM_BITS'(row));
 
     wob_clock_gate u_gate (
       .clk       (clk),
@@ -337,7 +353,7 @@ module wob_page_table
     end
   end
 
-  assign border_revoked = revoked(revoke_valid, revoke_stream, border.stream);
+  assign border_revoked = revoked(revoke_current, revoke_stream, border.stream);
 
   // ======================================================================
   // I2 register
@@ -377,9 +393,9 @@ module wob_page_table
   assign unused_word = ^read_word[63:ENTRY_BITS_USED];
 
   // Revocations of this cycle, for the headers in I2, I3 and I4
-  assign i2_revoked = revoked(revoke_valid, revoke_stream, i2_stream);
-  assign i3_revoked = revoked(revoke_valid, revoke_stream, i3_stream);
-  assign i4_revoked = revoked(revoke_valid, revoke_stream, i4_stream);
+  assign i2_revoked = revoked(revoke_current, revoke_stream, i2_stream);
+  assign i3_revoked = revoked(revoke_current, revoke_stream, i3_stream);
+  assign i4_revoked = revoked(revoke_current, revoke_stream, i4_stream);
 
   // Updates one and two headers ahead have not reached the entry yet. The
   // headers that are in I3 and I4 now were in I2 and I3 when this one was
@@ -389,12 +405,14 @@ module wob_page_table
 
   // A slot taken by a miss ahead stays named. A slot hit ahead loses its
   // name with a revocation of its stream, and a slot that the header in
-  // I3 is taking from another stream still shows its old owner here.
+  // I3 or I4 is taking from another stream still shows its old owner here,
+  // because the revocation leaves the slot manager an edge after I4.
   assign near_named   = !i3_hit || !i3_revoked;
   assign far_named    = i4_named && (i4_new_slot || !i4_revoked);
   assign stored_named = i2_entry_valid
                      && !i2_revoked
-                     && !(i3_valid && !i3_hit && i3_slot == stored_slot);
+                     && !(i3_valid && !i3_hit && i3_slot == stored_slot)
+                     && !(i4_valid && i4_new_slot && i4_slot == stored_slot);
 
   assign stored_hit = i2_owner_match && stored_vpn == i2_vpn && stored_named;
   assign near_hit   = i2_near_page && near_named;
@@ -416,11 +434,28 @@ module wob_page_table
     end
   end
 
-  // The header in I3 takes the first candidate if it missed, or removes it
-  // from the idle list if it hit it
-  assign first_taken  = i3_valid && (!i3_hit || i3_slot == victim_first);
-  assign victim       = first_taken ? victim_second : victim_first;
-  assign victim_fresh = first_taken ? victim_second_fresh : victim_first_fresh;
+  // The candidates do not yet show the decisions in I3 and I4. Each of them
+  // has taken the candidate that it names, by a miss or by a hit on an idle
+  // slot, and the first candidate left goes to this header.
+  assign candidate_taken[0] = i3_valid && i3_slot == victim_first
+                           || i4_valid && i4_slot == victim_first;
+  assign candidate_taken[1] = i3_valid && i3_slot == victim_second
+                           || i4_valid && i4_slot == victim_second;
+  assign candidate_taken[2] = i3_valid && i3_slot == victim_third
+                           || i4_valid && i4_slot == victim_third;
+
+  always_comb begin
+    if (!candidate_taken[0]) begin
+      victim       = victim_first;
+      victim_fresh = victim_first_fresh;
+    end else if (!candidate_taken[1]) begin
+      victim       = victim_second;
+      victim_fresh = victim_second_fresh;
+    end else begin
+      victim       = victim_third;
+      victim_fresh = victim_third_fresh;
+    end
+  end
 
   // ======================================================================
   // I3 register

@@ -17,9 +17,11 @@ module wob_slot_manager
   output logic                   victim_first_fresh,
   output logic [SLOT_BITS-1:0]   victim_second,
   output logic                   victim_second_fresh,
+  output logic [SLOT_BITS-1:0]   victim_third,
+  output logic                   victim_third_fresh,
   output logic [SLOT_BITS:0]     slots_available,
 
-  // Lookup decision, applied at I4
+  // Lookup decision (I3), registered here and applied at the edge after
   input  logic                   apply_valid,
   input  logic                   apply_hit,
   input  logic [SLOT_BITS-1:0]   apply_slot,
@@ -95,6 +97,14 @@ module wob_slot_manager
   logic [SLOTS-1:0]       named;
   logic [SLOTS-1:0]       lost;
 
+  logic                   decided_valid;
+  logic                   decided_hit;
+  logic [SLOT_BITS-1:0]   decided_slot;
+  logic                   decided_fresh;
+  logic [STREAM_BITS-1:0] decided_stream;
+  logic [SLOT_BITS-1:0]   decided_previous_slot;
+  logic                   decided_previous_named;
+
   logic                   released;
   logic [SLOT_BITS-1:0]   released_slot;
   logic [REF_BITS-1:0]    released_references;
@@ -130,6 +140,7 @@ module wob_slot_manager
   logic [SLOT_BITS:0]     fresh_after;
   logic [SLOT_BITS-1:0]   head;
   logic [SLOT_BITS-1:0]   second;
+  logic [SLOT_BITS-1:0]   third;
   logic [SLOT_BITS-1:0]   tail;
   logic [SLOT_BITS:0]     list_count;
 
@@ -138,7 +149,7 @@ module wob_slot_manager
   logic                   link_append;
   logic [SLOT_BITS-1:0]   prior;
   logic [SLOT_BITS-1:0]   following;
-  logic [SLOT_BITS-1:0]   second_following;
+  logic [SLOT_BITS-1:0]   third_following;
   logic                   next_remove_write;
   logic                   next_append_write;
   logic                   previous_remove_write;
@@ -154,9 +165,11 @@ module wob_slot_manager
   logic [SLOT_BITS:0]     count_more;
   logic [SLOT_BITS-1:0]   head_after;
   logic [SLOT_BITS-1:0]   second_after;
+  logic [SLOT_BITS-1:0]   third_after;
   logic [SLOT_BITS-1:0]   tail_after;
   logic [SLOT_BITS-1:0]   head_next;
   logic [SLOT_BITS-1:0]   second_next;
+  logic [SLOT_BITS-1:0]   third_next;
   logic [SLOT_BITS:0]     count_next;
 
   logic [STAMP_BITS-1:0]  tick;
@@ -171,6 +184,31 @@ module wob_slot_manager
   logic [PAIR_BITS-1:0]   swept_pair;
   logic [1:0]             swept_aged;
   logic [SLOT_BITS-1:0]   swept_slot [2];
+
+  // ======================================================================
+  // Decision register
+  // ======================================================================
+
+  // The decision is applied one edge after the page table's I3 register, so
+  // that the 128-way reads and row decodes below start from flip-flops on
+  // this side of the channels. The candidates lag by that decision, and the
+  // page table skips what it takes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decided_valid <= 1'b0;
+    end else begin
+      decided_valid <= apply_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decided_hit            <= apply_hit;
+    decided_slot           <= apply_slot;
+    decided_fresh          <= apply_fresh;
+    decided_stream         <= apply_stream;
+    decided_previous_slot  <= apply_previous_slot;
+    decided_previous_named <= apply_previous_named;
+  end
 
   // ======================================================================
   // Slot views
@@ -189,8 +227,10 @@ module wob_slot_manager
 
   // Slots never used since reset go first, in number order, then the idle
   // list from its oldest end. The candidates are formed from the state after
-  // the edge and registered, so the lookup reads them from flip-flops.
-  assign fresh_after = fresh_next + (SLOT_BITS+1)'(apply_valid && !apply_hit && apply_fresh);
+  // the edge and registered, so the lookup reads them from flip-flops. Three
+  // are kept, because the decisions in I3 and in the register above can
+  // each take one before the lookup's next miss.
+  assign fresh_after = fresh_next + (SLOT_BITS+1)'(decided_valid && !decided_hit && decided_fresh);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,11 +239,14 @@ module wob_slot_manager
       victim_first_fresh  <= 1'b1;
       victim_second       <= SLOT_BITS'(1);
       victim_second_fresh <= 1'b1;
+      victim_third        <= SLOT_BITS'(2);
+      victim_third_fresh  <= 1'b1;
       slots_available     <= (SLOT_BITS+1)'(SLOTS);
     end else begin
       fresh_next          <= fresh_after;
       victim_first_fresh  <= fresh_after < (SLOT_BITS+1)'(SLOTS);
       victim_second_fresh <= fresh_after < (SLOT_BITS+1)'(SLOTS - 1);
+      victim_third_fresh  <= fresh_after < (SLOT_BITS+1)'(SLOTS - 2);
       slots_available     <= (SLOT_BITS+1)'(SLOTS) - fresh_after + count_next;
       if (fresh_after < (SLOT_BITS+1)'(SLOTS)) begin
         victim_first <= fresh_after[SLOT_BITS-1:0];
@@ -216,6 +259,15 @@ module wob_slot_manager
         victim_second <= head_next;
       end else begin
         victim_second <= second_next;
+      end
+      if (fresh_after < (SLOT_BITS+1)'(SLOTS - 2)) begin
+        victim_third <= fresh_after[SLOT_BITS-1:0] + SLOT_BITS'(2);
+      end else if (fresh_after < (SLOT_BITS+1)'(SLOTS - 1)) begin
+        victim_third <= head_next;
+      end else if (fresh_after < (SLOT_BITS+1)'(SLOTS)) begin
+        victim_third <= second_next;
+      end else begin
+        victim_third <= third_next;
       end
     end
   end
@@ -242,7 +294,7 @@ module wob_slot_manager
   // ends it, which are a hit on the slot and the release ahead of it.
   assign released_references = references[released_slot];
   assign released_after      = released_references
-                             + REF_BITS'(apply_valid && apply_slot == released_slot)
+                             + REF_BITS'(decided_valid && decided_slot == released_slot)
                              - REF_BITS'(draining && draining_slot == released_slot);
 
   always_ff @(posedge clk) begin
@@ -265,22 +317,22 @@ module wob_slot_manager
   // Only the applied slot and the drained slot change in a cycle, so one
   // incrementer and one decrementer serve all slots. Both give zero during
   // reset, when every count is clocked.
-  assign apply_references   = references[apply_slot];
+  assign apply_references   = references[decided_slot];
   assign apply_count        = rst_n ? apply_references + 1'b1 : '0;
   assign release_references = draining_references;
   assign release_count      = rst_n ? release_references - 1'b1 : '0;
 
   // Slots are taken in number order, so the FREE ones are those from
   // fresh_next up
-  assign apply_idle = {1'b0, apply_slot} < fresh_next && apply_references == '0;
+  assign apply_idle = {1'b0, decided_slot} < fresh_next && apply_references == '0;
 
   // Event slots
-  assign apply_select   = decode(apply_valid, apply_slot);
+  assign apply_select   = decode(decided_valid, decided_slot);
   assign release_select = decode(draining, draining_slot);
   assign wake_select    = decode(wake_valid, wake_slot);
   assign sent_select    = decode(sent_valid, sent_slot);
-  assign moved_valid    = apply_valid && !apply_hit && apply_previous_named;
-  assign moved_select   = decode(moved_valid, apply_previous_slot);
+  assign moved_valid    = decided_valid && !decided_hit && decided_previous_named;
+  assign moved_select   = decode(moved_valid, decided_previous_slot);
 
   // ======================================================================
   // Idle list
@@ -289,10 +341,10 @@ module wob_slot_manager
   // One removal (a hit on an idle slot, or a miss taking one) and one append
   // (a last release) can meet at an edge. A hit and the last release of the
   // same slot cancel, so that slot is neither removed nor appended.
-  assign remove = apply_valid && (apply_hit ? apply_idle : !apply_fresh);
+  assign remove = decided_valid && (decided_hit ? apply_idle : !decided_fresh);
   assign append = draining
                && release_references == REF_BITS'(1)
-               && !(apply_valid && apply_slot == draining_slot);
+               && !(decided_valid && decided_slot == draining_slot);
 
   // Link reads take in the writes of the edge before, which reach the rows
   // one edge late
@@ -319,12 +371,12 @@ module wob_slot_manager
   endfunction
 
   always_comb begin
-    prior            = previous_of(apply_slot, previous_slot[apply_slot]);
-    following        = next_of(apply_slot, next_slot[apply_slot]);
-    second_following = next_of(second, next_slot[second]);
+    prior            = previous_of(decided_slot, previous_slot[decided_slot]);
+    following        = next_of(decided_slot, next_slot[decided_slot]);
+    third_following  = next_of(third, next_slot[third]);
   end
-  assign remove_head = remove && apply_slot == head;
-  assign remove_tail = remove && apply_slot == tail;
+  assign remove_head = remove && decided_slot == head;
+  assign remove_tail = remove && decided_slot == tail;
   assign count_less  = list_count - 1'b1;
   assign count_more  = list_count + 1'b1;
   assign count_after = remove ? count_less : list_count;
@@ -332,20 +384,22 @@ module wob_slot_manager
   assign tail_after  = remove_tail ? prior : tail;
   assign link_append = append && count_after != '0;
 
-  // The second entry is kept in a register beside the head, so that both
-  // candidates can be formed for the next cycle
+  // The second and third entries are kept in registers beside the head, so
+  // that all three candidates can be formed for the next cycle
   always_comb begin
-    if (remove_head) begin
-      second_after = second_following;
-    end else if (remove && apply_slot == second) begin
-      second_after = following;
-    end else begin
-      second_after = second;
+    second_after = second;
+    third_after  = third;
+    if (remove_head || (remove && decided_slot == second)) begin
+      second_after = third;
+      third_after  = third_following;
+    end else if (remove && decided_slot == third) begin
+      third_after  = third_following;
     end
   end
 
   assign head_next   = append && count_after == '0 ? draining_slot : head_after;
   assign second_next = append && count_after == (SLOT_BITS+1)'(1) ? draining_slot : second_after;
+  assign third_next  = append && count_after == (SLOT_BITS+1)'(2) ? draining_slot : third_after;
   assign count_next  = remove == append ? list_count : (remove ? count_less : count_more);
 
   // Link writes are registered and decoded at the next edge, so that no
@@ -423,11 +477,13 @@ module wob_slot_manager
     if (!rst_n) begin
       head       <= '0;
       second     <= '0;
+      third      <= '0;
       tail       <= '0;
       list_count <= '0;
     end else begin
       head       <= head_next;
       second     <= second_next;
+      third      <= third_next;
       tail       <= append ? draining_slot : tail_after;
       list_count <= count_next;
     end
@@ -511,7 +567,7 @@ module wob_slot_manager
 
     assign applied = selected(apply_select, slot);
     assign drained = selected(release_select, slot);
-    assign taken   = applied && !apply_hit;
+    assign taken   = applied && !decided_hit;
     assign counted = applied != drained;
     assign woken   = selected(wake_select, slot);
     assign sent    = selected(sent_select, slot);
@@ -571,7 +627,7 @@ module wob_slot_manager
     end
 
     always_ff @(posedge owner_clk) begin
-      owner <= apply_stream;
+      owner <= decided_stream;
     end
 
     always_ff @(posedge stamp_clk) begin
@@ -611,9 +667,9 @@ module wob_slot_manager
   //
   // The taken and woken slots' terms of lost are formed from their slot
   // numbers rather than read back from the 128 decoded rows.
-  assign apply_moved  = moved_valid && apply_previous_slot == apply_slot;
-  assign wake_moved   = moved_valid && apply_previous_slot == wake_slot;
-  assign wake_taken   = apply_valid && !apply_hit && apply_slot == wake_slot;
+  assign apply_moved  = moved_valid && decided_previous_slot == decided_slot;
+  assign wake_moved   = moved_valid && decided_previous_slot == wake_slot;
+  assign wake_taken   = decided_valid && !decided_hit && decided_slot == wake_slot;
   assign wake_expired = swept_aged[wake_slot[0]]
                      && swept_pair == wake_slot[SLOT_BITS-1:1]
                      && state[wake_slot] == READY;
@@ -622,7 +678,7 @@ module wob_slot_manager
     if (!rst_n) begin
       revoke_valid <= '0;
     end else begin
-      revoke_valid[0] <= apply_valid && !apply_hit && named[apply_slot] && !apply_moved;
+      revoke_valid[0] <= decided_valid && !decided_hit && named[decided_slot] && !apply_moved;
       revoke_valid[1] <= wake_valid && named[wake_slot] && !wake_moved
                       && (wake_taken || wake_fault || wake_expired);
       revoke_valid[2] <= swept_aged[0] && lost[swept_slot[0]];
@@ -631,7 +687,7 @@ module wob_slot_manager
   end
 
   always_ff @(posedge clk) begin
-    revoke_stream[0] <= owner_stream[apply_slot];
+    revoke_stream[0] <= owner_stream[decided_slot];
     revoke_stream[1] <= owner_stream[wake_slot];
     revoke_stream[2] <= owner_stream[swept_slot[0]];
     revoke_stream[3] <= owner_stream[swept_slot[1]];
@@ -643,12 +699,12 @@ module wob_slot_manager
 
   fresh_in_order : assert property (
     @(posedge clk) disable iff (!rst_n)
-    apply_valid && !apply_hit && apply_fresh |-> apply_slot == fresh_next[SLOT_BITS-1:0]
+    decided_valid && !decided_hit && decided_fresh |-> decided_slot == fresh_next[SLOT_BITS-1:0]
   );
 
   taken_slot_idle : assert property (
     @(posedge clk) disable iff (!rst_n)
-    apply_valid && !apply_hit && !apply_fresh |-> apply_idle && apply_slot == head
+    decided_valid && !decided_hit && !decided_fresh |-> apply_idle && decided_slot == head
   );
 
   release_held : assert property (
