@@ -113,11 +113,11 @@ R2     Met in the testbench and the models.
 R3     Met in the testbench and the models.
 R4     Open. The global route shows no overflow from the bus hops in the gap
        channels, but the top has not been routed in detail.
-R5     Open. The top's logic synthesizes to 39,662 cells and places at 73,089,
+R5     Open. The top's logic synthesizes to 40,015 cells and places at 72,449,
        above the 21,000 expected and the specification's 32,000. The slot
-       manager does not fit a fence in its home channel, and the top misses
-       timing by 117 ps with 239,363 tracks of global-route overflow
-       (wob-place-3).
+       manager does not fit a fence in its home channel. The top places at
+       -62.0 ps and meets setup after its clock tree, but its global route
+       overflows by 233,052 tracks (wob-place-4).
 R6     Met in the testbench and the models.
 R7     Met in the testbench.
 R8     Met in ``+test=case`` (reuse file) and ``+test=sweep``.

@@ -810,13 +810,14 @@ slice skew                      23.1 ps         100 ps          slice-signoff-1
 slice non-leaf clock on M1-M4   2.4%            10%             slice-eco-2
 slice static IR drop            0.59%           1.0%            slice-signoff-1
 slice power (workload)          72.5 mW         none            slice-signoff-1
-top WNS, placed                 -117.1 ps       0 or more       wob-place-3
-top global route overflow       239,363 tracks  none            wob-place-3
+top WNS, placed                 -62.0 ps        0 or more       wob-place-4
+top WNS, clock tree (estimate)  +17.8 ps        0 or more       wob-place-4
+top global route overflow       233,052 tracks  none            wob-place-4
 ==============================  ==============  ==============  ============================================
 
 The bench figures are those of the sign-off bench check, at both levels.
 The slice's figures are those of its whole sign-off run, which passed every
-check that applies. The top has no clock tree on its current placement, no
+check that applies. The top has a clock tree on estimated wires but no
 detailed route and no sign-off run yet, so its IR drop, power and clock
 insertion through the slices are not measured. The register files have
 typical-only views, so every timing figure that depends on them is an
