@@ -92,7 +92,7 @@ Known misses and weaknesses, beyond the table:
 
 ## Building and testing
 
-The project needs the installed tools named in `tools/README.rst` (the
+The project needs the installed tools named in the flow tools notes in `tools/` (the
 synthesis, layout, simulation and equivalence tools, with their versions
 and the step each runs), OpenROAD and KLayout for pictures and the GDS
 merge, Python 3.11 with pytest, and the sign-off command `signoff`, whose
@@ -108,10 +108,14 @@ verdict is the project's sign-off. `build/` is created by the flow.
 
 ## Documents
 
-- `doc/specification.rst`: the specification (plan, floorplan, clocking, budgets)
-- `doc/interface.rst`: ports, registers, ordering outcomes and the timing contract between top and slices
-- `doc/design_review.rst`: the review findings R1 to R11 and what covers each
-- `doc/protocol_models.rst`: the Murphi models and their results
-- `doc/integration.rst`: notes for the chip team
-- `runs/index.rst`: the run table and the run records
-- `signoff/pending`: every open sign-off item with its figure
+The documents are in `doc/`, the run records in `runs/` and the tool notes
+in `tools/`. They are listed below by title.
+
+- Godetia-WOB specification: the plan, floorplan, clocking and budgets
+- Godetia-WOB interface specification: ports, registers, ordering outcomes and the timing contract between top and slices
+- Godetia-WOB design review: findings R1 to R11 and what covers each
+- Godetia-WOB protocol models: the Murphi models and their results
+- Godetia-WOB integration notes: duties of the neighbours and the hand-off views
+- Run table: every layout and sign-off run with its record
+- Godetia-WOB flow tools: the tools' versions and the step each runs
+- The open sign-off items stand in `signoff/pending`, one row each with its figure (none at present).
