@@ -50,3 +50,38 @@ ci-early: build/wob_slice/global.def
 
 ci-floorplan-check: build/wob_slice/global.def
 	$(PYTHON) -m pytest -q tests/flow
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# Every level from its sources to GDS, the sign-off command on each, and
+# the own checks. A step that fails does not stop the others that do not
+# need it, and the summary lists every step with its result. Only a run
+# in which every step passes exits 0.
+SIGNOFF_RUN_CORES ?= 6
+SIGNOFF_STEPS = \
+  slice-layout:finish \
+  slice-checks:level-checks \
+  top-layout:wob-finish \
+  top-floorplan:wob-floorplan-check \
+  top-flat-timing:wob-flat \
+  top-clock:wob-clock-report \
+  scan-shift:scan-shift \
+  four-state:four-state
+
+signoff:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%:*}; target=$${step#*:}; \
+	  if $(MAKE) $$target > build/signoff/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  printf "%-18s %s  (make %s, build/signoff/%s.log)\n" $$name $$result $$target $$name | tee -a build/signoff/summary.txt; \
+	done
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$$level \
+	    > build/signoff/$$level.log 2>&1; \
+	  verdict=$$(grep -ho "SIGNOFF [A-Z]*" build/signoff/$$level.log | tail -1); \
+	  printf "%-18s %s  (build/signoff/%s)\n" signoff-$$level "$${verdict:-no verdict}" $$level | tee -a build/signoff/summary.txt; \
+	done
+	@! grep -q "FAIL\|no verdict" build/signoff/summary.txt

@@ -68,7 +68,7 @@ $(WOB_BUILD):
 WOB_STAGES = floorplan pdn scan global place clock route
 
 .PHONY: wob-synth $(addprefix wob-,$(WOB_STAGES)) wob-finish wob-gds wob-flat wob-clock-report \
-  wob-congestion wob-picture wob-clean
+  wob-congestion wob-picture wob-trial-route wob-clean
 
 wob-synth:        $(WOB_NETLIST)
 $(foreach stage,$(WOB_STAGES),$(eval wob-$(stage): $(WOB_BUILD)/$(stage).odb))
@@ -172,6 +172,23 @@ $(WOB_BUILD)/clock_report.txt: $(WOB_BUILD)/flat.done $(WOB_BUILD)/final.def scr
 	  $(WOB_CLOCK_LIMITS) --sinks '$(WOB_CLOCK_SINKS)' > $@.next || { cat $@.next; exit 1; }
 	mv $@.next $@
 	@cat $@
+
+# Outline, slice row, channel widths, pin edges, register files and signal
+# layers of the placed top
+.PHONY: wob-floorplan-check
+wob-floorplan-check: $(WOB_BUILD)/place.def scripts/check_top_floorplan.py
+	python3 scripts/check_top_floorplan.py $(WOB_BUILD)/place.def --lef $(SLICE_LEF) $(SRAM_LEF) \
+	  --setup flow/wob/setup.tcl
+
+# Global route of a placed stage without repair, to judge a floorplan or
+# placement change before the clock tree
+TRIAL_STAGE ?= place
+wob-trial-route: $(WOB_BUILD)/$(TRIAL_STAGE).odb
+	$(WOB_ENV) TRIAL_STAGE=$(TRIAL_STAGE) $(LAYOUT) flow/wob/trial_route.tcl > $(WOB_BUILD)/trial_route.log 2>&1 \
+	  || { tail -30 $(WOB_BUILD)/trial_route.log; exit 1; }
+	@grep -h "GRT-9038\|GRT-9011\|GRT-0018\|^ROUTE" $(WOB_BUILD)/trial_route.log
+	python3 scripts/channel_report.py $(WOB_BUILD)/$(TRIAL_STAGE).def $(WOB_BUILD)/trial_route.$(TRIAL_STAGE).rpt \
+	  --slice-lef $(SLICE_LEF) --picture $(WOB_BUILD)/trial_route.png
 
 # Overflow of the global route by channel, and its map
 # The report is left only by a route that overflows, and the channels are
