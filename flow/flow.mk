@@ -106,7 +106,7 @@ $(eval $(call content_key,route,$(BUILD)/clock.def $(SDC_INPUTS) $(FLOW_LIB) $(S
 $(eval $(call content_key,eco,$(BUILD)/route.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/eco.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,finish,$(BUILD)/$(FINISH_SOURCE).def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/finish.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,gds,$(BUILD)/final.def scripts/gds_merge.py))
-$(eval $(call content_key,views,$(BUILD)/final.def $(BUILD)/final.spef $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/views.tcl $(LAYOUT_INPUTS)))
+$(eval $(call content_key,views,$(BUILD)/final.def $(BUILD)/final.spef $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/views.tcl flow/flow.mk scripts/slice_abstract.py $(LAYOUT_INPUTS)))
 $(eval $(call content_key,equivalence,$(BUILD)/global.noscan.v $(RTL_FILES) $(EQUIV_INPUTS)))
 
 $(BUILD):
@@ -189,10 +189,19 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 # Each corner's view in a session of its own
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/views.key
 	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(VIEW_LIBS_$*)" $(LAYOUT) flow/$(DESIGN)/views.tcl \
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(VIEW_LIBS_$*)" ABSTRACT_BLOAT=$(ABSTRACT_BLOAT) \
+	  $(LAYOUT) flow/$(DESIGN)/views.tcl \
 	  > $(VIEW_DIR)/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib
+# The top routes over the slice on M4 to M6 between the slice's own wires,
+# whose shapes the abstract keeps, grown by twice the spacing. M1 to M3,
+# with the cells and their pins, stay closed.
+ABSTRACT_BLOAT       = 2
+ABSTRACT_OPEN_LAYERS = M4 M5 M6
+
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib scripts/slice_abstract.py
+	python3 scripts/slice_abstract.py $(VIEW_DIR)/$(DESIGN).detail.lef --open $(ABSTRACT_OPEN_LAYERS) > $@.next
+	mv $@.next $@
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key
 	rm -f $@

@@ -44,6 +44,7 @@ proc scan_replace_inst { block inst master enable } {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
   set placed [$inst isPlaced]
+  set status [$inst getPlacementStatus]
   set location [$inst getLocation]
   set orientation [$inst getOrient]
   odb::dbInst_destroy $inst
@@ -55,6 +56,6 @@ proc scan_replace_inst { block inst master enable } {
   if { $placed } {
     $scan setOrient $orientation
     $scan setLocation {*}$location
-    $scan setPlacementStatus PLACED
+    $scan setPlacementStatus $status
   }
 }

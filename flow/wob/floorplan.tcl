@@ -205,12 +205,32 @@ make_fence u_merge_arbiter $arbiter \
   [list [list [expr { $middle - $length / 2 }] $ny1 [expr { $middle + $length / 2 }] $ny2]] \
   $arbiter_area [expr { $arbiter_area / $arbiter_utilization }]
 
+# Registers left free, with the cells that their outputs drive directly,
+# such as the inverter behind a flop with only QN
+set free_cells [dict create]
+foreach inst [$block getInsts] {
+  foreach pattern $fence_free {
+    if { ![string match $pattern [$inst getName]] } { continue }
+    dict set free_cells [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
+      foreach load [[$iterm getNet] getITerms] {
+        set load_inst [$load getInst]
+        if { [$load isInputSignal] && ![[$load_inst getMaster] isBlock] } {
+          dict set free_cells [$load_inst getName] 1
+        }
+      }
+    }
+  }
+}
+
 foreach { unit home side } $unit_fences {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] || ![regexp "^$unit\[./\]" [$inst getName]] } { continue }
     if { [dict exists $fenced [$inst getName]] } { continue }
+    if { [dict exists $free_cells [$inst getName]] } { continue }
     lappend members $inst
     set area [expr { $area + [cell_area $inst] }]
   }
@@ -293,10 +313,96 @@ foreach { unit home side } $unit_fences {
 # Root port west, fabric east below the slot SRAMs, IOMMU north, and the
 # rest south with the clock at the middle, under the slices' clock pins.
 set clock_span  [format "%.3f-%.3f" [expr { $die_width / 2 - 2 }] [expr { $die_width / 2 + 2 }]]
-set fabric_span [format "%.3f-%.3f" $slice_y [expr { [dict get $sram_bottom east] - 1.0 }]]
 
-set_io_pin_constraint -region left:*   -pin_names [get_ports rp_*]
-set_io_pin_constraint -region right:$fabric_span -pin_names [get_ports fab_*]
+# Each payload bit enters or leaves level with the slice pin that it
+# feeds or comes from, so it crosses its end channel in a straight line
+# through its register and never runs along the channel. East bits level
+# with the register files cross them on M6.
+proc align_bus_pins { port_base slice pin_base x avoid_low avoid_high } {
+  set block  [ord::get_db_block]
+  set master [$slice getMaster]
+  set slice_y [ord::dbu_to_microns [[$slice getBBox] yMin]]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if { ![regexp "^$port_base\\\[(\\d+)\\\]\$" [$bterm getName] - bit] } { continue }
+    set mterm [$master findMTerm "$pin_base\[$bit\]"]
+    if { $mterm eq "NULL" } { flow_fail "$port_base\[$bit\] has no pin $pin_base\[$bit\] on [$master getName]" }
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    set y [expr { $slice_y + [ord::dbu_to_microns [expr { ([$shape yMin] + [$shape yMax]) / 2 }]] }]
+    if { $y > $avoid_low && $y < $avoid_high } { set layer M6 }
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr count
+  }
+  if { $count == 0 } { flow_fail "no ports match $port_base" }
+  puts "PINS $count of $port_base level with [$slice getName]/$pin_base"
+}
+
+set slice_top   [expr { $slice_y + $slice_height }]
+set sram_top    [expr { [lindex [dict get $channels east] 3] - $sram_gap }]
+set header_span [format "%.3f-%.3f" [expr { $slice_top - 11.0 }] $die_height]
+set fabric_span [format "%.3f-%.3f" $slice_y [expr { [dict get $sram_bottom east] - 1.0 }]]
+align_bus_pins rp_data  [lindex $slices 0] ing_in_data  0.0 0.0 0.0
+align_bus_pins rp_be    [lindex $slices 0] ing_in_be    0.0 0.0 0.0
+align_bus_pins fab_data [lindex $slices end] egr_out_data $die_width \
+  [expr { [dict get $sram_bottom east] - 1.0 }] [expr { $sram_top + 1.0 }]
+
+# Ingress payload registers
+# Each register stands in the row of its pin, in one of a few columns, so
+# that every bit crosses the west channel in its own row. A free placement
+# left a tenth of them over 30 um from their rows, and the vertical wires
+# filled the channel.
+set block       [ord::get_db_block]
+set taken       [dict create]
+set registers   {}
+set west_box    [dict get $channels west]
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] && [lindex [$inst getLocation] 0] < [ord::microns_to_dbu [lindex $west_box 2]] } {
+    lassign [$inst getLocation] x y
+    dict lappend taken [expr { $y / [ord::microns_to_dbu $row_height] }] \
+      [list $x [expr { $x + [[$inst getMaster] getWidth] }]]
+  }
+  if { [regexp {^u_ingress/i1_(data|be)\\\[(\d+)\\\]} [$inst getName] - field bit] } {
+    set bterm [$block findBTerm "rp_$field\[$bit\]"]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend registers [list $inst [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+}
+set row          [ord::microns_to_dbu $row_height]
+set placed_count 0
+foreach entry [lsort -integer -index 1 $registers] {
+  lassign $entry inst pin_y
+  set width [ord::microns_to_dbu $payload_register_width]
+  set home  [expr { ($pin_y - $row / 2) / $row }]
+  set spot  {}
+  foreach step { 0 1 -1 2 -2 3 -3 4 -4 } {
+    set candidate [expr { $home + $step }]
+    foreach column $payload_columns {
+      set x1 [ord::microns_to_dbu [snap_down $column $site_width]]
+      set x2 [expr { $x1 + $width }]
+      set free 1
+      foreach span [expr { [dict exists $taken $candidate] ? [dict get $taken $candidate] : {} }] {
+        if { $x1 < [lindex $span 1] && [lindex $span 0] < $x2 } { set free 0 }
+      }
+      if { $free } {
+        set spot [list $x1 $candidate]
+        break
+      }
+    }
+    if { $spot ne "" } { break }
+  }
+  if { $spot eq "" } { flow_fail "no room for [$inst getName] near its pin" }
+  lassign $spot x1 candidate
+  dict lappend taken $candidate [list $x1 [expr { $x1 + $width }]]
+  $inst setOrient [expr { $candidate % 2 ? "MX" : "R0" }]
+  $inst setLocation $x1 [expr { $candidate * $row }]
+  $inst setPlacementStatus FIRM
+  incr placed_count
+}
+puts "PINS $placed_count ingress payload registers in the rows of their pins"
+
+set_io_pin_constraint -region left:$header_span -pin_names [get_ports {rp_valid rp_ready rp_addr* rp_rid* rp_pasid*}]
+set_io_pin_constraint -region right:$fabric_span -pin_names [get_ports {fab_valid fab_credit fab_addr* fab_be*}]
 set_io_pin_constraint -region top:*    -pin_names [get_ports iommu_*]
 set_io_pin_constraint -region bottom:$clock_span -pin_names [get_ports clk]
 set_io_pin_constraint -region bottom:* -pin_names [concat \

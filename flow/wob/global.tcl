@@ -15,6 +15,14 @@ set_wire_rc -clock -layers $clock_wire_layers
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# The payload registers were placed by the floorplan and may now move a
+# little in legalization.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # The fences only steer global placement. Buffers of later repairs and of
 # the clock tree join no region and would be pushed out of the fenced
 # spans, far from their loads, so the regions are released here.

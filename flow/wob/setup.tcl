@@ -67,6 +67,13 @@ set unit_fences {
   u_merge         east   north
 }
 
+# The ingress payload registers stand in the rows of their pins, outside
+# the ingress fence, in columns wide enough for a scan flop and its
+# output inverter.
+set fence_free             {u_ingress/i1_data* u_ingress/i1_be*}
+set payload_columns        {0.6 3.3 6.0 8.7}
+set payload_register_width 1.35
+
 # Grant arbiter
 # The merge's grant and credit registers, with the logic that feeds them,
 # are fenced in the north channel centred on the slices' adv_count pins,

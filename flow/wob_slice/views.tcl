@@ -23,8 +23,11 @@ source [flow_setting RC_TCL]
 set_propagated_clock [all_clocks]
 read_spef [stage_file final spef]
 
+# The abstract keeps the shapes of the upper layers, so that the top can
+# route over the slice where its own wires leave tracks free. The make
+# rule closes the lower layers afterwards.
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
+  write_abstract_lef -bloat_factor [flow_setting ABSTRACT_BLOAT] [file join $view_dir $design.detail.lef]
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $view_dir ${design}_$corner.lib]
