@@ -28,6 +28,7 @@ module wob_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
     void'($urandom(seed));
     if (test_name == "sweep" || test_name == "protocol") watchdog_ns = 100000.0;
+    if (test_name == "registers") watchdog_ns = 120000.0;
   end
 
   initial begin
@@ -1443,6 +1444,47 @@ module wob_tb;
     protocol_end("case 16", count, 0, 0);
   endtask
 
+  // Two owner tags shared by every stream, so that rows other than the
+  // looked-up stream's hold the tag of the write (case 17). A second tag on
+  // a stream's page must still miss, on streams of two slices.
+  task automatic protocol_shared_owner();
+    logic [29:0] first_owner;
+    logic [29:0] second_owner;
+    logic [36:0] identity;
+    logic [51:0] page;
+    int          streams [2];
+    int unsigned id;
+    int          index;
+    int          count;
+    longint      since;
+
+    protocol_start(17, "shared owner tags");
+    first_owner  = 30'h2B5_1C3A;
+    second_owner = 30'h0D4_6E91;
+    streams      = '{STREAM_S, STREAM_U};
+    u_iommu.hold = 0;
+
+    // Every row takes the first tag
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      void'(u_root_port.push(identity_of(first_owner, 7'(stream)), address(52'hD_0000 + 52'(stream), stream % 64)));
+    end
+    wait_quiet(4000, "case 17 fill");
+    count = STREAMS;
+
+    foreach (streams[which]) begin
+      page = new_page();
+      id   = u_root_port.push(identity_of(second_owner, 7'(streams[which])), address(page, 1));
+      await_fabric(id, "case 17");
+      since    = cycle;
+      identity = identity_of(first_owner, 7'(streams[which]));
+      id       = u_root_port.push(identity, address(page, 2));
+      await_transfer(identity, page, since, $sformatf("case 17 stream %0d", streams[which]), index);
+      await_fabric(id, "case 17");
+      count += 2;
+    end
+    protocol_end("case 17", count, 0, 0);
+  endtask
+
   task automatic test_protocol();
     identity_a   = identity_in_stream(STREAM_S, 1'b1, 20'h0_5A5A, 100);
     identity_b   = identity_in_stream(STREAM_S, 1'b0, 20'h0_0000, 200);
@@ -1469,6 +1511,7 @@ module wob_tb;
     protocol_request_stall();
     protocol_full_window();
     protocol_pop_append();
+    protocol_shared_owner();
   endtask
 
   // ====================================================================
@@ -1633,6 +1676,66 @@ module wob_tb;
     fault_permille = 0;
     u_register_port.read(REG_AGE_LIMIT, value);
     if (value[15:0] !== 16'h1000) fail($sformatf("AGE_LIMIT reads %h after traffic", value));
+    age_after_long_run();
+  endtask
+
+  // Age limit across 2^16 cycles of uptime. Two pages are answered shortly
+  // before the mark and written again after it, one inside the limit and
+  // one past its tolerance. Reaching the mark takes about 65,000 idle
+  // cycles, most of this run's time.
+  localparam longint LONG_RUN_ANSWER = 60000;
+  localparam int     LONG_RUN_LIMIT  = 'h2000;
+
+  task automatic age_after_long_run();
+    logic [51:0] pages [2];
+    int          tags [2];
+    longint      origin;
+    longint      answered;
+    longint      requests;
+    longint      age;
+    int          index;
+
+    core_reset(4);
+    origin = cycle;
+    wait_ready(200);
+    u_register_port.write(REG_AGE_LIMIT, 32'(LONG_RUN_LIMIT));
+    pick_identities(2, 4'hA, 19000);
+    pages = '{52'hE_0100, 52'hE_0200};
+    u_iommu.hold = 1;
+
+    wait_until_cycle(origin + LONG_RUN_ANSWER);
+    foreach (pages[which]) begin
+      void'(u_root_port.push(identities[which], address(pages[which], 0)));
+      await_transfer(identities[which], pages[which], origin, "age", index);
+      tags[which] = index >= 0 ? u_iommu.transfers[index].tag : 0;
+    end
+    answered = cycle + 4;
+    foreach (tags[which]) u_iommu.respond_at(tags[which], answered + which);
+    wait_quiet(400, "age answers");
+    u_iommu.hold = 0;
+
+    // Inside the limit: a hit, with no request
+    wait_until_cycle(answered + LONG_RUN_LIMIT - 600);
+    if (cycle - origin < 65536 + 400) fail("age: the hit inside the limit comes before the 2^16 mark");
+    requests = u_iommu.requests;
+    age      = cycle - answered;
+    void'(u_root_port.push(identities[0], address(pages[0], 1)));
+    wait_quiet(400, "age hit");
+    if (u_iommu.requests != requests) begin
+      fail($sformatf("age: page answered %0d cycles before its write, inside the limit of %0d, missed", age, LONG_RUN_LIMIT));
+    end
+
+    // Past the limit and its tolerance: a miss
+    wait_until_cycle(answered + 1 + LONG_RUN_LIMIT + AGE_TOLERANCE + 200);
+    requests = u_iommu.requests;
+    age      = cycle - answered - 1;
+    void'(u_root_port.push(identities[1], address(pages[1], 1)));
+    wait_quiet(400, "age miss");
+    if (u_iommu.requests != requests + 1) begin
+      fail($sformatf("age: page answered %0d cycles before its write, past the limit of %0d and its tolerance, hit",
+                     age, LONG_RUN_LIMIT));
+    end
+    check_counters("age");
   endtask
 
   // ====================================================================

@@ -83,6 +83,31 @@ package wob_tb_pkg;
     return {pasid_valid, pasid, rid};
   endfunction
 
+  // Inverse of the hash, so that a test can choose stream and owner tag
+  function automatic logic [36:0] undo_right(logic [36:0] value, int shift);
+    logic [36:0] x;
+    x = value;
+    for (int step = 0; step < 37 / shift + 1; step++) x = value ^ (x >> shift);
+    return x;
+  endfunction
+
+  function automatic logic [36:0] undo_left(logic [36:0] value, int shift);
+    logic [36:0] x;
+    x = value;
+    for (int step = 0; step < 37 / shift + 1; step++) x = value ^ (x << shift);
+    return x;
+  endfunction
+
+  function automatic logic [36:0] identity_of(logic [29:0] owner, logic [6:0] stream);
+    logic [36:0] x;
+    x = undo_right({owner, stream}, 17);
+    x = undo_left(x, 7);
+    x = undo_right(x, 13);
+    x = undo_left(x, 11);
+    if (identity_hash(x) !== {owner, stream}) fail($sformatf("hash not inverted for owner %h stream %0d", owner, stream));
+    return x;
+  endfunction
+
   // First identity at or after rid start with the given stream
   function automatic logic [36:0] identity_in_stream(int stream, bit pasid_valid, logic [19:0] pasid,
                                                      int start);
