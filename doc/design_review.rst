@@ -129,3 +129,61 @@ R10    Open at the top. The set-up applies 1.166, and the flow's timer starts
        set-up.
 R11    Met. ``SLICE_ENTRIES`` is 96, so a slice has ten macros and the block 44.
 =====  ===========================================================================
+
+3 Review of routing over the slices
+====================================
+
+The top's first routes overflowed its channels (wob-place-4), and the plan
+was changed so that the top routes over the slices on M4 to M7, between the
+slice's own wires, whose shapes the slice's abstract keeps (wob-place-5).
+The change was reviewed by a reviewer who had no part in it and was given
+the requirements, the plan and the change with its measured figures. The
+findings and their cover are listed below.
+
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| No.  | Failing case                       | Severity | Fix, or the reason for none        | Covered by                                       |
++======+====================================+==========+====================================+==================================================+
+| R12  | If the abstract keeps only the     | high     | M4 is closed over each register    | The abstract's make rule, which fails when no    |
+|      | slice's own wires on M4, the top   |          | file with a 0.2 um margin. The     | register file is found in the slice's layout.    |
+|      | can route M4 across the 40         |          | written abstract also keeps the    | "wob-place-5: routing over the slices and the    |
+|      | register files, whose views have   |          | register files' own obstructions   | payload rows", section 3.                        |
+|      | no layout, so no DRC or LVS run    |          | (98 to 99.7% of each footprint     |                                                  |
+|      | can see a short.                   |          | closed on M4 before the margin).   |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R13  | Pins grown with the obstructions   | medium   | None needed. The abstract keeps    | The top's detailed route (pin access) and the    |
+|      | would let a top wire end on the    |          | each pin as drawn and grows only   | sign-off LVS of the top.                         |
+|      | grown edge, an open in the GDS.    |          | the obstructions.                  |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R14  | No check times the coupling        | high     | The slice's clock wires keep the   | Open. No run extracts a slice with the top's     |
+|      | between the levels. A 50 um slice  |          | top's wires 0.2 um further away.   | wires beside its own.                            |
+|      | M6 net gains 27 to 50% of its      |          | Data nets are not protected, and   |                                                  |
+|      | capacitance with top wires beside  |          | the slice's hold margin of 8.5 ps  |                                                  |
+|      | and above it, and the slice was    |          | is the only allowance.             |                                                  |
+|      | signed off alone.                  |          |                                    |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R15  | The top's supply reaches the       | medium   | None needed. The top's grid,       | The sign-off grid and IR checks of the top.      |
+|      | slices' M6 pins through M7 and V7  |          | with its M7 straps and stacks over |                                                  |
+|      | stacks over the slices, which take |          | the slices, is built before        |                                                  |
+|      | M7 tracks that the routing         |          | placement, so every trial route    |                                                  |
+|      | figures may not count.             |          | counts it.                         |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R16  | Any new route of the slice (an ECO | medium   | None. The slice is frozen, and a   | The sign-off checks of the top's macros (LEF     |
+|      | or a rebuild) moves its M4 to M6   |          | change to it needs the top routed  | against GDS) and LVS.                            |
+|      | wires under the top's existing     |          | again. The integration notes say   |                                                  |
+|      | wires.                             |          | so.                                |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R17  | Sign-off DRC on this kit checks a  | medium   | None within the project. The       | Listed as a weakness in the README.              |
+|      | sample of the die's windows, so a  |          | router keeps to the abstract's     |                                                  |
+|      | spacing fault between the levels   |          | grown obstructions, and LVS traces |                                                  |
+|      | may go unseen.                     |          | the whole GDS.                     |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R18  | The handed-off SPEF files of the   | low      | The integration notes say so.      | Godetia-WOB integration notes.                   |
+|      | levels leave out the coupling      |          |                                    |                                                  |
+|      | between them.                      |          |                                    |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+
+The review found the metal spacing between the levels sound. The growth of
+two spacings plus the router's own spacing meets the wide-metal rule of the
+slice's 0.12 um M5 straps exactly and clears the end-of-line and corner
+rules of M4 to M6. V4 and V5 cuts of the two levels stand at least 0.048 um
+apart, and M3 is closed, so no top V3 lands over a slice.

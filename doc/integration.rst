@@ -178,13 +178,21 @@ be counted into every arc.
 View       File                                            Contents
 =========  ==============================================  ====================================
 GDS        ``build/wob_slice/final.gds``                   layout with the macros merged
-LEF        ``build/wob_slice/views/wob_slice.lef``         abstract with pins and obstructions
+LEF        ``build/wob_slice/views/wob_slice.lef``         abstract with pins, M1 to M3 closed,
+                                                           M4 to M6 shapes grown by two spacings
 Liberty    ``build/wob_slice/views/wob_slice_slow.lib``,   one timing view a corner, under the
            ``wob_slice_typical.lib``,                      long-life set-up
            ``wob_slice_fast.lib``
 netlist    ``build/wob_slice/final.v``                     routed Verilog netlist
 SPEF       ``build/wob_slice/final.spef``                  extracted parasitics
 =========  ==============================================  ====================================
+
+The top routes over the slices on M4 to M7, between the slice's own wires,
+so the slice's layout and the top's routing belong together. A new route of
+the slice, even a small ECO, moves its M4 to M6 wires and needs the top
+routed again. Each level's SPEF is extracted alone, without the other
+level's wires beside its own, so a flat timing run from these files leaves
+out the coupling between the levels.
 
 The top's views (GDS with the slices merged, LEF, Liberty at each corner,
 netlist, SPEF and the constraints of the functional and shift modes) are

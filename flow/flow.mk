@@ -193,14 +193,22 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/views.key
 	  $(LAYOUT) flow/$(DESIGN)/views.tcl \
 	  > $(VIEW_DIR)/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 
-# The top routes over the slice on M4 to M6 between the slice's own wires,
-# whose shapes the abstract keeps, grown by twice the spacing. M1 to M3,
-# with the cells and their pins, stay closed.
-ABSTRACT_BLOAT       = 2
-ABSTRACT_OPEN_LAYERS = M4 M5 M6
+# The top routes over the slice on M4 to M6 between the slice's own
+# wires, whose shapes the abstract keeps, grown by twice the spacing. M1 to
+# M3, with the cells and their pins, stay closed. M4 is also closed over
+# each register file, whose view carries no layout to check against, and
+# clock wires keep the top's wires two tracks further away, because the
+# slice's clock timing was signed off without them.
+ABSTRACT_BLOAT        = 2
+ABSTRACT_OPEN_LAYERS  = M4 M5 M6
+ABSTRACT_CLOCK_MARGIN = 0.2
+ABSTRACT_MACRO_LAYERS = M4
+ABSTRACT_MACRO_HALO   = 0.2
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib scripts/slice_abstract.py
-	python3 scripts/slice_abstract.py $(VIEW_DIR)/$(DESIGN).detail.lef --open $(ABSTRACT_OPEN_LAYERS) > $@.next
+	python3 scripts/slice_abstract.py $(VIEW_DIR)/$(DESIGN).detail.lef --open $(ABSTRACT_OPEN_LAYERS) \
+	  --def $(BUILD)/final.def --clock-margin $(ABSTRACT_CLOCK_MARGIN) --macro-lef $(MACRO_LEFS) \
+	  --macro-layers $(ABSTRACT_MACRO_LAYERS) --macro-halo $(ABSTRACT_MACRO_HALO) > $@.next
 	mv $@.next $@
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key

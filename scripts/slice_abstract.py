@@ -3,17 +3,82 @@
 # slice_abstract.py  Block the lower layers of a detailed abstract
 # ----------------------------------------------------------------------
 """Copies a LEF abstract and closes its lower layers over the whole cell,
-so that only the obstructions of the open layers keep their detail."""
+so that only the obstructions of the open layers keep their detail. Clock
+wires on the open layers get a wider keep-out from the layout."""
 
 import argparse
 import re
 import sys
 
 
+def clock_keepouts(path, layers, margin):
+    """Rectangles in um around each clock net's wires on the given layers."""
+    with open(path) as handle:
+        text = handle.read()
+    scale = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not scale or not nets:
+        sys.exit(f"slice_abstract: {path} has no units or no NETS section")
+    scale = float(scale.group(1))
+    rects = {}
+    clock_nets = 0
+    for record in nets.group(1).split(";"):
+        if "+ USE CLOCK" not in record:
+            continue
+        clock_nets += 1
+        for part in re.split(r"\s(?:ROUTED|NEW)\s", record)[1:]:
+            match = re.match(r"\s*(M\d+)\b(.*)", part, re.S)
+            if not match or match.group(1) not in layers:
+                continue
+            layer = match.group(1)
+            body = match.group(2).split("+")[0]
+            points = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", body):
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                rects.setdefault(layer, []).append((min(x1, x2) / scale - margin, min(y1, y2) / scale - margin,
+                                                    max(x1, x2) / scale + margin, max(y1, y2) / scale + margin))
+    if clock_nets == 0:
+        sys.exit(f"slice_abstract: {path} has no clock nets")
+    return rects
+
+
+def macro_keepouts(path, lefs, halo):
+    """Footprints in um of the macros placed in the layout, with a halo."""
+    sizes = {}
+    for lef in lefs:
+        with open(lef) as handle:
+            for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
+                                                  handle.read(), re.S):
+                sizes[name] = (float(width), float(height))
+    with open(path) as handle:
+        text = handle.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rects = []
+    for master, x, y, orient in re.findall(r"^\s*-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+"
+                                           r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text, re.M):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = int(x) / scale, int(y) / scale
+        rects.append((x - halo, y - halo, x + width + halo, y + height + halo))
+    if not rects:
+        sys.exit(f"slice_abstract: no macro of {' '.join(sorted(sizes))} is placed in {path}")
+    return rects
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
     parser.add_argument("--open", nargs="+", required=True, help="layers that keep their shapes")
+    parser.add_argument("--def", dest="def_file", required=True, help="the block's routed layout")
+    parser.add_argument("--clock-margin", type=float, required=True, help="keep-out beside clock wires, um")
+    parser.add_argument("--macro-lef", nargs="+", required=True, help="views of the macros inside the block")
+    parser.add_argument("--macro-layers", nargs="+", required=True, help="open layers closed over each macro")
+    parser.add_argument("--macro-halo", type=float, required=True, help="margin round each macro, um")
     args = parser.parse_args()
 
     with open(args.lef) as handle:
@@ -43,6 +108,16 @@ def main():
     if missing:
         sys.exit(f"slice_abstract: {args.lef} has no obstructions on {' '.join(missing)}")
 
+    # Clock and macro keep-outs
+    keepouts = clock_keepouts(args.def_file, args.open, args.clock_margin)
+    for layer in args.macro_layers:
+        if layer not in args.open:
+            sys.exit(f"slice_abstract: {layer} is not an open layer")
+        keepouts.setdefault(layer, []).extend(macro_keepouts(args.def_file, args.macro_lef, args.macro_halo))
+    for layer, rects in keepouts.items():
+        shapes[layer].extend(f"{obs.group(1)}   RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;"
+                             for x1, y1, x2, y2 in rects)
+
     indent = obs.group(1)
     lines = [f"{indent}OBS"]
     for layer in layers:
@@ -54,7 +129,8 @@ def main():
     lines.append(f"{indent}END")
     sys.stdout.write(text[:obs.start()] + "\n".join(lines) + "\n" + text[obs.end():])
     kept = sum(len(shapes[name]) for name in args.open)
-    print(f"ABSTRACT {kept} shapes kept on {' '.join(args.open)}, "
+    added = sum(len(rects) for rects in keepouts.values())
+    print(f"ABSTRACT {kept} shapes kept on {' '.join(args.open)} with {added} clock and macro keep-outs, "
           f"{len(layers) - len(args.open)} layers closed", file=sys.stderr)
 
 

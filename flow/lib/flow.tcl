@@ -418,6 +418,36 @@ proc ungated_leaf_nets { port } {
   return $leaves
 }
 
+# Nets of the clock trees above the final buffer level: from the given
+# ports through buffers, inverters and clock gates, every net whose loads
+# are all buffers, inverters or clock gates of the tree
+proc clock_trunk_nets { ports } {
+  set block [ord::get_db_block]
+  set queue [lmap port $ports { [$block findBTerm $port] getNet }]
+  set trunks {}
+  set seen [dict create]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    if { $net eq "NULL" || [dict exists $seen [$net getName]] } { continue }
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK} } {
+        foreach out [$inst getITerms] {
+          if { [$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL" } { lappend queue [$out getNet] }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if { !$leaf } { lappend trunks $net }
+  }
+  return $trunks
+}
+
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm getIoType] eq "OUTPUT" } { return $iterm }

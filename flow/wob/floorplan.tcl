@@ -72,7 +72,7 @@ dict for { name box } $channels {
 # side, pins facing west (R0) over a strip left for escapes and hold
 # buffers.
 set sram_bottom [dict create]
-foreach { channel_name pattern } $sram_groups {
+foreach { channel_name pattern edge_gap } $sram_groups {
   set srams [lmap inst [macros_of $sram_master] {
     if { ![string match $pattern [$inst getName]] } { continue }
     set inst
@@ -83,7 +83,7 @@ foreach { channel_name pattern } $sram_groups {
   lassign [dict get $channels $channel_name] x1 y1 x2 y2
   set sram_width  [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
   set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
-  set x [snap_down [expr { $x2 - $sram_width - $sram_gap }] $track_x]
+  set x [snap_down [expr { $x2 - $sram_width - $edge_gap }] $track_x]
   set y [expr { $y2 - $sram_gap }]
   foreach sram $srams {
     set y [snap_down [expr { $y - $sram_height }] $track_y]
@@ -307,6 +307,17 @@ foreach { unit home side } $unit_fences {
 }
 
 # ======================================================================
+# Density caps
+# ======================================================================
+
+# A capped channel holds fewer cells during global placement, so that its
+# own wires find tracks. The caps go with the fences after global placement,
+# because legalization takes a capped area as fully blocked.
+foreach { name percent } $channel_density_caps {
+  create_blockage -region [dict get $channels $name] -max_density $percent
+}
+
+# ======================================================================
 # Pins
 # ======================================================================
 
@@ -347,59 +358,79 @@ align_bus_pins rp_be    [lindex $slices 0] ing_in_be    0.0 0.0 0.0
 align_bus_pins fab_data [lindex $slices end] egr_out_data $die_width \
   [expr { [dict get $sram_bottom east] - 1.0 }] [expr { $sram_top + 1.0 }]
 
-# Ingress payload registers
-# Each register stands in the row of its pin, in one of a few columns, so
-# that every bit crosses the west channel in its own row. A free placement
-# left a tenth of them over 30 um from their rows, and the vertical wires
-# filled the channel.
-set block       [ord::get_db_block]
-set taken       [dict create]
-set registers   {}
-set west_box    [dict get $channels west]
-foreach inst [$block getInsts] {
-  if { [$inst isFixed] && [lindex [$inst getLocation] 0] < [ord::microns_to_dbu [lindex $west_box 2]] } {
-    lassign [$inst getLocation] x y
-    dict lappend taken [expr { $y / [ord::microns_to_dbu $row_height] }] \
-      [list $x [expr { $x + [[$inst getMaster] getWidth] }]]
-  }
-  if { [regexp {^u_ingress/i1_(data|be)\\\[(\d+)\\\]} [$inst getName] - field bit] } {
-    set bterm [$block findBTerm "rp_$field\[$bit\]"]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    lappend registers [list $inst [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-  }
-}
-set row          [ord::microns_to_dbu $row_height]
-set placed_count 0
-foreach entry [lsort -integer -index 1 $registers] {
-  lassign $entry inst pin_y
+# Payload registers
+# Each register stands in the row of the slice pin that it feeds or reads,
+# in one of a few columns, so that every bit crosses its end channel in its
+# own row. A free placement left a tenth of them over 30 um from their
+# rows, and the vertical wires filled the channel. Beside a register file
+# only the column clear of it is free.
+proc place_payload_registers { pattern slice pin_base box columns } {
+  global row_height site_width payload_register_width
+  set block [ord::get_db_block]
+  set row   [ord::microns_to_dbu $row_height]
   set width [ord::microns_to_dbu $payload_register_width]
-  set home  [expr { ($pin_y - $row / 2) / $row }]
-  set spot  {}
-  foreach step { 0 1 -1 2 -2 3 -3 4 -4 } {
-    set candidate [expr { $home + $step }]
-    foreach column $payload_columns {
-      set x1 [ord::microns_to_dbu [snap_down $column $site_width]]
-      set x2 [expr { $x1 + $width }]
-      set free 1
-      foreach span [expr { [dict exists $taken $candidate] ? [dict get $taken $candidate] : {} }] {
-        if { $x1 < [lindex $span 1] && [lindex $span 0] < $x2 } { set free 0 }
-      }
-      if { $free } {
-        set spot [list $x1 $candidate]
-        break
+  lassign [lmap value $box { ord::microns_to_dbu $value }] bx1 by1 bx2 by2
+
+  # Rows taken by fixed cells and macros
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if { ![$inst isFixed] || [$inst getName] eq [$slice getName] } { continue }
+    set ibox [$inst getBBox]
+    if { [$ibox xMax] <= $bx1 || [$ibox xMin] >= $bx2 } { continue }
+    for { set r [expr { [$ibox yMin] / $row }] } { $r * $row < [$ibox yMax] } { incr r } {
+      dict lappend taken $r [list [$ibox xMin] [$ibox xMax]]
+    }
+  }
+
+  set registers {}
+  set slice_y [[$slice getBBox] yMin]
+  foreach inst [$block getInsts] {
+    if { ![regexp $pattern [$inst getName] - field bit] } { continue }
+    set mterm [[$slice getMaster] findMTerm "${pin_base}_$field\[$bit\]"]
+    if { $mterm eq "NULL" } { flow_fail "[$inst getName] has no slice pin ${pin_base}_$field\[$bit\]" }
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    lappend registers [list $inst [expr { $slice_y + ([$shape yMin] + [$shape yMax]) / 2 }]]
+  }
+
+  set count 0
+  foreach entry [lsort -integer -index 1 $registers] {
+    lassign $entry inst pin_y
+    set home [expr { ($pin_y - $row / 2) / $row }]
+    set spot {}
+    for { set step 0 } { $step <= 24 && $spot eq "" } { incr step } {
+      foreach candidate [lsort -unique [list [expr { $home + $step }] [expr { $home - $step }]]] {
+        foreach column $columns {
+          set x1 [ord::microns_to_dbu [expr { floor($column / $site_width) * $site_width }]]
+          set x2 [expr { $x1 + $width }]
+          set free 1
+          foreach span [expr { [dict exists $taken $candidate] ? [dict get $taken $candidate] : {} }] {
+            if { $x1 < [lindex $span 1] && [lindex $span 0] < $x2 } { set free 0 }
+          }
+          if { $free } {
+            set spot [list $x1 $candidate]
+            break
+          }
+        }
+        if { $spot ne "" } { break }
       }
     }
-    if { $spot ne "" } { break }
+    if { $spot eq "" } { flow_fail "no room for [$inst getName] near its pin" }
+    lassign $spot x1 candidate
+    dict lappend taken $candidate [list $x1 [expr { $x1 + $width }]]
+    $inst setOrient [expr { $candidate % 2 ? "MX" : "R0" }]
+    $inst setLocation $x1 [expr { $candidate * $row }]
+    $inst setPlacementStatus FIRM
+    incr count
   }
-  if { $spot eq "" } { flow_fail "no room for [$inst getName] near its pin" }
-  lassign $spot x1 candidate
-  dict lappend taken $candidate [list $x1 [expr { $x1 + $width }]]
-  $inst setOrient [expr { $candidate % 2 ? "MX" : "R0" }]
-  $inst setLocation $x1 [expr { $candidate * $row }]
-  $inst setPlacementStatus FIRM
-  incr placed_count
+  puts "PINS $count payload registers in the rows of [$slice getName]/$pin_base pins"
 }
-puts "PINS $placed_count ingress payload registers in the rows of their pins"
+
+set block [ord::get_db_block]
+lassign [dict get $channels east] east_x1
+place_payload_registers {^u_ingress/i1_(data|be)\\\[(\d+)\\\]} [lindex $slices 0] ing_in \
+  [dict get $channels west] $payload_columns
+place_payload_registers {^u_merge/fab_(data|be)\\\[(\d+)\\\]} [lindex $slices end] egr_out \
+  [dict get $channels east] [lmap offset $payload_columns { expr { $east_x1 + $offset } }]
 
 set_io_pin_constraint -region left:$header_span -pin_names [get_ports {rp_valid rp_ready rp_addr* rp_rid* rp_pasid*}]
 set_io_pin_constraint -region right:$fabric_span -pin_names [get_ports {fab_valid fab_credit fab_addr* fab_be*}]

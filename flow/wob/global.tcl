@@ -23,6 +23,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # The fences only steer global placement. Buffers of later repairs and of
 # the clock tree join no region and would be pushed out of the fenced
 # spans, far from their loads, so the regions are released here.

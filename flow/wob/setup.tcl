@@ -39,9 +39,13 @@ set tap_distance  25
 set sram_master   fakeregfile_64x64
 set sram_gap      1.0
 set sram_halo     0.5
+# The east pair stands nearly flush with the die edge, where the fabric
+# pins beside it are on M6, so that a payload register fits in each row
+# between it and slice 3. The slice 0-1 pair keeps a gap to slice 1, whose
+# M4 bus pins are reached there.
 set sram_groups {
-  gap01  u_page_table*
-  east   u_merge*
+  gap01  u_page_table*  1.0
+  east   u_merge*       0.2
 }
 
 # Unit fences
@@ -71,8 +75,13 @@ set unit_fences {
 # the ingress fence, in columns wide enough for a scan flop and its
 # output inverter.
 set fence_free             {u_ingress/i1_data* u_ingress/i1_be*}
-set payload_columns        {0.6 3.3 6.0 8.7}
+set payload_columns        {0.7 3.3 6.0 8.7}
 set payload_register_width 1.35
+
+# Cell density caps of channels in global placement, in percent. A cap
+# of 42% on the slice 1-2 channel left more overflow after repair than
+# none (wob-place-5).
+set channel_density_caps {}
 
 # Grant arbiter
 # The merge's grant and credit registers, with the logic that feeds them,
@@ -127,6 +136,13 @@ set sram_clock_pins {rclk wclk}
 # Routing
 set route_adjustment 0.20
 set detail_route_wns -60
+
+# The repaired global route leaves about 1,000 tracks of overflow, one or
+# two in each gcell, at the slice edges that face the slot manager, where
+# the slices' bus pins leave few horizontal tracks. Detailed routing starts
+# at up to this many gcells over capacity, and the router's own count of
+# violations decides the stage.
+set route_overflow_limit 1000
 
 
 # ======================================================================

@@ -7,7 +7,11 @@ source [file join [file dirname [info script]] setup.tcl]
 set stage [flow_setting TRIAL_STAGE place]
 
 load_stage $stage
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set trunks [clock_trunk_nets {clk reg_clk}]
+if { [llength $trunks] } {
+  set_net_routing -layers $clock_layers [lmap net $trunks { get_nets [$net getName] }]
+}
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set report [file join $build_dir trial_route.$stage.rpt]
 file delete -force $report
