@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include flow/wob/wob.mk
 include flow/checks.mk
+include flow/context.mk
 include murphi/model.mk
 
 PYTHON ?= python3
@@ -66,7 +67,7 @@ SIGNOFF_STEPS = \
   top-layout:wob-finish \
   top-floorplan:wob-floorplan-check \
   top-flat-timing:wob-flat \
-  top-clock:wob-clock-report \
+  top-checks:wob-level-checks \
   scan-shift:scan-shift \
   four-state:four-state
 
