@@ -56,7 +56,8 @@ $(eval $(call content_key,global,$(WOB_BUILD)/scan.def $(WOB_SETUP) flow/wob/glo
 $(eval $(call content_key,place,$(WOB_BUILD)/global.def $(WOB_SETUP) flow/wob/place.tcl))
 $(eval $(call content_key,clock,$(WOB_BUILD)/place.def $(WOB_SETUP) flow/wob/clock.tcl))
 $(eval $(call content_key,route,$(WOB_BUILD)/clock.def $(WOB_SETUP) flow/wob/route.tcl))
-$(eval $(call content_key,finish,$(WOB_BUILD)/route.def $(WOB_SETUP) flow/wob/finish.tcl))
+$(eval $(call content_key,reroute,$(WOB_BUILD)/route.def $(WOB_SETUP) flow/wob/reroute.tcl))
+$(eval $(call content_key,finish,$(WOB_BUILD)/reroute.def $(WOB_SETUP) flow/wob/finish.tcl))
 $(eval $(call content_key,gds,$(WOB_BUILD)/final.def scripts/gds_merge.py $(SLICE_DIR)/final.gds $(SLICE_LEF)))
 $(eval $(call content_key,flat,$(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef $(SLICE_FINAL) $(WOB_SDC_INPUTS) \
   $(SLICE_VIEWS) scripts/top_flat_timing.tcl))
@@ -65,7 +66,7 @@ BUILD       := $(SLICE_BUILD)
 $(WOB_BUILD):
 	mkdir -p $@
 
-WOB_STAGES = floorplan pdn scan global place clock route
+WOB_STAGES = floorplan pdn scan global place clock route reroute
 
 .PHONY: wob-synth $(addprefix wob-,$(WOB_STAGES)) wob-finish wob-gds wob-flat wob-clock-report \
   wob-congestion wob-picture wob-trial-route wob-clean
@@ -125,6 +126,9 @@ $(WOB_BUILD)/clock.odb $(WOB_BUILD)/clock.def &: $(WOB_BUILD)/clock.key
 
 $(WOB_BUILD)/route.odb $(WOB_BUILD)/route.def &: $(WOB_BUILD)/route.key
 	$(call wob_stage,route)
+
+$(WOB_BUILD)/reroute.odb $(WOB_BUILD)/reroute.def &: $(WOB_BUILD)/reroute.key
+	$(call wob_stage,reroute)
 
 $(WOB_BUILD)/final.odb $(WOB_BUILD)/final.def $(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef &: $(WOB_BUILD)/finish.key
 	$(call wob_stage,finish)
@@ -189,6 +193,13 @@ wob-trial-route: $(WOB_BUILD)/$(TRIAL_STAGE).odb
 	@grep -h "GRT-9038\|GRT-9011\|GRT-0018\|^ROUTE" $(WOB_BUILD)/trial_route.log
 	python3 scripts/channel_report.py $(WOB_BUILD)/$(TRIAL_STAGE).def $(WOB_BUILD)/trial_route.$(TRIAL_STAGE).rpt \
 	  --slice-lef $(SLICE_LEF) --picture $(WOB_BUILD)/trial_route.png
+
+# Clock report and threshold-voltage share of the routed top
+.PHONY: wob-level-checks
+wob-level-checks: $(WOB_BUILD)/clock_report.txt $(WOB_BUILD)/final.def scripts/vt_share.py
+	python3 scripts/vt_share.py $(WOB_BUILD)/final.def $(SLVT_LIMIT) > $(WOB_BUILD)/vt_share.txt \
+	  || { cat $(WOB_BUILD)/vt_share.txt; exit 1; }
+	@cat $(WOB_BUILD)/vt_share.txt
 
 # Overflow of the global route by channel, and its map
 # The report is left only by a route that overflows, and the channels are
