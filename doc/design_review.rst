@@ -154,10 +154,10 @@ findings and their cover are listed below.
 |      | would let a top wire end on the    |          | each pin as drawn and grows only   | sign-off LVS of the top.                         |
 |      | grown edge, an open in the GDS.    |          | the obstructions.                  |                                                  |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
-| R14  | No check times the coupling        | high     | The slice's clock wires keep the   | Open. No run extracts a slice with the top's     |
-|      | between the levels. A 50 um slice  |          | top's wires 0.2 um further away.   | wires beside its own.                            |
-|      | M6 net gains 27 to 50% of its      |          | Data nets are not protected, and   |                                                  |
-|      | capacitance with top wires beside  |          | the slice's hold margin of 8.5 ps  |                                                  |
+| R14  | No check times the coupling        | high     | The slice's clock wires keep the   | ``make context-timing``: each slice extracted    |
+|      | between the levels. A 50 um slice  |          | top's wires 0.2 um further away.   | alone and under the top's routed wires, timed at |
+|      | M6 net gains 27 to 50% of its      |          | Data nets are not protected, and   | both corners ("slice-context-1: slice timing    |
+|      | capacitance with top wires beside  |          | the slice's hold margin of 8.5 ps  | under the top's wires").                         |
 |      | and above it, and the slice was    |          | is the only allowance.             |                                                  |
 |      | signed off alone.                  |          |                                    |                                                  |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
@@ -182,8 +182,15 @@ findings and their cover are listed below.
 |      | between them.                      |          |                                    |                                                  |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 
-The review found the metal spacing between the levels sound. The growth of
-two spacings plus the router's own spacing meets the wide-metal rule of the
-slice's 0.12 um M5 straps exactly and clears the end-of-line and corner
-rules of M4 to M6. V4 and V5 cuts of the two levels stand at least 0.048 um
-apart, and M3 is closed, so no top V3 lands over a slice.
+The review found the metal spacing between the levels sound, taking the
+abstract's shapes as grown by two spacings. The abstract written by the
+layout tool merges shapes that lie closer than that but keeps each shape's
+own edges (a slice M6 wire grows by 7 nm at its ends), so a top wire can run
+at the minimum spacing beside a slice wire, which the router keeps as it
+does between its own wires. The coupling that this adds is measured by the
+context check of R14 ("slice-context-1: slice timing under the top's
+wires"), where a slice M6 net
+with top wires on the next tracks on both sides gained 112% of its
+capacitance. V4 and V5 cuts of the two levels are kept apart by the
+router's own cut spacing, and M3 is closed, so no top V3 lands over a
+slice.

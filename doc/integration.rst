@@ -179,7 +179,7 @@ View       File                                            Contents
 =========  ==============================================  ====================================
 GDS        ``build/wob_slice/final.gds``                   layout with the macros merged
 LEF        ``build/wob_slice/views/wob_slice.lef``         abstract with pins, M1 to M3 closed,
-                                                           M4 to M6 shapes grown by two spacings
+                                                           M4 to M6 shapes as drawn
 Liberty    ``build/wob_slice/views/wob_slice_slow.lib``,   one timing view a corner, under the
            ``wob_slice_typical.lib``,                      long-life set-up
            ``wob_slice_fast.lib``

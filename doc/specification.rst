@@ -453,60 +453,71 @@ channels                    19,815 um2
 5.3 Channels
 ------------
 
-Each unit is fenced at 70% of its cell area in its home channel and, where
-that is too small, in a span of the north or south channel beside it. The
-page table spills north over slices 0 and 1, and the slot manager spills
-south, where its span does not meet the page table's. The IOMMU port is not
-fenced, so that its response register can stand between the north pins and
-the slot state that it wakes. The fences hold during global placement only.
+The ingress, csr and merge are fenced at 70% of their cell area, the
+ingress at the north end of the west channel, the csr in the south channel
+below the slice 2 to 3 channel and the merge over the whole east channel.
+The grant arbiter is fenced in the north channel over the slices'
+advertisement pins. The page table, slot manager and IOMMU port are left to
+global placement, which placed each of them better than any fence. The
+fences hold during global placement only.
+
+The 576 payload registers of the ingress and the 576 of the merge stand in
+the rows of the slice pins that they feed or read, in four columns of their
+channel, and the root-port and fabric data pins are level with those slice
+pins. Every payload bit therefore crosses its end channel in its own row. A
+cell that such a register drives directly, such as the inverter behind a
+scan flop with only QN, is left out of its unit's fence as well.
 
 The channels, their room beside the macros and their placed utilization in
-wob-place-2 are listed below.
+wob-place-5 are listed below.
 
 =============  ===============  ==========  ==========================================  ======
 Channel        Size (um)        Room (um2)  Contents                                    Util
 =============  ===============  ==========  ==========================================  ======
-west           11.52 x 221.40   2,551       root-port pins, ingress at the north end    27.7%
-slice 0 to 1   11.52 x 221.40   2,082       last-page macros at the north end, page     68.6%
+west           11.52 x 221.40   2,551       root-port pins, ingress payload rows,       64.5%
+                                            ingress at the north end, page table
+slice 0 to 1   11.52 x 221.40   2,082       last-page macros at the north end, page     57.4%
                                             table
-slice 1 to 2   11.52 x 221.40   2,551       slot manager                                78.1%
-slice 2 to 3   11.52 x 221.40   2,551       csr at the south end                        11.1%
-east           11.97 x 221.40   2,182       slot macros at the north end, merge,        17.9%
-                                            fabric pins
-north          293.06 x 11.86   3,475       IOMMU pins and port, page table from        30.5%
-                                            x = 43.5 to 108.6 um
-south          293.06 x 11.90   3,489       register-port, clock, reset and test        49.2%
-                                            pins, slot manager from x = 56.2 to
-                                            236.4 um
+slice 1 to 2   11.52 x 221.40   2,551       slot manager                                53.5%
+slice 2 to 3   11.52 x 221.40   2,551       slot manager                                59.4%
+east           11.97 x 221.40   2,182       slot macros at the north end, merge         21.1%
+                                            payload rows, fabric pins
+north          293.06 x 11.86   3,475       IOMMU pins and port, slot manager, grant    57.2%
+                                            arbiter
+south          293.06 x 11.90   3,489       register-port, clock, reset and test        62.2%
+                                            pins, csr, page table, slot manager
 =============  ===============  ==========  ==========================================  ======
 
-The top's own logic is 33,352 cells after synthesis and 47,607 after
+The top's own logic is 40,015 cells after synthesis and 64,060 after
 placement, against an estimate of 16,000 and the 21,000 that the plan
-expected. Its cells fit the channels, but the top does not meet timing yet. It
-places at a WNS of -252 ps with ten failing registers, and its global route
-overflows by 5,296 tracks, mostly in the slice 0 to 1 channel below the
-last-page macros and at the slot manager's turn into the south channel.
-The worst path leaves a last-page macro, checks the slot that the entry
-names in the slot manager and returns to the page table's I3 registers,
-crossing slice 1 twice. That round trip and the other failing paths need
-changes in the RTL.
+expected. The slot manager (4,579 um2 placed) spreads over the slice 1 to 2
+and 2 to 3 channels and the north and south channels, and the page table
+(2,943 um2) over the west, slice 0 to 1 and south channels.
 
-5.4 Bus crossings
------------------
+5.4 Bus crossings and routing over the slices
+---------------------------------------------
 
 Every bus crossing at the top is a hop of one channel width between facing
-edges, and no wide bus runs along a channel. The channels could not carry one
-lengthwise. An 11.52 um channel has 240 M4 tracks (48 nm pitch) and 180 M6
-tracks (64 nm pitch) along its length, 420 in all, against the 579 bits of
-the ingress bus or the 583 bits of the egress bus.
+edges, and no wide bus runs along a channel. An 11.52 um channel has 240 M4
+tracks (48 nm pitch) and 180 M6 tracks (64 nm pitch) along its length, 420
+in all, against the 579 bits of the ingress bus or the 583 bits of the
+egress bus. Across a gap between two slices pass the ingress bus (579
+bits), the header bus (59 bits) and the egress bus (583 bits), 1,221
+signals, on 4,612 M4 and 3,459 M6 tracks of the facing edges.
 
-Across a gap between two slices pass the ingress bus (579 bits), the header
-bus (59 bits) and the egress bus (583 bits), 1,221 signals. The facing edges
-are 221.4 um long and offer 4,612 M4 and 3,459 M6 tracks, so the buses take
-15% of the horizontal tracks on these two layers. The vertical layers of each
-channel stay free for the channel's own logic. In the global route of
-wob-place-2, away from the two crowded places of section 5.3, these hops add
-no overflow in the gap channels.
+The channels alone cannot carry the top's own wiring. In wob-place-4 the
+bounding boxes of the placed nets asked for 96% to 99% of the usable
+vertical tracks of the west, slice 1 to 2 and slice 2 to 3 channels, and
+the global route overflowed by 233,052 tracks. The top therefore routes
+over the slices. The slice uses 18% of its M5 tracks and 19% of its M6
+tracks for its own signals, and its abstract keeps the shapes of its M4,
+M5 and M6 wires and pins as drawn, with shapes closer than two spacings
+merged. M1 to M3 are
+closed over the whole slice, M4 is also closed over each register file
+with a 0.2 um margin, and the slice's clock wires keep the top's wires
+0.2 um further away. Over a slice the top has M4 to M6 between the slice's
+wires and all of M7. The change and its review are recorded in the
+Godetia-WOB design review, section 3.
 
 5.5 Pin edges
 -------------

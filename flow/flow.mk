@@ -194,7 +194,8 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/views.key
 	  > $(VIEW_DIR)/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 
 # The top routes over the slice on M4 to M6 between the slice's own
-# wires, whose shapes the abstract keeps, grown by twice the spacing. M1 to
+# wires, whose shapes the abstract keeps as drawn, with neighbours that lie
+# closer than twice the spacing merged. M1 to
 # M3, with the cells and their pins, stay closed. M4 is also closed over
 # each register file, whose view carries no layout to check against, and
 # clock wires keep the top's wires two tracks further away, because the
@@ -205,18 +206,10 @@ ABSTRACT_CLOCK_MARGIN = 0.2
 ABSTRACT_MACRO_LAYERS = M4
 ABSTRACT_MACRO_HALO   = 0.2
 
-# M6 is closed along the north and south edges, where the slice draws no M6
-# of its own. The top's core grid otherwise ran an M6 strap through the
-# north band of every slice, and its vias to M7 broke the cut spacing of
-# the slice grid's own vias there (616 markers in wob-route-1).
-ABSTRACT_EDGE_LAYERS  = M6
-ABSTRACT_EDGE_WIDTH   = 1.0
-
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib scripts/slice_abstract.py
 	python3 scripts/slice_abstract.py $(VIEW_DIR)/$(DESIGN).detail.lef --open $(ABSTRACT_OPEN_LAYERS) \
 	  --def $(BUILD)/final.def --clock-margin $(ABSTRACT_CLOCK_MARGIN) --macro-lef $(MACRO_LEFS) \
-	  --macro-layers $(ABSTRACT_MACRO_LAYERS) --macro-halo $(ABSTRACT_MACRO_HALO) \
-	  --edge-layers $(ABSTRACT_EDGE_LAYERS) --edge-width $(ABSTRACT_EDGE_WIDTH) > $@.next
+	  --macro-layers $(ABSTRACT_MACRO_LAYERS) --macro-halo $(ABSTRACT_MACRO_HALO) > $@.next
 	mv $@.next $@
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key

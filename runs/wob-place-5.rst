@@ -45,8 +45,8 @@ average.
 
 Each trial below ran the floorplan, placement and a global route of the
 placement without repair, six rounds (``make wob-trial-route``), on the RTL
-of wob-place-4. The slice abstract's open layers keep their shapes grown by
-two spacings; closed layers are blocked over the whole slice.
+of wob-place-4. The slice abstract's open layers keep their shapes as drawn,
+and closed layers are blocked over the whole slice.
 
 =====  ==============================================  ==========  ===========
 Trial  Change                                          WNS (ps)    Overflow
@@ -78,7 +78,8 @@ the route either. Only both together do (trial 8).
 =========
 
 The abstract of the slice keeps the shapes of its M4, M5 and M6 wires and
-pins, grown by twice the layer's spacing, and closes M1 to M3. Trial 8's
+pins as drawn, with shapes closer than two spacings merged, and closes M1
+to M3. Trial 8's
 abstract was reviewed by a reviewer who had no part in it (Godetia-WOB
 design review, section 3), and two findings changed it before trial 10.
 M4 is closed over each register file with a 0.2 um margin, because the

@@ -79,8 +79,6 @@ def main():
     parser.add_argument("--macro-lef", nargs="+", required=True, help="views of the macros inside the block")
     parser.add_argument("--macro-layers", nargs="+", required=True, help="open layers closed over each macro")
     parser.add_argument("--macro-halo", type=float, required=True, help="margin round each macro, um")
-    parser.add_argument("--edge-layers", nargs="*", default=[], help="open layers closed along the north and south edges")
-    parser.add_argument("--edge-width", type=float, default=0.0, help="width of those edge bands, um")
     args = parser.parse_args()
 
     with open(args.lef) as handle:
@@ -116,12 +114,6 @@ def main():
         if layer not in args.open:
             sys.exit(f"slice_abstract: {layer} is not an open layer")
         keepouts.setdefault(layer, []).extend(macro_keepouts(args.def_file, args.macro_lef, args.macro_halo))
-    for layer in args.edge_layers:
-        if layer not in args.open:
-            sys.exit(f"slice_abstract: {layer} is not an open layer")
-        keepouts.setdefault(layer, []).extend([
-            (0.0, 0.0, float(width), args.edge_width),
-            (0.0, float(height) - args.edge_width, float(width), float(height))])
     for layer, rects in keepouts.items():
         shapes[layer].extend(f"{obs.group(1)}   RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;"
                              for x1, y1, x2, y2 in rects)

@@ -13,8 +13,7 @@ set_wire_rc -clock -layers $clock_wire_layers
 # Global placement
 # ======================================================================
 
-global_placement -timing_driven -routability_driven -density $place_density \
-  -routability_target_rc_metric [flow_setting ROUTABILITY_TARGET 1.0]
+global_placement -timing_driven -routability_driven -density $place_density
 
 # The payload registers were placed by the floorplan and may now move a
 # little in legalization.

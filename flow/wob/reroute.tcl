@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set route_low_layer  M2
 set route_high_layer M7
-set reroute_minutes  90
+set reroute_minutes  30
 set call_minutes     30
 # Each threshold flavour needs fill of its own implant
 set fill_masters {}
