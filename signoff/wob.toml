@@ -5,6 +5,10 @@
 include = "signoff/wob.limits.toml"
 design  = "designs/wob.json"
 
+# The top's netlist holds 80,000 cells over four slices of 47,000, so each
+# tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/wob/synth.v"
 def   = "build/wob/final.def"
