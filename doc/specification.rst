@@ -789,15 +789,18 @@ each level may be SLVT. The counts reached are listed below.
 ==========================  ============  ==============  ==========================
 Count                       wob_slice     wob             Run
 ==========================  ============  ==============  ==========================
-synthesized cells           27,701        33,352          slice-sizing, wob-place-2
-synthesized registers       6,237
-placed or routed cells      46,455        47,607          slice-eco-1, wob-place-2
-SLVT share                  10.4%         18.1%           slice-eco-1, wob-place-2
+synthesized cells           27,701        40,015          slice-sizing, wob-place-4
+synthesized registers       6,237         12,987          slice-sizing, wob-place-4
+placed or routed cells      47,091        80,833          slice-eco-2, wob-route-1
+SLVT share                  7.7%          14.2%           slice-eco-2, wob-route-1
 ==========================  ============  ==============  ==========================
 
-The slice is within its limit. The top's logic is above its limit both
-synthesized and placed, and placement adds about 14,000 buffers and resized
-copies to it.
+The slice is within its limit. The top's logic is above its estimate and
+above the specification's 32,000 after synthesis, but within the sign-off
+size bar of 48,000 (1.5 times the estimate). Placement adds about 24,000
+buffers, resized copies and taps to it, and hold repair about 11,000 hold
+buffers, most of them on the root-port inputs, whose registers stand late
+on the clock tree behind the ingress clock gate.
 
 8 Results
 =========

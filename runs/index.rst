@@ -32,6 +32,11 @@ wob-place-3          wob         placement        -117.1     -2,969      -      
 wob-place-4          wob         clock tree       -62.0      -80         -          233,052      -        72,449
                                  (placed)
                                  after repair     +17.8      0           +4.7       -            -        85,194
+wob-place-5          wob         placement,       +52.1      0           -          2,831        -        64,060
+                                 trial route
+wob-route-1          wob         routed, with     -13.2      -27         +0.7       864          3,973    80,833
+                                 violations
+slice-context-1      wob_slice   context timing   +10.2      0           +1.6       -            -        47,091
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -40,3 +45,9 @@ and +8.5 ps hold in every mode and corner.
 
 The DRC column counts router markers. The kit's DRC deck runs in the
 sign-off command, whose results are given in each record.
+
+The wob-route-1 row gives timing on the repaired global route, its
+overflow in gcells after repair, and the router's markers after detailed
+routing. The slice-context-1 row gives the worst of the three slices that
+could be extracted under the top's wires, each corner in a session of its
+own; u_slice1 could not, because the route shorts to its wires.

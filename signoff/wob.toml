@@ -76,3 +76,17 @@ output_ns = [0.0, 0.470]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# Input bits that the interface ignores: the byte offset within a 64-byte
+# line write, the byte offset of a word-aligned register address, and the
+# upper half of register write data, since the only writable field is
+# AGE_LIMIT[15:0] and any write clears a counter whatever its data.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "rp_addr[0]", "rp_addr[1]", "rp_addr[2]", "rp_addr[3]", "rp_addr[4]", "rp_addr[5]",
+  "csr_addr[0]", "csr_addr[1]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]",
+  "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]",
+  "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]",
+]
+reason = "ignored by the interface: rp_addr[5:0], csr_addr[1:0] and csr_wdata[31:16]"
