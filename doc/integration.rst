@@ -194,9 +194,10 @@ routed again. Each level's SPEF is extracted alone, without the other
 level's wires beside its own, so a flat timing run from these files leaves
 out the coupling between the levels.
 
-The top's views (GDS with the slices merged, LEF, Liberty at each corner,
-netlist, SPEF and the constraints of the functional and shift modes) are
-planned and have not been built, because the top has not been routed. The
+The top's GDS with the slices merged (``build/wob/final.gds``), its routed
+netlist (``build/wob/final.v``) and SPEF (``build/wob/final.spef``) are
+built by ``make wob-finish``, from a route that still has router
+violations. The top's own LEF and Liberty views are not written yet. The
 views are generated and are not kept in the repository. The chip is timed
 under the same long-life set-up as the block, as the Godetia-WOB
 specification, section 6, defines it.

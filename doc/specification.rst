@@ -553,12 +553,14 @@ the spread alone would take about 66 ps of the feedthrough's 150 ps, so the
 slice's tree is held near its present length. This leaves the top's trunk
 up to 355 ps.
 
-The top's tree has not been built yet. It is planned to enter at the middle
-of the south edge and run along the south channel as a two-level H-tree to
-the four slice ``clk`` pins, which stand 70.27 um apart and nearly symmetric
-about the entry point. The farthest slice pin is about 105 um from the
-entry. Branches up the vertical channels will feed the top's registers and
-macros, balanced to the mean arrival at the slice registers.
+The top's tree enters at the middle of the south edge. The tree builder
+balances the four slice ``clk`` pins by the insertion that the slice's
+timing view gives, together with the top's 13,000 registers and its 900
+clock gates, and the register files hang on the register tree. Only the
+trunks above the final buffer level are held to M6 and M7; the leaf nets
+take any layer. In wob-route-1 the insertion from the port to every sink of
+both levels is at most 505.5 ps at the slow corner and the flat skew
+77.3 ps (wob-checks-1).
 
 Above the final buffer level, clock nets use M6 and M7 at the top and M5 and
 M6 in the slice. No more than 10% of the non-leaf clock wire length may lie on
@@ -824,15 +826,18 @@ slice skew                      23.1 ps         100 ps          slice-signoff-1
 slice non-leaf clock on M1-M4   2.4%            10%             slice-eco-2
 slice static IR drop            0.59%           1.0%            slice-signoff-1
 slice power (workload)          72.5 mW         none            slice-signoff-1
-top WNS, placed                 -62.0 ps        0 or more       wob-place-4
-top WNS, clock tree (estimate)  +17.8 ps        0 or more       wob-place-4
-top global route overflow       233,052 tracks  none            wob-place-4
+top WNS, placed                 +52.1 ps        0 or more       wob-place-5
+top router markers              3,973           0               wob-route-1
+top setup, flat, extracted      +26.6 ps        0 or more       wob-checks-1
+top hold, flat, extracted       +6.2 ps         0 or more       wob-checks-1
+top clock insertion, SS         505.5 ps        600 ps          wob-checks-1
+top skew, flat                  77.3 ps         100 ps          wob-checks-1
+top non-leaf clock on M1-M4     1.1%            10%             wob-checks-1
 ==============================  ==============  ==============  ============================================
 
 The bench figures are those of the sign-off bench check, at both levels.
 The slice's figures are those of its whole sign-off run, which passed every
-check that applies. The top has a clock tree on estimated wires but no
-detailed route and no sign-off run yet, so its IR drop, power and clock
-insertion through the slices are not measured. The register files have
+check that applies. The top is routed with 3,973 router markers, 771 of
+them shorts, and its extracted figures keep those faults. The register files have
 typical-only views, so every timing figure that depends on them is an
 estimate.

@@ -90,3 +90,42 @@ names  = [
   "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]",
 ]
 reason = "ignored by the interface: rp_addr[5:0], csr_addr[1:0] and csr_wdata[31:16]"
+
+# Clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.ack_flag", "u_csr.request_flag"]
+reason = "one-bit request and acknowledge flags of the register port, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.core_rdata"]
+to     = ["u_csr.csr_rdata"]
+reason = "read data held from the core's acknowledge; the register domain loads it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.request_write", "u_csr.request_word", "u_csr.request_data"]
+reason = "request fields held from the request flag until the acknowledge; the core loads them after the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage",
+          "u_ready_reset_sync.first_stage", "u_ready_reset_sync.second_stage",
+          "u_response_reset_sync.first_stage", "u_response_reset_sync.second_stage"]
+modes  = ["func", "func_bol"]
+reason = "core reset port into its three synchronizers, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.first_stage", "u_reg_reset_sync.second_stage"]
+modes  = ["func", "func_bol"]
+reason = "register reset port into its synchronizer, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func", "func_bol"]
+reason = "test-mode bypass of each reset synchronizer: test_mode is 0 in these modes, so the ports reach the registers only through the synchronizers, but the timer keeps the unselected arc of the bypass multiplexer"
