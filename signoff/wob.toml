@@ -54,9 +54,9 @@ model = ["macros/fakeregfile_64x64.v"]
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in and chains stitched after the floorplan, so each slice's scan inputs are rewired to the end of a band of the top's flops"
+reason = "scan flip-flops are swapped in and chains stitched after the floorplan"
 
 # Scan ports in the functional modes, and every port in shift
 [[timing.port]]
