@@ -29,8 +29,8 @@ otherwise; each names the run that produced it (records in `runs/`).
 
 | Level | State |
 |---|---|
-| `wob_slice` | routed, extracted, GDS and views written; **SIGNOFF PASS** (slice-signoff-1) |
-| `wob` | routed with 3,973 router markers; GDS written; flat timing met in every mode; sign-off run, FAIL (wob-signoff-1) |
+| `wob_slice` | routed, extracted, GDS and views written; **SIGNOFF PASS** (slice-signoff-1, again on the current bench in slice-signoff-2) |
+| `wob` | routed with 3,973 router markers; GDS written; flat timing met in every mode; whole sign-off run: slack, power, placement, grid, macros, bench and coverage pass, and lvs, routing, parasitics, electrical, IR drop, equiv, rtl and gatesim fail (wob-signoff-1, rows in `signoff/pending`) |
 
 The RTL is frozen at commit a19ca95, the RTL of every layout run since.
 After it an RTL change needs a reason from a report, a review or a
@@ -47,16 +47,16 @@ faults of its route.
 
 | Target | Limit | `wob_slice` | `wob` | Source |
 |---|---|---|---|---|
-| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +26.6 ps flat, every mode | slice-signoff-1; wob-checks-1 |
-| Hold, with and without aging | slack >= 0 | +8.5 ps | +6.2 ps flat, every mode | slice-signoff-1; wob-checks-1 |
+| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +26.6 ps flat, every mode; sign-off slack passes | slice-signoff-2; wob-checks-1, wob-signoff-1 |
+| Hold, with and without aging | slack >= 0 | +8.5 ps | +6.2 ps flat, every mode; sign-off slack passes | slice-signoff-2; wob-checks-1, wob-signoff-1 |
 | Write rate in and out | 54.4 GB/s | 54.42 / 54.42 GB/s (one stream: 54.42) | same bench | sign-off bench, `test=workload`, `test=one_stream` |
 | Response-to-fabric latency | at most 10 cycles | 9 cycles | same bench | sign-off bench, `test=latency` |
 | Clock insertion from the port | at most 600 ps | 196 ps (slice tree alone) | 505.5 ps to every sink of both levels | slice-signoff-1; wob-checks-1 |
 | Clock skew | at most 100 ps | 23.1 ps | 77.3 ps flat | slice-signoff-1; wob-checks-1 |
 | Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | slice-eco-2; wob-checks-1 |
-| Maximum transition, data / clock | 80 / 40 ps | met (sign-off electrical) | see wob-signoff-1 | slice-signoff-1; wob-signoff-1 |
+| Maximum transition, data / clock | 80 / 40 ps | met (sign-off electrical) | missed: 866 pins over 80 ps at SS, worst 283 ps | slice-signoff-2; wob-signoff-1 |
 | SLVT share of cells | at most 28% | 7.7% | 14.2% | slice-eco-2; wob-checks-1 |
-| Static IR drop | slice 1.0%, top 1.5% | 0.59% | see wob-signoff-1 | slice-signoff-1; wob-signoff-1 |
+| Static IR drop | slice 1.0%, top 1.5% | 0.59% | missed: 3.17% (VDD), 3.28% (VSS) at the east register files | slice-signoff-2; wob-signoff-1 |
 | Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-1 |
 | Slice start utilization | 53% | 53% at floorplan | - | slice-sizing |
 | Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-1 |
@@ -99,16 +99,21 @@ Known misses and weaknesses, beyond the table:
   apart); in the slice, a lost reset of `slot_fault`, which differs for
   one cycle inside a core reset, where no port or enabled assertion sees
   it.
+- The top's sign-off also fails where the next round must change the
+  design: the stitch rewires the slices' scan inputs (equiv and rtl), and
+  the slices' reset register asserts one edge after the top's reset, so
+  a slice's assertion fires at the first edge from a random start
+  (gatesim). Both fixes are named in wob-signoff-1.
 - `make signoff` has not run end to end from a clean checkout; each of
   its steps was run on its own in this state (wob-checks-1,
-  wob-signoff-1, slice-signoff-1).
+  wob-signoff-1, slice-signoff-2).
 
 ## Issues
 
 | Issue | State | What is open |
 |---|---|---|
 | Trial netlist: specification, models, RTL, testbench, constraints, both levels placed | resolved here | the top places at +52.1 ps (wob-place-5) against the -59 ps asked |
-| First full pass: scan, clock trees, routing, GDS and full sign-off | open | the top's route has 3,973 router markers and its sign-off fails (wob-signoff-1); `make signoff` has not run end to end |
+| First full pass: scan, clock trees, routing, GDS and full sign-off | open | the top's route has 3,973 router markers, and its sign-off fails on the route, its IR drop, the slices' stitched scan inputs and the slices' reset register (wob-signoff-1); `make signoff` has not run end to end |
 
 ## Building and testing
 
@@ -141,4 +146,4 @@ in `tools/`. They are listed below by title.
 - Godetia-WOB integration notes: duties of the neighbours and the hand-off views
 - Run table: every layout and sign-off run with its record
 - Godetia-WOB flow tools: the tools' versions and the step each runs
-- The open sign-off items stand in `signoff/pending`, one row each with its figure (none at present).
+- The open sign-off items stand in `signoff/pending`, one row each with its figure (eight rows, all of the top).
