@@ -53,6 +53,12 @@ shift_bol   slow    +418.7      +27.4
 shift_bol   fast    +813.0      +7.9
 ==========  ======  ==========  ==========
 
+Each run fails when setup at the slow corner or hold is below
+``FLAT_MIN_SLACK`` (0 ps). With it set to 30 ps, the ``func`` run at the
+slow corner failed as it must::
+
+   FLOW-FAIL: setup of func at slow is 26.6 ps, below 30 ps
+
 The worst setup end is inside the top, as in its own timing. The slices'
 SPEF files were extracted alone, so these figures leave out the coupling of
 the top's wires over the slices, which the context check measures.

@@ -55,6 +55,15 @@ set stream [open [file join $out_dir $run.txt] w]
 puts $stream $line
 close $stream
 
+# Setup counts at the slow corner and hold at both
+set min_slack [flow_setting FLAT_MIN_SLACK 0]
+if { $corner eq "slow" && $setup < $min_slack } {
+  flow_fail [format "setup of %s at %s is %.1f ps, below %s ps" $mode $corner $setup $min_slack]
+}
+if { $hold < $min_slack } {
+  flow_fail [format "hold of %s at %s is %.1f ps, below %s ps" $mode $corner $hold $min_slack]
+}
+
 # ======================================================================
 # Clock sinks
 # ======================================================================
