@@ -124,11 +124,11 @@ R6     Met in the testbench and the models.
 R7     Met in the testbench.
 R8     Met in ``+test=case`` (reuse file) and ``+test=sweep``.
 R9     Met in the testbench.
-R10    Open at the top. The set-up applies 1.166, and the flow's timer starts
-       a path at a 64x64 macro at 254 ps (218 ps x 1.166) in wob-place-2, but
-       the top's sign-off timing run has not been made. The slice's first
-       sign-off, in slice-route-1, passed slack in every mode under the same
-       set-up.
+R10    Met in timing at both levels. The set-up applies 1.166 to the
+       register files, and the top's whole sign-off run passes slack in every
+       mode and corner under it (wob-signoff-1), as the slice's does
+       (slice-signoff-2). The register files' views are typical only, so
+       these figures are estimates.
 R11    Met. ``SLICE_ENTRIES`` is 96, so a slice has ten macros and the block 44.
 =====  ===========================================================================
 
