@@ -56,17 +56,30 @@ the first line of each failure.
    FAIL  gatesim      0 of 22 items passed, 4765 s
          fail synth/test=latency: fails from seed3, ones: Assertion failed in
          wob_tb.dut.u_u_slice3.grant_finds_ready_head
+   PASS  exceptions   3 of 3 items passed, 6839 s
+   PASS  clocks       32 of 32 items passed, 6841 s
+   PASS  constrained  33 of 33 items passed, 6842 s
+   PASS  sdc          43 of 43 items passed, 6846 s
+   FAIL  drc          3 of 14 items passed, 7426 s
+         fail rule/V6.S.1-2-3: 351 of 'Min. spacing between V6 : 45nm' ... (in the grid's via
+         arrays, give add_pdn_connect a wider -cut_pitch)
+         fail rule/M5.S.2: 127, rule/M4.S.2: 84, rule/V5.S.1-2-3: 76, rule/M6.S.2: 52 and 6 more rules
+         note: the deck ran on 150 of the die's 750 windows
 
 3 Findings
 ==========
 
 Slack passes in every mode at both corners, timed with the slice's Liberty
-views, and power, placement, grid, macros, bench and coverage pass. The
+views, and power, placement, grid, macros, bench, coverage, clocks, sdc,
+constrained and exceptions pass. The
 failures fall into four groups.
 
-The route's own faults fail lvs (256 shorts, 1 open), routing, parasitics
-and electrical. They are those of wob-route-1, and the slews over 80 ps
-sit on the nets that the route lengthened around its crowded places.
+The route's own faults fail lvs (256 shorts, 1 open), routing, parasitics,
+electrical and drc. They are those of wob-route-1, and the slews over 80 ps
+sit on the nets that the route lengthened around its crowded places. Of
+the DRC markers in the 150 windows that the deck checked, 351 are V6
+spacing, most of them in the supply grid's via arrays where the top's core
+M6 strap runs through the slices' north band (wob-route-1, section 3).
 
 The IR drop of 3.2% lies at the merge's register files at the east edge,
 with the supply fed over every M9 strap. The top's grid reaches them only

@@ -30,7 +30,7 @@ otherwise; each names the run that produced it (records in `runs/`).
 | Level | State |
 |---|---|
 | `wob_slice` | routed, extracted, GDS and views written; **SIGNOFF PASS** (slice-signoff-1, again on the current bench in slice-signoff-2) |
-| `wob` | routed with 3,973 router markers; GDS written; flat timing met in every mode; whole sign-off run: slack, power, placement, grid, macros, bench and coverage pass, and lvs, routing, parasitics, electrical, IR drop, equiv, rtl and gatesim fail (wob-signoff-1, rows in `signoff/pending`) |
+| `wob` | routed with 3,973 router markers; GDS written; flat timing met in every mode; whole sign-off run: slack, power, placement, grid, macros, bench and coverage pass, and lvs, routing, parasitics, electrical, drc, IR drop, equiv, rtl and gatesim fail (wob-signoff-1, rows in `signoff/pending`) |
 
 The RTL is frozen at commit a19ca95, the RTL of every layout run since.
 After it an RTL change needs a reason from a report, a review or a
@@ -146,4 +146,4 @@ in `tools/`. They are listed below by title.
 - Godetia-WOB integration notes: duties of the neighbours and the hand-off views
 - Run table: every layout and sign-off run with its record
 - Godetia-WOB flow tools: the tools' versions and the step each runs
-- The open sign-off items stand in `signoff/pending`, one row each with its figure (eight rows, all of the top).
+- The open sign-off items stand in `signoff/pending`, one row each with its figure (nine rows, all of the top).
