@@ -38,6 +38,8 @@ wob-route-1          wob         routed, with     -13.2      -27         +0.7   
                                  violations
 slice-context-1      wob_slice   context timing   +10.2      0           +1.6       -            -        47,091
 slice-signoff-2      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
+wob-signoff-1        wob         sign-off run,    +39.6      0           +6.5       -            3,973    80,833
+                                 FAIL
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures

@@ -65,6 +65,17 @@ the first line of each failure.
          arrays, give add_pdn_connect a wider -cut_pitch)
          fail rule/M5.S.2: 127, rule/M4.S.2: 84, rule/V5.S.1-2-3: 76, rule/M6.S.2: 52 and 6 more rules
          note: the deck ran on 150 of the die's 750 windows
+   PASS  mutants      2 of 2 items passed, 7630 s
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail wob_slice: build/signoff/wob_slice/report.json says PASS, but changed since:
+         rtl/top/wob.sv, rtl/top/wob_page_table.sv, rtl/top/wob_slot_manager.sv
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for wob: run once with --record, and commit it
+   figures: ... synth_cells=40007 cell_area_um2=11829 wire_length_um=7.9189e+05 power_mw=335.48
+   period_ns=1.176 setup_slack_ns=0.039583 hold_slack_ns=0.006541 timed_endpoints=1.2212e+05
+   SIGNOFF FAIL wob (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, routing, ir, drc, lvs, parasitics, electrical, levels, record
 
 3 Findings
 ==========
@@ -108,4 +119,15 @@ are listed as crossings. The second run passed both::
    PASS  structure    7 of 7 items passed, 46 s
    PASS  crossings    10 of 10 items passed, 204 s
 
-Every failure that remains has a row in ``signoff/pending``.
+The levels check read an older run of the slice, made before the top's
+RTL last changed. With the slice's run of slice-signoff-2 in its place it
+passed (run wob.levels)::
+
+   PASS  levels       1 of 1 items passed, 22 s
+
+The run took 127 minutes with ``-j 4``, beside the slice's own run. Its
+figures give the top 39.6 ps of setup slack and 6.5 ps of hold slack at
+sign-off, and 335.5 mW on the workload, the four slices at 72.46 mW each
+included. It was made without ``--record``, so ``runs/signoff.csv`` has no
+row for the top yet. Every failure that remains has a row in
+``signoff/pending``.

@@ -30,7 +30,7 @@ otherwise; each names the run that produced it (records in `runs/`).
 | Level | State |
 |---|---|
 | `wob_slice` | routed, extracted, GDS and views written; **SIGNOFF PASS** (slice-signoff-1, again on the current bench in slice-signoff-2) |
-| `wob` | routed with 3,973 router markers; GDS written; flat timing met in every mode; whole sign-off run: slack, power, placement, grid, macros, bench and coverage pass, and lvs, routing, parasitics, electrical, drc, IR drop, equiv, rtl and gatesim fail (wob-signoff-1, rows in `signoff/pending`) |
+| `wob` | routed with 3,973 router markers; GDS written; flat timing met in every mode; whole sign-off run, SIGNOFF FAIL: slack, power, placement, grid, macros, bench, coverage, mutants, clocks, sdc, constrained, exceptions and goals pass, and lvs, routing, parasitics, electrical, drc, IR drop, equiv, rtl, gatesim and record fail (wob-signoff-1, rows in `signoff/pending`) |
 
 The RTL is frozen at commit a19ca95, the RTL of every layout run since.
 After it an RTL change needs a reason from a report, a review or a
@@ -47,8 +47,8 @@ faults of its route.
 
 | Target | Limit | `wob_slice` | `wob` | Source |
 |---|---|---|---|---|
-| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +26.6 ps flat, every mode; sign-off slack passes | slice-signoff-2; wob-checks-1, wob-signoff-1 |
-| Hold, with and without aging | slack >= 0 | +8.5 ps | +6.2 ps flat, every mode; sign-off slack passes | slice-signoff-2; wob-checks-1, wob-signoff-1 |
+| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +39.6 ps at sign-off, every mode and corner; +26.6 ps flat | slice-signoff-2; wob-signoff-1, wob-checks-1 |
+| Hold, with and without aging | slack >= 0 | +8.5 ps | +6.5 ps at sign-off; +6.2 ps flat | slice-signoff-2; wob-signoff-1, wob-checks-1 |
 | Write rate in and out | 54.4 GB/s | 54.42 / 54.42 GB/s (one stream: 54.42) | same bench | sign-off bench, `test=workload`, `test=one_stream` |
 | Response-to-fabric latency | at most 10 cycles | 9 cycles | same bench | sign-off bench, `test=latency` |
 | Clock insertion from the port | at most 600 ps | 196 ps (slice tree alone) | 505.5 ps to every sink of both levels | slice-signoff-1; wob-checks-1 |
@@ -146,4 +146,4 @@ in `tools/`. They are listed below by title.
 - Godetia-WOB integration notes: duties of the neighbours and the hand-off views
 - Run table: every layout and sign-off run with its record
 - Godetia-WOB flow tools: the tools' versions and the step each runs
-- The open sign-off items stand in `signoff/pending`, one row each with its figure (nine rows, all of the top).
+- The open sign-off items stand in `signoff/pending`, one row each with its figure (ten rows, all of the top).
