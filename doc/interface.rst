@@ -20,7 +20,8 @@ The following terms are used throughout.
 =================  ============================================================
 Term               Meaning
 =================  ============================================================
-identity           {``pasid_valid``, ``pasid[19:0]``, ``rid[15:0]``}, 37 bits
+identity           {``pasid_valid``, ``pasid[19:0]``, ``rid[15:0]``}, 37 bits, with
+                   ``pasid`` taken as 0 while ``pasid_valid`` is 0
 stream             low 7 bits of the identity hash, 0 to 127
 owner tag          upper 30 bits of the identity hash
 slice              stream[1:0], the partition that buffers the write
@@ -48,6 +49,12 @@ Step         Value
 The stream is ``x4[6:0]`` and the owner tag is ``x4[36:7]``. Every step is a
 xorshift, so two identities never share both stream and owner tag.
 
+A write without a PASID has one identity whatever its ``rp_pasid`` bits hold.
+The input register forces ``pasid`` to 0 while ``rp_pasid_valid`` is 0, ahead
+of the hash, the owner tag, the header and the IOMMU request, so the writes of
+one requester without a PASID always share a stream and leave in order.
+``iommu_req_pasid`` is then 0 as well.
+
 3 Top-level ports
 =================
 
@@ -68,7 +75,7 @@ Port                        Dir   Width  Clock     Function
 ``rp_be``                   in    64     clk       byte enables
 ``rp_addr``                 in    64     clk       line address; bits [5:0] are ignored
 ``rp_rid``                  in    16     clk       requester ID
-``rp_pasid``                in    20     clk       PASID
+``rp_pasid``                in    20     clk       PASID, taken as 0 while ``rp_pasid_valid`` is 0
 ``rp_pasid_valid``          in    1      clk       PASID present
 ``iommu_req_valid``         out   1      clk       translation request valid
 ``iommu_req_ready``         in    1      clk       IOMMU accepts the request
@@ -113,9 +120,12 @@ A write is transferred at a rising edge of ``clk`` at which ``rp_valid`` and
 ``rp_ready`` are both 1. ``rp_ready`` comes from a register and does not depend
 on ``rp_valid`` in the same cycle. The block can accept one write every cycle.
 
-``rp_ready`` is 0 while the core reset is asserted, from the moment
-``rst_n`` falls, so no write is transferred at the first edge of a reset. It
-stays 0 for at least one cycle after the reset synchronizer releases.
+``rp_ready`` changes only at rising edges of ``clk``, also when ``rst_n``
+falls, so the root port never sees it change inside a cycle. It falls at the
+first rising edge after ``rst_n`` falls. The logic behind the port is reset
+from the next edge on, so a write transferred at that first edge is taken in
+and then discarded with every buffered write. ``rp_ready`` is 0 from the
+first edge until at least one cycle after the reset synchronizer releases.
 
 4.2 Back-pressure
 -----------------
@@ -186,8 +196,32 @@ taken.
 
 A slot stops accepting hits at its age limit. A hit is accepted for at least
 ``AGE_LIMIT`` cycles after the response, and never after ``AGE_LIMIT + 256``
-cycles. The limit bounds how long a translation can outlive an IOMMU
-invalidation, because the block has no invalidation input.
+cycles. The limit bounds only new hits. A write that already holds a slot
+keeps its translation until it drains, however long its stream waits, so the
+age limit alone does not bound how long a translation is used after an IOMMU
+invalidation.
+
+5.4 Translation fence
+---------------------
+
+The block has no invalidation input. Software completes an IOMMU invalidation
+at the block with a fence through the register port:
+
+1. Write ``FENCE`` with bit 0 set. From the edge at which the write takes
+   effect in the core domain, every slot that holds or awaits a translation is
+   fenced and accepts no further hit. A header that has already hit a fenced
+   slot in the lookup still takes its reference.
+2. Read ``FENCE`` until bit 0 is 0. The bit is 1 while any fenced slot still
+   has a reference, that is while a write that uses a translation from before
+   the fence is buffered or still in the lookup.
+3. Treat the invalidation as complete at the block once bit 0 reads 0. No
+   write sent to the fabric after that read uses a translation from before the
+   fence.
+
+A fenced slot with no reference is taken like any idle slot and then requests
+a new translation. A later write to a fenced page misses and requests again.
+A fence written while another is pending fences the slots that hold or await
+a translation at that time as well. A core reset clears every fence.
 
 6 Fabric interface
 ==================
@@ -204,8 +238,9 @@ and byte enables. The data and byte enables are those of the root-port write.
 
 A write needs one fabric credit. Each cycle with ``fab_credit`` = 1 returns
 one credit. After a core reset the block holds no credit, and the fabric must
-return its full count (at most 255). The block never sends a write without a
-credit. A faulting write takes a credit when it is granted, and the credit is
+return its full count (at most 255), starting no earlier than the first edge
+at which ``iommu_rsp_ready`` is 1 (section 8.1). The block never sends a write
+without a credit. A faulting write takes a credit when it is granted, and the credit is
 returned inside the block when the write is dropped.
 
 6.3 Order and rate
@@ -237,9 +272,11 @@ The register port is a four-phase request and acknowledge on ``reg_clk``.
 4. The block lowers ``csr_ack``. A new request may start after that.
 
 While the core domain is in reset, a request stays unanswered until the core
-reset has ended. A register reset alone abandons a handshake in progress
-(``csr_ack`` falls at once) and does not disturb the core domain. A core
-reset alone does not corrupt the data of a read in progress.
+reset has ended. A register reset alone abandons a handshake in progress and
+does not disturb the core domain. ``csr_ack`` changes only at rising edges of
+``reg_clk``: it falls at the first edge after ``reg_rst_n`` falls, and the
+register-domain logic behind it is reset from the next edge on. A core reset
+alone does not corrupt the data of a read in progress.
 
 7.2 Registers
 -------------
@@ -262,6 +299,9 @@ Address   Name                  Type  Reset         Function
 0x18      ``WRITES_OUT``        RC    0             writes sent to the fabric
 0x1C      ``STATUS``            RO    -             bits [7:0] fabric credits held, bits [15:8] free
                                                     or idle slots (0 to 128)
+0x20      ``FENCE``             RW    0             bit 0: write 1 to fence every slot that holds or
+                                                    awaits a translation, reads 1 while a fenced
+                                                    slot has references (section 5.4)
 ========  ====================  ====  ============  ==============================================
 
 All registers except ``ID`` live in the core domain and are reset by the core
@@ -274,7 +314,9 @@ reset.
 --------------
 
 ``rst_n`` asserts asynchronously and is released through a synchronizer. A
-core reset discards every buffered write, every slot and every counter.
+core reset discards every buffered write, every slot, every fence and every
+counter. ``rp_ready`` falls at the first rising edge of ``clk`` after ``rst_n``
+falls, and the core logic is reset from the second edge on (section 4.1).
 ``iommu_rsp_ready`` rises when the synchronizer releases the reset, and
 ``rp_ready`` follows no earlier than the fifth rising edge of ``clk`` after
 ``rst_n`` is released. The fabric must return its credits no earlier than the
@@ -322,9 +364,11 @@ No.  Case                                                Outcome
                                                          granted, counted in ``FAULT_DROPS``, and its
                                                          credit returned. Later writes to the page miss.
 10   ``fab_credit`` and a write meet in one cycle.       Both count.
-11   The core reset asserts while a write is offered.    The write is not transferred. A fabric write or
-                                                         IOMMU request on the ports in that cycle is void,
-                                                         since both neighbours' ends are reset too.
+11   The core reset asserts while a write is offered.    ``rp_ready`` holds until the next edge. If it was
+                                                         1 the write is transferred at that edge and then
+                                                         discarded with the buffered writes. A fabric write
+                                                         or IOMMU request on the ports in that cycle is
+                                                         void, since both neighbours' ends are reset too.
 12   A register read meets the core reset.               The read completes after the core reset ends
                                                          with the register's reset value, or completes
                                                          before it with the old value.
