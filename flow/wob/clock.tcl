@@ -56,7 +56,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Hold is repaired with scan enable free, so that the shift paths from
 # flop to flop are padded too, and the constraints are then read again.
 unset_case_analysis [get_ports $case_ports]
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_dont_use [get_lib_cells $hold_delay_cells]
 read_constraints [flow_setting SDC_FILE]
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

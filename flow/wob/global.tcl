@@ -46,7 +46,7 @@ foreach region [$block getRegions] {
 # ======================================================================
 
 # Flops in snake order: columns from east to west, up and down in turn,
-# so that each band ends in the west beside slice 0.
+# so that each band starts in the east beside slice 3.
 proc snake_order { insts column_width } {
   set column [ord::microns_to_dbu $column_width]
   set entries {}
@@ -102,21 +102,21 @@ if { $count < $scan_chains || [llength $register_flops] == 0 } {
   flow_fail "$count core and [llength $register_flops] register-clock scan flops"
 }
 
-# Each core chain passes its band of top flops, then enters slice 0,
-# whose scan input leaves the port's net, which placement may have
-# buffered, for the band's last flop.
-set slice0 [lindex [macros_of $slice_master] 0]
+# Each core chain leaves slice 3 and passes its band of top flops on the
+# way to its output port. The slices' scan inputs keep the nets that
+# synthesis gave them, so the equivalence of the slices' pins holds, and
+# only the scan outputs change.
 set lengths {}
 for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   set band [lrange $core_flops [expr { $chain * $count / $scan_chains }] \
     [expr { ($chain + 1) * $count / $scan_chains - 1 }]]
-  set slice_input [$slice0 findITerm "scan_in\[$chain\]"]
-  if { $slice_input eq "NULL" } { flow_fail "[$slice0 getName] has no scan_in\[$chain\]" }
-  set port_net [$slice_input getNet]
-  if { $port_net eq "NULL" } { flow_fail "[$slice0 getName]/scan_in\[$chain\] is open" }
-  $slice_input disconnect
-  set last [thread_chain $block [snake_order $band $scan_column] $port_net]
-  $slice_input connect $last
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if { $port eq "NULL" } { flow_fail "no port scan_out\[$chain\]" }
+  set slice_net [$port getNet]
+  if { $slice_net eq "NULL" } { flow_fail "scan_out\[$chain\] is open" }
+  set last [thread_chain $block [snake_order $band $scan_column] $slice_net]
+  $port disconnect
+  $port connect $last
   lappend lengths [llength $band]
 }
 

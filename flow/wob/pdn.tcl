@@ -50,12 +50,97 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $m6_m7_cut
 # SRAMs
 # ======================================================================
 
+# The core's M7 straps miss the east register files, which stand between
+# the last strap and the die edge, so a pair of their own carries the
+# current from the M6 straps over them up to M8.
+set east_srams {}
+set last_slice [lindex [macros_of $slice_master] end]
+foreach sram [macros_of $sram_master] {
+  if { [[$sram getBBox] xMin] > [[$last_slice getBBox] xMax] } { lappend east_srams [$sram getName] }
+}
+define_pdn_grid -name sram_east -voltage_domains CORE -macro -instances $east_srams \
+  -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+add_pdn_stripe -grid sram_east -layer M7 {*}[strap_options $sram_m7_strap]
+add_pdn_connect -grid sram_east -layers {M4 M5}
+add_pdn_connect -grid sram_east -layers {M6 M7} -cut_pitch $m6_m7_cut
+add_pdn_connect -grid sram_east -layers {M7 M8}
+
 # SRAM supply pins are M4 bars, which the channel's M5 straps cross
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# ======================================================================
+# Core straps over the slices
+# ======================================================================
+
+# The slices' abstract leaves M4 to M6 open between their own wires, so
+# pdngen keeps a core M6 strap pair that finds no slice wire in its way
+# (the pair in the slices' top 0.7 um) and runs the M5 straps of the north
+# channel down to it. Its M6-M7 vias then stand beside the slice grid's
+# own and break the V6 cut spacing. Each slice is fed by its own grid, so
+# the core's M5 and M6 shapes and their vias are cut back to the slices'
+# edges.
+set slice_boxes [lmap inst [macros_of $slice_master] { $inst getBBox }]
+set trimmed 0
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    set cut_boxes {}
+    foreach box [$swire getWires] {
+      if { [$box isVia] } { continue }
+      set layer [[$box getTechLayer] getName]
+      if { $layer ni {M5 M6} } { continue }
+      set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      foreach slice $slice_boxes {
+        set next {}
+        foreach piece $pieces {
+          lassign $piece x0 y0 x1 y1
+          if { $x1 <= [$slice xMin] || $x0 >= [$slice xMax] || $y1 <= [$slice yMin] || $y0 >= [$slice yMax] } {
+            lappend next $piece
+            continue
+          }
+          lappend cut_boxes [list [expr { max($x0, [$slice xMin]) }] [expr { max($y0, [$slice yMin]) }] \
+            [expr { min($x1, [$slice xMax]) }] [expr { min($y1, [$slice yMax]) }]]
+          if { $layer eq "M6" } {
+            if { $x0 < [$slice xMin] } { lappend next [list $x0 $y0 [$slice xMin] $y1] }
+            if { $x1 > [$slice xMax] } { lappend next [list [$slice xMax] $y0 $x1 $y1] }
+          } else {
+            if { $y0 < [$slice yMin] } { lappend next [list $x0 $y0 $x1 [$slice yMin]] }
+            if { $y1 > [$slice yMax] } { lappend next [list $x0 [$slice yMax] $x1 $y1] }
+          }
+        }
+        set pieces $next
+      }
+      if { [llength $pieces] == 1 && $pieces eq [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] } {
+        continue
+      }
+      set tech_layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      foreach piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        if { $x1 > $x0 && $y1 > $y0 } { odb::dbSBox_create $swire $tech_layer $x0 $y0 $x1 $y1 $shape }
+      }
+      incr trimmed
+    }
+
+    # Vias that landed on a removed part
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } { continue }
+      foreach cut $cut_boxes {
+        lassign $cut x0 y0 x1 y1
+        if { [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0 } {
+          odb::dbSBox_destroy $box
+          incr trimmed
+          break
+        }
+      }
+    }
+  }
+}
+puts "PDN $trimmed core shapes and vias cut back to the slices' edges"
 
 check_supplies $power_net $ground_net floorplan
 

@@ -52,7 +52,9 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports $case_ports]
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_dont_use [get_lib_cells $hold_delay_cells]
 read_constraints [flow_setting SDC_FILE]
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -111,6 +111,7 @@ set m6_strap    {width 0.288 spacing 0.096 pitch 5.400  offset 0.513}
 set m7_strap    {width 0.544 spacing 0.128 pitch 10.800 offset 2.000}
 set m8_strap    {width 1.600 spacing 1.000 pitch 21.600 offset 4.000}
 set m9_strap    {width 1.600 spacing 1.000 pitch 21.600 offset 6.000}
+set sram_m7_strap {width 0.544 spacing 0.128 pitch 4.000 offset 2.500}
 set m6_m7_cut   {0.080 0.080}
 set m8_m9_cut   {0.114 0.114}
 
@@ -129,6 +130,11 @@ set slew_margin   10
 set cap_margin    10
 set setup_margin  0
 set hold_margin   5
+
+# Hold repair may use the kit's delay cells, which the flow's list of
+# barred cells keeps out of synthesis and every other repair: a root-port
+# bit needs about 70 ps at the fast corner, seven buffers or two of these.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Clock tree
 set sram_clock_pins {rclk wclk}
