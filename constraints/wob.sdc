@@ -139,9 +139,10 @@ budget_out $reg $scan_budget [get_ports {scan_out[8]}]
 # ======================================================================
 
 # Both resets assert asynchronously and are released through
-# synchronizers, and each also gates its domain's ready or acknowledge
-# output at once. Bound each within one cycle of its own clock, with no
-# hold check, since the release is retimed inside.
+# synchronizers. The core reset also lowers iommu_rsp_ready at once, and
+# its synchronizer copies clear the rp_ready register and the slices at the
+# first edge. Bound each within one cycle of its own clock, with no hold
+# check, since the release is retimed inside.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]

@@ -86,7 +86,10 @@ cycle that writes it.
 ----------------------
 
 The ingress register hashes the 37-bit identity {``pasid_valid``, ``pasid``,
-``rid``} as the interface specification, section 2, defines. The low 7 bits
+``rid``} as the interface specification, section 2, defines. It stores the
+PASID as 0 while ``pasid_valid`` is 0, so the writes of a requester without a
+PASID share one stream whatever the root port leaves on the PASID bits, and
+the header and IOMMU request carry the same value. The low 7 bits
 of the hash are the stream. Bits [1:0] of the stream select the slice and
 bits [6:2] give the stream index within the slice. The upper 30 bits form the
 owner tag.
@@ -136,13 +139,22 @@ release and leaves it when it is hit or taken, and a hit and the last release
 of one slot in the same cycle cancel.
 
 Each slot stops accepting hits at an age limit after its response. The limit
-is the ``AGE_LIMIT`` register, 4,096 cycles at reset. It bounds how long a
-translation can outlive an invalidation in the IOMMU, because the block has no
-invalidation input. Each slot's response time is stamped in ticks of 128
+is the ``AGE_LIMIT`` register, 4,096 cycles at reset. It bounds only new hits,
+since a buffered write keeps its slot until it drains. Each slot's response time is stamped in ticks of 128
 cycles, and a sweep compares two slots a cycle with the limit, so a slot
 stops taking hits between 4 and 195 cycles after its limit. A stream's
 last-page entry is used only while its slot still belongs to that stream and
 is within its age.
+
+The block has no invalidation input, so software completes an IOMMU
+invalidation with a fence (``FENCE`` register, interface specification
+section 5.4). The fence marks every slot in use, the page table revokes the
+last-page entry of every stream at the same edge, so no marked slot takes a
+new hit, and a counter holds the number of marked slots that still have
+references. ``FENCE`` reads 1 until that count is zero. A write returns its
+reference two edges after the merge has read its physical page, so the count
+cannot reach zero while a write still has to read an old translation. The
+fence costs 138 flip-flops in the slot manager.
 
 Two identities can share a stream, so a hit also needs the owner tag to match.
 The 128 owner tags (30 bits each) are kept in flip-flops, because the 64-bit
@@ -333,17 +345,26 @@ asserted asynchronously and released through a two-stage synchronizer
 the kit's scan flip-flops have no reset pin. In test mode the synchronizer is
 bypassed, so the reset pin controls the logic directly during scan.
 
-The core reset has two synchronizers. The first drives the synchronous
-resets of the top, and of the slices through one register. The second gates
-``rp_ready`` and ``iommu_rsp_ready`` and resets the fabric credits. It stands
-apart from the reset tree, so that the gating stays a short path, and the
-credits count from the first edge at which the fabric may return one. The
-two synchronizers can release one cycle apart.
+The core reset has three synchronizers. The first resets the slices at
+once, and one register behind it gives the synchronous reset of the top's
+units, so the top's logic is reset from the second edge of a reset. The
+second clears the ``rp_ready`` register at the first edge. The third drives
+``iommu_rsp_ready``, resets the fabric credits and clears the fabric and
+IOMMU request valid registers. The copies stand apart from the reset tree,
+so that each is placed at its port, and the credits count from the first
+edge at which the fabric may return one. The synchronizers can release one
+cycle apart.
 
-Every ready and acknowledge output is also gated by its domain's reset as it
-asserts, so no port completes a transfer at the first edge of a reset. The
-paths from ``rst_n`` and ``reg_rst_n`` to these outputs start at asynchronous
-inputs and carry a written timing exception.
+``rp_ready`` and ``csr_ack`` are plain register outputs. Each falls at the
+first edge of its domain's reset, one edge before the logic behind it is
+reset, so a root port or register requester that keeps running never sees
+its handshake change inside a cycle, and a transfer completed at that edge
+is taken in and then discarded with the rest. The register domain has the
+same pair: its synchronizer clears ``csr_ack`` and a register behind it
+resets the rest of the register side. Only ``iommu_rsp_ready`` still falls
+as ``rst_n`` asserts, because the IOMMU's end of the port is reset with the
+block. The paths from ``rst_n`` and ``reg_rst_n`` through the synchronizers
+start at asynchronous inputs and carry a written timing exception.
 
 A core reset discards the buffered writes, the slots and the counters. The
 core reset domain extends to the IOMMU's and the fabric's ends of their ports,
@@ -574,7 +595,12 @@ The slice grid uses M1 to M6 and brings its supply pins out on M6. The
 macros' supply pins are M4 stripes across their width, which M5 straps of the
 slice grid reach from above. The top grid's main straps are on M8 and M9,
 and it connects down to the slices' M6 pins and to the rows of the channels.
-The static IR drop is shared between the levels in section 7.6.
+Its M5 and M6 straps feed the channels only and are cut back at the slices'
+edges, since a core strap left inside a slice's outline puts its M6-M7 vias
+beside those of the slice grid and breaks the V6 cut spacing. The east
+register files stand between the last M7 strap and the die edge, so each
+carries two M7 strap pairs of its own up to M8. The static IR drop is shared
+between the levels in section 7.6.
 
 6 Long-life set-up
 ==================

@@ -60,11 +60,12 @@ module wob
   localparam int REVOKES    = 4;
 
   // Resets
+  logic                   core_sync_rst_n;
   logic                   core_rst_n;
   logic                   ready_rst_n;
   logic                   response_rst_n;
+  logic                   reg_sync_rst_n;
   logic                   reg_domain_rst_n;
-  logic                   slice_rst_n;
 
   // Ingress to lookup
   logic                   head_valid;
@@ -119,6 +120,11 @@ module wob
   logic                   dropped;
   logic [15:0]            age_limit;
 
+  // Translation fence
+  logic                   fence_request;
+  logic                   fence_valid;
+  logic                   fence_busy;
+
   // Slice buses, index k is the west edge of slice k
   logic [SLICES:0]                  ing_valid;
   logic [SLICES:0][HOP_BITS-1:0]    ing_hop;
@@ -157,13 +163,14 @@ module wob
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_sync_rst_n)
   );
 
   // Each ready port has its own copy, apart from the synchronous reset
-  // tree, so that the copy is placed at its port and the gating stays one
-  // gate. The response copy also resets the fabric credits, which must count
-  // from the edge at which iommu_rsp_ready rises.
+  // tree, so that the copy is placed at its port. The ready copy clears the
+  // rp_ready register. The response copy drives iommu_rsp_ready and resets
+  // the fabric credits, which must count from the edge at which
+  // iommu_rsp_ready rises.
   wob_reset_sync u_ready_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
@@ -182,12 +189,18 @@ module wob
     .clk       (reg_clk),
     .rst_in_n  (reg_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (reg_domain_rst_n)
+    .rst_out_n (reg_sync_rst_n)
   );
 
-  // The slices take a registered copy, one edge behind the top
+  // The units are reset one edge behind their synchronizer, so rp_ready and
+  // csr_ack, which the synchronizer outputs clear, fall an edge ahead of the
+  // logic behind them. These stay plain flops and join the scan chains.
   always_ff @(posedge clk) begin
-    slice_rst_n <= core_rst_n;
+    core_rst_n <= core_sync_rst_n;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    reg_domain_rst_n <= reg_sync_rst_n;
   end
 
   // ======================================================================
@@ -199,7 +212,6 @@ module wob
     .rst_n            (core_rst_n),
     .ready_rst_n      (ready_rst_n),
     .scan_en          (scan_en),
-    .slices_ready     (slice_rst_n),
     .rp_valid         (rp_valid),
     .rp_ready         (rp_ready),
     .rp_data          (rp_data),
@@ -231,6 +243,7 @@ module wob
   ) u_page_table (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .sync_rst_n            (core_sync_rst_n),
     .scan_en               (scan_en),
     .head_valid            (head_valid),
     .head_room             (head_room),
@@ -251,6 +264,7 @@ module wob
     .victim_third_fresh    (victim_third_fresh),
     .revoke_valid          (revoke_valid),
     .revoke_stream         (revoke_stream),
+    .fence_valid           (fence_valid),
     .decide_valid          (decide_valid),
     .decide_hit            (decide_hit),
     .decide_slot           (decide_slot),
@@ -276,6 +290,7 @@ module wob
   wob_slot_manager u_slot_manager (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .sync_rst_n           (core_sync_rst_n),
     .scan_en              (scan_en),
     .age_limit            (age_limit),
     .victim_first         (victim_first),
@@ -302,7 +317,10 @@ module wob
     .release_valid        (release_valid),
     .release_slot         (release_slot),
     .response_slot        (response_slot),
-    .response_waiting     (response_waiting)
+    .response_waiting     (response_waiting),
+    .fence_request        (fence_request),
+    .fence_valid          (fence_valid),
+    .fence_busy           (fence_busy)
   );
 
   wob_iommu_port #(
@@ -373,6 +391,7 @@ module wob
   wob_csr u_csr (
     .reg_clk         (reg_clk),
     .reg_rst_n       (reg_domain_rst_n),
+    .ack_rst_n       (reg_sync_rst_n),
     .csr_req         (csr_req),
     .csr_write       (csr_write),
     .csr_addr        (csr_addr),
@@ -381,7 +400,10 @@ module wob
     .csr_rdata       (csr_rdata),
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .sync_rst_n      (core_sync_rst_n),
     .age_limit       (age_limit),
+    .fence_request   (fence_request),
+    .fence_busy      (fence_busy),
     .fault_event     (dropped),
     .stray_event     (stray),
     .request_event   (sent_valid),
@@ -402,9 +424,12 @@ module wob
   assign egr_line[0]  = '0;
   assign chain[0]     = scan_in[7:0];
 
+  // The slices take the core synchronizer output itself. It asserts at
+  // once, so no slice runs an edge on the state that it powered up in, and
+  // it releases the slices an edge before the units that feed them.
   wob_slice u_slice0 (
     .clk                 (clk),
-    .rst_n               (slice_rst_n),
+    .rst_n               (core_sync_rst_n),
     .ing_in_valid        (ing_valid[0]),
     .ing_in_hop          (ing_hop[0]),
     .ing_in_data         (ing_data[0]),
@@ -455,7 +480,7 @@ module wob
 
   wob_slice u_slice1 (
     .clk                 (clk),
-    .rst_n               (slice_rst_n),
+    .rst_n               (core_sync_rst_n),
     .ing_in_valid        (ing_valid[1]),
     .ing_in_hop          (ing_hop[1]),
     .ing_in_data         (ing_data[1]),
@@ -506,7 +531,7 @@ module wob
 
   wob_slice u_slice2 (
     .clk                 (clk),
-    .rst_n               (slice_rst_n),
+    .rst_n               (core_sync_rst_n),
     .ing_in_valid        (ing_valid[2]),
     .ing_in_hop          (ing_hop[2]),
     .ing_in_data         (ing_data[2]),
@@ -557,7 +582,7 @@ module wob
 
   wob_slice u_slice3 (
     .clk                 (clk),
-    .rst_n               (slice_rst_n),
+    .rst_n               (core_sync_rst_n),
     .ing_in_valid        (ing_valid[3]),
     .ing_in_hop          (ing_hop[3]),
     .ing_in_data         (ing_data[3]),

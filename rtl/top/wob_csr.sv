@@ -8,6 +8,7 @@ module wob_csr
   // Register clock domain
   input  logic             reg_clk,
   input  logic             reg_rst_n,
+  input  logic             ack_rst_n,
   input  logic             csr_req,
   input  logic             csr_write,
   input  logic [7:0]       csr_addr,
@@ -18,7 +19,10 @@ module wob_csr
   // Core clock domain
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             sync_rst_n,
   output logic [15:0]      age_limit,
+  output logic             fence_request,
+  input  logic             fence_busy,
   input  logic             fault_event,
   input  logic             stray_event,
   input  logic             request_event,
@@ -38,6 +42,7 @@ module wob_csr
   localparam logic [5:0] AGE_LIMIT_WORD = 6'h01;
   localparam logic [5:0] COUNTER_WORD   = 6'h02;
   localparam logic [5:0] STATUS_WORD    = 6'h07;
+  localparam logic [5:0] FENCE_WORD     = 6'h08;
 
   // Register side
   logic                    request_flag;
@@ -74,18 +79,23 @@ module wob_csr
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_flag <= 1'b0;
-      ack_held     <= 1'b0;
-    end else begin
-      if (start) begin
-        request_flag <= 1'b1;
-      end else if (capture) begin
-        request_flag <= 1'b0;
-      end
-      if (capture) begin
-        ack_held <= 1'b1;
-      end else if (!csr_req && !ack_seen) begin
-        ack_held <= 1'b0;
-      end
+    end else if (start) begin
+      request_flag <= 1'b1;
+    end else if (capture) begin
+      request_flag <= 1'b0;
+    end
+  end
+
+  // The acknowledge is the port register itself. Its own synchronizer copy
+  // clears it at the first edge of a register reset, an edge ahead of the
+  // rest of this side, and it stays 0 until that side is out of reset.
+  always_ff @(posedge reg_clk) begin
+    if (!ack_rst_n || !reg_rst_n) begin
+      ack_held <= 1'b0;
+    end else if (capture) begin
+      ack_held <= 1'b1;
+    end else if (!csr_req && !ack_seen) begin
+      ack_held <= 1'b0;
     end
   end
 
@@ -108,7 +118,7 @@ module wob_csr
     .out   (ack_seen)
   );
 
-  assign csr_ack = ack_held && reg_rst_n;
+  assign csr_ack = ack_held;
 
   // Byte address bits and the upper half of a write
   assign unused_bits = ^{csr_addr[1:0], request_data[31:16]};
@@ -165,6 +175,7 @@ module wob_csr
       ID_WORD:        read_value = IDENTITY;
       AGE_LIMIT_WORD: read_value = {16'd0, age_limit};
       STATUS_WORD:    read_value = status;
+      FENCE_WORD:     read_value = {31'd0, fence_request || fence_busy};
       default: begin
         for (int index = 0; index < COUNTERS; index++) begin
           if (request_word == COUNTER_WORD + 6'(index)) begin
@@ -180,6 +191,16 @@ module wob_csr
       age_limit <= AGE_LIMIT_RESET;
     end else if (access && request_write && request_word == AGE_LIMIT_WORD) begin
       age_limit <= request_data[15:0];
+    end
+  end
+
+  // A fence is a one-cycle pulse to the slot manager, which reports from
+  // the next edge whether fenced slots still hold references
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_request <= 1'b0;
+    end else begin
+      fence_request <= access && request_write && request_word == FENCE_WORD && request_data[0];
     end
   end
 
@@ -217,7 +238,7 @@ module wob_csr
     assign counter[index] = {high, low};
 
     low_full_exact : assert property (
-      @(posedge clk) disable iff (!rst_n) low_full == (low == 16'hFFFF)
+      @(posedge clk) disable iff (!rst_n || !sync_rst_n) low_full == (low == 16'hFFFF)
     );
   end
 

@@ -11,7 +11,6 @@ module wob_ingress
   input  logic                   rst_n,
   input  logic                   ready_rst_n,
   input  logic                   scan_en,
-  input  logic                   slices_ready,
 
   // Root port
   input  logic                   rp_valid,
@@ -104,12 +103,13 @@ module wob_ingress
     .gated_clk (input_clk)
   );
 
+  // PASID taken as 0 without pasid_valid, for the hash, header and request
   always_ff @(posedge input_clk) begin
     i1_data     <= rp_data;
     i1_be       <= rp_be;
     i1_vpn      <= rp_addr[ADDR_BITS-1:12];
     i1_line     <= rp_addr[11:6];
-    i1_identity <= {rp_pasid_valid, rp_pasid, rp_rid};
+    i1_identity <= {rp_pasid_valid, rp_pasid & {PASID_BITS{rp_pasid_valid}}, rp_rid};
   end
 
   // Offset within the line
@@ -210,22 +210,23 @@ module wob_ingress
   end
 
   assign queue_ok   = queue_count_next + COUNT_BITS'(ready_q) < COUNT_BITS'(QUEUE_DEPTH);
-  assign ready_next = slices_ready && queue_ok && &credit_ok;
+  assign ready_next = queue_ok && &credit_ok;
 
+  // Ready is cleared by its own synchronizer copy at the first edge of a
+  // reset, an edge ahead of the logic behind it, and stays 0 until that
+  // logic is out of reset. The slices leave reset an edge earlier still.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ready_rst_n || !rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
     end
   end
 
-  queue_bounded : assert property (
-    @(posedge clk) disable iff (!rst_n) queue_count <= COUNT_BITS'(QUEUE_DEPTH)
-  );
+  assign rp_ready = ready_q;
 
-  // Ready falls with the reset itself, not at the next edge. Its reset copy
-  // is apart from the reset tree, so the gating stays a short path.
-  assign rp_ready = ready_q && ready_rst_n;
+  queue_bounded : assert property (
+    @(posedge clk) disable iff (!rst_n || !ready_rst_n) queue_count <= COUNT_BITS'(QUEUE_DEPTH)
+  );
 
 endmodule

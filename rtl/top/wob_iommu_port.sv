@@ -142,8 +142,10 @@ module wob_iommu_port
   // Request register
   // ======================================================================
 
+  // The request clears at the first edge of a reset, as rp_ready does, so
+  // the IOMMU sees no request launched by a block that is being reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !ready_rst_n) begin
       iommu_req_valid <= 1'b0;
     end else if (load) begin
       iommu_req_valid <= 1'b1;

@@ -171,8 +171,10 @@ module wob_merge
   // Fabric output register (G + 4)
   // ======================================================================
 
+  // The output clears at the first edge of a reset, as rp_ready does, so
+  // the fabric sees no write launched by a block that is being reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !credit_rst_n) begin
       fab_valid <= 1'b0;
       dropped   <= 1'b0;
     end else begin
@@ -193,7 +195,7 @@ module wob_merge
 
   // The slice keeps its own fault bit per slot, which must agree with ours
   slot_fault_agrees : assert property (
-    @(posedge clk) disable iff (!rst_n) egress_valid |-> page_fault == slot_fault_q
+    @(posedge clk) disable iff (!rst_n || !credit_rst_n) egress_valid |-> page_fault == slot_fault_q
   );
 
 endmodule

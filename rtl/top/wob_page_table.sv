@@ -10,6 +10,7 @@ module wob_page_table
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   sync_rst_n,
   input  logic                   scan_en,
 
   // Header queue head
@@ -36,6 +37,7 @@ module wob_page_table
   input  logic                                victim_third_fresh,
   input  logic [REVOKES-1:0]                  revoke_valid,
   input  logic [REVOKES-1:0][STREAM_BITS-1:0] revoke_stream,
+  input  logic                                fence_valid,
 
   // Decision (I3)
   output logic                   decide_valid,
@@ -103,6 +105,7 @@ module wob_page_table
   logic [STREAMS-1:0]     entry_valid;
   logic [STREAMS-1:0]     entry_revoked;
   logic [REVOKES-1:0]     revoke_current;
+  logic                   fence_spared;
   logic                   entry_write;
   logic [63:0]            entry_word;
   logic [63:0]            low_data;
@@ -301,6 +304,19 @@ module wob_page_table
                                 && !(i4_valid && i4_new_slot && i4_stream == revoke_stream[index]);
   end
 
+  // A fence revokes every stream for one cycle, with the same exception for
+  // the stream whose entry the miss in I4 has just rewritten
+  assign fence_spared = i4_valid && i4_new_slot;
+
+  function automatic logic fenced(
+    input logic                   fence,
+    input logic                   spared,
+    input logic [STREAM_BITS-1:0] spared_stream,
+    input logic [STREAM_BITS-1:0] stream
+  );
+    return fence && !(spared && spared_stream == stream);
+  endfunction
+
   // Owner tags, one clock gate a row. The valid bit of a row is set by the
   // row's miss and cleared by a revocation. A miss wins, because a
   // revocation in the same cycle concerns the slot that the miss replaces.
@@ -311,7 +327,8 @@ module wob_page_table
     logic                  valid;
 
     assign written            = entry_write && i3_stream == STREAM_BITS'(row);
-    assign entry_revoked[row] = revoked(revoke_current, revoke_stream, STREAM_BITS'(row));
+    assign entry_revoked[row] = revoked(revoke_current, revoke_stream, STREAM_BITS'(row))
+                             || fenced(fence_valid, fence_spared, i4_stream, STREAM_BITS'(row));
 
     wob_clock_gate u_gate (
       .clk       (clk),
@@ -353,7 +370,8 @@ module wob_page_table
     end
   end
 
-  assign border_revoked = revoked(revoke_current, revoke_stream, border.stream);
+  assign border_revoked = revoked(revoke_current, revoke_stream, border.stream)
+                       || fenced(fence_valid, fence_spared, i4_stream, border.stream);
 
   // ======================================================================
   // I2 register
@@ -393,9 +411,12 @@ module wob_page_table
   assign unused_word = ^read_word[63:ENTRY_BITS_USED];
 
   // Revocations of this cycle, for the headers in I2, I3 and I4
-  assign i2_revoked = revoked(revoke_current, revoke_stream, i2_stream);
-  assign i3_revoked = revoked(revoke_current, revoke_stream, i3_stream);
-  assign i4_revoked = revoked(revoke_current, revoke_stream, i4_stream);
+  assign i2_revoked = revoked(revoke_current, revoke_stream, i2_stream)
+                   || fenced(fence_valid, fence_spared, i4_stream, i2_stream);
+  assign i3_revoked = revoked(revoke_current, revoke_stream, i3_stream)
+                   || fenced(fence_valid, fence_spared, i4_stream, i3_stream);
+  assign i4_revoked = revoked(revoke_current, revoke_stream, i4_stream)
+                   || fenced(fence_valid, fence_spared, i4_stream, i4_stream);
 
   // Updates one and two headers ahead have not reached the entry yet. The
   // headers that are in I3 and I4 now were in I2 and I3 when this one was
@@ -535,12 +556,12 @@ module wob_page_table
   // ======================================================================
 
   border_rows_agree : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !sync_rst_n)
     border_valid |-> border_rows == stream_rows(border.stream)
   );
 
   spare_behind_border : assert property (
-    @(posedge clk) disable iff (!rst_n) spare_valid |-> border_valid
+    @(posedge clk) disable iff (!rst_n || !sync_rst_n) spare_valid |-> border_valid
   );
 
 endmodule

@@ -9,6 +9,7 @@ module wob_slot_manager
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   sync_rst_n,
   input  logic                   scan_en,
   input  logic [15:0]            age_limit,
 
@@ -45,7 +46,12 @@ module wob_slot_manager
 
   // Response check
   input  logic [SLOT_BITS-1:0]   response_slot,
-  output logic                   response_waiting
+  output logic                   response_waiting,
+
+  // Translation fence and the revocation of every stream, registered
+  input  logic                   fence_request,
+  output logic                   fence_valid,
+  output logic                   fence_busy
 );
 
   localparam int REF_BITS   = $clog2(SLICE_ENTRIES + 1);
@@ -96,6 +102,8 @@ module wob_slot_manager
   logic [SLOTS-1:0]       waiting;
   logic [SLOTS-1:0]       named;
   logic [SLOTS-1:0]       lost;
+  logic [SLOTS-1:0]       fenced;
+  logic [SLOTS-1:0]       held;
 
   logic                   decided_valid;
   logic                   decided_hit;
@@ -171,6 +179,11 @@ module wob_slot_manager
   logic [SLOT_BITS-1:0]   second_next;
   logic [SLOT_BITS-1:0]   third_next;
   logic [SLOT_BITS:0]     count_next;
+
+  logic                   fenced_hit;
+  logic                   fenced_release;
+  logic [SLOT_BITS:0]     fenced_count;
+  logic [SLOT_BITS:0]     fenced_after;
 
   logic [STAMP_BITS-1:0]  tick;
   logic [TICK_BITS-1:0]   phase;
@@ -292,6 +305,10 @@ module wob_slot_manager
   // in between, so that no 128-way read of the released slot's count lies on
   // the idle list's paths. The read takes in the changes of the edge that
   // ends it, which are a hit on the slot and the release ahead of it.
+  //
+  // The count drops at G + 5, two edges after the merge has read the
+  // write's physical page at G + 3. A fence therefore cannot end while a
+  // drained write still has an old translation to read.
   assign released_references = references[released_slot];
   assign released_after      = released_references
                              + REF_BITS'(decided_valid && decided_slot == released_slot)
@@ -555,6 +572,7 @@ module wob_slot_manager
     logic                   expired;
     logic                   moved;
     logic                   entry;
+    logic                   fence;
     logic                   state_clk;
     logic                   count_clk;
     logic                   owner_clk;
@@ -636,16 +654,34 @@ module wob_slot_manager
 
     // Named while the owner stream's last-page entry holds this slot and
     // the page table has not been told otherwise. A miss names its new slot
-    // and unnames the one that its stream held before.
+    // and unnames the one that its stream held before. A fence unnames
+    // every slot but the one that the miss in I4 names, as the page table
+    // keeps only that stream's entry.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry <= 1'b0;
       end else if (taken) begin
         entry <= 1'b1;
-      end else if (moved || lost[slot]) begin
+      end else if (moved || lost[slot] || fence_valid) begin
         entry <= 1'b0;
       end
     end
+
+    // Set by a fence on a slot in use, cleared when a miss takes the slot
+    // again. The slot is never hit in between, except by the headers that
+    // were in I3 and I4 at the fence.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fence <= 1'b0;
+      end else if (fence_request) begin
+        fence <= taken || current != FREE;
+      end else if (taken) begin
+        fence <= 1'b0;
+      end
+    end
+
+    assign fenced[slot] = fence;
+    assign held[slot]   = count != '0;
 
     assign named[slot] = entry;
     assign lost[slot]  = entry && !moved && (taken || (woken && wake_fault) || expired);
@@ -694,32 +730,66 @@ module wob_slot_manager
   end
 
   // ======================================================================
+  // Translation fence
+  // ======================================================================
+
+  // Fenced slots that hold references, counted from the idle list. A fence
+  // starts from every slot in use and not idle after its edge. A hit of a
+  // header from the lookup on an idle fenced slot adds one, and a last
+  // release of a fenced slot takes one off. Misses take only idle slots.
+  assign fenced_hit     = remove && decided_hit && fenced[decided_slot];
+  assign fenced_release = append && fenced[draining_slot];
+  assign fenced_after   = fence_request ? fresh_after - count_next
+                                        : fenced_count + (SLOT_BITS+1)'(fenced_hit)
+                                                       - (SLOT_BITS+1)'(fenced_release);
+
+  // The page table revokes every stream in the cycle after the fence. The
+  // headers then in I3 and I4 have already hit and apply one and two edges
+  // later, so the fence stays busy through the first of those edges and the
+  // count covers them from the second.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fenced_count <= '0;
+      fence_valid  <= 1'b0;
+      fence_busy   <= 1'b0;
+    end else begin
+      fenced_count <= fenced_after;
+      fence_valid  <= fence_request;
+      fence_busy   <= fence_request || fence_valid || fenced_after != '0;
+    end
+  end
+
+  // ======================================================================
   // Assertions
   // ======================================================================
 
   fresh_in_order : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !sync_rst_n)
     decided_valid && !decided_hit && decided_fresh |-> decided_slot == fresh_next[SLOT_BITS-1:0]
   );
 
   taken_slot_idle : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !sync_rst_n)
     decided_valid && !decided_hit && !decided_fresh |-> apply_idle && decided_slot == head
   );
 
   release_held : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !sync_rst_n)
     draining |-> release_references != '0
   );
 
   release_translated : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !sync_rst_n)
     draining |-> state[draining_slot] == READY || state[draining_slot] == FAULT
               || state[draining_slot] == AGED
   );
 
   named_hittable : assert property (
-    @(posedge clk) disable iff (!rst_n) (named & ~hittable) == '0
+    @(posedge clk) disable iff (!rst_n || !sync_rst_n) (named & ~hittable) == '0
+  );
+
+  fenced_count_exact : assert property (
+    @(posedge clk) disable iff (!rst_n || !sync_rst_n) fenced_count == $countones(fenced & held)
   );
 
 endmodule
