@@ -83,7 +83,8 @@
    "+test=backpressure",
    "+test=resets",
    "+test=registers",
-   "+test=sweep"
+   "+test=sweep",
+   "+test=pasid_stream,fence,credits,scattered_misses,reset_edges"
   ]
  },
  "spec": "doc/specification.rst",

@@ -8,6 +8,10 @@
 The block's pipeline delays are not known here, so each reuse decision is
 taken at both ends of a window of edges. A decision that differs between
 the two ends raises Ambiguous, and the case must be changed.
+
+A write without a PASID is kept under its identity with the PASID bits at
+0, whatever its own bits hold. A fence is given by the edge at which it
+takes effect in the core domain.
 """
 
 import argparse
@@ -32,6 +36,7 @@ REG_STRAY_RESPONSES = 0x0C
 REG_IOMMU_REQUESTS = 0x10
 REG_WRITES_IN = 0x14
 REG_WRITES_OUT = 0x18
+REG_FENCE = 0x20
 
 
 class Ambiguous(Exception):
@@ -41,6 +46,12 @@ class Ambiguous(Exception):
 # ======================================================================
 # Hash, translation and payload
 # ======================================================================
+
+def canonical(identity):
+    """The identity that the block hashes: no PASID bits without pasid_valid."""
+    identity &= MASK37
+    return identity if identity >> 36 else identity & 0xFFFF
+
 
 def identity_hash(identity):
     x = identity & MASK37
@@ -52,15 +63,15 @@ def identity_hash(identity):
 
 
 def stream_of(identity):
-    return identity_hash(identity) & 0x7F
+    return identity_hash(canonical(identity)) & 0x7F
 
 
 def owner_of(identity):
-    return identity_hash(identity) >> 7
+    return identity_hash(canonical(identity)) >> 7
 
 
 def make_identity(pasid_valid, pasid, rid):
-    return (pasid_valid << 36) | ((pasid & 0xFFFFF) << 16) | (rid & 0xFFFF)
+    return canonical((pasid_valid << 36) | ((pasid & 0xFFFFF) << 16) | (rid & 0xFFFF))
 
 
 def mix64(value):
@@ -74,7 +85,7 @@ def mix64(value):
 
 
 def page_hash(identity, vpn):
-    return mix64(vpn ^ mix64(identity))
+    return mix64(vpn ^ mix64(canonical(identity)))
 
 
 def ppn_of(identity, vpn):
@@ -129,6 +140,7 @@ class Case:
     fault_pages: set = dataclasses.field(default_factory=set)
     writes: list = dataclasses.field(default_factory=list)
     strays: list = dataclasses.field(default_factory=list)
+    fences: list = dataclasses.field(default_factory=list)
 
     def add_write(self, time, identity, addr):
         write = Write(time, identity, addr, len(self.writes) + 1)
@@ -140,7 +152,7 @@ class Case:
     @property
     def finish(self):
         times = [write.time for write in self.writes] + [stray.time for stray in self.strays]
-        return max(times, default=0) + 1
+        return max(times + self.fences, default=0) + 1
 
 
 @dataclasses.dataclass
@@ -158,6 +170,9 @@ class Expected:
     streams: dict
     counters: dict
     requests: int
+    # For each fence, the writes that hold a translation from before it.
+    # FENCE reads 1 until all of them have left.
+    fenced: list = dataclasses.field(default_factory=list)
 
     @property
     def fabric_writes(self):
@@ -174,6 +189,16 @@ class Slot:
     vpn: int
     response: tuple
     fault: bool
+    allocated: tuple
+    writes: list = dataclasses.field(default_factory=list)
+
+
+def lookup_start(write):
+    return write.time + LOOKUP_WINDOW[0]
+
+
+def lookup_end(write):
+    return write.time + LOOKUP_WINDOW[1]
 
 
 def _decide(at_early, at_late, what):
@@ -189,28 +214,31 @@ def run(case):
     streams = {}
     orders = {}
     fault_drops = 0
+    fault_pages = {(canonical(identity), vpn) for identity, vpn in case.fault_pages}
 
     for write in case.writes:
         stream = stream_of(write.identity)
         owner = owner_of(write.identity)
-        lookup = (write.time + LOOKUP_WINDOW[0], write.time + LOOKUP_WINDOW[1])
+        lookup = (lookup_start(write), lookup_end(write))
         hit = False
         entry = last_page.get(stream)
         if entry is not None:
             slot = slots[entry]
             if slot.vpn == write.vpn and owner_of(slot.identity) == owner:
-                hit = _hit(slot, lookup, case.age_limit, write)
-        if not hit:
+                hit = _hit(slot, lookup, case, write)
+        if hit:
+            slot.writes.append(write.write_id)
+        else:
             if len(slots) == SLOTS:
                 raise Ambiguous(f"write {write.write_id} needs a reused slot, which depends on drain times")
             request = (write.time + REQUEST_WINDOW[0], write.time + REQUEST_WINDOW[1])
             response = (request[0] + case.latency, request[1] + case.latency)
-            fault = (write.identity, write.vpn) in case.fault_pages
-            slots.append(Slot(write.identity, write.vpn, response, fault))
+            fault = (canonical(write.identity), write.vpn) in fault_pages
+            slots.append(Slot(write.identity, write.vpn, response, fault, lookup, [write.write_id]))
             last_page[stream] = len(slots) - 1
 
         # A write holds its own page's translation, so faults follow the page
-        if (write.identity, write.vpn) in case.fault_pages:
+        if (canonical(write.identity), write.vpn) in fault_pages:
             fault_drops += 1
             continue
         order = orders.get(stream, 0)
@@ -228,11 +256,42 @@ def run(case):
         REG_STRAY_RESPONSES: len(case.strays),
         REG_IOMMU_REQUESTS: len(slots),
     }
-    return Expected(streams, counters, len(slots))
+    return Expected(streams, counters, len(slots), _fenced(case, slots))
 
 
-def _hit(slot, lookup, age_limit, write):
+def _fenced_at(slot, fence, write):
+    """Whether the slot is fenced for the write's lookup."""
+    if slot.allocated[1] < fence <= lookup_start(write):
+        return True
+    if fence <= slot.allocated[0] or lookup_end(write) < fence:
+        return False
+    raise Ambiguous(f"write {write.write_id}: lookup meets the fence at {fence}")
+
+
+def _fenced(case, slots):
+    """Writes of each fence that use a translation from before it, faulting
+    ones included, since they hold their slot until they are dropped."""
+    writes = {write.write_id: write for write in case.writes}
+    fenced = []
+    for fence in case.fences:
+        held = []
+        for slot in slots:
+            if slot.allocated[1] < fence:
+                held += [write_id for write_id in slot.writes if lookup_end(writes[write_id]) < fence]
+            elif slot.allocated[0] < fence:
+                raise Ambiguous(f"slot of vpn {slot.vpn:#x} taken as the fence at {fence} takes effect")
+        fenced.append(sorted(held))
+    return fenced
+
+
+def _hit(slot, lookup, case, write):
     name = f"write {write.write_id}"
+    age_limit = case.age_limit
+
+    # A fenced slot takes no further hit
+    for fence in case.fences:
+        if _fenced_at(slot, fence, write):
+            return False
 
     # A faulted slot takes no hits once its response is in
     if slot.fault:

@@ -18,17 +18,34 @@ module wob_tb;
   logic rst_n;
   logic reg_rst_n;
 
+  // One test, or several separated by commas that run in turn
   string test_name = "workload";
+  string tests [$];
   int    seed      = 1;
-  real   watchdog_ns = 60000.0;
+  real   watchdog_ns = 0.0;
+
+  function automatic real watchdog_of(string name);
+    case (name)
+      "sweep", "protocol": return 100000.0;
+      "registers":         return 120000.0;
+      default:             return 60000.0;
+    endcase
+  endfunction
 
   initial begin
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
     void'($urandom(seed));
-    if (test_name == "sweep" || test_name == "protocol") watchdog_ns = 100000.0;
-    if (test_name == "registers") watchdog_ns = 120000.0;
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        tests.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    foreach (tests[index]) watchdog_ns += watchdog_of(tests[index]);
   end
 
   initial begin
@@ -258,17 +275,37 @@ module wob_tb;
     if (rp_ready !== 1'b1) fail($sformatf("rp_ready not 1 within %0d cycles of the core reset", limit));
   endtask
 
+  // Asserts the core reset now and checks the first edge after it. A write
+  // offered while rp_ready is 1 is taken at that edge, and then discarded.
+  task automatic assert_core_reset();
+    longint      taken;
+    bit          offered;
+    int unsigned head;
+    taken   = u_root_port.accepted;
+    offered = rp_valid === 1'b1 && rp_ready === 1'b1;
+    head    = u_root_port.pending() != 0 ? u_root_port.queue[0].id : 0;
+    rst_n   = 1'b0;
+    note($sformatf("core reset asserted, write offered %b, rp_ready %b", rp_valid, rp_ready));
+    @(posedge clk);
+    @(negedge clk);
+    if (offered && u_root_port.accepted != taken + 1) begin
+      fail($sformatf("write %0d offered with rp_ready at 1 as the core reset asserted was not taken at the next edge",
+                     head));
+    end
+    if (!offered && u_root_port.accepted != taken) begin
+      fail("a write was taken at the first edge of the core reset with rp_ready at 0 as it asserted");
+    end
+    if (offered && u_root_port.accepted == taken + 1 && !u_scoreboard.taken_in_reset.exists(head)) begin
+      fail($sformatf("write %0d taken at the first edge of the core reset is not marked as discarded", head));
+    end
+    if (rp_ready !== 1'b0) fail($sformatf("rp_ready is %b after the first edge of the core reset", rp_ready));
+  endtask
+
   // Core reset alone, asserted and released away from the clock edges
-  // A write offered as the reset asserts must not be taken at the next edge
   task automatic core_reset(int cycles);
-    longint taken;
     @(posedge clk);
     #(period_ns * 0.37);
-    rst_n = 1'b0;
-    taken = u_root_port.accepted;
-    note($sformatf("core reset asserted, write offered %b", rp_valid));
-    wait_cycles(1);
-    if (u_root_port.accepted != taken) fail("a write was taken at the edge after the core reset asserted");
+    assert_core_reset();
     wait_cycles(cycles - 1);
     #(period_ns * 0.61);
     rst_n = 1'b1;
@@ -333,7 +370,7 @@ module wob_tb;
     rid  = start;
     pick = 0;
     while (identities.size() < count && rid < start + 200000) begin
-      identity = {rid[0], 20'(rid * 7 + 3), 16'(rid)};
+      identity = make_identity(rid[0], 20'(rid * 7 + 3), 16'(rid));
       stream   = stream_of(identity);
       if (!used[stream] && slice_mask[stream[1:0]]) begin
         used[stream] = 1'b1;
@@ -734,7 +771,7 @@ module wob_tb;
           u_iommu.latency_min = int'(case_memory[index][15:0]);
           u_iommu.latency_max = int'(case_memory[index][15:0]);
         end
-        CASE_FAULT: fault_pages[{case_memory[index][676:640], case_memory[index][639:588]}] = 1'b1;
+        CASE_FAULT: fault_pages[{canonical(case_memory[index][676:640]), case_memory[index][639:588]}] = 1'b1;
         default: ;
       endcase
     end
@@ -857,6 +894,7 @@ module wob_tb;
         u_root_port.next_id = 1;
         u_root_port.accept_at.delete();
         u_scoreboard.delivered.delete();
+        u_scoreboard.taken_in_reset.delete();
       end
       replay_case(case_files[index]);
     end
@@ -893,6 +931,11 @@ module wob_tb;
     if (iommu_req_valid === 1'b1 && request_before !== 1'b1) request_rise = cycle - 1;
     request_before = iommu_req_valid;
   end
+
+  // An identity that a write can carry, with no PASID bits without pasid_valid
+  function automatic bit carried(logic [36:0] identity);
+    return canonical(identity) === identity;
+  endfunction
 
   function automatic logic [51:0] new_page();
     next_protocol_page++;
@@ -1444,9 +1487,12 @@ module wob_tb;
     protocol_end("case 16", count, 0, 0);
   endtask
 
-  // Two owner tags shared by every stream, so that rows other than the
+  // Two owner tags shared by many streams, so that rows other than the
   // looked-up stream's hold the tag of the write (case 17). A second tag on
-  // a stream's page must still miss, on streams of two slices.
+  // a stream's page must still miss, on streams of two slices. Only half
+  // of the rows can take a given tag, because the other half's identities
+  // would need PASID bits without pasid_valid. Streams S and FAR are in the
+  // first tag's half, and the second tag is chosen to share it.
   task automatic protocol_shared_owner();
     logic [29:0] first_owner;
     logic [29:0] second_owner;
@@ -1461,15 +1507,26 @@ module wob_tb;
     protocol_start(17, "shared owner tags");
     first_owner  = 30'h2B5_1C3A;
     second_owner = 30'h0D4_6E91;
-    streams      = '{STREAM_S, STREAM_U};
+    streams      = '{STREAM_S, STREAM_FAR};
+    while (!carried(identity_of(second_owner, 7'(STREAM_S)))) second_owner++;
     u_iommu.hold = 0;
 
-    // Every row takes the first tag
+    // Every row that can carry the first tag takes it
+    count = 0;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      void'(u_root_port.push(identity_of(first_owner, 7'(stream)), address(52'hD_0000 + 52'(stream), stream % 64)));
+      identity = identity_of(first_owner, 7'(stream));
+      if (carried(identity)) begin
+        void'(u_root_port.push(identity, address(52'hD_0000 + 52'(stream), stream % 64)));
+        count++;
+      end
+    end
+    foreach (streams[which]) begin
+      if (!carried(identity_of(first_owner, 7'(streams[which]))) ||
+          !carried(identity_of(second_owner, 7'(streams[which])))) begin
+        fail($sformatf("case 17: stream %0d cannot take both tags", streams[which]));
+      end
     end
     wait_quiet(4000, "case 17 fill");
-    count = STREAMS;
 
     foreach (streams[which]) begin
       page = new_page();
@@ -1630,7 +1687,8 @@ module wob_tb;
     if (value[15:0] !== {8'(SLOTS), 8'(u_fabric.capacity)}) begin
       fail($sformatf("STATUS reads %h after reset, expected %h in bits 15:0", value, {8'(SLOTS), 8'(u_fabric.capacity)}));
     end
-    for (int address = 'h20; address < 'h100; address += 4) begin
+    u_register_port.expect_value(REG_FENCE, 32'h0, "FENCE");
+    for (int address = 'h24; address < 'h100; address += 4) begin
       u_register_port.expect_value(8'(address), 32'h0, $sformatf("unmapped 0x%02h", address));
     end
 
@@ -1645,6 +1703,12 @@ module wob_tb;
     u_register_port.write(REG_AGE_LIMIT, 32'hDEAD_BEEF);
     u_register_port.read(REG_AGE_LIMIT, value);
     if (value[15:0] !== 16'hBEEF) fail($sformatf("AGE_LIMIT reads %h after writing deadbeef", value));
+
+    // FENCE reads 0 with no write buffered, whatever was written
+    u_register_port.write(REG_FENCE, 32'hFFFF_FFFE);
+    u_register_port.expect_value(REG_FENCE, 32'h0, "FENCE after writing fffffffe");
+    u_register_port.write(REG_FENCE, 32'hFFFF_FFFF);
+    u_register_port.expect_value(REG_FENCE, 32'h0, "FENCE after a fence with nothing buffered");
 
     // Only bits 15:0 of AGE_LIMIT are specified, so the rest is left unchecked
     u_register_port.write(8'h06, 32'h0000_1000);
@@ -1913,7 +1977,7 @@ module wob_tb;
     if (model_on && rst_n === 1'b1 && !model_reset_seen) begin
       if (fab_valid === 1'b1) model_release(fab_data[31:0]);
       if (iommu_req_valid === 1'b1 && iommu_req_ready === 1'b1) begin
-        identity = {iommu_req_pasid_valid, iommu_req_pasid, iommu_req_rid};
+        identity = canonical({iommu_req_pasid_valid, iommu_req_pasid, iommu_req_rid});
         found    = -1;
         foreach (expected_requests[index]) begin
           if (found < 0 && expected_requests[index].identity == identity &&
@@ -2271,6 +2335,607 @@ module wob_tb;
   endtask
 
   // ====================================================================
+  // Test: writes without a PASID stay in their requester's stream
+  // ====================================================================
+
+  task automatic test_pasid_stream();
+    logic [36:0] requester;
+    logic [36:0] with_pasid;
+    logic [51:0] data_page;
+    logic [51:0] flag_page;
+    int unsigned data_id;
+    int unsigned flag_id;
+    int          data_index;
+    int          flag_index;
+    longint      requests;
+
+    requester  = make_identity(1'b0, 20'h0, 16'h0100);
+    with_pasid = make_identity(1'b1, 20'h3, 16'h0100);
+    data_page  = 52'hA_0100;
+    flag_page  = 52'hA_0207;
+    fabric_at.delete();
+
+    // The bench's own hash and translation ignore the PASID bits
+    if (stream_of({1'b0, 20'h3, 16'h0100}) != stream_of(requester) ||
+        stream_of({1'b0, 20'h7, 16'h0100}) != stream_of(requester) ||
+        owner_of({1'b0, 20'h7, 16'h0100}) != owner_of(requester) ||
+        ppn_of({1'b0, 20'h3, 16'h0100}, data_page) != ppn_of(requester, data_page)) begin
+      fail("pasid: the bench hashes the PASID bits of a write without pasid_valid");
+    end
+
+    // Data then flag, the flag's page answered long before the data's
+    u_iommu.hold = 1;
+    data_id = u_root_port.push_wire(requester, 20'h3, address(data_page, 0));
+    flag_id = u_root_port.push_wire(requester, 20'h7, address(flag_page, 1));
+    await_transfer(requester, data_page, 0, "pasid data", data_index);
+    await_transfer(requester, flag_page, 0, "pasid flag", flag_index);
+    foreach (u_scoreboard.expected[id]) begin
+      if (u_scoreboard.expected[id].identity !== requester) begin
+        fail($sformatf("pasid: the scoreboard keeps write %0d under identity %h", id, u_scoreboard.expected[id].identity));
+      end
+    end
+    if (flag_index >= 0) u_iommu.respond_at(u_iommu.transfers[flag_index].tag, cycle + 2);
+    if (data_index >= 0) u_iommu.respond_at(u_iommu.transfers[data_index].tag, cycle + 400);
+    await_fabric(data_id, "pasid data");
+    await_fabric(flag_id, "pasid flag");
+    if (fabric_at.exists(data_id) && fabric_at.exists(flag_id) && fabric_at[flag_id] < fabric_at[data_id]) begin
+      fail($sformatf("pasid: the flag write reached the fabric %0d cycles before the data write",
+                     fabric_at[data_id] - fabric_at[flag_id]));
+    end
+    u_iommu.hold = 0;
+    wait_quiet(1000, "pasid order");
+
+    // Other PASID bits hit the stream's last page, in order
+    requests = u_iommu.requests;
+    for (int line = 0; line < 16; line++) begin
+      void'(u_root_port.push_wire(requester, 20'(line * 20'h1_1111 + 20'h8_0001), address(flag_page, 2 + line)));
+    end
+    wait_quiet(1000, "pasid hits");
+    if (u_iommu.requests != requests) begin
+      fail($sformatf("pasid: %0d requests for 16 writes of requester 0100 to its last page with other PASID bits",
+                     u_iommu.requests - requests));
+    end
+
+    // A PASID with pasid_valid is another identity
+    requests = u_iommu.requests;
+    void'(u_root_port.push(with_pasid, address(flag_page, 20)));
+    wait_quiet(1000, "pasid valid");
+    if (u_iommu.requests != requests + 1) fail("pasid: PASID 3 with pasid_valid did not request its own translation");
+    check_counters("pasid");
+  endtask
+
+  // ====================================================================
+  // Test: translation fence
+  // ====================================================================
+
+  // Core edge at which the last fence was requested, edge of the read that
+  // found it complete, and edge at which the last write taken before it left
+  longint fence_start = -1;
+  longint fence_clear = -1;
+  longint fenced_left = -1;
+  bit     fence_watch = 0;
+
+  function automatic int fenced_writes();
+    int count;
+    count = 0;
+    foreach (u_scoreboard.expected[id]) begin
+      if (u_scoreboard.expected[id].accepted < fence_start && !u_scoreboard.expected[id].fault) count++;
+    end
+    return count;
+  endfunction
+
+  always @(negedge clk) begin
+    if (fence_watch && fenced_left < 0 && fenced_writes() == 0) fenced_left = cycle;
+  end
+
+  // No write taken before the fence may reach the fabric after the read
+  // that found it complete. The first such write is reported.
+  always @(posedge clk) begin
+    int unsigned id;
+    if (fence_watch && fence_clear >= 0 && rst_n === 1'b1 && fab_valid === 1'b1) begin
+      id = fab_data[31:0];
+      if (u_root_port.accept_at.exists(id) && u_root_port.accept_at[id] < fence_start) begin
+        fail($sformatf("fence: write %0d, taken before the fence, reached the fabric after FENCE read 0", id));
+        fence_clear = -1;
+      end
+    end
+  end
+
+  task automatic write_fence();
+    fence_start = cycle;
+    fence_clear = -1;
+    fenced_left = -1;
+    fence_watch = 1;
+    u_register_port.write(REG_FENCE, 32'h1);
+  endtask
+
+  // Reads FENCE until bit 0 is 0. The 0 must come after every write taken
+  // before the fence has left, and a 1 only from a read started while one
+  // of them could still hold its slot. The 4 cycles allow for the release
+  // two edges ahead of the fabric write and a register on the way.
+  task automatic poll_fence(longint limit, string step, output int ones);
+    logic [31:0] value;
+    longint      start;
+    ones  = 0;
+    start = cycle;
+    forever begin
+      u_register_port.read(REG_FENCE, value);
+      if (value[31:1] !== 31'h0) fail($sformatf("%s: FENCE reads %h", step, value));
+      if (value[0] === 1'b0) begin
+        if (fenced_writes() != 0) begin
+          fail($sformatf("%s: FENCE reads 0 with %0d writes from before the fence buffered", step, fenced_writes()));
+        end
+        fence_clear = cycle;
+        return;
+      end
+      ones++;
+      if (fenced_left >= 0 && u_register_port.request_cycle > fenced_left + 4) begin
+        fail($sformatf("%s: FENCE reads 1 in a read started %0d cycles after the last write from before the fence left",
+                       step, u_register_port.request_cycle - fenced_left));
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: FENCE still reads 1 after %0d cycles with %0d writes from before the fence buffered",
+                       step, limit, fenced_writes()));
+        return;
+      end
+    end
+  endtask
+
+  // P to page Y, then Q to page X of one stream. X is answered at once and
+  // Y a few thousand cycles later, while the fence waits for both.
+  task automatic fence_pending();
+    logic [36:0] writer;
+    logic [36:0] idler;
+    logic [51:0] page_x;
+    logic [51:0] page_y;
+    logic [51:0] page_z;
+    int unsigned p_id;
+    int unsigned q_id;
+    int unsigned r_id;
+    int unsigned s_id;
+    int          index;
+    int          ones;
+    longint      since;
+    logic [31:0] value;
+
+    writer = identities[0];
+    idler  = identities[1];
+    page_x = 52'hB_0010;
+    page_y = 52'hB_0020;
+    page_z = 52'hB_0030;
+
+    // Z answered and drained, its slot idle
+    void'(u_root_port.push(idler, address(page_z, 0)));
+    wait_quiet(1000, "fence idle page");
+
+    u_iommu.hold = 1;
+    p_id = u_root_port.push(writer, address(page_y, 1));
+    q_id = u_root_port.push(writer, address(page_x, 2));
+    await_transfer(writer, page_y, 0, "fence P", index);
+    if (index >= 0) u_iommu.respond_at(u_iommu.transfers[index].tag, cycle + 3000);
+    await_transfer(writer, page_x, 0, "fence Q", index);
+    if (index >= 0) u_iommu.respond_at(u_iommu.transfers[index].tag, cycle + 4);
+    wait_cycles(20);
+    if (fabric_at.exists(p_id) || fabric_at.exists(q_id)) fail("fence: P or Q left ahead of P's translation");
+
+    // The IOMMU maps X and Z elsewhere before the fence
+    remap_page(writer, page_x);
+    remap_page(idler, page_z);
+    write_fence();
+    u_register_port.read(REG_FENCE, value);
+    if (value !== 32'h1) fail($sformatf("fence: FENCE reads %h just after the fence, with P and Q buffered", value));
+
+    // Both pages miss after it and go out on the new translation
+    since = cycle;
+    r_id  = u_root_port.push(writer, address(page_x, 3));
+    s_id  = u_root_port.push(idler, address(page_z, 4));
+    await_transfer(writer, page_x, since, "fence R", index);
+    if (index >= 0) u_iommu.respond_at(u_iommu.transfers[index].tag, cycle + 4);
+    await_transfer(idler, page_z, since, "fence S", index);
+    if (index >= 0) u_iommu.respond_at(u_iommu.transfers[index].tag, cycle + 4);
+    await_fabric(s_id, "fence S");
+
+    poll_fence(6000, "fence", ones);
+    if (ones == 0) fail("fence: FENCE never read 1 while P and Q waited");
+    note($sformatf("fence: %0d reads of 1, cleared %0d cycles after the fence, P left at %0d and Q at %0d",
+                   ones, fence_clear - fence_start, fabric_at.exists(p_id) ? fabric_at[p_id] : -1,
+                   fabric_at.exists(q_id) ? fabric_at[q_id] : -1));
+
+    // A later write to X takes the new translation
+    u_iommu.hold = 0;
+    void'(u_root_port.push(writer, address(page_x, 5)));
+    wait_quiet(4000, "fence pending");
+  endtask
+
+  // With nothing buffered the fence completes at the first read, and the
+  // idle slot that it fenced takes no further hit
+  task automatic fence_idle();
+    logic [51:0] page;
+    longint      requests;
+    int          ones;
+
+    page = 52'hB_0040;
+    void'(u_root_port.push(identities[2], address(page, 0)));
+    wait_quiet(1000, "fence idle");
+    remap_page(identities[2], page);
+    write_fence();
+    poll_fence(400, "fence idle", ones);
+    if (ones != 0) fail($sformatf("fence idle: FENCE read 1 %0d times with nothing buffered", ones));
+
+    requests = u_iommu.requests;
+    void'(u_root_port.push(identities[2], address(page, 1)));
+    wait_quiet(1000, "fence idle");
+    if (u_iommu.requests != requests + 1) fail("fence idle: a write to a fenced idle page sent no request");
+  endtask
+
+  // A stalled fabric keeps the fence pending. A second fence covers the
+  // writes that another slice took in between.
+  task automatic fence_stall();
+    logic [31:0] value;
+    logic [51:0] page;
+    logic [51:0] other_page;
+    longint      start;
+    int          ones;
+
+    page       = 52'hB_0050;
+    other_page = 52'hB_0060;
+    u_fabric.stall = 1;
+    for (int count = 0; count < 100; count++) void'(u_root_port.push(identities[3], address(page, count % 64)));
+    wait_cycles(400);
+    if (u_scoreboard.waiting_writes() < 30) begin
+      fail($sformatf("fence stall: %0d writes buffered behind the stall", u_scoreboard.waiting_writes()));
+    end
+    write_fence();
+
+    start = cycle;
+    while (cycle - start < 2000) begin
+      u_register_port.read(REG_FENCE, value);
+      if (value !== 32'h1) begin
+        fail($sformatf("fence stall: FENCE reads %h during the stall with %0d writes from before the fence buffered",
+                       value, fenced_writes()));
+        break;
+      end
+    end
+
+    for (int count = 0; count < 10; count++) void'(u_root_port.push(identities[4], address(other_page, count)));
+    wait_cycles(200);
+    write_fence();
+    u_register_port.expect_value(REG_FENCE, 32'h1, "FENCE after a second fence during the stall");
+    u_fabric.stall = 0;
+    poll_fence(4000, "fence stall", ones);
+    wait_quiet(4000, "fence stall");
+  endtask
+
+  // A core reset clears the fence, so the slots taken after it are not
+  // fenced and writes stalled behind them leave FENCE at 0
+  task automatic fence_reset();
+    logic [51:0] page;
+    longint      requests;
+
+    page = 52'hB_0070;
+    u_fabric.stall = 1;
+    for (int count = 0; count < 90; count++) void'(u_root_port.push(identities[5], address(page, count % 64)));
+    wait_cycles(300);
+    write_fence();
+    u_register_port.expect_value(REG_FENCE, 32'h1, "FENCE with writes stalled before a core reset");
+    core_reset(4);
+    wait_ready(200);
+
+    requests = u_iommu.requests;
+    for (int count = 0; count < 90; count++) void'(u_root_port.push(identities[5], address(page, count % 64)));
+    wait_cycles(300);
+    if (u_scoreboard.waiting_writes() == 0) fail("fence reset: no write buffered behind the stall");
+    u_register_port.expect_value(REG_FENCE, 32'h0, "FENCE after a core reset, with writes stalled");
+    if (u_iommu.requests != requests + 1) begin
+      fail($sformatf("fence reset: %0d requests for one page after the reset", u_iommu.requests - requests));
+    end
+    u_fabric.stall = 0;
+    wait_quiet(4000, "fence reset");
+  endtask
+
+  task automatic test_fence();
+    pick_identities(8, 4'hF, 23000);
+    fabric_at.delete();
+    fence_pending();
+    fence_idle();
+    fence_stall();
+    fence_reset();
+    fence_watch = 0;
+    check_counters("fence");
+  endtask
+
+  // ====================================================================
+  // Test: fabric credits after a core reset
+  // ====================================================================
+
+  // First edges after the last core reset with iommu_rsp_ready and with
+  // fab_credit at 1
+  longint rsp_ready_edge = -1;
+  longint credit_edge    = -1;
+
+  always @(negedge rst_n) begin
+    rsp_ready_edge = -1;
+    credit_edge    = -1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && rsp_ready_edge < 0 && iommu_rsp_ready === 1'b1) rsp_ready_edge = cycle;
+    if (rst_n === 1'b1 && credit_edge < 0 && fab_credit === 1'b1) credit_edge = cycle;
+  end
+
+  // STATUS once idle, then the writes that a stalled fabric receives, which
+  // must be exactly the credits held
+  task automatic count_credits(int expected, string step);
+    logic [31:0] status;
+    longint      delivered;
+    int          writes;
+
+    wait_cycles(300);
+    u_register_port.read(REG_STATUS, status);
+    if (status[7:0] !== 8'(expected)) begin
+      fail($sformatf("%s: STATUS shows %0d credits once idle, expected %0d", step, status[7:0], expected));
+    end
+
+    u_fabric.stall = 1;
+    delivered = u_scoreboard.deliver_count;
+    writes    = (expected / 4 + 8) * 4;
+    for (int count = 0; count < writes; count++) begin
+      void'(u_root_port.push(identities[count % 4], address(52'hC_5000 + 52'(count % 4), count % 64)));
+    end
+    wait_cycles(writes + 400);
+    if (u_scoreboard.deliver_count - delivered != expected) begin
+      fail($sformatf("%s: %0d writes sent to a stalled fabric, expected %0d", step,
+                     u_scoreboard.deliver_count - delivered, expected));
+    end
+    u_register_port.read(REG_STATUS, status);
+    if (status[7:0] !== 8'd0) fail($sformatf("%s: STATUS shows %0d credits with all spent", step, status[7:0]));
+    u_fabric.stall = 0;
+    wait_quiet(4000, step);
+  endtask
+
+  task automatic test_credits();
+    int          counts [3];
+    int          gaps;
+    int          writes;
+    longint      lost;
+    logic [36:0] spread [$];
+
+    // One stream in each slice
+    for (int slice = 0; slice < 4; slice++) begin
+      pick_identities(1, 1 << slice, 25000 + slice * 100);
+      spread.push_back(identities[0]);
+    end
+    identities = spread;
+
+    // Full counts from the largest down, each from the first edge with
+    // iommu_rsp_ready at 1
+    counts = '{255, 64, 5};
+    foreach (counts[index]) begin
+      u_fabric.capacity = counts[index];
+      core_reset(4);
+      wait_ready(200);
+      if (credit_edge != rsp_ready_edge) begin
+        fail($sformatf("credits: first credit at edge %0d, iommu_rsp_ready first 1 at edge %0d", credit_edge,
+                       rsp_ready_edge));
+      end
+      count_credits(counts[index], $sformatf("credits %0d", counts[index]));
+    end
+
+    // One stream back to back after the reset
+    u_fabric.capacity = 64;
+    core_reset(4);
+    wait_ready(200);
+    void'(u_root_port.push(identities[1], address(52'hC_6000, 0)));
+    wait_quiet(1000, "credits rate warm-up");
+    writes = 1200;
+    u_scoreboard.keep_times = 1;
+    u_scoreboard.accept_cycle.delete();
+    u_scoreboard.deliver_cycle.delete();
+    for (int count = 0; count < writes; count++) void'(u_root_port.push(identities[1], address(52'hC_6000, count % 64)));
+    wait_quiet(4000, "credits rate");
+    u_scoreboard.keep_times = 0;
+    gaps = 0;
+    if (u_scoreboard.deliver_cycle.size() == writes) begin
+      for (int index = 100; index < writes - 100; index++) begin
+        if (u_scoreboard.deliver_cycle[index] != u_scoreboard.deliver_cycle[index - 1] + 1) gaps++;
+      end
+    end else begin
+      fail($sformatf("credits rate: %0d of %0d writes delivered", u_scoreboard.deliver_cycle.size(), writes));
+    end
+    if (gaps != 0) fail($sformatf("credits rate: %0d idle fabric cycles in the steady window after the reset", gaps));
+    check_counters("credits");
+
+    // A fabric that returns its credits while the block still holds its
+    // reset loses those that meet iommu_rsp_ready at 0
+    u_fabric.early_credits = 1;
+    u_fabric.credits_lost  = 0;
+    core_reset(4);
+    wait_ready(200);
+    lost = u_fabric.credits_lost;
+    note($sformatf("credits: %0d credits returned ahead of iommu_rsp_ready, first at edge %0d, ready at %0d",
+                   lost, credit_edge, rsp_ready_edge));
+    if (lost == 0) fail("credits: the early fabric returned no credit during the block's reset");
+    count_credits(64 - int'(lost), "credits returned early");
+
+    // The rule restored by the next reset
+    u_fabric.early_credits = 0;
+    core_reset(4);
+    wait_ready(200);
+    count_credits(64, "credits after early return");
+    check_counters("credits");
+  endtask
+
+  // ====================================================================
+  // Test: a new page for every write, over every stream
+  // ====================================================================
+
+  task automatic test_scattered_misses();
+    int     writes;
+    longint first;
+    longint last;
+    longint requests;
+    real    ingress;
+    real    egress;
+    real    floor;
+
+    writes = 4000;
+    floor  = 0.95 * 54.4;
+    u_iommu.latency_min    = 40;
+    u_iommu.latency_max    = 40;
+    u_iommu.ready_permille = 1000;
+    u_fabric.capacity      = 64;
+    pick_identities(STREAMS, 4'hF, 27000);
+
+    requests = u_iommu.requests;
+    u_scoreboard.keep_times = 1;
+    u_scoreboard.accept_cycle.delete();
+    u_scoreboard.deliver_cycle.delete();
+    for (int count = 0; count < writes; count++) begin
+      void'(u_root_port.push(identities[count % STREAMS], address(52'h20_0000 + 52'(count), count % 64)));
+    end
+    wait_quiet(40000, "scattered misses");
+    u_scoreboard.keep_times = 0;
+    if (u_iommu.requests - requests != writes) begin
+      fail($sformatf("scattered misses: %0d requests for %0d new pages", u_iommu.requests - requests, writes));
+    end
+
+    // Rate over the middle 80% of the writes
+    if (u_scoreboard.accept_cycle.size() == writes && u_scoreboard.deliver_cycle.size() == writes) begin
+      first   = u_scoreboard.accept_cycle[writes / 10];
+      last    = u_scoreboard.accept_cycle[writes * 9 / 10];
+      ingress = gbps(writes * 8 / 10, real'(last - first) * period_ns);
+      first   = u_scoreboard.deliver_cycle[writes / 10];
+      last    = u_scoreboard.deliver_cycle[writes * 9 / 10];
+      egress  = gbps(writes * 8 / 10, real'(last - first) * period_ns);
+      $display("FIGURE miss_ingress_gbps %.2f", ingress);
+      $display("FIGURE miss_egress_gbps %.2f", egress);
+      if (ingress < floor || egress < floor) begin
+        fail($sformatf("scattered misses: %.2f GB/s in and %.2f GB/s out, below %.2f GB/s", ingress, egress, floor));
+      end
+    end else begin
+      fail($sformatf("scattered misses: %0d writes in and %0d out of %0d", u_scoreboard.accept_cycle.size(),
+                     u_scoreboard.deliver_cycle.size(), writes));
+    end
+    check_counters("scattered misses");
+  endtask
+
+  // ====================================================================
+  // Test: resets asserted close to clock edges
+  // ====================================================================
+
+  // Core reset asserted a given time ahead of the edge that follows a cycle
+  // in which rp_valid is 1 and rp_ready is as asked. A pulse shorter than
+  // that time ends before the edge.
+  task automatic reset_ahead(real ahead_ns, real pulse_ns, logic ready, string step);
+    int tries;
+    tries = 0;
+    do begin
+      @(posedge clk);
+      #(0.01);
+      tries++;
+    end while (!(rp_valid === 1'b1 && rp_ready === ready) && tries < 4000);
+    if (tries >= 4000) begin
+      fail($sformatf("%s: no cycle with rp_valid 1 and rp_ready %b", step, ready));
+      return;
+    end
+    #(period_ns - 0.01 - ahead_ns);
+    note($sformatf("%s: rst_n falls %.3f ns ahead of an edge", step, ahead_ns));
+    fork
+      assert_core_reset();
+      if (pulse_ns > 0.0) begin
+        #(pulse_ns);
+        rst_n = 1'b1;
+      end
+    join
+    if (pulse_ns <= 0.0) begin
+      wait_cycles(4);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+    end
+    wait_ready(200);
+  endtask
+
+  task automatic test_reset_edges();
+    logic [36:0] identity;
+    logic [51:0] page;
+    logic [31:0] rdata;
+    bit          done;
+    bit          ack_at_fall;
+    int          ack_falls;
+    real         ahead [4];
+    real         pulse [4];
+
+    pick_identities(4, 4'hF, 29000);
+    identity = identities[0];
+    page     = 52'hD_1000;
+    void'(u_root_port.push(identity, address(page, 0)));
+    wait_quiet(1000, "reset edges warm-up");
+
+    // 30 ps ahead, just after the edge before and mid-cycle, then pulses
+    // that end 30 ps after the edge and before it
+    ahead = '{0.030, period_ns - 0.030, 0.030, period_ns * 0.5};
+    pulse = '{0.0, 0.0, 0.060, period_ns * 0.2};
+    foreach (ahead[index]) begin
+      for (int count = 0; count < 300; count++) void'(u_root_port.push(identity, address(page, count % 64)));
+      wait_cycles(20);
+      reset_ahead(ahead[index], pulse[index], 1'b1, $sformatf("reset edges %0d", index));
+      wait_quiet(4000, "reset edges");
+      check_counters("reset edges");
+    end
+    if (u_scoreboard.taken_in_reset.num() < 4) begin
+      fail($sformatf("reset edges: %0d writes taken at the first edge of the 4 resets", u_scoreboard.taken_in_reset.num()));
+    end
+
+    // rp_ready at 0 as the reset asserts, with the slices full
+    u_fabric.stall = 1;
+    for (int count = 0; count < 400; count++) void'(u_root_port.push(identity, address(page, count % 64)));
+    reset_ahead(0.030, 0.0, 1'b0, "reset edges, back-pressure");
+    u_fabric.stall = 0;
+    wait_quiet(4000, "reset edges back-pressure");
+    check_counters("reset edges back-pressure");
+
+    // reg_rst_n 30 ps ahead of each reg_clk edge of a read, core traffic
+    // running, and the first edge must leave csr_ack at 0
+    ack_falls = 0;
+    for (int count = 0; count < 600; count++) begin
+      void'(u_root_port.push(identities[count % 4], address(page + 52'(count % 4), count % 64)));
+    end
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      fork
+        u_register_port.access(1'b0, REG_ID, '0, rdata, done);
+        begin
+          wait (csr_req === 1'b1);
+          if (edge_number == 1) begin
+            #(REG_PERIOD_NS / 2.0 - 0.030);
+          end else begin
+            repeat (edge_number - 1) @(posedge reg_clk);
+            #(REG_PERIOD_NS - 0.030);
+          end
+          ack_at_fall = csr_ack === 1'b1;
+          if (ack_at_fall) ack_falls++;
+          reg_rst_n = 1'b0;
+          @(posedge reg_clk);
+          #(0.05);
+          if (csr_ack !== 1'b0) begin
+            fail($sformatf("reset edges: csr_ack is %b after the first reg_clk edge of the register reset", csr_ack));
+          end
+          #(REG_PERIOD_NS * 2.7);
+          reg_rst_n = 1'b1;
+        end
+      join
+      if (done && rdata !== ID_VALUE) fail($sformatf("reset edges: ID read as %h around a register reset", rdata));
+      repeat (3) @(posedge reg_clk);
+      u_register_port.read(REG_ID, rdata);
+      if (rdata !== ID_VALUE) fail($sformatf("reset edges: ID read as %h after a register reset", rdata));
+    end
+    if (ack_falls == 0) fail("reset edges: csr_ack was never 1 as the register reset asserted");
+    note($sformatf("reset edges: csr_ack was 1 at %0d of 12 register resets", ack_falls));
+    wait_quiet(4000, "reset edges register");
+    check_counters("reset edges register");
+  endtask
+
+  // ====================================================================
   // Run
   // ====================================================================
 
@@ -2282,24 +2947,62 @@ module wob_tb;
     $finish;
   end
 
+  // Settings back to their defaults and a core reset between the tests of
+  // one run
+  task automatic next_test();
+    u_root_port.rate_permille = 1000;
+    u_root_port.wiggle        = 0;
+    u_iommu.hold              = 0;
+    u_iommu.ready_permille    = 1000;
+    u_iommu.latency_min       = 8;
+    u_iommu.latency_max       = 40;
+    u_fabric.capacity         = 64;
+    u_fabric.stall            = 0;
+    u_fabric.drain_permille   = 1000;
+    u_fabric.early_credits    = 0;
+    u_scoreboard.keep_times   = 0;
+    fault_permille            = 0;
+    model_on                  = 0;
+    fence_watch               = 0;
+    fault_pages.delete();
+    page_generation.delete();
+    fabric_at.delete();
+    core_reset(4);
+    u_root_port.clear();
+    wait_ready(200);
+  endtask
+
+  task automatic run_test(string name);
+    note($sformatf("test %s", name));
+    case (name)
+      "workload":         test_workload();
+      "latency":          test_latency();
+      "one_stream":       test_one_stream();
+      "recycle":          test_recycle();
+      "race":             test_race();
+      "case":             test_case();
+      "protocol":         test_protocol();
+      "backpressure":     test_backpressure();
+      "resets":           test_resets();
+      "registers":        test_registers();
+      "sweep":            test_sweep();
+      "pasid_stream":     test_pasid_stream();
+      "fence":            test_fence();
+      "credits":          test_credits();
+      "scattered_misses": test_scattered_misses();
+      "reset_edges":      test_reset_edges();
+      default:            fail({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin
     #(0.002);
-    note($sformatf("test %s seed %0d, core clock %.3f ns", test_name, seed, period_ns));
+    note($sformatf("run %s seed %0d, core clock %.3f ns", test_name, seed, period_ns));
     start_up();
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "one_stream":   test_one_stream();
-      "recycle":      test_recycle();
-      "race":         test_race();
-      "case":         test_case();
-      "protocol":     test_protocol();
-      "backpressure": test_backpressure();
-      "resets":       test_resets();
-      "registers":    test_registers();
-      "sweep":        test_sweep();
-      default:        fail({"unknown test ", test_name});
-    endcase
+    foreach (tests[index]) begin
+      if (index > 0) next_test();
+      run_test(tests[index]);
+    end
     wait_cycles(20);
     note($sformatf("%0d writes in, %0d out, %0d discarded by resets", u_scoreboard.accept_count,
                    u_scoreboard.deliver_count, u_scoreboard.discarded));

@@ -16,24 +16,28 @@ module wob_tb_fabric
 );
 
   // Settings
-  int capacity      = 64;
+  int capacity       = 64;
   int drain_permille = 1000;
-  bit stall         = 0;
+  bit stall          = 0;
+  bit early_credits  = 0;
 
   // State
-  int     occupancy = 0;
-  int     owed      = 0;
-  bit     credit_on = 0;
-  longint received  = 0;
-  bit     reset_seen = 0;
+  int     occupancy    = 0;
+  int     owed         = 0;
+  bit     credit_on    = 0;
+  longint received     = 0;
+  longint credits_lost = 0;
+  int     reset_edges  = 0;
 
   function automatic int credits_outside();
     return occupancy + owed;
   endfunction
 
-  // The fabric's end leaves reset with the block's, which iommu_rsp_ready
-  // shows, so the first credit meets the first edge after the reset.
-  assign fab_credit = credit_on && block_ready && rst_n;
+  // The fabric's end leaves reset before the block's and holds its credits
+  // until iommu_rsp_ready shows that the block counts them. With
+  // early_credits it breaks that rule and returns them as soon as rst_n
+  // rises, and the credits that meet a 0 on iommu_rsp_ready are lost.
+  assign fab_credit = credit_on && (block_ready || early_credits) && rst_n;
 
   initial begin
     owed = capacity;
@@ -41,14 +45,15 @@ module wob_tb_fabric
 
   always @(negedge rst_n) begin
     occupancy  = 0;
-    owed       = capacity;
-    reset_seen = 1;
+    owed        = capacity;
+    reset_edges = 2;
   end
 
-  // A write on the port in the cycle in which the reset asserted is void,
-  // also when the reset has ended again by the next edge
+  // A write at either of the two edges after rst_n falls is void, also when
+  // the reset has ended again by then, because the block's logic is reset
+  // only from the second edge on
   always @(posedge clk) begin
-    if (rst_n && !reset_seen) begin
+    if (rst_n && reset_edges == 0) begin
       // A credit returned at this edge cannot yet cover a write at it
       if (fab_valid) begin
         received++;
@@ -62,6 +67,7 @@ module wob_tb_fabric
 
       if (fab_credit) begin
         owed--;
+        if (block_ready !== 1'b1) credits_lost++;
       end
 
       if (!stall && occupancy > 0 && $urandom_range(999) < drain_permille) begin
@@ -69,7 +75,7 @@ module wob_tb_fabric
         owed++;
       end
     end
-    reset_seen = 0;
+    if (reset_edges != 0) reset_edges--;
     credit_on <= owed > 0;
   end
 

@@ -56,7 +56,7 @@ module wob_tb_iommu
   response_t extra [$];
   response_t current;
   bit        presenting = 0;
-  bit        reset_seen = 0;
+  int        reset_edges = 0;
 
   // Records
   longint requests        = 0;
@@ -133,8 +133,8 @@ module wob_tb_iommu
     waiting.delete();
     extra.delete();
     transfers.delete();
-    presenting = 0;
-    reset_seen = 1;
+    presenting  = 0;
+    reset_edges = 2;
     iommu_rsp_valid <= 1'b0;
   end
 
@@ -145,9 +145,9 @@ module wob_tb_iommu
 
     candidates.delete();
 
-    // Request transfer, void in the cycle in which the reset asserted
-    if (rst_n && !reset_seen && iommu_req_valid && iommu_req_ready) begin
-      identity = {iommu_req_pasid_valid, iommu_req_pasid, iommu_req_rid};
+    // Request transfer, void at the two edges after the reset asserted
+    if (rst_n && reset_edges == 0 && iommu_req_valid && iommu_req_ready) begin
+      identity = canonical({iommu_req_pasid_valid, iommu_req_pasid, iommu_req_rid});
       if (waiting.exists(int'(iommu_req_tag))) begin
         fail($sformatf("iommu: request for tag %0d, which already waits for a response", iommu_req_tag));
       end
@@ -215,7 +215,7 @@ module wob_tb_iommu
     iommu_rsp_ppn   <= presenting ? current.ppn : '0;
     iommu_rsp_fault <= presenting ? current.fault : 1'b0;
     iommu_req_ready <= ($urandom_range(999) < ready_permille);
-    reset_seen = 0;
+    if (reset_edges != 0) reset_edges--;
   end
 
 endmodule

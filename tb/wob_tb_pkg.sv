@@ -20,6 +20,7 @@ package wob_tb_pkg;
   localparam logic [7:0] REG_WRITES_IN       = 8'h14;
   localparam logic [7:0] REG_WRITES_OUT      = 8'h18;
   localparam logic [7:0] REG_STATUS          = 8'h1C;
+  localparam logic [7:0] REG_FENCE           = 8'h20;
 
   localparam logic [31:0] ID_VALUE        = 32'h574F_4201;
   localparam logic [31:0] AGE_LIMIT_RESET = 32'h0000_1000;
@@ -38,6 +39,9 @@ package wob_tb_pkg;
   // Translation faults, by rate and by page ({identity, vpn})
   int fault_permille = 0;
   bit fault_pages [logic [88:0]];
+
+  // Pages remapped by the IOMMU, with the number of times ({identity, vpn})
+  int page_generation [logic [88:0]];
 
   function automatic void fail(string message);
     errors++;
@@ -67,23 +71,30 @@ package wob_tb_pkg;
     return x4;
   endfunction
 
+  // The PASID bits of a write without a PASID are not part of its identity
+  function automatic logic [36:0] canonical(logic [36:0] identity);
+    return identity[36] ? identity : {17'b0, identity[15:0]};
+  endfunction
+
   function automatic logic [6:0] stream_of(logic [36:0] identity);
     logic [36:0] hash;
-    hash = identity_hash(identity);
+    hash = identity_hash(canonical(identity));
     return hash[6:0];
   endfunction
 
   function automatic logic [29:0] owner_of(logic [36:0] identity);
     logic [36:0] hash;
-    hash = identity_hash(identity);
+    hash = identity_hash(canonical(identity));
     return hash[36:7];
   endfunction
 
   function automatic logic [36:0] make_identity(bit pasid_valid, logic [19:0] pasid, logic [15:0] rid);
-    return {pasid_valid, pasid, rid};
+    return canonical({pasid_valid, pasid, rid});
   endfunction
 
-  // Inverse of the hash, so that a test can choose stream and owner tag
+  // Inverse of the hash, so that a test can choose stream and owner tag.
+  // Half of the inverses have pasid_valid at 0 and PASID bits set, which no
+  // write can carry, so the caller must check the result with canonical().
   function automatic logic [36:0] undo_right(logic [36:0] value, int shift);
     logic [36:0] x;
     x = value;
@@ -113,7 +124,7 @@ package wob_tb_pkg;
                                                      int start);
     logic [36:0] identity;
     for (int rid = start; rid < start + 65536; rid++) begin
-      identity = {pasid_valid, pasid, rid[15:0]};
+      identity = make_identity(pasid_valid, pasid, rid[15:0]);
       if (stream_of(identity) == 7'(stream)) return identity;
     end
     fail($sformatf("no identity found for stream %0d", stream));
@@ -136,7 +147,20 @@ package wob_tb_pkg;
   endfunction
 
   function automatic logic [63:0] page_hash(logic [36:0] identity, logic [51:0] vpn);
-    return mix64({12'b0, vpn} ^ mix64({27'b0, identity}));
+    logic [88:0] page;
+    logic [63:0] hash;
+    page = {canonical(identity), vpn};
+    hash = mix64({12'b0, vpn} ^ mix64({27'b0, page[88:52]}));
+    if (page_generation.exists(page)) hash = hash ^ mix64(64'(page_generation[page]) ^ 64'h0F0F_0000_0000_0000);
+    return hash;
+  endfunction
+
+  // The IOMMU maps the page to another physical page from now on
+  function automatic void remap_page(logic [36:0] identity, logic [51:0] vpn);
+    logic [88:0] page;
+    page = {canonical(identity), vpn};
+    if (page_generation.exists(page)) page_generation[page]++;
+    else page_generation[page] = 1;
   endfunction
 
   function automatic logic [39:0] ppn_of(logic [36:0] identity, logic [51:0] vpn);
@@ -147,7 +171,7 @@ package wob_tb_pkg;
 
   function automatic bit fault_of(logic [36:0] identity, logic [51:0] vpn);
     logic [63:0] hash;
-    if (fault_pages.exists({identity, vpn})) return 1'b1;
+    if (fault_pages.exists({canonical(identity), vpn})) return 1'b1;
     hash = mix64(page_hash(identity, vpn) ^ 64'h5A5A_F00D_0000_0001);
     return (hash % 1000) < 64'(fault_permille);
   endfunction

@@ -68,60 +68,89 @@ module wob_tb_port_checks
   end
 
   // ====================================================================
-  // Ready outputs fall with the core reset
+  // Ready and acknowledge change only at their clock's rising edges
   // ====================================================================
 
-  // The first edges after power-up are left out, while the resets take hold
+  // Changes before the first edge are the power-up state settling
+  realtime clk_rise_at     = -1.0;
+  realtime reg_clk_rise_at = -1.0;
+  logic    ready_before    = 1'bx;
+  logic    ack_before      = 1'bx;
+
+  always @(posedge clk) clk_rise_at = $realtime;
+  always @(posedge reg_clk) reg_clk_rise_at = $realtime;
+
+  always @(rp_ready) begin
+    if (clk_rise_at >= 0.0 && $realtime != clk_rise_at && !$isunknown({ready_before, rp_ready})) begin
+      fail($sformatf("rp_ready changed from %b to %b %.3f ns after a rising edge of clk, rst_n %b",
+                     ready_before, rp_ready, $realtime - clk_rise_at, rst_n));
+    end
+    ready_before = rp_ready;
+  end
+
+  always @(csr_ack) begin
+    if (reg_clk_rise_at >= 0.0 && $realtime != reg_clk_rise_at && !$isunknown({ack_before, csr_ack})) begin
+      fail($sformatf("csr_ack changed from %b to %b %.3f ns after a rising edge of reg_clk, reg_rst_n %b",
+                     ack_before, csr_ack, $realtime - reg_clk_rise_at, reg_rst_n));
+    end
+    ack_before = csr_ack;
+  end
+
+  // ====================================================================
+  // Ready outputs around the core reset
+  // ====================================================================
+
+  // Edges since rst_n last fell and rose, the first edge after each being 1
+  int core_fall_edges = 1000000;
+  int core_rise_edges = 1000000;
+
+  always @(negedge rst_n) core_fall_edges = 0;
+  always @(posedge rst_n) core_rise_edges = 0;
+
+  // rp_ready falls at the first edge of a reset, and the fifth edge after
+  // its release is the first that may find it at 1. A check at an edge
+  // sees the value that the edge before set.
   always @(posedge clk) begin
-    if (!rst_n && cycle > 3 && rp_ready !== 1'b0) fail("rp_ready is not 0 during the core reset");
+    if (core_fall_edges < 1000000) core_fall_edges++;
+    if (core_rise_edges < 1000000) core_rise_edges++;
+    if (cycle > 3 && core_fall_edges >= 2 && (!rst_n || core_rise_edges <= 4) && rp_ready !== 1'b0) begin
+      fail($sformatf("rp_ready is %b at edge %0d of the core reset, %0d edges after its release", rp_ready,
+                     core_fall_edges, rst_n ? core_rise_edges : 0));
+    end
     if (!rst_n && cycle > 3 && iommu_rsp_ready !== 1'b0) fail("iommu_rsp_ready is not 0 during the core reset");
     if (rst_n && core_up > 8 && iommu_rsp_ready !== 1'b1) fail("iommu_rsp_ready is not 1 outside the core reset");
   end
 
   always @(negedge rst_n) begin
     #(0.01);
-    if (rp_ready !== 1'b0) fail("rp_ready does not fall as the core reset asserts");
     if (iommu_rsp_ready !== 1'b0) fail("iommu_rsp_ready does not fall as the core reset asserts");
   end
 
-  always @(negedge reg_rst_n) begin
-    #(0.01);
-    if (csr_ack !== 1'b0) fail("csr_ack does not fall as the register reset asserts");
-  end
+  // csr_ack falls at the first edge of a register reset
+  int reg_fall_edges = 1000000;
+
+  always @(negedge reg_rst_n) reg_fall_edges = 0;
 
   always @(posedge reg_clk) begin
-    if (!reg_rst_n && cycle > 12 && csr_ack !== 1'b0) fail("csr_ack is not 0 during the register reset");
-  end
-
-  // ====================================================================
-  // rp_ready holds between edges whatever rp_valid does
-  // ====================================================================
-
-  always @(negedge clk) begin
-    logic ready_early;
-    logic ready_late;
-    logic reset_early;
-    ready_early = rp_ready;
-    reset_early = rst_n;
-    #(period_ns * 0.4);
-    ready_late = rp_ready;
-    if (reset_early && rst_n && ready_early !== ready_late) begin
-      fail("rp_ready changed between clock edges");
+    if (reg_fall_edges < 1000000) reg_fall_edges++;
+    if (!reg_rst_n && reg_fall_edges >= 2 && csr_ack !== 1'b0) begin
+      fail($sformatf("csr_ack is %b at edge %0d of the register reset", csr_ack, reg_fall_edges));
     end
   end
 
   // ====================================================================
-  // IOMMU request holds while it waits
+  // IOMMU request holds while it waits, without PASID bits of its own
   // ====================================================================
 
   logic        held_valid = 1'b0;
   logic [95:0] held_fields;
-  bit          reset_seen = 0;
+  int          reset_edges = 0;
+  int          pasid_requests = 0;
 
-  always @(negedge rst_n) reset_seen = 1;
+  always @(negedge rst_n) reset_edges = 2;
 
   always @(posedge clk) begin
-    if (rst_n && !reset_seen && held_valid) begin
+    if (rst_n && reset_edges == 0 && held_valid) begin
       if (iommu_req_valid !== 1'b1) begin
         fail("iommu_req_valid fell before iommu_req_ready");
       end else if ({iommu_req_tag, iommu_req_vpn, iommu_req_rid, iommu_req_pasid, iommu_req_pasid_valid}
@@ -129,9 +158,20 @@ module wob_tb_port_checks
         fail("iommu request fields changed before iommu_req_ready");
       end
     end
-    held_valid  <= rst_n && !reset_seen && iommu_req_valid === 1'b1 && iommu_req_ready !== 1'b1;
+    if (rst_n && reset_edges == 0 && iommu_req_valid === 1'b1 && iommu_req_ready === 1'b1 &&
+        iommu_req_pasid_valid === 1'b0 && iommu_req_pasid !== 20'h0) begin
+      pasid_requests++;
+      if (pasid_requests <= 3) begin
+        fail($sformatf("request for tag %0d carries PASID %h with iommu_req_pasid_valid 0", iommu_req_tag,
+                       iommu_req_pasid));
+      end else begin
+        errors++;
+      end
+      if (pasid_requests == 3) note("further requests with PASID bits are counted as errors, not listed");
+    end
+    held_valid  <= rst_n && reset_edges == 0 && iommu_req_valid === 1'b1 && iommu_req_ready !== 1'b1;
     held_fields <= {iommu_req_tag, iommu_req_vpn, iommu_req_rid, iommu_req_pasid, iommu_req_pasid_valid};
-    reset_seen = 0;
+    if (reset_edges != 0) reset_edges--;
   end
 
   // ====================================================================

@@ -19,6 +19,10 @@ module wob_tb_register_port
   bit  abandoned = 0;
   bit  busy     = 0;
 
+  // Core edges at which the last request rose and its acknowledge was seen
+  longint request_cycle = -1;
+  longint ack_cycle     = -1;
+
   initial begin
     csr_req   = 1'b0;
     csr_write = 1'b0;
@@ -32,11 +36,41 @@ module wob_tb_register_port
     csr_req = 1'b0;
   end
 
+  // Accesses are made by one process, and a caller waits for its own to
+  // end. This keeps one copy of the handshake in a simulator that inlines
+  // every task at each of its calls. The callers wait on one event rather
+  // than on their own condition, since each condition would be a trigger
+  // of its own there.
+  typedef struct {
+    bit          write;
+    logic [7:0]  addr;
+    logic [31:0] wdata;
+  } request_t;
+
+  request_t    requests [$];
+  event        posted;
+  event        finished;
+  int unsigned issued = 0;
+  int unsigned served = 0;
+  logic [31:0] served_rdata;
+  bit          served_done;
+
+  task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output bit done);
+    int unsigned ticket;
+    issued++;
+    ticket = issued;
+    requests.push_back('{write: write, addr: addr, wdata: wdata});
+    -> posted;
+    while (served < ticket) @(finished);
+    rdata = served_rdata;
+    done  = served_done;
+  endtask
+
   // One four-phase access; done is 0 when a register reset abandoned it.
   // Outputs change at the falling edge because the simulator can let a
   // task's assignment at a rising edge reach flip-flops at that same edge.
-  task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output bit done);
+  task automatic handshake(input request_t request, output logic [31:0] rdata, output bit done);
     int waited;
     busy      = 1;
     abandoned = 0;
@@ -44,10 +78,11 @@ module wob_tb_register_port
     rdata     = 'x;
 
     if (reg_clk) @(negedge reg_clk);
-    csr_write = write;
-    csr_addr  = addr;
-    csr_wdata = wdata;
+    csr_write = request.write;
+    csr_addr  = request.addr;
+    csr_wdata = request.wdata;
     csr_req   = 1'b1;
+    request_cycle = cycle;
 
     waited = 0;
     do begin
@@ -60,13 +95,14 @@ module wob_tb_register_port
     end
     if (!csr_ack) begin
       fail($sformatf("register port: no acknowledge for %s of 0x%02h in %0d register cycles",
-                     write ? "write" : "read", addr, limit));
+                     request.write ? "write" : "read", request.addr, limit));
       @(negedge reg_clk);
       csr_req = 1'b0;
       busy = 0;
       return;
     end
     rdata = csr_rdata;
+    ack_cycle = cycle;
     @(negedge reg_clk);
     csr_req = 1'b0;
 
@@ -76,11 +112,26 @@ module wob_tb_register_port
       waited++;
     end while (csr_ack && !abandoned && waited < limit);
     if (csr_ack && !abandoned) begin
-      fail($sformatf("register port: acknowledge of 0x%02h stays high", addr));
+      fail($sformatf("register port: acknowledge of 0x%02h stays high", request.addr));
     end
     done = !abandoned;
     busy = 0;
   endtask
+
+  initial begin
+    request_t    request;
+    logic [31:0] rdata;
+    bit          done;
+    forever begin
+      if (requests.size() == 0) @(posted);
+      request = requests.pop_front();
+      handshake(request, rdata, done);
+      served_rdata = rdata;
+      served_done  = done;
+      served++;
+      -> finished;
+    end
+  end
 
   task automatic read(input logic [7:0] addr, output logic [31:0] rdata);
     bit done;

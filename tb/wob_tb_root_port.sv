@@ -20,6 +20,7 @@ module wob_tb_root_port
   typedef struct {
     int unsigned id;
     logic [36:0] identity;
+    logic [19:0] wire_pasid;
     logic [63:0] addr;
     longint      not_before;
   } write_t;
@@ -29,21 +30,36 @@ module wob_tb_root_port
   int unsigned next_id       = 1;
   int          rate_permille = 1000;
   bit          wiggle        = 0;
+  bit          pasid_junk    = 1;
   longint      accepted      = 0;
   longint      last_accept_cycle = -1;
   int unsigned last_accept_id    = 0;
   longint      accept_at [int unsigned];
 
-  // Queueing
-  function automatic int unsigned push(logic [36:0] identity, logic [63:0] addr, longint not_before = 0);
+  // Drawn from a hash, so that the tests' own random draws stay as they were
+  function automatic logic [19:0] junk(longint seed);
+    logic [63:0] hash;
+    hash = mix64(64'(seed) ^ 64'h7A5C_0000_0000_0000);
+    return hash[19:0];
+  endfunction
+
+  // Queueing. A write without a PASID carries random PASID bits unless the
+  // test names them, and is kept under its identity with a PASID of 0.
+  function automatic int unsigned push_wire(logic [36:0] identity, logic [19:0] wire_pasid, logic [63:0] addr,
+                                            longint not_before = 0);
     write_t write;
     write.id         = next_id;
-    write.identity   = identity;
+    write.identity   = canonical(identity);
+    write.wire_pasid = identity[36] ? identity[35:16] : wire_pasid;
     write.addr       = addr;
     write.not_before = not_before;
     next_id++;
     queue.push_back(write);
     return write.id;
+  endfunction
+
+  function automatic int unsigned push(logic [36:0] identity, logic [63:0] addr, longint not_before = 0);
+    return push_wire(identity, pasid_junk ? junk(next_id) : 20'h0, addr, not_before);
   endfunction
 
   function automatic int pending();
@@ -76,11 +92,13 @@ module wob_tb_root_port
     rp_be          <= be_of(head.id);
     rp_addr        <= head.addr;
     rp_rid         <= head.identity[15:0];
-    rp_pasid       <= head.identity[35:16];
+    rp_pasid       <= head.wire_pasid;
     rp_pasid_valid <= head.identity[36];
   endtask
 
   initial begin
+    int setting;
+    if ($value$plusargs("pasid_junk=%d", setting)) pasid_junk = setting != 0;
     rp_valid       = 1'b0;
     rp_data        = '0;
     rp_be          = '0;
@@ -94,7 +112,7 @@ module wob_tb_root_port
     bit offered;
     offered = rp_valid;
 
-    if (rp_valid && rp_ready) begin
+    if (rp_valid && rp_ready && queue.size() != 0) begin
       last_accept_cycle = cycle;
       last_accept_id    = queue[0].id;
       accept_at[queue[0].id] = cycle;
@@ -108,9 +126,11 @@ module wob_tb_root_port
         (offered || $urandom_range(999) < rate_permille)) begin
       drive_head();
     end else begin
-      rp_valid <= 1'b0;
-      rp_data  <= '0;
-      rp_addr  <= '0;
+      rp_valid       <= 1'b0;
+      rp_data        <= '0;
+      rp_addr        <= '0;
+      rp_pasid_valid <= 1'b0;
+      rp_pasid       <= pasid_junk ? junk(cycle) : 20'h0;
     end
   end
 

@@ -51,11 +51,14 @@ module wob_tb_scoreboard
   bit     keep_times    = 0;
   longint discarded     = 0;
 
+  // Writes transferred at the first edge of a core reset, and discarded
+  bit     taken_in_reset [int unsigned];
+
   // Latency probes: the write number and the edge of its fabric write
   int unsigned watch_id = 0;
   longint      watch_cycle = -1;
 
-  bit reset_seen = 0;
+  int reset_edges = 0;
 
   function automatic int waiting_writes();
     int count;
@@ -110,16 +113,24 @@ module wob_tb_scoreboard
     discarded += expected.num();
     expected.delete();
     clear_counters();
-    reset_seen = 1;
+    reset_edges = 2;
   end
 
   always @(posedge clk) begin
     expect_t     write;
     int unsigned id;
 
+    // A transfer at the first edge of a core reset is discarded with the
+    // buffered writes, also when a short reset has already ended
+    if (rp_valid && rp_ready && (!rst_n || reset_edges != 0)) begin
+      id = rp_data[31:0];
+      taken_in_reset[id] = 1'b1;
+      discarded++;
+    end
+
     // Root-port transfer
-    if (rp_valid && rp_ready && rst_n) begin
-      write.identity = {rp_pasid_valid, rp_pasid, rp_rid};
+    if (rp_valid && rp_ready && rst_n && reset_edges == 0) begin
+      write.identity = canonical({rp_pasid_valid, rp_pasid, rp_rid});
       write.addr     = rp_addr;
       write.fab_addr = fabric_address(write.identity, rp_addr);
       write.data     = rp_data;
@@ -130,7 +141,7 @@ module wob_tb_scoreboard
       write.accepted = cycle;
       next_order[write.stream]++;
       id = rp_data[31:0];
-      if (expected.exists(id) || delivered.exists(id)) begin
+      if (expected.exists(id) || delivered.exists(id) || taken_in_reset.exists(id)) begin
         fail($sformatf("scoreboard: write %0d transferred twice", id));
       end
       expected[id] = write;
@@ -139,15 +150,17 @@ module wob_tb_scoreboard
       if (keep_times) accept_cycle.push_back(cycle);
     end
 
-    // Fabric write, void in the cycle in which the reset asserted
-    if (fab_valid && rst_n && !reset_seen) begin
+    // Fabric write, void at the two edges after the reset asserted
+    if (fab_valid && rst_n && reset_edges == 0) begin
       id = fab_data[31:0];
       deliver_count++;
       if (keep_times) deliver_cycle.push_back(cycle);
       if (id == watch_id) watch_cycle = cycle;
       if (!expected.exists(id)) begin
         if (delivered.exists(id)) fail($sformatf("scoreboard: write %0d delivered twice, address %h", id, fab_addr));
-        else fail($sformatf("scoreboard: fabric write %h names no waiting write (%0d)", fab_addr, id));
+        else if (taken_in_reset.exists(id)) begin
+          fail($sformatf("scoreboard: write %0d, taken at the first edge of a core reset, reached the fabric", id));
+        end else fail($sformatf("scoreboard: fabric write %h names no waiting write (%0d)", fab_addr, id));
       end else begin
         write = expected[id];
         if (write.fault) begin
@@ -170,7 +183,7 @@ module wob_tb_scoreboard
         writes_out++;
       end
     end
-    reset_seen = 0;
+    if (reset_edges != 0) reset_edges--;
   end
 
 endmodule

@@ -98,6 +98,88 @@ def test_response_meeting_a_lookup_is_ambiguous_only_for_faults():
 
 
 # ======================================================================
+# Writes without a PASID
+# ======================================================================
+
+def test_pasid_bits_without_pasid_valid_are_not_hashed():
+    raw = (3 << 16) | 0x0100
+    assert model.canonical(raw) == 0x0100
+    assert model.make_identity(0, 7, 0x0100) == 0x0100
+    assert model.stream_of(raw) == model.stream_of(0x0100)
+    assert model.owner_of(raw) == model.owner_of(0x0100)
+    assert model.ppn_of(raw, 0xA0100) == model.ppn_of(0x0100, 0xA0100)
+
+
+def test_pasid_with_pasid_valid_is_hashed():
+    first = model.make_identity(1, 3, 0x0100)
+    second = model.make_identity(1, 7, 0x0100)
+    assert model.canonical(first) == first
+    assert (model.stream_of(first), model.owner_of(first)) != (model.stream_of(second), model.owner_of(second))
+
+
+def test_data_and_flag_without_pasid_share_a_stream():
+    data = (3 << 16) | 0x0100
+    flag = (7 << 16) | 0x0100
+    expected = single((0, data, cases.address(0xA0100, 0)), (1, flag, cases.address(0xA0207, 1)),
+                      (300, (0xFFFFF << 16) | 0x0100, cases.address(0xA0207, 2)))
+    assert list(expected.streams) == [model.stream_of(0x0100)]
+    assert [write.write_id for write in expected.streams[model.stream_of(0x0100)]] == [1, 2, 3]
+    assert expected.requests == 2
+
+
+def test_fault_pages_ignore_pasid_bits():
+    expected = single((0, (5 << 16) | 1, cases.address(5, 0)), faults=[((9 << 16) | 1, 5)])
+    assert expected.counters[model.REG_FAULT_DROPS] == 1
+
+
+# ======================================================================
+# Translation fence
+# ======================================================================
+
+def fenced(*writes, fences=()):
+    case = model.Case(latency=20, fences=list(fences))
+    for time, identity, addr in writes:
+        case.add_write(time, identity, addr)
+    return model.run(case)
+
+
+def test_fence_makes_a_later_write_miss():
+    expected = fenced((0, 1, cases.address(5, 0)), (100, 1, cases.address(5, 1)), fences=[50])
+    assert expected.requests == 2
+    assert expected.fenced == [[1]]
+
+
+def test_fence_waits_for_writes_of_answered_and_waiting_slots():
+    expected = fenced((0, 1, cases.address(0xB0020, 1)), (1, 1, cases.address(0xB0010, 2)),
+                      (2, 1, cases.address(0xB0010, 3)), (300, 1, cases.address(0xB0010, 4)),
+                      (400, 1, cases.address(0xB0010, 5)), fences=[200])
+    assert expected.requests == 3
+    assert expected.fenced == [[1, 2, 3]]
+
+
+def test_fence_with_nothing_before_it_waits_for_nothing():
+    expected = fenced((100, 1, cases.address(5, 0)), (200, 1, cases.address(5, 1)), fences=[50])
+    assert expected.requests == 1
+    assert expected.fenced == [[]]
+
+
+def test_second_fence_covers_the_slots_since_the_first():
+    expected = fenced((0, 1, cases.address(5, 0)), (100, 1, cases.address(5, 1)),
+                      (200, 1, cases.address(5, 2)), fences=[50, 150])
+    assert expected.requests == 3
+    assert expected.fenced == [[1], [1, 2]]
+
+
+def test_fence_meeting_a_lookup_is_ambiguous():
+    with pytest.raises(model.Ambiguous):
+        fenced((0, 1, cases.address(5, 0)), (100, 1, cases.address(5, 1)), fences=[105])
+
+
+def test_fence_register_address():
+    assert model.REG_FENCE == 0x20
+
+
+# ======================================================================
 # Case files
 # ======================================================================
 
