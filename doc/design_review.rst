@@ -196,3 +196,56 @@ with top wires on the next tracks on both sides gained 112% of its
 capacitance. V4 and V5 cuts of the two levels are kept apart by the
 router's own cut spacing, and M3 is closed, so no top V3 lands over a
 slice.
+
+4 Second review of the plan
+===========================
+
+A second reading of the plan and the requirements, with nothing run, gave
+the five cases below. Each was made a directed testbench run from the
+interface specification and run on the RTL as it stood, and the design was
+changed only where the run failed. The cases and their outcome are listed
+below.
+
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| No.  | Failing case                       | Outcome  | Fix, or the reason for none        | Covered by                                       |
++======+====================================+==========+====================================+==================================================+
+| R19  | The stream hash reads the PASID    | fixed    | The input register stores the      | ``+test=pasid_stream``: a data write and a flag  |
+|      | bits also when ``pasid_valid`` is  |          | PASID as 0 while ``pasid_valid``   | write of requester 0x0100 with PASID bits 3 and  |
+|      | 0, so two writes of one requester  |          | is 0, ahead of the hash, header    | 7, the flag's page answered first. It failed     |
+|      | without a PASID can land in two    |          | and IOMMU request (interface       | (the flag left 398 cycles ahead of the data).    |
+|      | streams and leave out of order.    |          | specification, section 2).         | Every run now drives random PASID bits without   |
+|      |                                    |          |                                    | ``pasid_valid``.                                 |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R20  | The age limit stops only new hits. | fixed    | Register ``FENCE``: a write marks  | ``+test=fence``: a write held 3,000 cycles       |
+|      | A write buffered behind a slow     |          | every slot in use and revokes      | behind a slow page walk, a fabric stall, an idle |
+|      | page walk or a fabric stall keeps  |          | every stream's last-page entry,    | fence, a second fence and a core reset. It       |
+|      | using its translation after an     |          | and bit 0 reads 1 until no marked  | failed (no register), and passes now.            |
+|      | invalidation, and software cannot  |          | slot has a reference (interface    |                                                  |
+|      | learn when it has drained.         |          | specification, section 5.4).       |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R21  | Fabric credits returned while the  | already  | The interface already requires the | ``+test=credits``: full counts of 255, 64 and 5  |
+|      | block is still in reset are lost,  | handled  | fabric to return its credits from  | returned from that edge, all counted, and a      |
+|      | and no output tells the fabric     |          | the first edge at which            | second part showing that credits returned        |
+|      | when the block has left reset.     |          | ``iommu_rsp_ready`` is 1, and the  | earlier are lost. Its credit checks passed on    |
+|      |                                    |          | credit counter leaves reset at     | the design as it stood.                          |
+|      |                                    |          | that edge (sections 6.2 and 8.1).  |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R22  | One IOMMU request register, held   | already  | The design has a seven-entry       | ``+test=scattered_misses``: 4,000 writes, each   |
+|      | until its header is inserted,      | handled  | request queue, and each request    | to a new page, over all streams, with an IOMMU   |
+|      | would take one miss every 3.5      |          | leaves at a fixed four edges after | answering after 40 cycles. 54.42 GB/s in and out |
+|      | cycles (about 15.5 GB/s).          |          | its header (specification, section | on the design as it stood.                       |
+|      |                                    |          | 2.2).                              |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| R23  | ``rp_ready`` and ``csr_ack`` were  | fixed    | Both are plain register outputs,   | ``+test=reset_edges``: ``rst_n`` falling 30 ps   |
+|      | gated by the reset as it asserted, |          | cleared at the first edge of their | before and after an edge and mid-cycle, pulses   |
+|      | so they could fall inside the      |          | domain's reset, and the logic      | shorter than a cycle, and ``reg_rst_n`` falling  |
+|      | setup window of a neighbour that   |          | behind them is reset one edge      | before each edge of a read. A port check in      |
+|      | keeps running.                     |          | later (specification, section      | every run holds both outputs to changes at clock |
+|      |                                    |          | 4.2).                              | edges. It failed, and passes now.                |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+
+The runs of R19 to R23 pass in the sign-off bench on the changed design. The
+fence is checked by the testbench only at the ports, and a fenced slot that
+faults is not counted by the bench. The fifth edge after release at which
+``rp_ready`` may rise is read by the port check as the fourth edge seen, one
+edge less strict than the interface's wording.
