@@ -246,6 +246,7 @@ below.
 
 The runs of R19 to R23 pass in the sign-off bench on the changed design. The
 fence is checked by the testbench only at the ports, and a fenced slot that
-faults is not counted by the bench. The fifth edge after release at which
-``rp_ready`` may rise is read by the port check as the fourth edge seen, one
-edge less strict than the interface's wording.
+faults is not counted by the bench. The port check reads the interface's
+rule that ``rp_ready`` rises no earlier than the fifth edge after release as
+the first edge at which a write can be transferred, so the register may
+change at the fourth.
