@@ -148,13 +148,14 @@ is within its age.
 
 The block has no invalidation input, so software completes an IOMMU
 invalidation with a fence (``FENCE`` register, interface specification
-section 5.4). The fence marks every slot in use, the page table revokes the
-last-page entry of every stream at the same edge, so no marked slot takes a
-new hit, and a counter holds the number of marked slots that still have
-references. ``FENCE`` reads 1 until that count is zero. A write returns its
-reference two edges after the merge has read its physical page, so the count
-cannot reach zero while a write still has to read an old translation. The
-fence costs 138 flip-flops in the slot manager.
+section 5.4). The fence marks every slot in use, and the page table revokes the
+last-page entry of every stream at the next edge, so no marked slot takes a
+new hit. ``FENCE`` reads 1 while any marked slot still has references, and
+for three edges after the fence, which cover the headers that had already
+hit in I3 and I4. A write returns its reference two edges after the merge
+has read its physical page, so the fence cannot end while a write still has
+to read an old translation. The fence costs 130 flip-flops in the slot
+manager and one OR over its 128 rows.
 
 Two identities can share a stream, so a hit also needs the owner tag to match.
 The 128 owner tags (30 bits each) are kept in flip-flops, because the 64-bit

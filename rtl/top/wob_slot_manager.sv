@@ -180,10 +180,7 @@ module wob_slot_manager
   logic [SLOT_BITS-1:0]   third_next;
   logic [SLOT_BITS:0]     count_next;
 
-  logic                   fenced_hit;
-  logic                   fenced_release;
-  logic [SLOT_BITS:0]     fenced_count;
-  logic [SLOT_BITS:0]     fenced_after;
+  logic                   fence_settled;
 
   logic [STAMP_BITS-1:0]  tick;
   logic [TICK_BITS-1:0]   phase;
@@ -733,29 +730,20 @@ module wob_slot_manager
   // Translation fence
   // ======================================================================
 
-  // Fenced slots that hold references, counted from the idle list. A fence
-  // starts from every slot in use and not idle after its edge. A hit of a
-  // header from the lookup on an idle fenced slot adds one, and a last
-  // release of a fenced slot takes one off. Misses take only idle slots.
-  assign fenced_hit     = remove && decided_hit && fenced[decided_slot];
-  assign fenced_release = append && fenced[draining_slot];
-  assign fenced_after   = fence_request ? fresh_after - count_next
-                                        : fenced_count + (SLOT_BITS+1)'(fenced_hit)
-                                                       - (SLOT_BITS+1)'(fenced_release);
-
-  // The page table revokes every stream in the cycle after the fence. The
+  // A fence is busy while any fenced slot holds a reference. The page
+  // table revokes every stream in the cycle after the fence, and the
   // headers then in I3 and I4 have already hit and apply one and two edges
-  // later, so the fence stays busy through the first of those edges and the
-  // count covers them from the second.
+  // later, so the fence stays busy for three edges before the slots' counts
+  // decide, which they do one edge late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fenced_count <= '0;
-      fence_valid  <= 1'b0;
-      fence_busy   <= 1'b0;
+      fence_valid   <= 1'b0;
+      fence_settled <= 1'b0;
+      fence_busy    <= 1'b0;
     end else begin
-      fenced_count <= fenced_after;
-      fence_valid  <= fence_request;
-      fence_busy   <= fence_request || fence_valid || fenced_after != '0;
+      fence_valid   <= fence_request;
+      fence_settled <= fence_valid;
+      fence_busy    <= fence_request || fence_valid || fence_settled || (fenced & held) != '0;
     end
   end
 
@@ -786,10 +774,6 @@ module wob_slot_manager
 
   named_hittable : assert property (
     @(posedge clk) disable iff (!rst_n || !sync_rst_n) (named & ~hittable) == '0
-  );
-
-  fenced_count_exact : assert property (
-    @(posedge clk) disable iff (!rst_n || !sync_rst_n) fenced_count == $countones(fenced & held)
   );
 
 endmodule
