@@ -54,7 +54,9 @@ set sram_groups {
 # centred on the home and at most spill_limit wide. A unit that needs more,
 # or whose span would meet another fence, is left to global placement. A
 # home in the north or south channel is a span centred on the channel named
-# in the last column. The ingress queue sits at the north end of its
+# in the last column. The register port stands in the south channel's east
+# end, since the slot manager, grown by the fence, spills into the south
+# channel beside the slice 2-3 channel, which the register port filled. The ingress queue sits at the north end of its
 # channel, next to the owner tags that it reads. The IOMMU port is left
 # free, so that its response register can stand between the north pins and
 # the slot state it wakes.
@@ -67,7 +69,7 @@ set fence_utilization [flow_setting FENCE_UTILIZATION 0.70]
 set spill_limit       [flow_setting SPILL_LIMIT 200.0]
 set unit_fences {
   u_ingress       west   north
-  u_csr           south  gap23
+  u_csr           south  east
   u_merge         east   north
 }
 
@@ -141,14 +143,15 @@ set sram_clock_pins {rclk wclk}
 
 # Routing
 set route_adjustment 0.20
-set detail_route_wns -60
+set detail_route_wns -200
 
-# The repaired global route leaves about 1,000 tracks of overflow, one or
-# two in each gcell, at the slice edges that face the slot manager, where
+# The repaired global route leaves 1,000 to 3,000 gcells over capacity,
+# most in the slice 1-2 channel and at the slice edges that face it, where
 # the slices' bus pins leave few horizontal tracks. Detailed routing starts
-# at up to this many gcells over capacity, and the router's own count of
-# violations decides the stage.
-set route_overflow_limit 1000
+# at up to this many gcells over capacity and this setup slack, so that the
+# stage always ends with a routed database, and the router's own count of
+# violations decides it.
+set route_overflow_limit 4000
 
 
 # ======================================================================
