@@ -65,14 +65,17 @@ In the scan shift modes both clocks run at 10 ns (100 MHz).
 
 ``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
 released inside the block through a synchronizer on their own clock. They
-need no order between them, and either can be asserted alone. The chip should
-drive each one from a flip-flop on its own clock, so that a neighbour sampling
-a ready output at a clock edge agrees with the block about whether a transfer
-took place at the edge where reset asserts.
+need no order between them, and either can be asserted alone.
 
-The ready outputs (``rp_ready``, ``iommu_rsp_ready``) and ``csr_ack`` fall
-with their reset without waiting for a clock edge. These are paths from an
-asynchronous input and are not timed against a clock.
+``rp_ready`` and ``csr_ack`` are register outputs and change only at edges of
+their clocks, also when a reset asserts. Each falls at the first edge after
+its reset asserts, and the logic behind it is reset from the next edge, so a
+root port or register requester that keeps running through the block's reset
+sees a clean handshake. A write transferred at that first edge is taken in
+and discarded with the other buffered writes. ``iommu_rsp_ready`` falls with
+``rst_n`` without waiting for a clock edge, since the IOMMU's end is reset
+with the block. That path starts at an asynchronous input and is not timed
+against a clock.
 
 A core reset discards the buffered writes, the translation slots, the
 counters and the fabric credits. The core reset domain therefore includes the
@@ -92,11 +95,22 @@ stays unanswered until the core domain is out of reset, so the requester
 must not time out before that.
 
 A register reset alone abandons a handshake in progress, and ``csr_ack`` falls
-at once. The requester must then start the access again. A register reset
+at the next edge of ``reg_clk``. The requester must then start the access again. A register reset
 does not disturb the core domain.
 
 4 Register port
 ===============
+
+The block has no invalidation input, and the age limit (``AGE_LIMIT``) only
+stops new hits on a translation. After each IOMMU invalidation that can
+affect this root port's requesters, the software must write ``FENCE`` with
+bit 0 set and read ``FENCE`` until bit 0 is 0 before it treats the
+invalidation as complete (interface specification, section 5.4). The fence
+waits for every buffered write that holds a translation from before it, so
+its time follows the slowest of those writes, including any fabric stall.
+
+A write without a PASID is taken as PASID 0 whatever the root port drives on
+``rp_pasid``, so the root port need not clear those bits.
 
 The register port is a four-phase request and acknowledge handshake on
 ``reg_clk``, defined in the interface specification, section 7. The
