@@ -123,7 +123,10 @@ R5     Open. The top's logic synthesizes to 40,015 cells, above the 21,000
 R6     Met in the testbench and the models.
 R7     Met in the testbench.
 R8     Met in ``+test=case`` (reuse file) and ``+test=sweep``.
-R9     Met in the testbench.
+R9     Met in the testbench for the register read that meets the core reset.
+       The gating of the ready outputs was replaced by R23: a transfer at the
+       first edge of a reset is now completed while the logic behind the port
+       is still out of reset, and discarded at the next edge.
 R10    Met in timing at both levels. The set-up applies 1.166 to the
        register files, and the top's whole sign-off run passes slack in every
        mode and corner under it (wob-signoff-1), as the slice's does

@@ -154,7 +154,7 @@ new hit. ``FENCE`` reads 1 while any marked slot still has references, and
 for three edges after the fence, which cover the headers that had already
 hit in I3 and I4. A write returns its reference two edges after the merge
 has read its physical page, so the fence cannot end while a write still has
-to read an old translation. The fence costs 130 flip-flops in the slot
+to read an old translation. The fence costs 131 flip-flops in the slot
 manager and one OR over its 128 rows.
 
 Two identities can share a stream, so a hit also needs the owner tag to match.
