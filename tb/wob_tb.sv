@@ -921,13 +921,18 @@ module wob_tb;
   int unsigned next_protocol_page = 0;
   int          request_delay = 0;
 
-  // Fabric edge of each write, and the edge at which iommu_req_valid rose
-  longint fabric_at [int unsigned];
-  longint request_rise = -1;
-  logic   request_before = 1'b0;
+  // Fabric edge and address of each write, and the edge at which
+  // iommu_req_valid rose
+  longint      fabric_at [int unsigned];
+  logic [45:0] fabric_address_of [int unsigned];
+  longint      request_rise = -1;
+  logic        request_before = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b1 && fab_valid === 1'b1) fabric_at[fab_data[31:0]] = cycle;
+    if (rst_n === 1'b1 && fab_valid === 1'b1) begin
+      fabric_at[fab_data[31:0]]         = cycle;
+      fabric_address_of[fab_data[31:0]] = fab_addr;
+    end
     if (iommu_req_valid === 1'b1 && request_before !== 1'b1) request_rise = cycle - 1;
     request_before = iommu_req_valid;
   end
@@ -988,6 +993,7 @@ module wob_tb;
     core_reset(4);
     wait_ready(200);
     fabric_at.delete();
+    fabric_address_of.delete();
     fault_pages.delete();
     u_iommu.hold           = 1;
     u_iommu.ready_permille = 1000;
@@ -2354,6 +2360,7 @@ module wob_tb;
     data_page  = 52'hA_0100;
     flag_page  = 52'hA_0207;
     fabric_at.delete();
+    fabric_address_of.delete();
 
     // The bench's own hash and translation ignore the PASID bits
     if (stream_of({1'b0, 20'h3, 16'h0100}) != stream_of(requester) ||
@@ -2402,6 +2409,92 @@ module wob_tb;
     wait_quiet(1000, "pasid valid");
     if (u_iommu.requests != requests + 1) fail("pasid: PASID 3 with pasid_valid did not request its own translation");
     check_counters("pasid");
+  endtask
+
+  // ====================================================================
+  // Test: owner tags stored for other streams
+  // ====================================================================
+
+  // Stream pairs (s, r). The owner-tag rows are decoded from stream[6:4]
+  // and stream[3:0], so r is taken in another slice, in s's slice with
+  // either field shared, and in another slice with stream[6:4] shared.
+  localparam int OWNER_PAIRS = 4;
+  localparam int OWNER_PAIR_STREAMS [OWNER_PAIRS][2] = '{'{37, 90}, '{37, 33}, '{37, 101}, '{82, 87}};
+
+  // Y shares X's stream and Z's owner tag, so it must miss on X's page
+  task automatic owner_pair(int pair);
+    logic [6:0]  stream_s;
+    logic [6:0]  stream_r;
+    logic [36:0] identity_x;
+    logic [36:0] identity_y;
+    logic [36:0] identity_z;
+    logic [51:0] page;
+    logic [45:0] expected;
+    int unsigned id;
+    int          index;
+    int          rid;
+    longint      requests;
+    longint      since;
+    string       step;
+
+    stream_s = 7'(OWNER_PAIR_STREAMS[pair][0]);
+    stream_r = 7'(OWNER_PAIR_STREAMS[pair][1]);
+    step     = $sformatf("owner streams %0d/%0d", stream_s, stream_r);
+
+    // X and Y from requesters of stream s, and Z from the inverse hash.
+    // Whether Z has pasid_valid set follows from Y's flag and the two
+    // streams, so Y is tried with and without a PASID until Z can be sent.
+    identity_x = identity_in_stream(stream_s, 1'b1, 20'h0_7E11, 4000 + pair * 1000);
+    rid        = 8000 + pair * 1000;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      identity_y = identity_in_stream(stream_s, attempt[0], 20'h0_3C5A, rid);
+      identity_z = identity_of(owner_of(identity_y), stream_r);
+      if (carried(identity_z)) break;
+      rid = int'(identity_y[15:0]) + 1;
+    end
+    if (!carried(identity_z)) fail($sformatf("%s: no owner tag that both streams can carry", step));
+    note($sformatf("%s: X %h, Y %h, Z %h, owner tags %h and %h", step, identity_x, identity_y, identity_z,
+                   owner_of(identity_x), owner_of(identity_y)));
+
+    page = 52'hE_2000 + 52'(pair * 16);
+    while (ppn_of(identity_y, page) == ppn_of(identity_x, page)) page++;
+    requests = u_iommu.requests;
+
+    // X's translation of the page, then Z's tag on stream r
+    id = u_root_port.push(identity_x, address(page, 0));
+    await_fabric(id, step);
+    id = u_root_port.push(identity_z, address(page + 52'd1, 1));
+    await_fabric(id, step);
+    if (u_iommu.requests != requests + 2) begin
+      fail($sformatf("%s: %0d requests for the first writes of X and Z, expected 2", step, u_iommu.requests - requests));
+    end
+
+    // X still hits its page
+    id = u_root_port.push(identity_x, address(page, 2));
+    await_fabric(id, step);
+    if (u_iommu.requests != requests + 2) fail($sformatf("%s: X missed on its own page", step));
+
+    // Y misses and carries its own translation
+    since    = cycle;
+    expected = {ppn_of(identity_y, page), 6'd3};
+    id = u_root_port.push(identity_y, address(page, 3));
+    await_transfer(identity_y, page, since, step, index);
+    await_fabric(id, step);
+    if (u_iommu.requests != requests + 3) begin
+      fail($sformatf("%s: %0d requests after Y's write, expected 3", step, u_iommu.requests - requests));
+    end
+    if (fabric_address_of.exists(id) && fabric_address_of[id] !== expected) begin
+      fail($sformatf("%s: Y's write at %h, expected %h (X's page is at %h)", step, fabric_address_of[id], expected,
+                     {ppn_of(identity_x, page), 6'd3}));
+    end
+  endtask
+
+  task automatic test_owner_streams();
+    fabric_at.delete();
+    fabric_address_of.delete();
+    for (int pair = 0; pair < OWNER_PAIRS; pair++) owner_pair(pair);
+    wait_quiet(1000, "owner streams");
+    check_counters("owner streams");
   endtask
 
   // ====================================================================
@@ -2637,6 +2730,7 @@ module wob_tb;
   task automatic test_fence();
     pick_identities(8, 4'hF, 23000);
     fabric_at.delete();
+    fabric_address_of.delete();
     fence_pending();
     fence_idle();
     fence_stall();
@@ -2967,6 +3061,7 @@ module wob_tb;
     fault_pages.delete();
     page_generation.delete();
     fabric_at.delete();
+    fabric_address_of.delete();
     core_reset(4);
     u_root_port.clear();
     wait_ready(200);
@@ -2987,6 +3082,7 @@ module wob_tb;
       "registers":        test_registers();
       "sweep":            test_sweep();
       "pasid_stream":     test_pasid_stream();
+      "owner_streams":    test_owner_streams();
       "fence":            test_fence();
       "credits":          test_credits();
       "scattered_misses": test_scattered_misses();

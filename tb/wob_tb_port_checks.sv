@@ -126,13 +126,19 @@ module wob_tb_port_checks
     if (iommu_rsp_ready !== 1'b0) fail("iommu_rsp_ready does not fall as the core reset asserts");
   end
 
-  // csr_ack falls at the first edge of a register reset
-  int reg_fall_edges = 1000000;
+  // csr_ack falls at the first edge of a register reset. An edge in the
+  // same time step as the fall is not counted, since which of the two
+  // comes first is a race in the simulator and a recovery check in silicon.
+  int  reg_fall_edges = 1000000;
+  real reg_fall_at    = -1.0;
 
-  always @(negedge reg_rst_n) reg_fall_edges = 0;
+  always @(negedge reg_rst_n) begin
+    reg_fall_edges = 0;
+    reg_fall_at    = $realtime;
+  end
 
   always @(posedge reg_clk) begin
-    if (reg_fall_edges < 1000000) reg_fall_edges++;
+    if (reg_fall_edges < 1000000 && $realtime > reg_fall_at) reg_fall_edges++;
     if (!reg_rst_n && reg_fall_edges >= 2 && csr_ack !== 1'b0) begin
       fail($sformatf("csr_ack is %b at edge %0d of the register reset", csr_ack, reg_fall_edges));
     end
