@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set extraction_rules [file join [flow_setting PLATFORM_DIR] rcx_patterns.rules]
 set physical_cells   {FILLER* DECAP*}
 
-load_top_corners route
+load_top_corners eco
 
 # Database, DEF and netlist
 # Written ahead of extraction, which drops the router's patches.

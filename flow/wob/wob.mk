@@ -56,7 +56,8 @@ $(eval $(call content_key,global,$(WOB_BUILD)/scan.def $(WOB_SETUP) flow/wob/glo
 $(eval $(call content_key,place,$(WOB_BUILD)/global.def $(WOB_SETUP) flow/wob/place.tcl))
 $(eval $(call content_key,clock,$(WOB_BUILD)/place.def $(WOB_SETUP) flow/wob/clock.tcl))
 $(eval $(call content_key,route,$(WOB_BUILD)/clock.def $(WOB_SETUP) flow/wob/route.tcl))
-$(eval $(call content_key,finish,$(WOB_BUILD)/route.def $(WOB_SETUP) flow/wob/finish.tcl))
+$(eval $(call content_key,eco,$(WOB_BUILD)/route.def $(WOB_SETUP) flow/wob/eco.tcl))
+$(eval $(call content_key,finish,$(WOB_BUILD)/eco.def $(WOB_SETUP) flow/wob/finish.tcl))
 $(eval $(call content_key,gds,$(WOB_BUILD)/final.def scripts/gds_merge.py $(SLICE_DIR)/final.gds $(SLICE_LEF)))
 $(eval $(call content_key,flat,$(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef $(SLICE_FINAL) $(WOB_SDC_INPUTS) \
   $(SLICE_VIEWS) scripts/top_flat_timing.tcl))
@@ -65,7 +66,7 @@ BUILD       := $(SLICE_BUILD)
 $(WOB_BUILD):
 	mkdir -p $@
 
-WOB_STAGES = floorplan pdn scan global place clock route
+WOB_STAGES = floorplan pdn scan global place clock route eco
 
 .PHONY: wob-synth $(addprefix wob-,$(WOB_STAGES)) wob-finish wob-gds wob-flat wob-clock-report \
   wob-congestion wob-picture wob-trial-route wob-clean
@@ -125,6 +126,9 @@ $(WOB_BUILD)/clock.odb $(WOB_BUILD)/clock.def &: $(WOB_BUILD)/clock.key
 
 $(WOB_BUILD)/route.odb $(WOB_BUILD)/route.def &: $(WOB_BUILD)/route.key
 	$(call wob_stage,route)
+
+$(WOB_BUILD)/eco.odb $(WOB_BUILD)/eco.def &: $(WOB_BUILD)/eco.key
+	$(call wob_stage,eco)
 
 $(WOB_BUILD)/final.odb $(WOB_BUILD)/final.def $(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef &: $(WOB_BUILD)/finish.key
 	$(call wob_stage,finish)
