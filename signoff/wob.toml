@@ -126,6 +126,6 @@ reason = "register reset port into its synchronizer, asserted at once and releas
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
+from   = ["rst_n"]
 modes  = ["func", "func_bol"]
-reason = "test-mode bypass of each reset synchronizer: test_mode is 0 in these modes, so the ports reach the registers only through the synchronizers, but the timer keeps the unselected arc of the bypass multiplexer"
+reason = "test-mode bypass of the core reset synchronizers: test_mode is 0 in these modes, so the port reaches the registers and iommu_rsp_ready only through the synchronizers, but the timer keeps the unselected arc of the bypass multiplexer; csr_ack is now a register, so reg_rst_n has no such path"
