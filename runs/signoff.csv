@@ -11,7 +11,7 @@ wob_slice,excepted_endpoints,0
 wob_slice,exceptions,1
 wob_slice,hold_slack_ns,0.008531
 wob_slice,period_ns,1.176
-wob_slice,power_mw,72.4575
+wob_slice,power_mw,72.8741
 wob_slice,setup_slack_ns,0.051004
 wob_slice,synth_cells,27632
 wob_slice,timed_endpoints,58080
