@@ -111,15 +111,13 @@ No.    State
 R1     Met. One stream drains at 54.42 GB/s in slices 0 and 3.
 R2     Met in the testbench and the models.
 R3     Met in the testbench and the models.
-R4     Met for the bus hops. The detailed route of the top leaves 28 router
-       markers in the slice 0 to 1 channel and 14 in the 2 to 3 channel; the
-       1,667 in the slice 1 to 2 channel come from the slot manager's own
-       wires (wob-route-1).
-R5     Open. The top's logic synthesizes to 40,015 cells, above the 21,000
-       expected, and its wires overflowed the channels (233,052 tracks in
-       wob-place-4). The top now routes over the slices (section 3), places
-       at +52.1 ps and is routed with 3,973 router markers (wob-place-5,
-       wob-route-1).
+R4     Met for the bus hops. The second detailed route of the top leaves 391
+       router markers within 1.5 um of the slices' edges, beside the bus pins,
+       6 in the slice 0 to 1 channel, none in the 1 to 2 channel and 53 in the
+       2 to 3 channel, where the slot manager settled (wob-route-2).
+R5     Open. The top's logic synthesizes to 41,688 cells, above the 21,000
+       expected, and is routed over the slices with 508 router markers after
+       an ECO stage (wob-route-2).
 R6     Met in the testbench and the models.
 R7     Met in the testbench.
 R8     Met in ``+test=case`` (reuse file) and ``+test=sweep``.

@@ -580,9 +580,11 @@ balances the four slice ``clk`` pins by the insertion that the slice's
 timing view gives, together with the top's 13,000 registers and its 900
 clock gates, and the register files hang on the register tree. Only the
 trunks above the final buffer level are held to M6 and M7; the leaf nets
-take any layer. In wob-route-1 the insertion from the port to every sink of
-both levels is at most 505.5 ps at the slow corner and the flat skew
-77.3 ps (wob-checks-1).
+take any layer. In wob-route-2 the insertion from the port to every sink of
+both levels is at most 518.1 ps at the slow corner. The flat skew is
+132.8 ps there, over its limit, because seven owner-tag flops of one slot
+hang on a leaf buffer with a long wire; the other 38,087 sinks lie within
+73.1 ps (wob-checks-2).
 
 Above the final buffer level, clock nets use M6 and M7 at the top and M5 and
 M6 in the slice. No more than 10% of the non-leaf clock wire length may lie on
@@ -846,25 +848,26 @@ Figure                          Result          Limit           Run
 ``egress_gbps``                 54.42 GB/s      54.4 or more    ``+test=workload +seed=1``
 one stream, egress              54.42 GB/s      54.4 or more    ``+test=one_stream``
 ``latency_cycles``              9               10 or fewer     ``+test=latency``
+miss rate, every write a miss   54.42 GB/s      51.68 or more   ``+test=scattered_misses`` (in the last run)
 slice setup, signed off         +51.0 ps        0 or more       slice-signoff-1
 slice hold, signed off          +8.5 ps         0 or more       slice-signoff-1
 slice clock latency, SS         196 ps          section 5.6     slice-signoff-1
 slice skew                      23.1 ps         100 ps          slice-signoff-1
 slice non-leaf clock on M1-M4   2.4%            10%             slice-eco-2
 slice static IR drop            0.59%           1.0%            slice-signoff-1
-slice power (workload)          72.5 mW         none            slice-signoff-1
-top WNS, placed                 +52.1 ps        0 or more       wob-place-5
-top router markers              3,973           0               wob-route-1
-top setup, flat, extracted      +26.6 ps        0 or more       wob-checks-1
-top hold, flat, extracted       +6.2 ps         0 or more       wob-checks-1
-top clock insertion, SS         505.5 ps        600 ps          wob-checks-1
-top skew, flat                  77.3 ps         100 ps          wob-checks-1
-top non-leaf clock on M1-M4     1.1%            10%             wob-checks-1
+slice power (workload)          72.9 mW         none            slice-signoff-3
+top WNS, placed                 +41.1 ps        0 or more       wob-route-2
+top router markers              508             0               wob-route-2
+top setup, flat, extracted      +4.1 ps         0 or more       wob-checks-2
+top hold, flat, extracted       +7.1 ps         0 or more       wob-checks-2
+top clock insertion, SS         518.1 ps        600 ps          wob-checks-2
+top skew, flat, SS              132.8 ps        100 ps          wob-checks-2 (missed)
+top non-leaf clock on M1-M4     0.9%            10%             wob-checks-2
 ==============================  ==============  ==============  ============================================
 
 The bench figures are those of the sign-off bench check, at both levels.
 The slice's figures are those of its whole sign-off run, which passed every
-check that applies. The top is routed with 3,973 router markers, 771 of
-them shorts, and its extracted figures keep those faults. The register files have
+check that applies (slice-signoff-3). The top is routed with 508 router
+markers, and its extracted figures keep those faults. The register files have
 typical-only views, so every timing figure that depends on them is an
 estimate.
