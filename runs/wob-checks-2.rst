@@ -57,7 +57,9 @@ The flat skew misses its limit at the slow corner. The late arrivals of
 38,087 sinks lie between 385.4 and 458.4 ps (73.1 ps apart), and seven lie
 above 500 ps: the owner-tag flops ``u_slot_manager/g_slot[113].owner[0:6]``,
 whose clock comes from one leaf buffer through a long wire (51 ps of that
-leaf at the fast corner). The same sinks set the three hold misses that the
+leaf at the fast corner). In the final layout that buffer
+(``clkbuf_leaf_0_u_slot_manager__06185_``) stands at y = 47.0 um, 13 um
+south of its clock gate and 20 to 28 um south of the seven flops it drives. The same sinks set the three hold misses that the
 ECO stage repaired. The make target stops at the failing clock figure, so
 the threshold-voltage share was run on its own.
 
