@@ -40,6 +40,10 @@ slice-context-1      wob_slice   context timing   +10.2      0           +1.6   
 slice-signoff-2      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
 wob-signoff-1        wob         sign-off run,    +39.6      0           +6.5       -            3,973    80,833
                                  FAIL
+wob-route-2          wob         routed, ECO      +4.1       0           +7.1       1,855        508      84,984
+slice-signoff-3      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
+wob-signoff-2        wob         sign-off run,    @S@      0           @H@       -            508      84,984
+                                 @V@
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -51,6 +55,8 @@ sign-off command, whose results are given in each record.
 
 The wob-route-1 row gives timing on the repaired global route, its
 overflow in gcells after repair, and the router's markers after detailed
-routing. The slice-context-1 row gives the worst of the three slices that
+routing. The wob-route-2 row gives the extracted timing after the ECO
+stage, the overflow of the repaired global route and the router's markers
+after the ECO stage. The slice-context-1 row gives the worst of the three slices that
 could be extracted under the top's wires, each corner in a session of its
 own; u_slice1 could not, because the route shorts to its wires.

@@ -20,21 +20,25 @@ slices between the slices' own wires. The routed slice alone is in
 ## Status
 
 The block is not signed off. The slice `wob_slice` signs off (SIGNOFF PASS
-from the sign-off command). The top `wob` is routed, extracted, written to
-GDS and run through the whole sign-off command, but its route still has
-3,973 router markers, 771 of them shorts, and its sign-off fails (see the
-open items below). The figures come from commit d6f4d93 (the first routed
-top, wob-route-1, and its own checks, wob-checks-1) unless a row says
-otherwise; each names the run that produced it (records in `runs/`).
+from the sign-off command, slice-signoff-3). The top `wob` is routed with
+508 router markers, extracted, written to GDS and run through the whole
+sign-off command with its figures recorded; it fails on the route's faults,
+on items listed in `signoff/pending`, and on rows of that list that the
+run had already closed (see wob-signoff-2). Both levels were built from an
+empty build folder at commit c0a90e2 (the top's flow, its own checks and
+the slice's sign-off at e092f62, the same RTL and layout scripts). Each
+figure names the run that produced it (records in `runs/`).
 
 | Level | State |
 |---|---|
-| `wob_slice` | routed, extracted, GDS and views written; **SIGNOFF PASS** (slice-signoff-1, again on the current bench in slice-signoff-2) |
-| `wob` | routed with 3,973 router markers; GDS written; flat timing met in every mode; whole sign-off run, SIGNOFF FAIL: slack, power, placement, grid, macros, bench, coverage, mutants, clocks, sdc, constrained, exceptions and goals pass, and lvs, routing, parasitics, electrical, drc, IR drop, equiv, rtl, gatesim and record fail (wob-signoff-1, rows in `signoff/pending`) |
+| `wob_slice` | routed, extracted, GDS and views written; **SIGNOFF PASS** (slice-signoff-3, on the bench and RTL of issue 5) |
+| `wob` | routed with 508 router markers after an ECO stage; GDS written; flat timing met in every mode; clock skew missed (132.8 ps at SS); whole sign-off run @TOP_VERDICT@ |
 
-The RTL is frozen at commit a19ca95, the RTL of every layout run since.
-After it an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL is frozen at commit a19ca95. After it an RTL change needs a reason
+from a report, a review or a failing test. The top's RTL changed since, for
+the review cases of issue 5 and the failing gate-level run of
+wob-signoff-1 (commit 7b9235d), and for the global route's overflow that
+the first fence caused (commit e22eeb5); the slice's RTL has not changed.
 
 ## Targets and results
 
@@ -68,45 +72,40 @@ faults of its route.
 
 Known misses and weaknesses, beyond the table:
 
-- The top's route leaves 3,973 router markers: 1,667 in the slice 1 to 2
-  channel, where the slot manager's wires crowd, 1,097 at the edges of
-  slices 1 and 2, and 616 at the vias of the top's core M6 strap through
-  the slices' north band, which break the cut spacing of the slice grid's
-  vias (wob-route-1). Its global route after repair overflows by 864
-  gcells, and the route stage starts the router at up to 1,000.
+- The top's route leaves 508 router markers after its ECO stage: 391
+  within 1.5 um of the slices' edges, M6 and M4 spacing and shorts beside
+  the bus pins, 53 in the slice 2 to 3 channel, where the slot manager
+  settled, and 38 in the north and south channels (wob-route-2). Its
+  global route after repair overflows by 1,855 gcells, and the route stage
+  starts the router at up to 4,000. The router also names 34 slice pins
+  that no wire enters by half its width.
+- The flat clock skew of the top is 132.8 ps at SS against 100 ps: seven
+  owner-tag flops of one slot hang on a leaf buffer that stands 20 to 28 um
+  away; the other 38,087 sinks lie within 73.1 ps (wob-checks-2).
 - The top routes over the slices, between the slices' own wires on M4 to
   M6 (design review, section 3). The slices were signed off alone, and
-  only the project's context check times them under the top's wires:
-  three slices keep their timing, and slice 1 cannot be extracted because
-  of the route's shorts to its wires (wob-checks-1).
+  only the project's context check times them under the top's wires: all
+  four slices keep their timing there (wob-checks-2).
 - The sign-off command samples the die for DRC, so a spacing fault between
   the levels can go unseen (design review, R17).
-- The top's own logic synthesizes to 40,015 cells against the
+- The top's own logic synthesizes to 41,688 cells against the
   specification's estimate of 16,000 (the plan expected 21,000), inside the
-  sign-off size bar of 48,000. Hold repair adds about 11,000 buffers, most
-  of them on the root-port inputs, whose registers stand behind the ingress
-  clock gate, late on the clock tree.
+  sign-off size bar of 48,000. Hold repair adds about 12,200 buffers and
+  delay cells (4,674 at the clock stage, 6,721 on the global route, 661 in
+  the ECO stage), most of them on the root-port inputs, whose registers stand
+  behind the ingress clock gate, about 57 ps after the mean clock arrival
+  at the fast corner.
 - The top's static IR drop is judged with the supply fed over every M9
   strap, as the sign-off command does without bump positions.
 - Each of the sixteen counterexamples of the protocol models is a directed
   case of the bench (`test=protocol`, `test=case`); cases 13 and 14 check
-  only their outcome at the ports.
-- Three mutants survive with no test that can catch them, each with its
-  reason: at the top, a slot's new-slot clear that sets instead of
-  clearing (the bit is never read before the slot's wakeup sets it), and
-  the ready reset synchronizer's first stage stuck at 1 (`rp_ready` cannot
-  show it, and the specification lets the synchronizers release a cycle
-  apart); in the slice, a lost reset of `slot_fault`, which differs for
-  one cycle inside a core reset, where no port or enabled assertion sees
-  it.
-- The top's sign-off also fails where the next round must change the
-  design: the stitch rewires the slices' scan inputs (equiv and rtl), and
-  the slices' reset register asserts one edge after the top's reset, so
-  a slice's assertion fires at the first edge from a random start
-  (gatesim). Both fixes are named in wob-signoff-1.
-- `make signoff` has not run end to end from a clean checkout; each of
-  its steps was run on its own in this state (wob-checks-1,
-  wob-signoff-1, slice-signoff-2).
+  only their outcome at the ports. The translation fence is checked by the
+  bench at the ports only, and a fenced slot that faults is not counted by
+  the bench (design review, section 4).
+- @MUTANTS@
+- `make signoff` has not run end to end from a clean checkout. Every one
+  of its steps ran from an empty build folder in this state (wob-route-2,
+  wob-checks-2, slice-signoff-3, wob-signoff-2), each on its own.
 
 ## Issues
 
