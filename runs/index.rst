@@ -42,8 +42,8 @@ wob-signoff-1        wob         sign-off run,    +39.6      0           +6.5   
                                  FAIL
 wob-route-2          wob         routed, ECO      +4.1       0           +7.1       1,855        508      84,984
 slice-signoff-3      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
-wob-signoff-2        wob         sign-off run,    @S@      0           @H@       -            508      84,984
-                                 @V@
+wob-signoff-2        wob         sign-off run,    +11.6      0           +9.1       -            508      84,984
+                                 FAIL
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures

@@ -25,14 +25,15 @@ from the sign-off command, slice-signoff-3). The top `wob` is routed with
 sign-off command with its figures recorded; it fails on the route's faults,
 on items listed in `signoff/pending`, and on rows of that list that the
 run had already closed (see wob-signoff-2). Both levels were built from an
-empty build folder at commit c0a90e2 (the top's flow, its own checks and
-the slice's sign-off at e092f62, the same RTL and layout scripts). Each
-figure names the run that produced it (records in `runs/`).
+empty build folder: the slice at commit 81062b8, whose slice RTL and
+scripts are unchanged since, and signed off at e092f62; the top, its own
+checks and its whole sign-off run at c0a90e2. Each figure names the run
+that produced it (records in `runs/`).
 
 | Level | State |
 |---|---|
 | `wob_slice` | routed, extracted, GDS and views written; **SIGNOFF PASS** (slice-signoff-3, on the bench and RTL of issue 5) |
-| `wob` | routed with 508 router markers after an ECO stage; GDS written; flat timing met in every mode; clock skew missed (132.8 ps at SS); whole sign-off run @TOP_VERDICT@ |
+| `wob` | routed with 508 router markers after an ECO stage; GDS written; flat timing met in every mode; clock skew missed (132.8 ps at SS); whole sign-off run SIGNOFF FAIL: slack (+11.6 / +9.1 ps), clocks, power, bench, coverage, mutants, placement, grid, macros and the rest pass; lvs, routing, electrical, IR drop and DRC fail on rows of `signoff/pending`; equiv, rtl, gatesim, parasitics and record pass every item of their own but fail on rows of that list that the run had closed, and crossings failed on a configuration entry since corrected (wob-signoff-2) |
 
 The RTL is frozen at commit a19ca95. After it an RTL change needs a reason
 from a report, a review or a failing test. The top's RTL changed since, for
@@ -51,24 +52,24 @@ faults of its route.
 
 | Target | Limit | `wob_slice` | `wob` | Source |
 |---|---|---|---|---|
-| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +39.6 ps at sign-off, every mode and corner; +26.6 ps flat | slice-signoff-2; wob-signoff-1, wob-checks-1 |
-| Hold, with and without aging | slack >= 0 | +8.5 ps | +6.5 ps at sign-off; +6.2 ps flat | slice-signoff-2; wob-signoff-1, wob-checks-1 |
-| Write rate in and out | 54.4 GB/s | 54.42 / 54.42 GB/s (one stream: 54.42) | same bench | sign-off bench, `test=workload`, `test=one_stream` |
+| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +11.6 ps at sign-off, every mode and corner; +4.1 ps flat | slice-signoff-3; wob-signoff-2, wob-checks-2 |
+| Hold, with and without aging | slack >= 0 | +8.5 ps | +9.1 ps at sign-off; +7.1 ps flat | slice-signoff-3; wob-signoff-2, wob-checks-2 |
+| Write rate in and out | 54.4 GB/s | 54.42 / 54.42 GB/s (one stream: 54.42; every write a miss: 54.42) | same bench | sign-off bench, `test=workload`, `test=one_stream`, `test=scattered_misses` |
 | Response-to-fabric latency | at most 10 cycles | 9 cycles | same bench | sign-off bench, `test=latency` |
-| Clock insertion from the port | at most 600 ps | 196 ps (slice tree alone) | 505.5 ps to every sink of both levels | slice-signoff-1; wob-checks-1 |
-| Clock skew | at most 100 ps | 23.1 ps | 77.3 ps flat | slice-signoff-1; wob-checks-1 |
-| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | slice-eco-2; wob-checks-1 |
-| Maximum transition, data / clock | 80 / 40 ps | met (sign-off electrical) | missed: 866 pins over 80 ps at SS, worst 283 ps | slice-signoff-2; wob-signoff-1 |
-| SLVT share of cells | at most 28% | 7.7% | 14.2% | slice-eco-2; wob-checks-1 |
-| Static IR drop | slice 1.0%, top 1.5% | 0.59% | missed: 3.17% (VDD), 3.28% (VSS) at the east register files | slice-signoff-2; wob-signoff-1 |
-| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-1 |
+| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 518.1 ps to every sink of both levels | slice-signoff-3; wob-checks-2 |
+| Clock skew | at most 100 ps | 25.2 ps | missed: 132.8 ps flat at SS (73.1 ps without seven sinks of one leaf) | slice-signoff-3; wob-checks-2 |
+| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 0.9% | slice-signoff-3; wob-checks-2 |
+| Maximum transition, data / clock | 80 / 40 ps | met (sign-off electrical) | missed: 1,055 pins over 80 ps at SS, worst 566 ps | slice-signoff-3; wob-signoff-2 |
+| SLVT share of cells | at most 28% | 7.7% | 14.3% | slice-signoff-3; wob-checks-2 |
+| Static IR drop | slice 1.0%, top 1.5% | 0.59% | missed: 2.49% (VDD) at slice 0, 2.43% (VSS) at a last-page register file | slice-signoff-3; wob-signoff-2 |
+| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-2 |
 | Slice start utilization | 53% | 53% at floorplan | - | slice-sizing |
-| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-1 |
-| Signal layers | slice M1-M6, top M1-M7 | M2-M6, no router marker | M2-M7, 3,973 router markers | slice-route-1; wob-route-1 |
-| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,622 | 40,015 | slice-signoff-1; wob-place-4 |
+| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-2 |
+| Signal layers | slice M1-M6, top M1-M7 | M2-M6, no router marker | M2-M7, 508 router markers | slice-route-1; wob-route-2 |
+| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,680 | slice-signoff-3; wob-signoff-2 |
 | Register-file macros | 44 | 10 | 4 (+40 in the slices) | slice-sizing |
-| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-1; bench of commit 5a0c2d0 |
-| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-1; wob-place-4 |
+| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 90% | slice-signoff-3; wob-signoff-2 |
+| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-3; wob-signoff-2 |
 
 Known misses and weaknesses, beyond the table:
 
@@ -102,7 +103,17 @@ Known misses and weaknesses, beyond the table:
   only their outcome at the ports. The translation fence is checked by the
   bench at the ports only, and a fenced slot that faults is not counted by
   the bench (design review, section 4).
-- @MUTANTS@
+- Three mutants survive. At the top: a slot's new-slot clear that sets
+  instead of clearing (the bit is never read before the slot's wakeup sets
+  it), and the ready reset synchronizer's first stage stuck at 1 (`rp_ready`
+  cannot show it, and the specification lets the synchronizers release a
+  cycle apart). In the slice: a lost reset of `slot_fault`, which differs
+  for one cycle inside a core reset, where no port or enabled assertion
+  sees it. A fourth, the page table's owner check over every row (number
+  103 of wob-signoff-2), got the bench case `owner_streams`, which fails
+  against a copy of that mutant, as do the protocol, resets and sweep runs;
+  the sign-off command ran only `test=registers` against it and still lists
+  it as a survivor.
 - `make signoff` has not run end to end from a clean checkout. Every one
   of its steps ran from an empty build folder in this state (wob-route-2,
   wob-checks-2, slice-signoff-3, wob-signoff-2), each on its own.
@@ -112,7 +123,8 @@ Known misses and weaknesses, beyond the table:
 | Issue | State | What is open |
 |---|---|---|
 | Trial netlist: specification, models, RTL, testbench, constraints, both levels placed | resolved here | the top places at +52.1 ps (wob-place-5) against the -59 ps asked |
-| First full pass: scan, clock trees, routing, GDS and full sign-off | open | the top's route has 3,973 router markers, and its sign-off fails on the route, its IR drop, the slices' stitched scan inputs and the slices' reset register (wob-signoff-1); `make signoff` has not run end to end |
+| First full pass: scan, clock trees, routing, GDS and full sign-off | open | the top's route has 508 router markers and its sign-off fails on the route (lvs, routing, electrical, DRC) and its IR drop (wob-signoff-2); the flat clock skew misses (wob-checks-2); `make signoff` has not run end to end |
+| Cases from a second review of the plan | resolved here | cases 1, 2 and 5 fixed, 3 and 4 already handled (design review, section 4) |
 
 ## Building and testing
 
@@ -126,7 +138,7 @@ verdict is the project's sign-off. `build/` is created by the flow.
 |---|---|
 | `make ci` | the test command: model and constraint tests, the sign-off command's lock, design, bench and mutation checks at both levels, the slice's flow through global placement with its equivalence proof, the early sign-off checks of both levels and the floorplan check |
 | `make finish level-checks` | the slice from RTL to routed layout, GDS, netlist, SPEF and views, with its clock and threshold-voltage checks |
-| `make wob-finish` | the top from RTL to routed layout, GDS, netlist and SPEF, on the slice's views (stages `wob-place`, `wob-clock`, `wob-route` on the way) |
+| `make wob-finish` | the top from RTL to routed layout, GDS, netlist and SPEF, on the slice's views (stages `wob-place`, `wob-clock`, `wob-route` and the ECO stage `wob-eco` on the way) |
 | `make wob-flat wob-level-checks wob-floorplan-check` | the top's flat timing through the slices in every mode and corner, its clock and threshold-voltage checks, and its floorplan check |
 | `make scan-shift four-state context-timing` | scan-shift simulation through every chain, the four-state reset check, and the slices' timing under the top's wires |
 | `make signoff` | every level from a clean checkout to GDS, the own checks and the sign-off command on each level, with a summary in `build/signoff/summary.txt` |
@@ -145,4 +157,4 @@ in `tools/`. They are listed below by title.
 - Godetia-WOB integration notes: duties of the neighbours and the hand-off views
 - Run table: every layout and sign-off run with its record
 - Godetia-WOB flow tools: the tools' versions and the step each runs
-- The open sign-off items stand in `signoff/pending`, one row each with its figure (ten rows, all of the top).
+- The open sign-off items stand in `signoff/pending`, one row each with its figure (five rows of the top's sign-off and one of the project's own clock check).
