@@ -4,7 +4,10 @@
 # ----------------------------------------------------------------------
 """Copies a LEF abstract and closes its lower layers over the whole cell,
 so that only the obstructions of the open layers keep their detail. Clock
-wires on the open layers get a wider keep-out from the layout."""
+wires on the open layers get a wider keep-out from the layout. The abstract
+writer also draws each signal pin's own metal as an obstruction, which the
+top's router and rule check take for another net's shape at the end of
+every wire that reaches the pin, so those pieces are removed."""
 
 import argparse
 import re
@@ -70,6 +73,18 @@ def macro_keepouts(path, lefs, halo):
     return rects
 
 
+def signal_pins(text):
+    """Rectangles in um of the signal pins, by layer."""
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;(.*?)(?=LAYER|END)", body, re.S):
+            for rect in re.findall(r"RECT\s+([-\d. ]+);", rects):
+                pins.setdefault(layer, []).append(tuple(map(float, rect.split())))
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
@@ -114,9 +129,36 @@ def main():
         if layer not in args.open:
             sys.exit(f"slice_abstract: {layer} is not an open layer")
         keepouts.setdefault(layer, []).extend(macro_keepouts(args.def_file, args.macro_lef, args.macro_halo))
+    # Keep-outs end at the cell's outline: outside it they would block the
+    # top's own wires, such as the clock wire that reaches the clock pin.
     for layer, rects in keepouts.items():
-        shapes[layer].extend(f"{obs.group(1)}   RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;"
-                             for x1, y1, x2, y2 in rects)
+        for x1, y1, x2, y2 in rects:
+            x1, y1 = max(x1, 0.0), max(y1, 0.0)
+            x2, y2 = min(x2, float(width)), min(y2, float(height))
+            if x2 > x1 and y2 > y1:
+                shapes[layer].append(f"{obs.group(1)}   RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;")
+
+    # Pieces of the pins' own metal
+    pins = signal_pins(text[:obs.start()])
+    removed = 0
+    for layer in args.open:
+        bands = {}
+        for pin in pins.get(layer, []):
+            for band in range(int(pin[1]), int(pin[3]) + 1):
+                bands.setdefault(band, []).append(pin)
+        kept = []
+        for line in shapes[layer]:
+            match = re.match(r"\s*RECT\s+([-\d. ]+);", line)
+            if not match:
+                sys.exit(f"slice_abstract: unread obstruction line '{line.strip()}' on {layer}")
+            x1, y1, x2, y2 = map(float, match.group(1).split())
+            inside = any(px1 <= x1 + 1e-6 and py1 <= y1 + 1e-6 and px2 >= x2 - 1e-6 and py2 >= y2 - 1e-6
+                         for px1, py1, px2, py2 in bands.get(int(y1), []))
+            if inside:
+                removed += 1
+            else:
+                kept.append(line)
+        shapes[layer] = kept
 
     indent = obs.group(1)
     lines = [f"{indent}OBS"]
@@ -131,7 +173,7 @@ def main():
     kept = sum(len(shapes[name]) for name in args.open)
     added = sum(len(rects) for rects in keepouts.values())
     print(f"ABSTRACT {kept} shapes kept on {' '.join(args.open)} with {added} clock and macro keep-outs, "
-          f"{len(layers) - len(args.open)} layers closed", file=sys.stderr)
+          f"{removed} pieces of pins removed, {len(layers) - len(args.open)} layers closed", file=sys.stderr)
 
 
 if __name__ == "__main__":
