@@ -29,6 +29,37 @@ foreach sram $srams {
   foreach pin $sram_clock_pins { [$sram findITerm $pin] disconnect }
 }
 
+# Clock gates with spread registers
+# A gate of the smallest size whose registers the placer spread along a
+# crowded channel drove two leaf buffers 13 um away at a 137 ps slew, and
+# its registers came 60 ps later than every other sink. Such gates get a
+# stronger cell before the trees are built.
+set gate_spread  15.0
+set strong_gate  [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set strengthened 0
+set dbu          [[ord::get_db_block] getDbUnitsPerMicron]
+foreach gate [[ord::get_db_block] getInsts] {
+  if { ![string match ICGx1_* [[$gate getMaster] getName]] } { continue }
+  set net [[$gate findITerm GCLK] getNet]
+  if { $net eq "NULL" } { continue }
+  set xs {}
+  set ys {}
+  foreach sink [$net getITerms] {
+    if { [$sink isOutputSignal] } { continue }
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] < 2 } { continue }
+  set spread [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+  if { $spread > $gate_spread } {
+    $gate swapMaster $strong_gate
+    incr strengthened
+  }
+}
+puts "CLOCK $strengthened clock gates with registers over $gate_spread um apart strengthened"
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}[tool_options CLOCK_TREE_OPTIONS]
