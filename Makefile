@@ -57,32 +57,33 @@ ci-floorplan-check: build/wob_slice/global.def
 # ======================================================================
 
 # Every level from its sources to GDS, the sign-off command on each, and
-# the own checks. A step that fails does not stop the others that do not
-# need it, and the summary lists every step with its result. Only a run
-# in which every step passes exits 0.
+# the own checks. The slice's sign-off runs beside the top's layout, and
+# the top's own checks beside its sign-off. A step that fails does not stop
+# the others that do not need it, and the summary lists every step with
+# its result. Only a run in which every step passes exits 0.
 SIGNOFF_RUN_CORES ?= 6
-SIGNOFF_STEPS = \
-  slice-layout:finish \
-  slice-checks:level-checks \
-  top-layout:wob-finish \
-  top-floorplan:wob-floorplan-check \
-  top-flat-timing:wob-flat \
-  top-checks:wob-level-checks \
-  scan-shift:scan-shift \
-  four-state:four-state
+SLICE_STEPS = slice-layout:finish slice-checks:level-checks
+TOP_STEPS   = top-layout:wob-finish
+TOP_CHECKS  = top-floorplan:wob-floorplan-check top-flat-timing:wob-flat top-checks:wob-level-checks \
+  scan-shift:scan-shift four-state:four-state
+
+# make_steps STEP... runs each step's target in turn and logs its result
+make_steps = for step in $(1); do \
+  name=$${step%%:*}; target=$${step\#*:}; \
+  if $(MAKE) $$target > build/signoff/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
+  printf "%-18s %s  (make %s, build/signoff/%s.log)\n" $$name $$result $$target $$name | tee -a build/signoff/summary.txt; \
+done
+
+# run_signoff LEVEL runs the sign-off command on one level
+run_signoff = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$(1) \
+    > build/signoff/$(1).log 2>&1; \
+  verdict=$$(grep -ho "SIGNOFF [A-Z]*" build/signoff/$(1).log | tail -1); \
+  printf "%-18s %s  (build/signoff/%s)\n" signoff-$(1) "$${verdict:-no verdict}" $(1) | tee -a build/signoff/summary.txt
 
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/summary.txt
-	@for step in $(SIGNOFF_STEPS); do \
-	  name=$${step%%:*}; target=$${step#*:}; \
-	  if $(MAKE) $$target > build/signoff/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  printf "%-18s %s  (make %s, build/signoff/%s.log)\n" $$name $$result $$target $$name | tee -a build/signoff/summary.txt; \
-	done
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$$level \
-	    > build/signoff/$$level.log 2>&1; \
-	  verdict=$$(grep -ho "SIGNOFF [A-Z]*" build/signoff/$$level.log | tail -1); \
-	  printf "%-18s %s  (build/signoff/%s)\n" signoff-$$level "$${verdict:-no verdict}" $$level | tee -a build/signoff/summary.txt; \
-	done
+	@$(call make_steps,$(SLICE_STEPS))
+	@{ $(call run_signoff,wob_slice); } & { $(call make_steps,$(TOP_STEPS)); }; wait
+	@{ $(call run_signoff,wob); } & { $(call make_steps,$(TOP_CHECKS)); }; wait
 	@! grep -q "FAIL\|no verdict" build/signoff/summary.txt
