@@ -2415,11 +2415,26 @@ module wob_tb;
   // Test: owner tags stored for other streams
   // ====================================================================
 
-  // Stream pairs (s, r). The owner-tag rows are decoded from stream[6:4]
-  // and stream[3:0], so r is taken in another slice, in s's slice with
-  // either field shared, and in another slice with stream[6:4] shared.
-  localparam int OWNER_PAIRS = 4;
-  localparam int OWNER_PAIR_STREAMS [OWNER_PAIRS][2] = '{'{37, 90}, '{37, 33}, '{37, 101}, '{82, 87}};
+  // Stream pairs (s, r), one for each owner-tag row r, so that a row
+  // select stuck at 1 shows on the pair of its own row. s is 37, and 82
+  // for row 37 itself.
+  localparam int OWNER_STREAM = 37;
+  localparam int OWNER_SPARE  = 82;
+
+  // Next requester IDs of X and Y
+  int owner_rid_x;
+  int owner_rid_y;
+
+  // Identity of a stream at or after a requester ID, which then moves past it.
+  // The search wraps at 16 bits, so a wrapped result fails.
+  task automatic owner_identity(int stream, bit pasid_valid, logic [19:0] pasid, inout int rid,
+                                output logic [36:0] identity);
+    identity = identity_in_stream(stream, pasid_valid, pasid, rid);
+    if (int'(identity[15:0]) < rid) begin
+      fail($sformatf("owner streams: no requester ID left for stream %0d at or after %0d", stream, rid));
+    end
+    rid = int'(identity[15:0]) + 1;
+  endtask
 
   // Y shares X's stream and Z's owner tag, so it must miss on X's page
   task automatic owner_pair(int pair);
@@ -2432,25 +2447,24 @@ module wob_tb;
     logic [45:0] expected;
     int unsigned id;
     int          index;
-    int          rid;
     longint      requests;
     longint      since;
     string       step;
 
-    stream_s = 7'(OWNER_PAIR_STREAMS[pair][0]);
-    stream_r = 7'(OWNER_PAIR_STREAMS[pair][1]);
+    stream_r = 7'(pair);
+    stream_s = pair == OWNER_STREAM ? 7'(OWNER_SPARE) : 7'(OWNER_STREAM);
     step     = $sformatf("owner streams %0d/%0d", stream_s, stream_r);
 
     // X and Y from requesters of stream s, and Z from the inverse hash.
     // Whether Z has pasid_valid set follows from Y's flag and the two
     // streams, so Y is tried with and without a PASID until Z can be sent.
-    identity_x = identity_in_stream(stream_s, 1'b1, 20'h0_7E11, 4000 + pair * 1000);
-    rid        = 8000 + pair * 1000;
+    // X and Y differ in their PASID fields, so their requester IDs are
+    // counted apart, and no identity serves two pairs.
+    owner_identity(stream_s, 1'b1, 20'h0_7E11, owner_rid_x, identity_x);
     for (int attempt = 0; attempt < 8; attempt++) begin
-      identity_y = identity_in_stream(stream_s, attempt[0], 20'h0_3C5A, rid);
+      owner_identity(stream_s, attempt[0], 20'h0_3C5A, owner_rid_y, identity_y);
       identity_z = identity_of(owner_of(identity_y), stream_r);
       if (carried(identity_z)) break;
-      rid = int'(identity_y[15:0]) + 1;
     end
     if (!carried(identity_z)) fail($sformatf("%s: no owner tag that both streams can carry", step));
     note($sformatf("%s: X %h, Y %h, Z %h, owner tags %h and %h", step, identity_x, identity_y, identity_z,
@@ -2492,7 +2506,16 @@ module wob_tb;
   task automatic test_owner_streams();
     fabric_at.delete();
     fabric_address_of.delete();
-    for (int pair = 0; pair < OWNER_PAIRS; pair++) owner_pair(pair);
+
+    // One-cycle translations keep the 128 pairs short
+    u_iommu.latency_min = 1;
+    u_iommu.latency_max = 1;
+    owner_rid_x = 0;
+    owner_rid_y = 0;
+
+    for (int pair = 0; pair < STREAMS; pair++) owner_pair(pair);
+    note($sformatf("owner streams: %0d pairs, requester IDs up to %0d for X and %0d for Y", STREAMS,
+                   owner_rid_x - 1, owner_rid_y - 1));
     wait_quiet(1000, "owner streams");
     check_counters("owner streams");
   endtask
