@@ -205,11 +205,13 @@ ABSTRACT_OPEN_LAYERS  = M4 M5 M6
 ABSTRACT_CLOCK_MARGIN = 0.2
 ABSTRACT_MACRO_LAYERS = M4
 ABSTRACT_MACRO_HALO   = 0.2
+ABSTRACT_PIN_ROOM     = 0.1
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib scripts/slice_abstract.py
 	python3 scripts/slice_abstract.py $(VIEW_DIR)/$(DESIGN).detail.lef --open $(ABSTRACT_OPEN_LAYERS) \
 	  --def $(BUILD)/final.def --clock-margin $(ABSTRACT_CLOCK_MARGIN) --macro-lef $(MACRO_LEFS) \
-	  --macro-layers $(ABSTRACT_MACRO_LAYERS) --macro-halo $(ABSTRACT_MACRO_HALO) > $@.next
+	  --macro-layers $(ABSTRACT_MACRO_LAYERS) --macro-halo $(ABSTRACT_MACRO_HALO) \
+	  --pin-room $(ABSTRACT_PIN_ROOM) > $@.next
 	mv $@.next $@
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key

@@ -85,6 +85,27 @@ def signal_pins(text):
     return pins
 
 
+def subtract(rect, holes):
+    """Pieces of rect outside every hole."""
+    pieces = [rect]
+    for hx1, hy1, hx2, hy2 in holes:
+        kept = []
+        for x1, y1, x2, y2 in pieces:
+            if hx1 >= x2 or hx2 <= x1 or hy1 >= y2 or hy2 <= y1:
+                kept.append((x1, y1, x2, y2))
+                continue
+            if y1 < hy1:
+                kept.append((x1, y1, x2, hy1))
+            if y2 > hy2:
+                kept.append((x1, hy2, x2, y2))
+            if x1 < hx1:
+                kept.append((x1, max(y1, hy1), hx1, min(y2, hy2)))
+            if x2 > hx2:
+                kept.append((hx2, max(y1, hy1), x2, min(y2, hy2)))
+        pieces = kept
+    return pieces
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
@@ -94,6 +115,7 @@ def main():
     parser.add_argument("--macro-lef", nargs="+", required=True, help="views of the macros inside the block")
     parser.add_argument("--macro-layers", nargs="+", required=True, help="open layers closed over each macro")
     parser.add_argument("--macro-halo", type=float, required=True, help="margin round each macro, um")
+    parser.add_argument("--pin-room", type=float, required=True, help="keep-out-free margin round each pin, um")
     args = parser.parse_args()
 
     with open(args.lef) as handle:
@@ -129,17 +151,23 @@ def main():
         if layer not in args.open:
             sys.exit(f"slice_abstract: {layer} is not an open layer")
         keepouts.setdefault(layer, []).extend(macro_keepouts(args.def_file, args.macro_lef, args.macro_halo))
-    # Keep-outs end at the cell's outline: outside it they would block the
-    # top's own wires, such as the clock wire that reaches the clock pin.
+    # Keep-outs end at the cell's outline and leave room round each pin:
+    # the top's clock wire must reach the clock pin, which the keep-out of
+    # the slice's own clock wire covers.
+    pins = signal_pins(text[:obs.start()])
     for layer, rects in keepouts.items():
+        room = [(x1 - args.pin_room, y1 - args.pin_room, x2 + args.pin_room, y2 + args.pin_room)
+                for x1, y1, x2, y2 in pins.get(layer, [])]
         for x1, y1, x2, y2 in rects:
-            x1, y1 = max(x1, 0.0), max(y1, 0.0)
-            x2, y2 = min(x2, float(width)), min(y2, float(height))
-            if x2 > x1 and y2 > y1:
+            rect = (max(x1, 0.0), max(y1, 0.0), min(x2, float(width)), min(y2, float(height)))
+            if rect[2] <= rect[0] or rect[3] <= rect[1]:
+                continue
+            holes = [hole for hole in room if hole[0] < rect[2] and hole[2] > rect[0]
+                     and hole[1] < rect[3] and hole[3] > rect[1]]
+            for x1, y1, x2, y2 in subtract(rect, holes):
                 shapes[layer].append(f"{obs.group(1)}   RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;")
 
     # Pieces of the pins' own metal
-    pins = signal_pins(text[:obs.start()])
     removed = 0
     for layer in args.open:
         bands = {}

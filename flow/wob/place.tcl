@@ -16,13 +16,10 @@ estimate_parasitics -placement
 # ======================================================================
 
 # Scan enable and test mode are constant in every timing mode, so their
-# nets get no slew, port buffering skips them and repair would leave
-# scan_en driving every flop from its port. Their case analysis is lifted
-# for the port buffers and this repair, which builds the enable's buffer
-# tree, and the constraints are read again.
+# nets get no slew and repair would leave scan_en driving every flop from
+# its port. Their case analysis is lifted for this repair, which builds
+# the enable's buffer tree, and the constraints are read again.
 unset_case_analysis [get_ports $case_ports]
-set_opt_config {*}[tool_options PORT_BUFFER_OPTIONS]
-buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_constraints [flow_setting SDC_FILE]
 
