@@ -50,16 +50,25 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $m6_m7_cut
 # SRAMs
 # ======================================================================
 
-# Each register file gets M7 strap pairs of its own up to M8. The core's
-# M7 straps miss the east register files, which stand between the last
-# strap and the die edge, and reach the page table's only through 6 um of
-# the channel's M6 straps, where wob-signoff-2 read 2.4% of drop.
-define_pdn_grid -name sram_straps -voltage_domains CORE -macro -cells $sram_master \
+# The core's M7 straps miss the east register files, which stand between
+# the last strap and the die edge, so a pair of their own carries the
+# current from the M6 straps over them up to M8.
+set east_srams {}
+set last_slice [lindex [macros_of $slice_master] end]
+foreach sram [macros_of $sram_master] {
+  if { [[$sram getBBox] xMin] > [[$last_slice getBBox] xMax] } { lappend east_srams [$sram getName] }
+}
+define_pdn_grid -name sram_east -voltage_domains CORE -macro -instances $east_srams \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
-add_pdn_stripe -grid sram_straps -layer M7 {*}[strap_options $sram_m7_strap]
-add_pdn_connect -grid sram_straps -layers {M4 M5}
-add_pdn_connect -grid sram_straps -layers {M6 M7} -cut_pitch $m6_m7_cut
-add_pdn_connect -grid sram_straps -layers {M7 M8}
+add_pdn_stripe -grid sram_east -layer M7 {*}[strap_options $sram_m7_strap]
+add_pdn_connect -grid sram_east -layers {M4 M5}
+add_pdn_connect -grid sram_east -layers {M6 M7} -cut_pitch $m6_m7_cut
+add_pdn_connect -grid sram_east -layers {M7 M8}
+
+# SRAM supply pins are M4 bars, which the channel's M5 straps cross
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+  -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
