@@ -148,16 +148,18 @@ scan register should stand next to the south edge.
 6 Power
 =======
 
-The block has one supply, with the nets VDD and VSS. Its grid uses M8
-and M9 at the top level and M1 to M6 inside the slices, and the chip connects
-to the block's supply pins on M9.
+The block has one supply, with the nets VDD and VSS. Its grid uses M7 to
+M9 at the top level and M1 to M6 inside the slices, and the chip connects
+to the block's supply pins, the M9 straps (1.6 um wide, VDD and VSS pairs
+at a 7.2 um pitch across the whole width).
 
 The static IR drop inside the block is at most 2.5% of the supply on each
 rail, shared as 1.0% in the slices and 1.5% at the top level. The drop of the
 chip's grid up to the block's M9 pins comes on top of that and must be
 budgeted by the chip. The block's macros draw 49.6 mW in all (forty at
 1.1 mW and four at 1.4 mW). The power of the cells is taken from the sustained
-workload run. Neither the cell power nor the drop has been measured yet.
+workload run. The measured power and drop are listed in the README with the
+runs that made them.
 
 7 Outline and pins
 ==================

@@ -596,9 +596,12 @@ not on a separate macro tree, so that they arrive with their flip-flops.
 
 The slice grid uses M1 to M6 and brings its supply pins out on M6. The
 macros' supply pins are M4 stripes across their width, which M5 straps of the
-slice grid reach from above. The top grid's main straps are on M8 and M9,
-and it connects down to the slices' M6 pins and to the rows of the channels.
-Its M5 and M6 straps feed the channels only and are cut back at the slices'
+slice grid reach from above. The top grid's main straps are on M8 and M9
+at a 7.2 um pitch, since those layers carry no signals, and it connects
+through M7 straps at a 10.8 um pitch down to the slices' M6 pins and to the
+rows of the channels. The M7 pitch is held by the top's routing over the
+slices, so the part of the drop on the slices' M6 pins between two M7 straps
+does not change with the upper grid. Its M5 and M6 straps feed the channels only and are cut back at the slices'
 edges, since a core strap left inside a slice's outline puts its M6-M7 vias
 beside those of the slice grid and breaks the V6 cut spacing. The east
 register files stand between the last M7 strap and the die edge, so each
@@ -807,7 +810,10 @@ total      2.5%      17.5
 
 The macros draw 11 mW in each slice (ten at 1.1 mW) and 5.6 mW at the top
 (four at 1.4 mW). The cell power comes from the activity of the sustained
-workload run. Neither level's drop has been measured yet.
+workload run. The sign-off command measures each level's drop with the
+supply fed over that level's top pins (the slice's M6 pins, the top's M9
+straps), so the top's figure includes the slices' own drop. The measured
+figures are listed in the README with the runs that made them.
 
 7.7 Cells
 ---------
