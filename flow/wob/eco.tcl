@@ -22,24 +22,16 @@ report_corner_timing eco_before
 # ======================================================================
 
 # Fill comes out first so that new cells find room, and goes back in last.
-# Every port gets its buffer here, beside its pin, so that the channels'
-# placement stays the one whose route closes. Slew and load are repaired
-# on the extracted wires, before and after the hold buffers, which can
-# land far from their loads. Hold is repaired with scan enable free, so
-# the shift paths are padded too.
+# Hold is repaired with scan enable free, so the shift paths are padded too.
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports $case_ports]
-set_opt_config {*}[tool_options PORT_BUFFER_OPTIONS]
-buffer_ports
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 2 -allow_setup_violations
 set_dont_use [get_lib_cells $hold_delay_cells]
 read_constraints [flow_setting SDC_FILE]
 set_propagated_clock [all_clocks]
 read_spef [stage_file eco before.spef]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 global_route -end_incremental
