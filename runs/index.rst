@@ -44,6 +44,7 @@ wob-route-2          wob         routed, ECO      +4.1       0           +7.1   
 slice-signoff-3      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
 wob-signoff-2        wob         sign-off run,    +11.6      0           +9.1       -            508      84,984
                                  FAIL
+wob-route-3          wob         routed, ECO      +0.3       0           +7.4       1,427        378      81,026
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -57,6 +58,6 @@ The wob-route-1 row gives timing on the repaired global route, its
 overflow in gcells after repair, and the router's markers after detailed
 routing. The wob-route-2 row gives the extracted timing after the ECO
 stage, the overflow of the repaired global route and the router's markers
-after the ECO stage. The slice-context-1 row gives the worst of the three slices that
+after the ECO stage, and so does the wob-route-3 row. The slice-context-1 row gives the worst of the three slices that
 could be extracted under the top's wires, each corner in a session of its
 own; u_slice1 could not, because the route shorts to its wires.
