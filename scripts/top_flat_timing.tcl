@@ -55,6 +55,39 @@ set stream [open [file join $out_dir $run.txt] w]
 puts $stream $line
 close $stream
 
+# ======================================================================
+# Clock sinks
+# ======================================================================
+
+# Early and late arrival from the clock port at every register and
+# register file clock pin of both levels, in the functional mode only.
+# They are written before the slack is judged, so that the clock checks
+# run on a layout that misses timing.
+if { $mode eq "func" } {
+  set sink_pins [all_registers -clock [get_clocks core_clk] -clock_pins]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
+    foreach pin {rclk wclk} {
+      lappend sink_pins [get_pins [string map {[ \\[ ] \\]} [get_full_name $cell]]/$pin]
+    }
+  }
+  set sink_pins [lsort -unique $sink_pins]
+  set stream [open [file join $out_dir $run.clock.tsv] w]
+  puts $stream "pin\t${corner}_early\t${corner}_late"
+  foreach pin $sink_pins {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if { ![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+      flow_fail "no clock arrival at [get_full_name $pin]"
+    }
+    puts $stream "[get_full_name $pin]\t$early\t$late"
+  }
+  close $stream
+  puts "FLAT [llength $sink_pins] core clock sinks at the $corner corner"
+}
+
+# ======================================================================
+# Verdict
+# ======================================================================
+
 # Setup counts at the slow corner and hold at both
 set min_slack [flow_setting FLAT_MIN_SLACK 0]
 if { $corner eq "slow" && $setup < $min_slack } {
@@ -63,30 +96,3 @@ if { $corner eq "slow" && $setup < $min_slack } {
 if { $hold < $min_slack } {
   flow_fail [format "hold of %s at %s is %.1f ps, below %s ps" $mode $corner $hold $min_slack]
 }
-
-# ======================================================================
-# Clock sinks
-# ======================================================================
-
-# Early and late arrival from the clock port at every register and
-# register file clock pin of both levels, in the functional mode only
-if { $mode ne "func" } { exit 0 }
-
-set sink_pins [all_registers -clock [get_clocks core_clk] -clock_pins]
-foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
-  foreach pin {rclk wclk} {
-    lappend sink_pins [get_pins [string map {[ \\[ ] \\]} [get_full_name $cell]]/$pin]
-  }
-}
-set sink_pins [lsort -unique $sink_pins]
-set stream [open [file join $out_dir $run.clock.tsv] w]
-puts $stream "pin\t${corner}_early\t${corner}_late"
-foreach pin $sink_pins {
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
-  if { ![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
-    flow_fail "no clock arrival at [get_full_name $pin]"
-  }
-  puts $stream "[get_full_name $pin]\t$early\t$late"
-}
-close $stream
-puts "FLAT [llength $sink_pins] core clock sinks at the $corner corner"

@@ -150,24 +150,33 @@ $(WOB_BUILD)/final.gds: $(WOB_BUILD)/gds.key
 # session a mode and corner
 FLAT_RUNS = $(foreach mode,func func_bol shift shift_bol,$(foreach corner,slow fast,$(mode).$(corner)))
 
+# Every mode and corner runs, and the step fails at the end if any missed
 $(WOB_BUILD)/flat.done: $(WOB_BUILD)/flat.key
 	mkdir -p $(WOB_BUILD)/flat
-	for run in $(FLAT_RUNS); do \
+	@rm -f $@ $(WOB_BUILD)/flat/missed $(WOB_BUILD)/flat/*.clock.tsv
+	@for run in $(FLAT_RUNS); do \
 	  mode=$${run%.*}; corner=$${run#*.}; \
 	  $(WOB_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(WOB_BUILD)/flat SLICE_DIR=$(SLICE_DIR) \
 	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)' )" \
 	    $(LAYOUT) scripts/top_flat_timing.tcl > $(WOB_BUILD)/flat/$$run.log 2>&1 \
-	    || { tail -20 $(WOB_BUILD)/flat/$$run.log; exit 1; }; \
+	    || { grep -h "^FLOW-FAIL" $(WOB_BUILD)/flat/$$run.log || tail -20 $(WOB_BUILD)/flat/$$run.log; \
+	         echo $$run >> $(WOB_BUILD)/flat/missed; }; \
 	  grep -h "^FLAT" $(WOB_BUILD)/flat/$$run.log; \
 	done
+	@if [ -f $(WOB_BUILD)/flat/missed ]; then echo "flat timing missed in: $$(cat $(WOB_BUILD)/flat/missed)"; exit 1; fi
 	touch $@
+
+# The clock arrivals are written before the flat runs judge slack
+$(WOB_BUILD)/flat/func.slow.clock.tsv $(WOB_BUILD)/flat/func.fast.clock.tsv &: $(WOB_BUILD)/flat.key
+	$(MAKE) $(WOB_BUILD)/flat.done || { test -s $(WOB_BUILD)/flat/func.slow.clock.tsv && test -s $(WOB_BUILD)/flat/func.fast.clock.tsv; }
 
 # Insertion from the clock port to every sink through the slices, skew at
 # both corners, and the share of trunk wire on M1 to M4
 WOB_CLOCK_LIMITS = --max-insertion 600 --max-skew 100 --max-low-share 10
 WOB_CLOCK_SINKS  = (S?DFF\w*|SDFH\w*)/CLK|fakeregfile\w*/[rw]clk|wob_slice/clk
 
-$(WOB_BUILD)/clock_report.txt: $(WOB_BUILD)/flat.done $(WOB_BUILD)/final.def scripts/clock_report.py
+$(WOB_BUILD)/clock_report.txt: $(WOB_BUILD)/flat/func.slow.clock.tsv $(WOB_BUILD)/flat/func.fast.clock.tsv \
+  $(WOB_BUILD)/final.def scripts/clock_report.py
 	@cmp -s <(cut -f1 $(WOB_BUILD)/flat/func.slow.clock.tsv) <(cut -f1 $(WOB_BUILD)/flat/func.fast.clock.tsv) \
 	  || { echo "the corners' clock sink lists differ"; exit 1; }
 	paste $(WOB_BUILD)/flat/func.slow.clock.tsv <(cut -f2,3 $(WOB_BUILD)/flat/func.fast.clock.tsv) \
