@@ -9,6 +9,20 @@ set physical_cells   {FILLER* DECAP*}
 
 load_top_corners eco
 
+# Nets named after ports
+# Scan stitching moves a scan output port to the end of its chain, and the
+# chain segment that fed the port keeps the port's name. A netlist read back
+# from the DEF would then join both drivers on the port, so such a net is
+# renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if { $port ne "NULL" && [$port getNet] ne $net } {
+    $net rename "[string map {\[ _ \] _} [$net getName]]segment"
+    puts "FINISH net [$port getName] renamed [$net getName], since the port is on [[$port getNet] getName]"
+  }
+}
+
 # Database, DEF and netlist
 # Written ahead of extraction, which drops the router's patches.
 save_stage final
