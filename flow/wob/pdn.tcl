@@ -142,6 +142,71 @@ foreach net_name [list $power_net $ground_net] {
 }
 puts "PDN $trimmed core shapes and vias cut back to the slices' edges"
 
+# ======================================================================
+# Straps under edge pins
+# ======================================================================
+
+# The pins go on the die's edges before the grid exists, and the M5 straps
+# of the ground net run out to the die's edge to reach the last rail, so a
+# north or south pin on M5 can land on one (three pins were shorted to VSS
+# in wob-signoff-3). Each such strap end is cut back to clear the pin by
+# the layer's spacing, with the vias under the cut part.
+set pin_clearance 0.048
+set clear [ord::microns_to_dbu $pin_clearance]
+set cut_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } { continue }
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      set pin_layer [$pin_box getTechLayer]
+      set px0 [expr { [$pin_box xMin] - $clear }]
+      set px1 [expr { [$pin_box xMax] + $clear }]
+      set py0 [expr { [$pin_box yMin] - $clear }]
+      set py1 [expr { [$pin_box yMax] + $clear }]
+      foreach net_name [list $power_net $ground_net] {
+        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+          set removed {}
+          foreach box [$swire getWires] {
+            if { [$box isVia] || [$box getTechLayer] ne $pin_layer } { continue }
+            if { [$box xMax] <= $px0 || [$box xMin] >= $px1 || [$box yMax] <= $py0 || [$box yMin] >= $py1 } {
+              continue
+            }
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            if { $y1 - $py1 > $py0 - $y0 } {
+              lappend removed [list $x0 $y0 $x1 $py1]
+              set y0 $py1
+            } else {
+              lappend removed [list $x0 $py0 $x1 $y1]
+              set y1 $py0
+            }
+            if { $y1 > $y0 } { odb::dbSBox_create $swire $pin_layer $x0 $y0 $x1 $y1 $shape }
+            incr cut_pins
+          }
+
+          # Vias that met the strap on the removed part
+          foreach part $removed {
+            lassign $part x0 y0 x1 y1
+            foreach box [$swire getWires] {
+              if { ![$box isVia] } { continue }
+              if { [$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1 } {
+                continue
+              }
+              set via [expr { [$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia] }]
+              if { $pin_layer in [list [$via getBottomLayer] [$via getTopLayer]] } { odb::dbSBox_destroy $box }
+            }
+          }
+        }
+      }
+    }
+  }
+}
+puts "PDN $cut_pins strap ends cut back from edge pins"
+
 check_supplies $power_net $ground_net floorplan
 
 save_stage pdn
