@@ -81,7 +81,14 @@ estimate_parasitics -placement
 report_clock_skew
 report_corner_timing tree
 
+# Scan enable is constant in the timing modes, so its nets get no slew
+# there and a repair under them never mends its tree, which left 4,525
+# flop scan enable pins over the slew limit in wob-signoff-3. Design rules
+# are repaired with the case analysis lifted.
+unset_case_analysis [get_ports $case_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_constraints [flow_setting SDC_FILE]
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold is repaired with scan enable free, so that the shift paths from

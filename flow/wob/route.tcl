@@ -48,8 +48,13 @@ if { $congested > 0 } {
 }
 
 # Repair on global routes
+# Design rules are repaired with scan enable free, as in the clock stage,
+# so that its tree keeps its slew on the routed wires.
 global_route -start_incremental
+unset_case_analysis [get_ports $case_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_constraints [flow_setting SDC_FILE]
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports $case_ports]
 unset_dont_use [get_lib_cells $hold_delay_cells]
