@@ -111,13 +111,13 @@ No.    State
 R1     Met. One stream drains at 54.42 GB/s in slices 0 and 3.
 R2     Met in the testbench and the models.
 R3     Met in the testbench and the models.
-R4     Met for the bus hops. The second detailed route of the top leaves 391
-       router markers within 1.5 um of the slices' edges, beside the bus pins,
-       6 in the slice 0 to 1 channel, none in the 1 to 2 channel and 53 in the
-       2 to 3 channel, where the slot manager settled (wob-route-2).
+R4     Met for the bus hops. The third detailed route of the top leaves 353
+       router markers within 1.5 um of the slices' edges, where the abstract's
+       merged obstructions cover the bus pins, 8 in the slice 2 to 3 channel
+       and 43 in the north and south channels (wob-route-3).
 R5     Open. The top's logic synthesizes to 41,688 cells, above the 21,000
-       expected, and is routed over the slices with 508 router markers after
-       an ECO stage (wob-route-2).
+       expected, and is routed over the slices with 378 router markers after
+       its ECO stage (wob-route-3).
 R6     Met in the testbench and the models.
 R7     Met in the testbench.
 R8     Met in ``+test=case`` (reuse file) and ``+test=sweep``.
