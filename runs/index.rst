@@ -45,6 +45,9 @@ slice-signoff-3      wob_slice   signed off       +51.0      0           +8.5   
 wob-signoff-2        wob         sign-off run,    +11.6      0           +9.1       -            508      84,984
                                  FAIL
 wob-route-3          wob         routed, ECO      +0.3       0           +7.4       1,427        378      81,026
+slice-signoff-4      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
+wob-signoff-3        wob         sign-off run,    +13.5      0           +8.8       -            378      81,026
+                                 FAIL
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures

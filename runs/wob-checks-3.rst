@@ -34,6 +34,7 @@ scan shift                  9 chains of the top and the slice's 8 shift exactly 
                             their length (4,880 and 908 cycles)
 four-state                  no control output unknown after reset, RTL and final     ``make four-state``
                             netlist
+slice timing in context     all four slices pass (section 4)                         ``make context-timing``
 ==========================  =======================================================  ======
 
 2 Flat timing
@@ -88,7 +89,24 @@ size whose registers lie over 15 um apart were strengthened before the
 trees were built, and the owner gate of slot 113, whose seven flops set
 the 132.8 ps of wob-checks-2, is among them.
 
-4 Not checked
+4 Slice timing in context
+=========================
+
+Each slice was extracted alone and again with the top's routed wires over
+it, each corner in a session of its own, in the ``func`` mode. The results
+are listed below; the slices' own figures are those of the flow's timer on
+one corner.
+
+=========  ===========================  ===========================  ======
+Slice      Setup, alone / context (ps)  Hold, alone / context (ps)   Result
+=========  ===========================  ===========================  ======
+u_slice0   11.4 / 11.2                  1.1 / 1.3                    pass
+u_slice1   11.4 / 11.3                  1.1 / 1.1                    pass
+u_slice2   11.4 / 10.0                  1.1 / 1.4                    pass
+u_slice3   11.4 / 10.5                  1.1 / 1.6                    pass
+=========  ===========================  ===========================  ======
+
+5 Not checked
 =============
 
 The items below were not run or do not hold.
@@ -97,5 +115,4 @@ The items below were not run or do not hold.
   extraction kept.
 * The flat setup misses above were not repaired, since a repair changes the
   route that the sign-off run of record judged.
-* The context check of the slices under the top's wires is given in
-  section 5 if it finished in this round.
+* The context check runs in the ``func`` mode only.
