@@ -48,8 +48,8 @@ Each figure names the run that produced it (records in `runs/`).
 | `wob_slice` | routed, extracted, GDS and views written; **SIGNOFF PASS** in `make signoff` (slice-signoff-4) |
 | `wob` | routed with 378 router markers after its ECO stage; GDS written; whole sign-off run SIGNOFF FAIL: slack (+13.5 / +8.8 ps), clocks, power (336.4 mW), bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid, macros, placement and the rest pass; lvs (59 shorts), routing, electrical, IR drop (1.51%) and DRC fail on rows of `signoff/pending`; structure failed on a port name, fixed since, and record on figures that moved (wob-signoff-3) |
 
-Four changes were committed after that run and are not yet in a built
-layout: the finish stage renames the chain segment that kept the name of
+Three changes to the layout flow were committed after that run and are
+not yet in a built layout: the finish stage renames the chain segment that kept the name of
 the port `scan_out[0]` (the structure check then passes on the same
 layout, run with `--only structure`), the grid's M5 straps are cut back
 from the north and south edge pins (three of which lay on VSS straps),
