@@ -6,7 +6,7 @@ wob,bench_latency_cycles,9
 wob,bench_miss_egress_gbps,54.42
 wob,bench_miss_ingress_gbps,54.42
 wob,bench_single_stream_egress_gbps,54.42
-wob,cell_area_um2,11988
+wob,cell_area_um2,11691.4
 wob,core_area_um2,71846.1
 wob,die_area_um2,71846.1
 wob,excepted_endpoints,2220
@@ -18,7 +18,7 @@ wob,power_mw,336.55
 wob,setup_slack_ns,0.011639
 wob,synth_cells,41680
 wob,timed_endpoints,123180
-wob,wire_length_um,806917
+wob,wire_length_um,780019
 wob_slice,bench_cycles,6141
 wob_slice,bench_egress_gbps,54.42
 wob_slice,bench_ingress_gbps,54.42

@@ -67,7 +67,9 @@ a driver of its own. The finish stage now renames such a net (commit
 b247828), and on the same routed layout, finished again, ``signoff run
 --only structure`` passed 7 of 7 items. The record check compares with the
 figures of wob-signoff-2, and this layout has 2.5% less cell area and 3.3%
-less wire.
+less wire. Both figures were then written to ``runs/signoff.csv`` by
+``signoff run signoff/wob.toml --only placement,routing --record`` on the
+same layout, whose routing check gave the same 179 violations.
 
 The checks below fail on items of ``signoff/pending``, with this run's
 figures.
@@ -99,7 +101,7 @@ and the clock and route stages repair design rules with scan enable free
 4 Not checked
 =============
 
-The run was not made with ``--record``. DRC ran on 150 of the die's 750
+The whole run was not made with ``--record``. DRC ran on 150 of the die's 750
 windows. The register files' views are typical only, so the timing, power
 and IR figures that rest on them are estimates. The slack check times the
 slices by their views, which hide the flat setup miss on the reset into

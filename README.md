@@ -46,7 +46,7 @@ Each figure names the run that produced it (records in `runs/`).
 | Level | State |
 |---|---|
 | `wob_slice` | routed, extracted, GDS and views written; **SIGNOFF PASS** in `make signoff` (slice-signoff-4) |
-| `wob` | routed with 378 router markers after its ECO stage; GDS written; whole sign-off run SIGNOFF FAIL: slack (+13.5 / +8.8 ps), clocks, power (336.4 mW), bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid, macros, placement and the rest pass; lvs (59 shorts), routing, electrical, IR drop (1.51%) and DRC fail on rows of `signoff/pending`; structure failed on a port name, fixed since, and record on figures that moved (wob-signoff-3) |
+| `wob` | routed with 378 router markers after its ECO stage; GDS written; whole sign-off run SIGNOFF FAIL: slack (+13.5 / +8.8 ps), clocks, power (336.4 mW), bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid, macros, placement and the rest pass; lvs (59 shorts), routing, electrical, IR drop (1.51%) and DRC fail on rows of `signoff/pending`; structure failed on a port name, fixed since, and record on figures that moved, renewed since (wob-signoff-3) |
 
 Three changes to the layout flow were committed after that run and are
 not yet in a built layout: the finish stage renames the chain segment that kept the name of
@@ -123,8 +123,10 @@ Known misses and weaknesses, beyond the table:
   meet logic with no buffer: port buffers at placement took part in routes
   that did not converge, and in the ECO stage they and the slew repair left
   4,239 router markers (wob-route-3, trials A and C).
-- The top's sign-off `record` check compares with the figures of
-  wob-signoff-2; no whole run with `--record` was made on this layout.
+- The top's sign-off `record` check failed in wob-signoff-3 on the cell
+  area and wire length of wob-signoff-2; both were renewed from this layout
+  with `signoff run --only placement,routing --record`, and no whole run
+  with `--record` was made on it.
 - The top routes over the slices, between the slices' own wires on M4 to
   M6 (design review, section 3). The slices were signed off alone, and the
   project's context check times them under the top's wires: all four keep
@@ -158,7 +160,7 @@ Known misses and weaknesses, beyond the table:
 | Issue | State | What is open |
 |---|---|---|
 | Trial netlist: specification, models, RTL, testbench, constraints, both levels placed | resolved here | the top places at +52.1 ps (wob-place-5) against the -59 ps asked |
-| First full pass: scan, clock trees, routing, GDS and full sign-off | open | the top's sign-off fails (wob-signoff-3): its route keeps 378 router markers (routing, LVS shorts, DRC), slew misses on the scan enable tree, 50 unbuffered input ports, IR drop 0.01 point over, and the structure and record checks; flat timing misses on the reset into slice 0 (wob-checks-3); `make signoff` ran end to end and its summary is above |
+| First full pass: scan, clock trees, routing, GDS and full sign-off | open | the top's sign-off fails (wob-signoff-3): its route keeps 378 router markers (routing, LVS shorts, DRC), slew misses on the scan enable tree, 50 unbuffered input ports, IR drop 0.01 point over, and the structure check (fixed since, not yet in a whole run); flat timing misses on the reset into slice 0 (wob-checks-3); `make signoff` ran end to end and its summary is above |
 | Cases from a second review of the plan | resolved here | cases 1, 2 and 5 fixed, 3 and 4 already handled (design review, section 4) |
 
 ## Building and testing
