@@ -102,7 +102,8 @@ Known misses and weaknesses, beyond the table:
   routing check reads 179 violations and its LVS 59 shorts, three of them
   edge pins on M5 ground straps (fixed in the grid script after the run,
   not yet built). An abstract drawn from the slice's exact shapes near its
-  edges is the next step and has not been tried.
+  edges is the next step; a routing check of this route against such an
+  abstract was started and removed before it ended, so it gave no result.
 - The top's placement and route are sensitive to small changes: of five
   routes of this round from one netlist, two ended near 400 router markers
   and three above 2,500 (wob-route-3). A change that moves placement needs
