@@ -206,12 +206,17 @@ ABSTRACT_CLOCK_MARGIN = 0.2
 ABSTRACT_MACRO_LAYERS = M4
 ABSTRACT_MACRO_HALO   = 0.2
 ABSTRACT_PIN_ROOM     = 0.1
+# Within a micron of the edges the open layers keep their exact shapes, and
+# each pin's own metal stays 0.15 um clear of the pin (three spacings).
+ABSTRACT_EXACT_BAND   = 1.0
+ABSTRACT_PIN_MARGIN   = 0.15
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib scripts/slice_abstract.py
 	python3 scripts/slice_abstract.py $(VIEW_DIR)/$(DESIGN).detail.lef --open $(ABSTRACT_OPEN_LAYERS) \
 	  --def $(BUILD)/final.def --clock-margin $(ABSTRACT_CLOCK_MARGIN) --macro-lef $(MACRO_LEFS) \
 	  --macro-layers $(ABSTRACT_MACRO_LAYERS) --macro-halo $(ABSTRACT_MACRO_HALO) \
-	  --pin-room $(ABSTRACT_PIN_ROOM) > $@.next
+	  --pin-room $(ABSTRACT_PIN_ROOM) --exact-lef $(VIEW_DIR)/$(DESIGN).exact.lef \
+	  --exact-band $(ABSTRACT_EXACT_BAND) --exact-pin-margin $(ABSTRACT_PIN_MARGIN) > $@.next
 	mv $@.next $@
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key

@@ -7,7 +7,14 @@ so that only the obstructions of the open layers keep their detail. Clock
 wires on the open layers get a wider keep-out from the layout. The abstract
 writer also draws each signal pin's own metal as an obstruction, which the
 top's router and rule check take for another net's shape at the end of
-every wire that reaches the pin, so those pieces are removed."""
+every wire that reaches the pin, so those pieces are removed.
+
+Near the cell's edges, where the top's wires meet the pins, grown and
+merged obstructions cover the space beside each pin, so a top wire that
+meets a pin off its centre overlaps them. Within a band along the edges
+the obstructions of the open layers are therefore taken from an abstract
+drawn with the exact shapes; the metal that touches a pin, which is the
+pin's own net, is cut back round the pin."""
 
 import argparse
 import re
@@ -106,6 +113,71 @@ def subtract(rect, holes):
     return pieces
 
 
+def obstruction_rects(text, path):
+    """Obstruction rectangles in um by layer of a LEF abstract."""
+    obs = re.search(r"^\s*OBS\n(.*?)^\s*END\n", text, re.S | re.M)
+    if not obs:
+        sys.exit(f"slice_abstract: {path} has no OBS section")
+    rects = {}
+    layer = None
+    for line in obs.group(1).splitlines():
+        match = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = re.match(r"\s*RECT\s+([-\d. ]+);", line)
+        if not match or layer is None:
+            if line.strip():
+                sys.exit(f"slice_abstract: unread obstruction line '{line.strip()}' in {path}")
+            continue
+        rects.setdefault(layer, []).append(tuple(map(float, match.group(1).split())))
+    return rects
+
+
+def exact_band(shapes, layers, exact, band, width, height, pins, margin, indent):
+    """Replaces the obstructions of the given layers within the band along
+    the edges by the exact shapes there. Shapes that touch a pin are the
+    pin's own net and are cut back to the margin round it."""
+    strips = [(0.0, 0.0, band, height), (width - band, 0.0, width, height),
+              (0.0, 0.0, width, band), (0.0, height - band, width, height)]
+    kept = trimmed = 0
+    for layer in layers:
+        pieces = []
+        for line in shapes[layer]:
+            match = re.match(r"\s*RECT\s+([-\d. ]+);", line)
+            if not match:
+                sys.exit(f"slice_abstract: unread obstruction line '{line.strip()}' on {layer}")
+            pieces.extend(subtract(tuple(map(float, match.group(1).split())), strips))
+        own = pins.get(layer, [])
+        for rect in exact.get(layer, []):
+            # The pin's own metal stays clear of the pin by the margin, so
+            # that a top wire that ends on the pin keeps its end spacing
+            holes = [(p[0] - margin, p[1] - margin, p[2] + margin, p[3] + margin) for p in own
+                     if rect[0] <= p[2] and rect[2] >= p[0] and rect[1] <= p[3] and rect[3] >= p[1]]
+            if holes:
+                trimmed += 1
+            # Each piece once: the part in the side strips, then the rest
+            # in the bottom and top strips
+            for clip in subtract_strips(rect, strips):
+                for piece in subtract(clip, holes):
+                    pieces.append(piece)
+                    kept += 1
+        shapes[layer] = [f"{indent}   RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;"
+                         for x1, y1, x2, y2 in pieces]
+    return kept, trimmed
+
+
+def subtract_strips(rect, strips):
+    """Pieces of rect inside the strips, without overlap between them."""
+    inside = []
+    for strip in strips:
+        clip = (max(rect[0], strip[0]), max(rect[1], strip[1]), min(rect[2], strip[2]), min(rect[3], strip[3]))
+        if clip[2] <= clip[0] or clip[3] <= clip[1]:
+            continue
+        inside.extend(subtract(clip, inside))
+    return inside
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
@@ -116,6 +188,10 @@ def main():
     parser.add_argument("--macro-layers", nargs="+", required=True, help="open layers closed over each macro")
     parser.add_argument("--macro-halo", type=float, required=True, help="margin round each macro, um")
     parser.add_argument("--pin-room", type=float, required=True, help="keep-out-free margin round each pin, um")
+    parser.add_argument("--exact-lef", required=True, help="the same abstract drawn with exact shapes")
+    parser.add_argument("--exact-band", type=float, required=True, help="width of the exact band along the edges, um")
+    parser.add_argument("--exact-pin-margin", type=float, required=True,
+                        help="clearance of the pin's own metal round each pin in the band, um")
     args = parser.parse_args()
 
     with open(args.lef) as handle:
@@ -145,6 +221,16 @@ def main():
     if missing:
         sys.exit(f"slice_abstract: {args.lef} has no obstructions on {' '.join(missing)}")
 
+    # Exact shapes along the edges
+    pins = signal_pins(text[:obs.start()])
+    with open(args.exact_lef) as handle:
+        exact_text = handle.read()
+    if re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", exact_text, re.M).groups() != (width, height):
+        sys.exit(f"slice_abstract: {args.exact_lef} has another size than {args.lef}")
+    exact = obstruction_rects(exact_text, args.exact_lef)
+    exact_kept, exact_trimmed = exact_band(shapes, args.open, exact, args.exact_band, float(width), float(height),
+                                           pins, args.exact_pin_margin, obs.group(1))
+
     # Clock and macro keep-outs
     keepouts = clock_keepouts(args.def_file, args.open, args.clock_margin)
     for layer in args.macro_layers:
@@ -154,7 +240,6 @@ def main():
     # Keep-outs end at the cell's outline and leave room round each pin:
     # the top's clock wire must reach the clock pin, which the keep-out of
     # the slice's own clock wire covers.
-    pins = signal_pins(text[:obs.start()])
     for layer, rects in keepouts.items():
         room = [(x1 - args.pin_room, y1 - args.pin_room, x2 + args.pin_room, y2 + args.pin_room)
                 for x1, y1, x2, y2 in pins.get(layer, [])]
@@ -201,7 +286,9 @@ def main():
     kept = sum(len(shapes[name]) for name in args.open)
     added = sum(len(rects) for rects in keepouts.values())
     print(f"ABSTRACT {kept} shapes kept on {' '.join(args.open)} with {added} clock and macro keep-outs, "
-          f"{removed} pieces of pins removed, {len(layers) - len(args.open)} layers closed", file=sys.stderr)
+          f"{removed} pieces of pins removed, {len(layers) - len(args.open)} layers closed, "
+          f"{exact_kept} exact shapes within {args.exact_band} um of the edges, {exact_trimmed} of pins' own metal cut back",
+          file=sys.stderr)
 
 
 if __name__ == "__main__":

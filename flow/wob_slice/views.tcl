@@ -26,8 +26,11 @@ read_spef [stage_file final spef]
 # The abstract keeps the shapes of the upper layers, so that the top can
 # route over the slice where its own wires leave tracks free. The make
 # rule closes the lower layers afterwards.
+# A second abstract with the exact shapes serves the band along the edges,
+# where the top's wires meet the pins.
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_factor [flow_setting ABSTRACT_BLOAT] [file join $view_dir $design.detail.lef]
+  write_abstract_lef -bloat_factor 0 [file join $view_dir $design.exact.lef]
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $view_dir ${design}_$corner.lib]
