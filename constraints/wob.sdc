@@ -148,6 +148,19 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
+# Where the slices are read by their timing view, that view counts the
+# setup time of a slice's reset pin from its clock pin, net of the slice's
+# own clock insertion to the reset's registers, while the bound above leaves
+# all clock insertion out. The paths to the slices' reset pins are therefore
+# bounded by the period less the insertion that the view folds in (section
+# 7.4 of the specification), so that the layout meets the same bound as
+# the flat run across both levels, which reads the slices' own netlists.
+set slice_reset_fold 190
+if {[llength [get_lib_cells -quiet */wob_slice]] > 0} {
+  # Port to the slices' reset pins: one period less the folded insertion
+  set_max_delay -ignore_clock_latency [expr {$core_period - $slice_reset_fold}] -from [get_ports rst_n] -to [get_pins {u_slice0/rst_n u_slice1/rst_n u_slice2/rst_n u_slice3/rst_n}]
+}
+
 # ======================================================================
 # Clock-domain crossings
 # ======================================================================

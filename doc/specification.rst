@@ -747,6 +747,18 @@ of one channel width. The top's wakeup broadcast to all four slices and its
 grant arbiter take 700 ps, and the slice registers these ports beside its
 north pins. The top's reset register reaches every slice in 400 ps.
 
+The core reset also reaches the slices' reset pins from the ``rst_n`` port
+through the synchronizer's output gate, which asserts the reset at once
+(section 4.2). That path is bounded by one core period from the port to
+every register, with clock insertion left out. The slice's timing view
+counts the setup time of its reset pin from its clock pin, net of the
+slice's own clock insertion to the reset's registers, so a bound of one
+period at the view's pin would leave the top that insertion too much. In
+wob-checks-3 the slice's reset path took 548 ps from the pin to slice 0's
+worst register, against the view's 377 ps, a difference of 171 ps at the
+slow corner. Where the slices are read by their view, the port's paths to
+their reset pins are therefore bounded by one period less 190 ps.
+
 The egress bus has no register between slice 0's egress register and the
 top's fabric output register. Every slice takes the same budgets, whatever
 its place in the row, and the chain from the farthest slice is shared out as
