@@ -28,6 +28,22 @@ export CLOCK_TREE_OPTIONS = -max_skew 20
 # database, so it holds for every later stage.
 export PORT_BUFFER_OPTIONS = -keep_port_buffers 1
 
+# The layout tool's own commands and options that the flow uses, named by
+# these variables (tool_options in flow/lib/flow.tcl), so that the flow's
+# scripts keep to OpenROAD's commands.
+# Routing layers of given nets, which the router and repairs keep to
+export NET_LAYERS_COMMAND = set_net_routing -layers
+# Seconds after which the detailed router stops with its violations left
+export ROUTE_TIME_LIMIT = -droute_time_limit
+# The detailed router counts the violations of a routed design only
+export ROUTE_CHECK_OPTIONS = -check_only
+# Mends the violations that a detailed route leaves and returns the count
+export ROUTE_MEND_COMMAND = finish_route
+# Extraction keeps its result on a layout with router violations
+export EXTRACTION_OPTIONS = -allow_connection_faults
+# Failing paths by register, with the cause (logic, wire or skew)
+export FAILING_PATHS_COMMAND = report_failing_paths -max_count 200 -file
+
 # ======================================================================
 # Equivalence
 # ======================================================================
