@@ -12,7 +12,7 @@ set case_ports       {scan_en test_mode}
 
 load_top_corners route
 
-extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+extract_parasitics -ext_model_file $extraction_rules {*}[tool_options EXTRACTION_OPTIONS]
 write_spef [stage_file eco before.spef]
 read_spef [stage_file eco before.spef]
 report_corner_timing eco_before
@@ -37,7 +37,7 @@ detailed_placement
 global_route -end_incremental
 
 detailed_route -bottom_routing_layer $route_low_layer -top_routing_layer $route_high_layer \
-  -output_drc [stage_file eco drc.rpt] -verbose 1 -droute_time_limit [expr { 60 * $route_minutes }]
+  -output_drc [stage_file eco drc.rpt] -verbose 1 {*}[tool_options ROUTE_TIME_LIMIT] [expr { 60 * $route_minutes }]
 
 set fill_masters {}
 foreach flavour {R L SL} {
@@ -49,7 +49,7 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-detailed_route -check_only -output_drc [stage_file eco check.rpt]
+detailed_route {*}[tool_options ROUTE_CHECK_OPTIONS] -output_drc [stage_file eco check.rpt]
 puts "ROUTE router violations [count_markers [stage_file eco check.rpt]]"
 
 check_supplies $power_net $ground_net

@@ -31,7 +31,7 @@ write_verilog -remove_cells [concat [flow_setting NETLIST_SKIP_CELLS] $physical_
 # Parasitics
 # Kept despite the route's own faults, whose count the route stages give,
 # so that the later checks and sign-off run on a route that is not clean.
-extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+extract_parasitics -ext_model_file $extraction_rules {*}[tool_options EXTRACTION_OPTIONS]
 write_spef [stage_file final spef]
 read_spef [stage_file final spef]
 

@@ -41,7 +41,7 @@ check_supplies $power_net $ground_net
 
 estimate_parasitics -placement
 report_stage_timing place
-report_failing_paths -max_count 200 -file [stage_file place failing.json]
+{*}[tool_options FAILING_PATHS_COMMAND] [stage_file place failing.json]
 report_channel_utilization
 report_unit_channels
 

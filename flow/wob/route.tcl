@@ -28,7 +28,7 @@ load_top_corners clock
 # channels.
 set_routing_layers -signal $route_low_layer-$route_high_layer -clock $route_low_layer-$route_high_layer
 set trunks [clock_trunk_nets {clk reg_clk}]
-set_net_routing -layers $clock_layers [lmap net $trunks { get_nets [$net getName] }]
+{*}[tool_options NET_LAYERS_COMMAND] $clock_layers [lmap net $trunks { get_nets [$net getName] }]
 puts "ROUTE [llength $trunks] clock trunk nets held to $clock_layers"
 set_global_routing_layer_adjustment $route_low_layer-$route_high_layer $route_adjustment
 file delete -force [stage_file route congestion.rpt]
@@ -87,13 +87,13 @@ if { $wns < $detail_route_wns } { flow_fail "setup misses by more than [expr { -
 # that the stage always ends with a routed database for the later stages
 # and sign-off, and the count of violations is reported.
 detailed_route -bottom_routing_layer $route_low_layer -top_routing_layer $route_high_layer \
-  -output_drc [stage_file route drc.rpt] -verbose 1 -droute_time_limit [expr { 60 * $route_minutes }]
+  -output_drc [stage_file route drc.rpt] -verbose 1 {*}[tool_options ROUTE_TIME_LIMIT] [expr { 60 * $route_minutes }]
 
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-detailed_route -check_only -output_drc [stage_file route check.rpt]
+detailed_route {*}[tool_options ROUTE_CHECK_OPTIONS] -output_drc [stage_file route check.rpt]
 set markers [count_markers [stage_file route check.rpt]]
 puts "ROUTE router violations $markers"
 

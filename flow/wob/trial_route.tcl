@@ -10,7 +10,7 @@ load_stage $stage
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set trunks [clock_trunk_nets {clk reg_clk}]
 if { [llength $trunks] } {
-  set_net_routing -layers $clock_layers [lmap net $trunks { get_nets [$net getName] }]
+  {*}[tool_options NET_LAYERS_COMMAND] $clock_layers [lmap net $trunks { get_nets [$net getName] }]
 }
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set report [file join $build_dir trial_route.$stage.rpt]

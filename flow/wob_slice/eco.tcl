@@ -49,7 +49,7 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-detailed_route -check_only -output_drc [stage_file eco check.rpt]
+detailed_route {*}[tool_options ROUTE_CHECK_OPTIONS] -output_drc [stage_file eco check.rpt]
 set markers [count_markers [stage_file eco check.rpt]]
 puts "ROUTE router violations $markers"
 if { $markers } { flow_fail "$markers router violations are left" }
