@@ -33,11 +33,53 @@ read_constraints [flow_setting SDC_FILE]
 set_propagated_clock [all_clocks]
 read_spef [stage_file eco before.spef]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# ======================================================================
+# Port buffers
+# ======================================================================
+
+# Each input port that still meets a cell other than a buffer or a hold
+# buffer after hold repair gets a buffer of its own just inside its pin, which the sign-off's
+# electrical check asks for; in wob-signoff-3 those were 48 ports of the
+# register port, whose paths need no hold buffers. Buffering every port at
+# placement moved the placement and the route that follows (wob-route-3).
+set die [ord::get_db_core]
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+  if { [$bterm getName] in $clock_ports } { continue }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { ![string match BUF* $master] && ![string match HB* $master] } { set logic 1 }
+  }
+  if { !$logic } { continue }
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set x [expr { min(max($x, [ord::dbu_to_microns [$die xMin]] + $port_buffer_inset),
+                    [ord::dbu_to_microns [$die xMax]] - $port_buffer_inset) }]
+  set y [expr { min(max($y, [ord::dbu_to_microns [$die yMin]] + $port_buffer_inset),
+                    [ord::dbu_to_microns [$die yMax]] - $port_buffer_inset) }]
+  set port [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]
+  set buffer [insert_buffer -buffer_cell $port_buffer_master -net [get_nets -of_objects $port] \
+                -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "ECO $port_buffers input ports that met logic buffered"
+
 detailed_placement
 global_route -end_incremental
 
 detailed_route -bottom_routing_layer $route_low_layer -top_routing_layer $route_high_layer \
   -output_drc [stage_file eco drc.rpt] -verbose 1 {*}[tool_options ROUTE_TIME_LIMIT] [expr { 60 * $route_minutes }]
+
+# The router's mending pass takes on the markers that the detailed route
+# left, and returns the count that remains.
+set mended [{*}[tool_options ROUTE_MEND_COMMAND]]
+puts "ROUTE markers after mending $mended"
 
 set fill_masters {}
 foreach flavour {R L SL} {

@@ -12,6 +12,25 @@ set_wire_rc -clock -layers $clock_wire_layers
 estimate_parasitics -placement
 
 # ======================================================================
+# Core reset
+# ======================================================================
+
+# The core reset reaches the slices' reset pins from the rst_n port through
+# the synchronizer's output gate, within one period less the slices'
+# folded clock insertion (constraints). The port is on the south edge and
+# the pins on the slices' north edges, up to 450 um of wire, so the port's
+# net and the gate's net are held to M6 and M7; the buffers that repair
+# puts on them take the layers over.
+set reset_nets [list [get_nets -of_objects [get_ports rst_n]]]
+foreach slice [macros_of $slice_master] {
+  set net [[$slice findITerm rst_n] getNet]
+  if { $net eq "NULL" } { flow_fail "[$slice getName]/rst_n is not connected" }
+  lappend reset_nets [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+}
+{*}[tool_options NET_LAYERS_COMMAND] $reset_layers [lsort -unique $reset_nets]
+puts "PLACE [llength [lsort -unique $reset_nets]] core reset nets held to $reset_layers"
+
+# ======================================================================
 # Design rules
 # ======================================================================
 

@@ -15,6 +15,7 @@ set ground_net        VSS
 set signal_layers     M2-M7
 set clock_layers      M6-M7
 set clock_wire_layers {M6 M7}
+set reset_layers      M6-M7
 set row_height        0.270
 set site_width        0.054
 
@@ -140,6 +141,11 @@ set slew_margin   10
 set cap_margin    10
 set setup_margin  0
 set hold_margin   5
+
+# Input ports that meet logic get this buffer, this far inside the die
+set clock_ports        {clk reg_clk}
+set port_buffer_master BUFx4_ASAP7_75t_R
+set port_buffer_inset  1.5
 
 # Hold repair may use the kit's delay cells, which the flow's list of
 # barred cells keeps out of synthesis and every other repair: a root-port
