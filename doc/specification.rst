@@ -597,7 +597,7 @@ not on a separate macro tree, so that they arrive with their flip-flops.
 The slice grid uses M1 to M6 and brings its supply pins out on M6. The
 macros' supply pins are M4 stripes across their width, which M5 straps of the
 slice grid reach from above. The top grid's main straps are on M8 and M9,
-2.4 um wide at a 7.2 um pitch, since those layers carry no signals, and it connects
+2.0 um wide at a 7.2 um pitch, since those layers carry no signals, and it connects
 through M7 straps at a 10.8 um pitch down to the slices' M6 pins and to the
 rows of the channels. The M7 pitch is held by the top's routing over the
 slices, so the part of the drop on the slices' M6 pins between two M7 straps

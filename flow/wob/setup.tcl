@@ -112,7 +112,7 @@ set pin_sides {
 # M7 and M8 (0.4 ohm a square) between crossings, which gave 9.8 of the
 # 17.4 mV of drop at slice 0 (wob-signoff-2). The rest lies on the slice's
 # M6 pins between the M7 straps, whose pitch the top's routing over the
-# slices fixes. The M8 and M9 straps are 2.4 um wide: at 1.6 um the drop
+# slices fixes. The M8 and M9 straps are 2.0 um wide, the layers' widest: at 1.6 um the drop
 # was 1.51% on VDD against 1.5% (wob-signoff-3), and those layers carry no
 # signals.
 set rail_width  0.018
@@ -120,8 +120,8 @@ set rail_pitch  [expr {2 * $row_height}]
 set m5_strap    {width 0.120 spacing 0.072 pitch 2.880  offset 1.200}
 set m6_strap    {width 0.288 spacing 0.096 pitch 5.400  offset 0.513}
 set m7_strap    {width 0.544 spacing 0.128 pitch 10.800 offset 2.000}
-set m8_strap    {width 2.400 spacing 1.000 pitch 7.200  offset 4.000}
-set m9_strap    {width 2.400 spacing 1.000 pitch 7.200  offset 6.000}
+set m8_strap    {width 2.000 spacing 1.000 pitch 7.200  offset 4.000}
+set m9_strap    {width 2.000 spacing 1.000 pitch 7.200  offset 6.000}
 set sram_m7_strap {width 0.544 spacing 0.128 pitch 4.000 offset 2.500}
 set m6_m7_cut   {0.080 0.080}
 set m8_m9_cut   {0.114 0.114}
