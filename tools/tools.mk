@@ -41,6 +41,11 @@ export ROUTE_CHECK_OPTIONS = -check_only
 export ROUTE_MEND_COMMAND = finish_route
 # Extraction keeps its result on a layout with router violations
 export EXTRACTION_OPTIONS = -allow_connection_faults
+# Repair's price of a percent of the period in cell area, and closing of
+# the ends within reach where others miss. At the default price, repair on
+# the top's global routes and extracted wires stopped with setup missed by
+# over 100 ps and 42 to 49% of the cells' area free (RSZ-9933).
+export REPAIR_PRICE_OPTIONS = -area_per_period 20 -close_reachable 1
 # Failing paths by register, with the cause (logic, wire or skew)
 export FAILING_PATHS_COMMAND = report_failing_paths -max_count 200 -file
 
