@@ -48,6 +48,9 @@ if { $congested > 0 } {
 }
 
 # Repair on global routes
+# Repair may spend more area for slack from here on, since the channels
+# have room; the database keeps the setting for the ECO stage.
+set_opt_config {*}[tool_options REPAIR_PRICE_OPTIONS]
 # Design rules are repaired with scan enable free, as in the clock stage,
 # so that its tree keeps its slew on the routed wires.
 global_route -start_incremental
