@@ -206,9 +206,10 @@ ABSTRACT_CLOCK_MARGIN = 0.2
 ABSTRACT_MACRO_LAYERS = M4
 ABSTRACT_MACRO_HALO   = 0.2
 ABSTRACT_PIN_ROOM     = 0.1
-# Within a micron of the edges the open layers keep their exact shapes, and
+# Within 1.5 um of the edges the open layers keep their exact shapes, and
 # each pin's own metal stays 0.15 um clear of the pin (three spacings).
-ABSTRACT_EXACT_BAND   = 1.0
+# 353 of wob-route-3's 378 router markers lay within 1.5 um of the edges.
+ABSTRACT_EXACT_BAND   = 1.5
 ABSTRACT_PIN_MARGIN   = 0.15
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib scripts/slice_abstract.py
