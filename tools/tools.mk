@@ -46,6 +46,9 @@ export EXTRACTION_OPTIONS = -allow_connection_faults
 # the top's global routes and extracted wires stopped with setup missed by
 # over 100 ps and 42 to 49% of the cells' area free (RSZ-9933).
 export REPAIR_PRICE_OPTIONS = -area_per_period 20 -close_reachable 1
+# Effort of the top's routed stages: at high effort, repair on the global
+# routes ended at -30.2 ps where normal effort ended at -112.8 ps
+export ROUTE_EFFORT_COMMAND = set_effort high
 # Failing paths by register, with the cause (logic, wire or skew)
 export FAILING_PATHS_COMMAND = report_failing_paths -max_count 200 -file
 
