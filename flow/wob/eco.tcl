@@ -11,6 +11,7 @@ set route_minutes    20
 set case_ports       {scan_en test_mode}
 
 load_top_corners route
+{*}[tool_options ROUTE_EFFORT_COMMAND]
 
 extract_parasitics -ext_model_file $extraction_rules {*}[tool_options EXTRACTION_OPTIONS]
 write_spef [stage_file eco before.spef]

@@ -49,12 +49,14 @@ if { $congested > 0 } {
 
 # Repair on global routes
 # Repair may spend more area for slack from here on, since the channels
-# have room; the database keeps the setting for the ECO stage. Design
+# have room; the database keeps the setting for the ECO stage, and the
+# tool layer's effort is set here and in the ECO stage. Design
 # rules are repaired with scan enable constant: with it free, this repair
 # rebuilt the enable's tree on the global routes (722 slew misses, 2,088
 # buffers against 1,201) and setup ended 100 to 170 ps short in both
 # trials; the clock stage repairs the tree with it free.
 set_opt_config {*}[tool_options REPAIR_PRICE_OPTIONS]
+{*}[tool_options ROUTE_EFFORT_COMMAND]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
