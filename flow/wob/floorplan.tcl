@@ -439,7 +439,24 @@ set_io_pin_constraint -region bottom:$clock_span -pin_names [get_ports clk]
 set_io_pin_constraint -region bottom:* -pin_names [concat \
   [get_ports csr_*] [get_ports reg_clk] [get_ports *rst_n] \
   [get_ports scan_*] [get_ports test_mode]]
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 1.0
+# North and south pins on M5 keep clear of the M5 strap pairs that the grid
+# stage lays from the core's west edge, the first strap centred at the
+# offset. A pin beside a strap left its wire too close to the strap end:
+# 22 of the 25 router markers of trial G of wob-route-4 were such spacings
+# between port nets and VSS at the north and south edges.
+set core_x [ord::dbu_to_microns [[ord::get_db_core] xMin]]
+set die_x  [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+set strap_width [dict get $m5_strap width]
+set excluded {}
+for { set x [expr { $core_x + [dict get $m5_strap offset] - $strap_width / 2 }] } { $x < $die_x } \
+    { set x [expr { $x + [dict get $m5_strap pitch] }] } {
+  set low  [expr { max(0.0, $x - $strap_pin_clearance) }]
+  set high [expr { min($die_x, $x + 2 * $strap_width + [dict get $m5_strap spacing] + $strap_pin_clearance) }]
+  foreach edge {top bottom} { lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $low $high] }
+}
+puts "PINS [expr { [llength $excluded] / 4 }] M5 strap pairs kept clear of north and south pins"
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 1.0 \
+  {*}$excluded
 check_pin_sides $pin_sides
 
 save_stage floorplan

@@ -99,6 +99,8 @@ set arbiter_utilization [expr { $fence_utilization / 4 }]
 
 # Pins
 set pin_layers {M4 M5}
+# North and south pins stand this far from the M5 straps
+set strap_pin_clearance 0.100
 set pin_sides {
   rp_*      west
   fab_*     east
