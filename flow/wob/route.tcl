@@ -50,15 +50,18 @@ if { $congested > 0 } {
 # Repair on global routes
 # Repair may spend more area for slack from here on, since the channels
 # have room; the database keeps the setting for the ECO stage, and the
-# tool layer's effort is set here and in the ECO stage. Design
-# rules are repaired with scan enable constant: with it free, this repair
-# rebuilt the enable's tree on the global routes (722 slew misses, 2,088
-# buffers against 1,201) and setup ended 100 to 170 ps short in both
-# trials; the clock stage repairs the tree with it free.
+# tool layer's effort is set here and in the ECO stage. Design rules are
+# repaired with scan enable free, as in the clock stage, so that its tree
+# keeps its slew on the routed wires. At normal effort this repair cost
+# setup (trials A to D of wob-route-4); at high effort the repaired route
+# met setup by 50.6 ps with it, against -16.2 ps without (trials J, I).
 set_opt_config {*}[tool_options REPAIR_PRICE_OPTIONS]
 {*}[tool_options ROUTE_EFFORT_COMMAND]
 global_route -start_incremental
+unset_case_analysis [get_ports $case_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_constraints [flow_setting SDC_FILE]
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports $case_ports]
 unset_dont_use [get_lib_cells $hold_delay_cells]
