@@ -8,6 +8,8 @@ set extraction_rules [file join [flow_setting PLATFORM_DIR] rcx_patterns.rules]
 set route_low_layer  M2
 set route_high_layer M7
 set route_minutes    20
+# Setup slack that the last repair aims for over the flow's extraction
+set eco_setup_margin 5
 set case_ports       {scan_en test_mode}
 
 load_top_corners route
@@ -33,15 +35,14 @@ set_dont_use [get_lib_cells $hold_delay_cells]
 read_constraints [flow_setting SDC_FILE]
 set_propagated_clock [all_clocks]
 read_spef [stage_file eco before.spef]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # ======================================================================
 # Port buffers
 # ======================================================================
 
 # Each input port that still meets a cell other than a buffer or a hold
-# buffer after hold repair gets a buffer of its own just inside its pin, which the sign-off's
-# electrical check asks for; in wob-signoff-3 those were 48 ports of the
+# buffer after hold repair gets a buffer of its own just inside its pin,
+# which the sign-off's electrical check asks for; in wob-signoff-3 those were 48 ports of the
 # register port, whose paths need no hold buffers. Buffering every port at
 # placement moved the placement and the route that follows (wob-route-3).
 set die [ord::get_db_core]
@@ -70,6 +71,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr port_buffers
 }
 puts "ECO $port_buffers input ports that met logic buffered"
+
+# Setup is repaired last, with the port buffers in, to a small margin
+# over the flow's extraction: the sign-off timer read a port path 1.7 ps
+# short where the flow read it met (trial G of wob-route-4).
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 
 detailed_placement
 global_route -end_incremental
