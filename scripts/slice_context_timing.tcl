@@ -275,18 +275,21 @@ if { ![llength $context] } {
 
 # The top's wires end on the slice's pins, which are the slice's own
 # metal. The extractor refuses shapes of two nets that touch, so each
-# context shape is cut back from a pin on its layer by the layer spacing.
+# context shape is cut back from a pin on its layer by the layer spacing
+# and the abstract's pin margin, within which the abstract leaves the pin's
+# own metal open to the top's wires (and only that metal).
 # The pin's own net carries the set_load of the constraints in their place.
 # Pins are filed in bins of bin_size on each side, since a slice has
 # hundreds of them and the top thousands of wire pieces over it.
 set bin_size [expr { 10 * $dbu }]
+set pin_margin [expr { round([flow_setting CONTEXT_PIN_MARGIN 0] * $dbu) }]
 set pin_bins [dict create]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
       set layer [$pin_box getTechLayer]
       if { $layer eq "NULL" || [$layer getName] ni $context_layers } { continue }
-      set space [$layer getSpacing]
+      set space [expr { [$layer getSpacing] + $pin_margin }]
       set pin [list [$layer getName] [expr { [$pin_box xMin] - $space }] [expr { [$pin_box yMin] - $space }] \
                  [expr { [$pin_box xMax] + $space }] [expr { [$pin_box yMax] + $space }]]
       lassign $pin name px0 py0 px1 py1
