@@ -26,7 +26,7 @@ CONTEXT_ENV = DESIGN=wob_slice BUILD_DIR=build/wob_slice SDC_FILE=constraints/wo
   MACRO_SLOW_LIBS="$(foreach macro,$(MACRO_NAMES_wob_slice),$(KIT_LIB_DIR)/$(macro).lib)" \
   SIGNOFF_MODE=$(CONTEXT_MODE) CONTEXT_DEF=$(CONTEXT_DEF) CONTEXT_DIR=$(CONTEXT_DIR) \
   CONTEXT_MIN_SLACK=$(CONTEXT_MIN_SLACK) FLOW_THREADS=$(CONTEXT_THREADS) \
-  CONTEXT_PIN_MARGIN=$(ABSTRACT_PIN_MARGIN)
+  CONTEXT_PIN_MARGIN=$(ABSTRACT_EXACT_BAND)
 
 # ======================================================================
 # Check

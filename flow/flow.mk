@@ -207,17 +207,16 @@ ABSTRACT_MACRO_LAYERS = M4
 ABSTRACT_MACRO_HALO   = 0.2
 ABSTRACT_PIN_ROOM     = 0.1
 # Within 1.5 um of the edges the open layers keep their exact shapes, and
-# each pin's own metal stays 0.15 um clear of the pin (three spacings).
-# 353 of wob-route-3's 378 router markers lay within 1.5 um of the edges.
+# each pin's own metal there joins the pin's port. 353 of wob-route-3's 378
+# router markers lay within 1.5 um of the edges.
 ABSTRACT_EXACT_BAND   = 1.5
-ABSTRACT_PIN_MARGIN   = 0.15
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib scripts/slice_abstract.py
 	python3 scripts/slice_abstract.py $(VIEW_DIR)/$(DESIGN).detail.lef --open $(ABSTRACT_OPEN_LAYERS) \
 	  --def $(BUILD)/final.def --clock-margin $(ABSTRACT_CLOCK_MARGIN) --macro-lef $(MACRO_LEFS) \
 	  --macro-layers $(ABSTRACT_MACRO_LAYERS) --macro-halo $(ABSTRACT_MACRO_HALO) \
 	  --pin-room $(ABSTRACT_PIN_ROOM) --exact-lef $(VIEW_DIR)/$(DESIGN).exact.lef \
-	  --exact-band $(ABSTRACT_EXACT_BAND) --exact-pin-margin $(ABSTRACT_PIN_MARGIN) > $@.next
+	  --exact-band $(ABSTRACT_EXACT_BAND) > $@.next
 	mv $@.next $@
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key

@@ -13,8 +13,8 @@ Near the cell's edges, where the top's wires meet the pins, grown and
 merged obstructions cover the space beside each pin, so a top wire that
 meets a pin off its centre overlaps them. Within a band along the edges
 the obstructions of the open layers are therefore taken from an abstract
-drawn with the exact shapes; the metal that touches a pin, which is the
-pin's own net, is cut back round the pin."""
+drawn with the exact shapes; the metal there that touches a pin, which is
+the pin's own net, joins the pin's port."""
 
 import argparse
 import re
@@ -134,13 +134,28 @@ def obstruction_rects(text, path):
     return rects
 
 
-def exact_band(shapes, layers, exact, band, width, height, pins, margin, indent):
+def named_pins(text):
+    """Signal pins' rectangles in um as (name, layer, rect)."""
+    pins = []
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;(.*?)(?=LAYER|END)", body, re.S):
+            for rect in re.findall(r"RECT\s+([-\d. ]+);", rects):
+                pins.append((name, layer, tuple(map(float, rect.split()))))
+    return pins
+
+
+def exact_band(shapes, layers, exact, band, width, height, pins, indent):
     """Replaces the obstructions of the given layers within the band along
-    the edges by the exact shapes there. Shapes that touch a pin are the
-    pin's own net and are cut back to the margin round it."""
+    the edges by the exact shapes there. A shape that touches a pin is the
+    pin's own metal: within the band it joins the pin's port instead, so
+    that the top's router takes it for the pin's net and keeps other nets
+    off it. Returns the count of shapes kept and the pieces for each pin."""
     strips = [(0.0, 0.0, band, height), (width - band, 0.0, width, height),
               (0.0, 0.0, width, band), (0.0, height - band, width, height)]
-    kept = trimmed = 0
+    kept = 0
+    ports = {}
     for layer in layers:
         pieces = []
         for line in shapes[layer]:
@@ -148,23 +163,36 @@ def exact_band(shapes, layers, exact, band, width, height, pins, margin, indent)
             if not match:
                 sys.exit(f"slice_abstract: unread obstruction line '{line.strip()}' on {layer}")
             pieces.extend(subtract(tuple(map(float, match.group(1).split())), strips))
-        own = pins.get(layer, [])
+        own = [(name, rect) for name, pin_layer, rect in pins if pin_layer == layer]
         for rect in exact.get(layer, []):
-            # The pin's own metal stays clear of the pin by the margin, so
-            # that a top wire that ends on the pin keeps its end spacing
-            holes = [(p[0] - margin, p[1] - margin, p[2] + margin, p[3] + margin) for p in own
-                     if rect[0] <= p[2] and rect[2] >= p[0] and rect[1] <= p[3] and rect[3] >= p[1]]
-            if holes:
-                trimmed += 1
+            owners = sorted({name for name, p in own
+                             if rect[0] <= p[2] and rect[2] >= p[0] and rect[1] <= p[3] and rect[3] >= p[1]})
+            if len(owners) > 1:
+                sys.exit(f"slice_abstract: a shape on {layer} at {rect} touches the pins {' '.join(owners)}")
             # Each piece once: the part in the side strips, then the rest
             # in the bottom and top strips
             for clip in subtract_strips(rect, strips):
-                for piece in subtract(clip, holes):
-                    pieces.append(piece)
+                if owners:
+                    ports.setdefault(owners[0], []).append((layer, clip))
+                else:
+                    pieces.append(clip)
                     kept += 1
         shapes[layer] = [f"{indent}   RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;"
                          for x1, y1, x2, y2 in pieces]
-    return kept, trimmed
+    return kept, ports
+
+
+def add_to_ports(text, ports):
+    """Adds rectangles to the first port of each named pin."""
+    for name, rects in ports.items():
+        block = re.search(r"^(\s*)PIN\s+" + re.escape(name) + r"\s*\n.*?^\s*PORT\s*\n(.*?)^(\s*)END\s*$",
+                          text, re.S | re.M)
+        if not block:
+            sys.exit(f"slice_abstract: no port of pin {name}")
+        lines = "".join(f"{block.group(3)}  LAYER {layer} ;\n{block.group(3)}    RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;\n"
+                        for layer, (x1, y1, x2, y2) in rects)
+        text = text[:block.start(3)] + lines + text[block.start(3):]
+    return text
 
 
 def subtract_strips(rect, strips):
@@ -190,8 +218,6 @@ def main():
     parser.add_argument("--pin-room", type=float, required=True, help="keep-out-free margin round each pin, um")
     parser.add_argument("--exact-lef", required=True, help="the same abstract drawn with exact shapes")
     parser.add_argument("--exact-band", type=float, required=True, help="width of the exact band along the edges, um")
-    parser.add_argument("--exact-pin-margin", type=float, required=True,
-                        help="clearance of the pin's own metal round each pin in the band, um")
     args = parser.parse_args()
 
     with open(args.lef) as handle:
@@ -228,8 +254,11 @@ def main():
     if re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", exact_text, re.M).groups() != (width, height):
         sys.exit(f"slice_abstract: {args.exact_lef} has another size than {args.lef}")
     exact = obstruction_rects(exact_text, args.exact_lef)
-    exact_kept, exact_trimmed = exact_band(shapes, args.open, exact, args.exact_band, float(width), float(height),
-                                           pins, args.exact_pin_margin, obs.group(1))
+    exact_kept, ports = exact_band(shapes, args.open, exact, args.exact_band, float(width), float(height),
+                                   named_pins(text[:obs.start()]), obs.group(1))
+    for rects in ports.values():
+        for layer, rect in rects:
+            pins.setdefault(layer, []).append(rect)
 
     # Clock and macro keep-outs
     keepouts = clock_keepouts(args.def_file, args.open, args.clock_margin)
@@ -282,12 +311,13 @@ def main():
         else:
             lines.append(f"{indent}   RECT  0 0 {width} {height} ;")
     lines.append(f"{indent}END")
-    sys.stdout.write(text[:obs.start()] + "\n".join(lines) + "\n" + text[obs.end():])
+    sys.stdout.write(add_to_ports(text[:obs.start()], ports) + "\n".join(lines) + "\n" + text[obs.end():])
     kept = sum(len(shapes[name]) for name in args.open)
     added = sum(len(rects) for rects in keepouts.values())
     print(f"ABSTRACT {kept} shapes kept on {' '.join(args.open)} with {added} clock and macro keep-outs, "
           f"{removed} pieces of pins removed, {len(layers) - len(args.open)} layers closed, "
-          f"{exact_kept} exact shapes within {args.exact_band} um of the edges, {exact_trimmed} of pins' own metal cut back",
+          f"{exact_kept} exact shapes within {args.exact_band} um of the edges, "
+          f"{sum(len(rects) for rects in ports.values())} pieces of {len(ports)} pins' own metal added to their ports",
           file=sys.stderr)
 
 

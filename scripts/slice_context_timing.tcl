@@ -276,8 +276,8 @@ if { ![llength $context] } {
 # The top's wires end on the slice's pins, which are the slice's own
 # metal. The extractor refuses shapes of two nets that touch, so each
 # context shape is cut back from a pin on its layer by the layer spacing
-# and the abstract's pin margin, within which the abstract leaves the pin's
-# own metal open to the top's wires (and only that metal).
+# and the width of the abstract's exact band, within which the pin's own
+# metal is part of the pin in the abstract and the top's wires may end on it.
 # The pin's own net carries the set_load of the constraints in their place.
 # Pins are filed in bins of bin_size on each side, since a slice has
 # hundreds of them and the top thousands of wire pieces over it.

@@ -21,6 +21,7 @@ from slice_abstract import obstruction_rects, signal_pins  # noqa: E402
 # A 10 x 10 um cell with one M4 pin on its west edge. The grown abstract
 # merges the pin, its neighbour's wire and the space between into one
 # obstruction; the exact one draws the pin's own wire and the neighbour.
+# Within the band the pin's own wire is to join the pin's port.
 LEF = """VERSION 5.8 ;
 UNITS
   DATABASE MICRONS 1000 ;
@@ -109,7 +110,7 @@ def run(tmp_path, exact_size="10"):
          "--def", str(tmp_path / "cell.def"), "--clock-margin", "0.2",
          "--macro-lef", str(tmp_path / "rf.lef"), "--macro-layers", "M4", "--macro-halo", "0.2",
          "--pin-room", "0.1", "--exact-lef", str(tmp_path / "exact.lef"),
-         "--exact-band", "1.0", "--exact-pin-margin", "0.15"],
+         "--exact-band", "1.0"],
         capture_output=True, text=True)
 
 
@@ -125,14 +126,17 @@ def test_band_takes_exact_shapes(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 0, result.stderr
     rects = obstruction_rects(result.stdout, "out")
-    pin = signal_pins(result.stdout[:result.stdout.find("OBS")])["M4"][0]
+    pin = (0.0, 5.0, 0.084, 5.024)
     m4 = rects["M4"]
     # No obstruction covers the pin
     assert not [r for r in m4 if overlaps(r, pin)]
     # The neighbour's wire is drawn as it is within the band
     assert (0.037, 5.048, 1.0, 5.072) in m4
-    # The pin's own wire is cut back to the margin within the band
-    assert (0.234, 5.0, 1.0, 5.024) in m4
+    # The pin's own wire joins the pin's port within the band, and is no
+    # obstruction there
+    ports = signal_pins(result.stdout[:result.stdout.find("OBS")])["M4"]
+    assert (0.0, 5.0, 1.0, 5.024) in ports
+    assert not [r for r in m4 if overlaps(r, (0.0, 5.0, 1.0, 5.024))]
     # Beyond the band the grown obstruction stays
     assert (1.0, 4.9, 2.0, 5.2) in m4
     # Closed layers stay closed over the whole cell
