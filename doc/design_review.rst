@@ -111,13 +111,14 @@ No.    State
 R1     Met. One stream drains at 54.42 GB/s in slices 0 and 3.
 R2     Met in the testbench and the models.
 R3     Met in the testbench and the models.
-R4     Met for the bus hops. The third detailed route of the top leaves 353
-       router markers within 1.5 um of the slices' edges, where the abstract's
-       merged obstructions cover the bus pins, 8 in the slice 2 to 3 channel
-       and 43 in the north and south channels (wob-route-3).
+R4     Met for the bus hops. The fourth detailed route of the top, with the
+       slices' exact shapes in the abstract within 1.5 um of their edges,
+       ends with no router marker (wob-route-4); its sign-off finds three
+       shorts where a top wire passes over a slice pin's own metal beside
+       the pin (wob-signoff-4).
 R5     Open. The top's logic synthesizes to 41,688 cells, above the 21,000
-       expected, and is routed over the slices with 378 router markers after
-       its ECO stage (wob-route-3).
+       expected, and is routed over the slices with no router marker after
+       its ECO stage (wob-route-4).
 R6     Met in the testbench and the models.
 R7     Met in the testbench.
 R8     Met in ``+test=case`` (reuse file) and ``+test=sweep``.
@@ -159,7 +160,7 @@ findings and their cover are listed below.
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | R14  | No check times the coupling        | high     | The slice's clock wires keep the   | ``make context-timing``: each slice extracted    |
 |      | between the levels. A 50 um slice  |          | top's wires 0.2 um further away.   | alone and under the top's routed wires, timed at |
-|      | M6 net gains 27 to 50% of its      |          | Data nets are not protected, and   | both corners ("slice-context-1: slice timing    |
+|      | M6 net gains 27 to 50% of its      |          | Data nets are not protected, and   | both corners ("slice-context-1: slice timing     |
 |      | capacitance with top wires beside  |          | the slice's hold margin of 8.5 ps  | under the top's wires").                         |
 |      | and above it, and the slice was    |          | is the only allowance.             |                                                  |
 |      | signed off alone.                  |          |                                    |                                                  |

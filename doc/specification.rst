@@ -874,18 +874,19 @@ slice skew                      23.1 ps         100 ps          slice-signoff-1
 slice non-leaf clock on M1-M4   2.4%            10%             slice-eco-2
 slice static IR drop            0.59%           1.0%            slice-signoff-1
 slice power (workload)          72.9 mW         none            slice-signoff-3
-top WNS, placed                 +41.1 ps        0 or more       wob-route-2
-top router markers              508             0               wob-route-2
-top setup, flat, extracted      +4.1 ps         0 or more       wob-checks-2
-top hold, flat, extracted       +7.1 ps         0 or more       wob-checks-2
-top clock insertion, SS         518.1 ps        600 ps          wob-checks-2
-top skew, flat, SS              132.8 ps        100 ps          wob-checks-2 (missed)
-top non-leaf clock on M1-M4     0.9%            10%             wob-checks-2
+top WNS, placed                 +26.4 ps        0 or more       wob-route-4
+top router markers              0               0               wob-route-4
+top setup, flat, extracted      +22.6 ps        0 or more       wob-checks-4
+top hold, flat, extracted       +8.3 ps         0 or more       wob-checks-4
+top clock insertion, SS         484.9 ps        600 ps          wob-checks-4
+top skew, flat, SS              72.7 ps         100 ps          wob-checks-4
+top non-leaf clock on M1-M4     1.0%            10%             wob-checks-4
 ==============================  ==============  ==============  ============================================
 
 The bench figures are those of the sign-off bench check, at both levels.
 The slice's figures are those of its whole sign-off run, which passed every
-check that applies (slice-signoff-3). The top is routed with 508 router
-markers, and its extracted figures keep those faults. The register files have
+check that applies (slice-signoff-3). The top is routed with no router
+marker after its ECO stage (wob-route-4); its sign-off still finds three
+shorts at the slices' edges (wob-signoff-4). The register files have
 typical-only views, so every timing figure that depends on them is an
 estimate.
