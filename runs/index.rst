@@ -48,6 +48,13 @@ wob-route-3          wob         routed, ECO      +0.3       0           +7.4   
 slice-signoff-4      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
 wob-signoff-3        wob         sign-off run,    +13.5      0           +8.8       -            378      81,026
                                  FAIL
+wob-route-4 (J)      wob         routed, ECO      +7.9       0           +10.2      282          0        83,903
+wob-signoff-4        wob         sign-off run,    +25.8      0           +9.0       -            0        83,903
+                                 FAIL
+wob-route-4 (K)      wob         routed, ECO      +4.9       0           +9.9       378          0        84,314
+slice-signoff-5      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
+wob-signoff-5        wob         sign-off run,    +15.0      0           +9.7       -            0        84,314
+                                 FAIL
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -61,6 +68,6 @@ The wob-route-1 row gives timing on the repaired global route, its
 overflow in gcells after repair, and the router's markers after detailed
 routing. The wob-route-2 row gives the extracted timing after the ECO
 stage, the overflow of the repaired global route and the router's markers
-after the ECO stage, and so does the wob-route-3 row. The slice-context-1 row gives the worst of the three slices that
+after the ECO stage, and so do the wob-route-3 and wob-route-4 rows. The slice-context-1 row gives the worst of the three slices that
 could be extracted under the top's wires, each corner in a session of its
 own; u_slice1 could not, because the route shorts to its wires.
