@@ -11,50 +11,47 @@ hardened slices `wob_slice`, 44 register-file macros.
 
 ![Routed top](runs/wob-route.png)
 
-The picture shows the routed top `wob` (293.06 x 245.16 um) of
-wob-route-3: the four slices in a row, the register files in the slice 0
+The picture shows the routed top `wob` (293.06 x 245.16 um) of trial K of
+wob-route-4: the four slices in a row, the register files in the slice 0
 to 1 and east channels, and the top's own wires (M6 horizontal, M7
 vertical), which run over the slices between the slices' own wires. The
 routed slice alone is in `runs/slice-route.png`.
 
+
 ## Status
 
-The block is not signed off. `make signoff` ran end to end from a clean
-checkout of commit 2eb040f; its checkout moved to commit fe62d82, which
-changes only the top's ECO script, before that stage ran. It rebuilt both
-levels to GDS, ran the project's own checks and the sign-off command on
-each level. Its summary is below.
+The block is not signed off. The figures below come from the layout of
+trial K of wob-route-4, built from the flow files of commit fc19d89, and
+from the sign-off runs on it. A clean checkout of commit 5b77d08 (trial J's
+flow), built in an empty folder with `make finish views wob-finish`, gave
+both levels' final DEF and netlists byte for byte as the trial's worktree
+did, so the flow repeats exactly. `make signoff` itself was last run end to
+end from a clean checkout of commit 2eb040f (wob-signoff-3); in this round
+the slice's and the top's sign-off runs were started by hand in the
+trial's build folder, the slice's first, as `make signoff` orders them.
 
-```
-slice-layout       pass
-slice-checks       pass
-top-layout         pass
-signoff-wob_slice  SIGNOFF PASS
-top-floorplan      pass
-top-flat-timing    FAIL   (setup -84.1 ps in func at SS, see wob-checks-3)
-top-checks         FAIL   (did not run: it waited for the flat timing step)
-scan-shift         pass
-four-state         pass
-signoff-wob        SIGNOFF FAIL  (structure, record; open: routing, ir, drc, lvs, electrical)
-```
+| Step | Result | Record |
+|---|---|---|
+| slice layout | unchanged since slice-signoff-3 (same final DEF) | slice-signoff-5 |
+| slice sign-off | **SIGNOFF PASS** | slice-signoff-5 |
+| top layout | routed with no router marker after its ECO stage; setup +4.9 ps, hold +9.9 ps in the flow's final report | wob-route-4 |
+| top own checks | flat timing, insertion, floorplan, scan shift, four-state, threshold share and context timing pass; **flat clock skew 103.5 ps against 100 ps** | wob-checks-5 |
+| top sign-off | **SIGNOFF FAIL**: 26 checks pass (slack, clocks, LVS, IR 1.487%, power, levels, bench, coverage, mutants, gatesim, equiv and the rest); failed: routing; open: DRC, electrical | wob-signoff-5 |
 
-The flat timing step then changed to run every mode and corner (commit
-426473f), and `make wob-flat wob-level-checks` ran on the same layout: the
-clock checks pass and the flat setup misses in two runs (wob-checks-3).
-Each figure names the run that produced it (records in `runs/`).
+The top's routing check fails on 1,071 end-of-line keep-outs that its
+abstract draws against itself: each slice pin's port follows the pin's own
+metal to the inner edge of the abstract's exact band, where the grown
+obstruction of the same wire begins. DRC (129 V4 and V5 cut spacings at the
+slices' edges, where the abstract shows no vias) and slew (408 pins over
+80 ps at SS) stay open on rows of `signoff/pending`.
 
-| Level | State |
-|---|---|
-| `wob_slice` | routed, extracted, GDS and views written; **SIGNOFF PASS** in `make signoff` (slice-signoff-4) |
-| `wob` | routed with 378 router markers after its ECO stage; GDS written; whole sign-off run SIGNOFF FAIL: slack (+13.5 / +8.8 ps), clocks, power (336.4 mW), bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid, macros, placement and the rest pass; lvs (59 shorts), routing, electrical, IR drop (1.51%) and DRC fail on rows of `signoff/pending`; structure failed on a port name, fixed since, and record on figures that moved, renewed since (wob-signoff-3) |
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
+fc19d89: 5 passed, 0 failed.
 
-Three changes to the layout flow were committed after that run and are
-not yet in a built layout: the finish stage renames the chain segment that kept the name of
-the port `scan_out[0]` (the structure check then passes on the same
-layout, run with `--only structure`), the grid's M5 straps are cut back
-from the north and south edge pins (three of which lay on VSS straps),
-and the clock and route stages repair design rules with scan enable free,
-since 5,100 of the slew misses lie on the scan enable tree.
+Trial J of the same round, whose abstract left a pin's own metal open next
+to the pin, passed every own check (wob-checks-4) but its sign-off found
+three LVS shorts there (wob-signoff-4); trial K's abstract makes that metal
+part of the pin's port.
 
 The RTL is frozen at commit a19ca95. After it an RTL change needs a reason
 from a report, a review or a failing test. The top's RTL changed since, for
@@ -73,72 +70,73 @@ faults of its route.
 
 | Target | Limit | `wob_slice` | `wob` | Source |
 |---|---|---|---|---|
-| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +13.5 ps at sign-off, every mode and corner; **missed flat: -84.1 ps (func), -21.7 ps (func_bol)** on the reset into slice 0 | slice-signoff-4; wob-signoff-3, wob-checks-3 |
-| Hold, with and without aging | slack >= 0 | +8.5 ps | +8.8 ps at sign-off; +7.4 ps flat | slice-signoff-4; wob-signoff-3, wob-checks-3 |
+| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +15.0 ps at sign-off, every mode and corner; +4.9 ps flat (func) | slice-signoff-5; wob-signoff-5, wob-checks-5 |
+| Hold, with and without aging | slack >= 0 | +8.5 ps | +9.7 ps at sign-off; +4.9 ps flat | slice-signoff-5; wob-signoff-5, wob-checks-5 |
 | Write rate in and out | 54.4 GB/s | 54.42 / 54.42 GB/s (one stream: 54.42; every write a miss: 54.42) | same bench | sign-off bench, `test=workload`, `test=one_stream`, `test=scattered_misses` |
 | Response-to-fabric latency | at most 10 cycles | 9 cycles | same bench | sign-off bench, `test=latency` |
-| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 461.4 ps to every sink of both levels | slice-signoff-3; wob-checks-3 |
-| Clock skew | at most 100 ps | 25.2 ps | 80.7 ps flat at SS | slice-signoff-3; wob-checks-3 |
-| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.2% | slice-signoff-3; wob-checks-3 |
-| Maximum transition, data / clock | 80 / 40 ps | met (sign-off electrical) | missed: 5,715 pins over 80 ps at SS, 5,100 of them on the scan enable tree, worst 333 ps | slice-signoff-4; wob-signoff-3 |
-| SLVT share of cells | at most 28% | 7.7% | 13.2% | slice-signoff-3; wob-checks-3 |
-| Static IR drop | slice 1.0%, top 1.5% | 0.59% | missed: 1.51% (VDD) at slice 2; VSS within | slice-signoff-4; wob-signoff-3 |
-| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-3 |
+| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 471.6 ps to every sink of both levels | slice-signoff-3; wob-checks-5 |
+| Clock skew | at most 100 ps | 25.2 ps | **missed: 103.5 ps flat at SS** (the sign-off's clock check, by the slices' views: 71.7 ps) | slice-signoff-3; wob-checks-5, wob-signoff-5 |
+| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 0.9% | slice-signoff-3; wob-checks-5 |
+| Maximum transition, data / clock | 80 / 40 ps | met (sign-off electrical) | data **missed: 408 pins over 80 ps at SS**, worst 206 ps (the scan enable tree passes); clock 26.8 ps at TT | slice-signoff-5; wob-signoff-5 |
+| SLVT share of cells | at most 28% | 7.7% | 15.2% | slice-signoff-3; wob-checks-5 |
+| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD) at slice 2, VSS 1.456% | slice-signoff-5; wob-signoff-5 |
+| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-5 |
 | Slice start utilization | 53% | 53% at floorplan | - | slice-sizing |
-| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-3 |
-| Signal layers | slice M1-M6, top M1-M7 | M2-M6, no router marker | M2-M7, 378 router markers | slice-route-1; wob-route-3 |
-| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,680 | slice-signoff-4; wob-signoff-3 |
+| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-5 |
+| Signal layers | slice M1-M6, top M1-M7 | M2-M6, no router marker | M2-M7, no router marker | slice-route-1; wob-route-4 |
+| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,680 | slice-signoff-5; wob-signoff-5 |
 | Register-file macros | 44 | 10 | 4 (+40 in the slices) | slice-sizing |
-| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-4; wob-signoff-3 |
-| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-4; wob-signoff-3 |
+| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-5; wob-signoff-5 |
+| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-5; wob-signoff-5 |
 
 Known misses and weaknesses, beyond the table:
 
-- The top's route leaves 378 router markers after its ECO stage (wob-route-3).
-  353 lie within 1.5 um of the slices' edges, where the abstract's merged
-  obstructions, grown by two spacings, cover the M4 and M6 bus pins, so a
-  top wire that meets a pin off its centre overlaps them; 43 lie in the
-  north and south channels and 8 in the slice 2 to 3 channel. The sign-off
-  routing check reads 179 violations and its LVS 59 shorts, three of them
-  edge pins on M5 ground straps (fixed in the grid script after the run,
-  not yet built). An abstract drawn from the slice's exact shapes near its
-  edges is the next step; a routing check of this route against such an
-  abstract was started and removed before it ended, so it gave no result.
-- The top's placement and route are sensitive to small changes: of five
-  routes of this round from one netlist, two ended near 400 router markers
-  and three above 2,500 (wob-route-3). A change that moves placement needs
+- The slices' abstract draws their exact M4 to M6 shapes within 1.5 um of
+  their edges, and a pin's own metal there as part of the pin's port
+  (wob-route-4). The top's router then leaves no marker, but the sign-off
+  routing check reads 1,071 end-of-line keep-outs where such a port ends
+  against the grown obstruction of the same wire at the band's inner edge
+  (wob-signoff-5), and the DRC deck finds the top's V4 and V5 vias within
+  0.2 um of the slices' own vias, which the abstract does not show (129
+  markers in the sampled windows). Both need the abstract changed (the
+  port's extension ended clear of the obstruction, the slices' vias drawn
+  in the band), and with it a new route of the top.
+- With the pin's own metal cut back and left open next to each pin instead
+  (trial J), the top's router put three other nets on that metal, which
+  the sign-off LVS read as shorts (wob-signoff-4); the routing check passed
+  there.
+- The top's placement and route are sensitive to small changes: in this
+  round's ten trials of the flow, the repaired global route ranged from
+  -172.5 to +50.6 ps and the final setup from -290.3 to +7.9 ps, and a change of the
+  slices' abstract alone moved the clock stage's slack from +35.4 to
+  +2.7 ps (trials J and K, wob-route-4). A change that moves placement needs
   its route judged again.
-- Flat timing misses setup by 84.1 ps (func) and 21.7 ps (func_bol) at SS
-  on `rst_n` into slice 0's synchronous-reset flops, under the port's
-  `set_max_delay -ignore_clock_latency` of one period. The slice's timing
-  view folds its clock insertion into the setup time of its reset pin, so
-  the flow's timer and the sign-off command see the path about 100 ps better
-  (wob-checks-3). A budget on the slices' reset pins is needed.
-- The static IR drop misses by 0.01 point (1.51% on VDD at slice 2's
-  centre, against 2.49% before the M8 and M9 straps moved to 7.2 um); 7.4 mV
-  of it lies on the slice's M6 pins between the top's M7 straps, whose pitch
-  the routing over the slices holds.
-- 5,715 pins exceed the 80 ps slew limit at SS, 5,100 of them on the scan
-  enable tree, which no repair after placement saw while scan enable was
-  held constant (changed after the run, not yet built). 50 input ports
-  meet logic with no buffer: port buffers at placement took part in routes
-  that did not converge, and in the ECO stage they and the slew repair left
-  4,239 router markers (wob-route-3, trials A and C).
-- The top's sign-off `record` check failed in wob-signoff-3 on the cell
-  area and wire length of wob-signoff-2; both were renewed from this layout
-  with `signoff run --only placement,routing --record`, and no whole run
-  with `--record` was made on it.
+- The flat clock skew of trial K misses its limit by 3.5 ps (103.5 ps at
+  SS, wob-checks-5): slot 56's owner register in the slot manager is the
+  latest sink. Trial J had 72.7 ps (wob-checks-4).
+- 408 pins exceed the 80 ps slew limit at SS (146 at TT, 73 at FF), worst
+  206 ps, on repeaters, hold buffers and clock-gate enables of the slot
+  manager and page table (wob-signoff-5). A design-rule repair on the
+  extracted route in the ECO stage left 232 router markers and setup
+  -290 ps (trial H of wob-route-4), so the route stage repairs with scan
+  enable free and the ECO stage does not repair design rules. The scan
+  enable tree and every input port pass.
+- The flat reset path from `rst_n` into slice 0 meets timing since the top
+  bounds the port's paths to the slices' reset pins by one period less
+  190 ps, the clock insertion that the slice's view folds into its reset
+  pin (specification, section 7.4; 171 ps measured in wob-checks-3).
 - The top routes over the slices, between the slices' own wires on M4 to
   M6 (design review, section 3). The slices were signed off alone, and the
   project's context check times them under the top's wires: all four keep
-  their timing there (wob-checks-3).
+  their timing there (wob-checks-5). It leaves out the top's wires within
+  1.5 um of each slice pin, where the pin's own metal is part of the pin.
 - The sign-off command samples the die for DRC, so a spacing fault between
   the levels can go unseen (design review, R17).
 - The top's own logic synthesizes to 41,680 cells against the
   specification's estimate of 16,000 (the plan expected 21,000), inside the
   sign-off size bar of 48,000. Hold repair adds about 10,000 buffers and
-  delay cells (3,861 at the clock stage, 5,332 on the global route, 783 in
-  the ECO stage), most of them on the root-port inputs, whose registers stand
+  delay cells (wob-route-3: 3,861 at the clock stage, 5,332 on the global
+  route, 783 in the ECO stage), most of them on the root-port inputs, whose registers stand
   behind the ingress clock gate, about 57 ps after the mean clock arrival
   at the fast corner.
 - The top's static IR drop is judged with the supply fed over every M9
@@ -161,7 +159,7 @@ Known misses and weaknesses, beyond the table:
 | Issue | State | What is open |
 |---|---|---|
 | Trial netlist: specification, models, RTL, testbench, constraints, both levels placed | resolved here | the top places at +52.1 ps (wob-place-5) against the -59 ps asked |
-| First full pass: scan, clock trees, routing, GDS and full sign-off | open | the top's sign-off fails (wob-signoff-3): its route keeps 378 router markers (routing, LVS shorts, DRC), slew misses on the scan enable tree, 50 unbuffered input ports, IR drop 0.01 point over, and the structure check (fixed since, not yet in a whole run); flat timing misses on the reset into slice 0 (wob-checks-3); `make signoff` ran end to end and its summary is above |
+| First full pass: scan, clock trees, routing, GDS and full sign-off | open | the top's sign-off fails (wob-signoff-5) on the routing check's 1,071 end-of-line keep-outs between the slices' abstract's extended pin ports and its own obstructions; DRC (129 cut spacings at the slices' edges) and slew (408 pins at SS) are open; the flat clock skew misses by 3.5 ps (wob-checks-5); `make signoff` was not run end to end on this round's layout (trial J's layout was rebuilt byte for byte from a clean checkout) |
 | Cases from a second review of the plan | resolved here | cases 1, 2 and 5 fixed, 3 and 4 already handled (design review, section 4) |
 
 ## Building and testing
@@ -195,4 +193,4 @@ in `tools/`. They are listed below by title.
 - Godetia-WOB integration notes: duties of the neighbours and the hand-off views
 - Run table: every layout and sign-off run with its record
 - Godetia-WOB flow tools: the tools' versions and the step each runs
-- The open sign-off items stand in `signoff/pending`, one row each with its figure (rows of the top's sign-off and one of the project's own flat timing check).
+- The open sign-off items stand in `signoff/pending`, one row each with its figure (rows of the top's sign-off and one of the project's own flat clock-skew check).
