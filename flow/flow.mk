@@ -208,15 +208,21 @@ ABSTRACT_MACRO_HALO   = 0.2
 ABSTRACT_PIN_ROOM     = 0.1
 # Within 1.5 um of the edges the open layers keep their exact shapes, and
 # each pin's own metal there joins the pin's port. 353 of wob-route-3's 378
-# router markers lay within 1.5 um of the edges.
-ABSTRACT_EXACT_BAND   = 1.5
+# router markers lay within 1.5 um of the edges. The grown obstructions
+# keep 0.04 um from a port's end, over the layers' end-of-line keep-out
+# (0.031 um), and V4 and V5 close over the band, whose vias the abstract
+# does not draw (wob-signoff-5).
+ABSTRACT_EXACT_BAND      = 1.5
+ABSTRACT_PORT_CLEARANCE  = 0.04
+ABSTRACT_BAND_CUT_LAYERS = V4 V5
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib scripts/slice_abstract.py
 	python3 scripts/slice_abstract.py $(VIEW_DIR)/$(DESIGN).detail.lef --open $(ABSTRACT_OPEN_LAYERS) \
 	  --def $(BUILD)/final.def --clock-margin $(ABSTRACT_CLOCK_MARGIN) --macro-lef $(MACRO_LEFS) \
 	  --macro-layers $(ABSTRACT_MACRO_LAYERS) --macro-halo $(ABSTRACT_MACRO_HALO) \
 	  --pin-room $(ABSTRACT_PIN_ROOM) --exact-lef $(VIEW_DIR)/$(DESIGN).exact.lef \
-	  --exact-band $(ABSTRACT_EXACT_BAND) > $@.next
+	  --exact-band $(ABSTRACT_EXACT_BAND) --port-clearance $(ABSTRACT_PORT_CLEARANCE) \
+	  --band-cut-layers $(ABSTRACT_BAND_CUT_LAYERS) > $@.next
 	mv $@.next $@
 
 $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key

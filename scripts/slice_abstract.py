@@ -146,12 +146,15 @@ def named_pins(text):
     return pins
 
 
-def exact_band(shapes, layers, exact, band, width, height, pins, indent):
+def exact_band(shapes, layers, exact, band, width, height, pins, clearance, indent):
     """Replaces the obstructions of the given layers within the band along
     the edges by the exact shapes there. A shape that touches a pin is the
     pin's own metal: within the band it joins the pin's port instead, so
     that the top's router takes it for the pin's net and keeps other nets
-    off it. Returns the count of shapes kept and the pieces for each pin."""
+    off it. The grown obstructions beyond the band keep the clearance from
+    those pieces, so that a port's end keeps its end-of-line distance from
+    the obstruction of the same wire. Returns the count of shapes kept and
+    the pieces for each pin."""
     strips = [(0.0, 0.0, band, height), (width - band, 0.0, width, height),
               (0.0, 0.0, width, band), (0.0, height - band, width, height)]
     kept = 0
@@ -164,6 +167,7 @@ def exact_band(shapes, layers, exact, band, width, height, pins, indent):
                 sys.exit(f"slice_abstract: unread obstruction line '{line.strip()}' on {layer}")
             pieces.extend(subtract(tuple(map(float, match.group(1).split())), strips))
         own = [(name, rect) for name, pin_layer, rect in pins if pin_layer == layer]
+        band_pieces = []
         for rect in exact.get(layer, []):
             owners = sorted({name for name, p in own
                              if rect[0] <= p[2] and rect[2] >= p[0] and rect[1] <= p[3] and rect[3] >= p[1]})
@@ -175,10 +179,17 @@ def exact_band(shapes, layers, exact, band, width, height, pins, indent):
                 if owners:
                     ports.setdefault(owners[0], []).append((layer, clip))
                 else:
-                    pieces.append(clip)
+                    band_pieces.append(clip)
                     kept += 1
+        holes = [(x1 - clearance, y1 - clearance, x2 + clearance, y2 + clearance)
+                 for rects in ports.values() for port_layer, (x1, y1, x2, y2) in rects if port_layer == layer]
+        grown = []
+        for piece in pieces:
+            near = [hole for hole in holes if hole[0] < piece[2] and hole[2] > piece[0]
+                    and hole[1] < piece[3] and hole[3] > piece[1]]
+            grown.extend(subtract(piece, near) if near else [piece])
         shapes[layer] = [f"{indent}   RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;"
-                         for x1, y1, x2, y2 in pieces]
+                         for x1, y1, x2, y2 in grown + band_pieces]
     return kept, ports
 
 
@@ -218,6 +229,10 @@ def main():
     parser.add_argument("--pin-room", type=float, required=True, help="keep-out-free margin round each pin, um")
     parser.add_argument("--exact-lef", required=True, help="the same abstract drawn with exact shapes")
     parser.add_argument("--exact-band", type=float, required=True, help="width of the exact band along the edges, um")
+    parser.add_argument("--port-clearance", type=float, required=True,
+                        help="distance of the grown obstructions from a pin's port in the band, um")
+    parser.add_argument("--band-cut-layers", nargs="+", required=True,
+                        help="cut layers closed over the band, whose vias the abstract does not draw")
     args = parser.parse_args()
 
     with open(args.lef) as handle:
@@ -255,7 +270,7 @@ def main():
         sys.exit(f"slice_abstract: {args.exact_lef} has another size than {args.lef}")
     exact = obstruction_rects(exact_text, args.exact_lef)
     exact_kept, ports = exact_band(shapes, args.open, exact, args.exact_band, float(width), float(height),
-                                   named_pins(text[:obs.start()]), obs.group(1))
+                                   named_pins(text[:obs.start()]), args.port_clearance, obs.group(1))
     for rects in ports.values():
         for layer, rect in rects:
             pins.setdefault(layer, []).append(rect)
@@ -310,6 +325,12 @@ def main():
             lines.extend(shapes[layer])
         else:
             lines.append(f"{indent}   RECT  0 0 {width} {height} ;")
+    # The abstract draws no cuts, so the top's vias keep out of the band
+    w, h, b = float(width), float(height), args.exact_band
+    for layer in args.band_cut_layers:
+        lines.append(f"{indent}  LAYER {layer} ;")
+        for x1, y1, x2, y2 in [(0.0, 0.0, b, h), (w - b, 0.0, w, h), (b, 0.0, w - b, b), (b, h - b, w - b, h)]:
+            lines.append(f"{indent}   RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;")
     lines.append(f"{indent}END")
     sys.stdout.write(add_to_ports(text[:obs.start()], ports) + "\n".join(lines) + "\n" + text[obs.end():])
     kept = sum(len(shapes[name]) for name in args.open)

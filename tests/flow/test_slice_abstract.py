@@ -110,7 +110,7 @@ def run(tmp_path, exact_size="10"):
          "--def", str(tmp_path / "cell.def"), "--clock-margin", "0.2",
          "--macro-lef", str(tmp_path / "rf.lef"), "--macro-layers", "M4", "--macro-halo", "0.2",
          "--pin-room", "0.1", "--exact-lef", str(tmp_path / "exact.lef"),
-         "--exact-band", "1.0"],
+         "--exact-band", "1.0", "--port-clearance", "0.04", "--band-cut-layers", "V4"],
         capture_output=True, text=True)
 
 
@@ -137,8 +137,12 @@ def test_band_takes_exact_shapes(tmp_path):
     ports = signal_pins(result.stdout[:result.stdout.find("OBS")])["M4"]
     assert (0.0, 5.0, 1.0, 5.024) in ports
     assert not [r for r in m4 if overlaps(r, (0.0, 5.0, 1.0, 5.024))]
-    # Beyond the band the grown obstruction stays
-    assert (1.0, 4.9, 2.0, 5.2) in m4
+    # Beyond the band the grown obstruction stays, clear of the port's end
+    assert (1.04, 4.96, 2.0, 5.064) in m4
+    assert not [r for r in m4 if overlaps(r, (1.0, 5.0, 1.039, 5.024))]
+    # The cut layer closes over the band only
+    assert (0.0, 0.0, 1.0, 10.0) in rects["V4"]
+    assert not [r for r in rects["V4"] if overlaps(r, (1.0, 1.0, 9.0, 9.0))]
     # Closed layers stay closed over the whole cell
     assert rects["M1"] == [(0.0, 0.0, 10.0, 10.0)]
 
