@@ -81,6 +81,9 @@ J      I with scan enable free in the route stage's      +26.4     282       +50
        last setup repair (5 ps margin)
 K      J with each pin's own metal in the exact band     +51.1     378       -133.0    0 / 0      +4.9 / 9.9
        joined to the pin's port
+L      K with the grown obstructions 0.04 um clear of    +72.8     380       +11.8     1 / 0      +16.5 / 7.9
+       the ports' ends and V4 and V5 closed over the
+       band (commit bd69795, after wob-signoff-5)
 =====  ================================================  ========  ========  ========  =========  =============
 
 Trial A was stopped in the router (14 markers in its ninth pass) when the
@@ -120,6 +123,10 @@ Trial J is the layout of wob-signoff-4 and wob-checks-4; trial K, built
 from the flow files of commit fc19d89, is the layout of wob-signoff-5 and
 wob-checks-5, and of this round's record.
 
+Trial L answers wob-signoff-5's routing and DRC findings in the abstract
+(commit bd69795) and was built from that commit's flow files after the
+run; it was not signed off as a whole (section 5).
+
 4 Route
 =======
 
@@ -150,6 +157,20 @@ channel and 58 in the north channel. The layout picture is
 
 5 Not checked
 =============
+
+Trial L ran the project's flat timing and clock checks after the run of
+record: setup +9.2 ps (``func``, SS) and hold +7.9 ps (FF) flat in every
+mode and corner, clock insertion 537.8 ps, flat skew 79.0 ps at SS, M1-M4
+share 1.0% and SLVT 12.5% (``make wob-flat wob-level-checks``; figures in
+its build only, no record of their own). A part of the sign-off command (``signoff run
+signoff/wob.toml --only routing,lvs,drc``) then ran on it: LVS passed 7 of
+7 items and DRC passed every rule in its 150 windows (the pending row for
+DRC then fails the check as a row with nothing under it); the routing check
+still read 1,047 end-of-line keep-outs (M4 103, M5 16, M6 928), now at
+0.02 um inside the band's edge, between each port's end and the grown
+obstruction 0.04 um beyond it, so that clearance is too small. A port that
+takes the whole of the pin's own wire, to where the slice's metal itself
+ends, would leave no such end.
 
 Trials A to I were not signed off; G ran a part of the sign-off command
 (structure, lvs, electrical, slack, clocks and ir), whose figures appear

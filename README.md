@@ -48,6 +48,16 @@ slices' edges, where the abstract shows no vias) and slew (408 pins over
 CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
 fc19d89: 5 passed, 0 failed.
 
+Commit bd69795, made after these runs, changes the slices' abstract for
+the two layout findings: its grown obstructions keep 0.04 um from each
+pin port's end (the end-of-line keep-out is 0.031 um), and V4 and V5 are
+closed over the exact band. It is not in the layout of record. Its trial
+(trial L of wob-route-4) routed with no marker after the ECO stage, met
+setup by +16.5 ps in the flow and +9.2 ps flat, with a flat skew of
+79.0 ps; a part of the sign-off command on it passed LVS and DRC, and its
+routing check still read 1,047 end-of-line keep-outs at the ports' ends,
+so the 0.04 um clearance is too small.
+
 Trial J of the same round, whose abstract left a pin's own metal open next
 to the pin, passed every own check (wob-checks-4) but its sign-off found
 three LVS shorts there (wob-signoff-4); trial K's abstract makes that metal
@@ -106,8 +116,8 @@ Known misses and weaknesses, beyond the table:
   the sign-off LVS read as shorts (wob-signoff-4); the routing check passed
   there.
 - The top's placement and route are sensitive to small changes: in this
-  round's ten trials of the flow, the repaired global route ranged from
-  -172.5 to +50.6 ps and the final setup from -290.3 to +7.9 ps, and a change of the
+  round's eleven trials of the flow, the repaired global route ranged from
+  -172.5 to +50.6 ps and the final setup from -290.3 to +16.5 ps, and a change of the
   slices' abstract alone moved the clock stage's slack from +35.4 to
   +2.7 ps (trials J and K, wob-route-4). A change that moves placement needs
   its route judged again.
