@@ -51,7 +51,8 @@ fc19d89: 5 passed, 0 failed.
 Commit bd69795, made after these runs, changes the slices' abstract for
 the two layout findings: its grown obstructions keep 0.04 um from each
 pin port's end (the end-of-line keep-out is 0.031 um), and V4 and V5 are
-closed over the exact band. It is not in the layout of record. Its trial
+closed over the exact band. It is not in the layout of record: the flow
+of main's head builds trial L's layout, not trial K's. Its trial
 (trial L of wob-route-4) routed with no marker after the ECO stage, met
 setup by +16.5 ps in the flow and +9.2 ps flat, with a flat skew of
 79.0 ps; a part of the sign-off command on it passed LVS and DRC, and its
