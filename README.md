@@ -46,7 +46,9 @@ slices' edges, where the abstract shows no vias) and slew (408 pins over
 80 ps at SS) stay open on rows of `signoff/pending`.
 
 CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
-fc19d89: 5 passed, 0 failed.
+fc19d89: 5 passed, 0 failed. The later commits change the abstract script,
+its test and documents; CI has not run on them, and the changed test was
+run alone (`pytest tests/flow/test_slice_abstract.py`: 2 passed).
 
 Commit bd69795, made after these runs, changes the slices' abstract for
 the two layout findings: its grown obstructions keep 0.04 um from each
