@@ -209,11 +209,13 @@ ABSTRACT_PIN_ROOM     = 0.1
 # Within 1.5 um of the edges the open layers keep their exact shapes, and
 # each pin's own metal there joins the pin's port. 353 of wob-route-3's 378
 # router markers lay within 1.5 um of the edges. The grown obstructions
-# keep 0.04 um from a port's end, over the layers' end-of-line keep-out
-# (0.031 um), and V4 and V5 close over the band, whose vias the abstract
-# does not draw (wob-signoff-5).
+# keep 0.06 um from a port's end, beyond the forward reach of M4 to M6's
+# end-of-line keep-out (0.048 um; at 0.04 um the sign-off routing check
+# read 1,047 keep-outs at the ports' ends, trial L of wob-route-4), and V4
+# and V5 close over the band, whose vias the abstract does not draw
+# (wob-signoff-5).
 ABSTRACT_EXACT_BAND      = 1.5
-ABSTRACT_PORT_CLEARANCE  = 0.04
+ABSTRACT_PORT_CLEARANCE  = 0.06
 ABSTRACT_BAND_CUT_LAYERS = V4 V5
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib scripts/slice_abstract.py
