@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. .. scripts clock_drivers.tcl]
 
 set extraction_rules [file join [flow_setting PLATFORM_DIR] rcx_patterns.rules]
 set route_low_layer  M2
@@ -28,6 +29,13 @@ report_corner_timing eco_before
 # Hold is repaired with scan enable free, so the shift paths are padded too.
 remove_fillers
 global_route -start_incremental
+
+# Clock drivers come first, since they move the clock arrivals that hold
+# repair pads against (sized after hold repair, they left hold at -14.1 ps
+# in trial M3 of wob-route-5). 89 pins of clock nets were over their 40 ps
+# limit at SS on trial M2's extracted route, worst 82.5 ps at the leaf
+# buffers behind one of the page table's clock gates.
+repair_clock_transitions $slew_margin
 unset_case_analysis [get_ports $case_ports]
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 2 -allow_setup_violations
@@ -71,6 +79,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr port_buffers
 }
 puts "ECO $port_buffers input ports that met logic buffered"
+
+# Design rules on the extracted wires, with scan enable and test mode held
+# by the constraints as in the functional modes, so that only the nets
+# that sign-off judges are repaired. The router lengthened many short nets
+# round crowded gcells (in trial L, 90 um of wire on a net of 5 um
+# half-perimeter at the register port), and the repeaters of the route
+# stage, sized on global routes, then drove more wire than they were
+# sized for. With scan enable free this repair took 1,622 buffers and the
+# route did not converge (trial H of wob-route-4).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+puts "ECO design rules repaired on extracted wires"
 
 # Setup is repaired last, with the port buffers in, to a small margin
 # over the flow's extraction: the sign-off timer read a port path 1.7 ps

@@ -56,7 +56,7 @@ $(eval $(call content_key,global,$(WOB_BUILD)/scan.def $(WOB_SETUP) flow/wob/glo
 $(eval $(call content_key,place,$(WOB_BUILD)/global.def $(WOB_SETUP) flow/wob/place.tcl))
 $(eval $(call content_key,clock,$(WOB_BUILD)/place.def $(WOB_SETUP) flow/wob/clock.tcl))
 $(eval $(call content_key,route,$(WOB_BUILD)/clock.def $(WOB_SETUP) flow/wob/route.tcl))
-$(eval $(call content_key,eco,$(WOB_BUILD)/route.def $(WOB_SETUP) flow/wob/eco.tcl))
+$(eval $(call content_key,eco,$(WOB_BUILD)/route.def $(WOB_SETUP) flow/wob/eco.tcl scripts/clock_drivers.tcl))
 $(eval $(call content_key,finish,$(WOB_BUILD)/eco.def $(WOB_SETUP) flow/wob/finish.tcl))
 $(eval $(call content_key,gds,$(WOB_BUILD)/final.def scripts/gds_merge.py $(SLICE_DIR)/final.gds $(SLICE_LEF)))
 $(eval $(call content_key,flat,$(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef $(SLICE_FINAL) $(WOB_SDC_INPUTS) \
