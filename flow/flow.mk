@@ -249,12 +249,17 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/$(DESIGN)/picture.tcl
 CLOCK_LIMITS = --max-insertion 350 --max-skew 100 --max-low-share 10
 SLVT_LIMIT   = --max-slvt 28
 
-level-checks: $(BUILD)/final.def $(BUILD)/final.clock.tsv
+# The clock nets' transition limit of the specification (long-life set-up)
+CLOCK_TRANSITION_LIMIT = 40
+
+level-checks: $(BUILD)/final.def $(BUILD)/final.clock.tsv $(BUILD)/final.electrical.rpt scripts/clock_transition.py
 	python3 scripts/clock_report.py --arrivals $(BUILD)/final.clock.tsv --def $(BUILD)/final.def \
 	  $(CLOCK_LIMITS) > $(BUILD)/clock_report.txt || { cat $(BUILD)/clock_report.txt; exit 1; }
 	python3 scripts/vt_share.py $(BUILD)/final.def $(SLVT_LIMIT) > $(BUILD)/vt_share.txt \
 	  || { cat $(BUILD)/vt_share.txt; exit 1; }
 	@cat $(BUILD)/clock_report.txt $(BUILD)/vt_share.txt
+	python3 scripts/clock_transition.py $(BUILD)/final.electrical.rpt --limit $(CLOCK_TRANSITION_LIMIT) \
+	  --name "$(DESIGN), final report, worst corner"
 
 # ======================================================================
 # Continuous integration

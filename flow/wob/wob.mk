@@ -203,12 +203,14 @@ wob-trial-route: $(WOB_BUILD)/$(TRIAL_STAGE).odb
 	python3 scripts/channel_report.py $(WOB_BUILD)/$(TRIAL_STAGE).def $(WOB_BUILD)/trial_route.$(TRIAL_STAGE).rpt \
 	  --slice-lef $(SLICE_LEF) --picture $(WOB_BUILD)/trial_route.png
 
-# Clock report and threshold-voltage share of the routed top
+# Clock report, threshold-voltage share and clock transitions of the routed top
 .PHONY: wob-level-checks
-wob-level-checks: $(WOB_BUILD)/clock_report.txt $(WOB_BUILD)/final.def scripts/vt_share.py
+wob-level-checks: $(WOB_BUILD)/clock_report.txt $(WOB_BUILD)/final.def scripts/vt_share.py scripts/clock_transition.py
 	python3 scripts/vt_share.py $(WOB_BUILD)/final.def $(SLVT_LIMIT) > $(WOB_BUILD)/vt_share.txt \
 	  || { cat $(WOB_BUILD)/vt_share.txt; exit 1; }
 	@cat $(WOB_BUILD)/vt_share.txt
+	python3 scripts/clock_transition.py $(WOB_BUILD)/flat/func.slow.electrical.rpt --limit $(CLOCK_TRANSITION_LIMIT) \
+	  --name "both levels flat, func, SS"
 
 # Overflow of the global route by channel, and its map
 # The report is left only by a route that overflows, and the channels are
