@@ -57,7 +57,8 @@ $(eval $(call content_key,place,$(WOB_BUILD)/global.def $(WOB_SETUP) flow/wob/pl
 $(eval $(call content_key,clock,$(WOB_BUILD)/place.def $(WOB_SETUP) flow/wob/clock.tcl))
 $(eval $(call content_key,route,$(WOB_BUILD)/clock.def $(WOB_SETUP) flow/wob/route.tcl))
 $(eval $(call content_key,eco,$(WOB_BUILD)/route.def $(WOB_SETUP) flow/wob/eco.tcl scripts/clock_drivers.tcl))
-$(eval $(call content_key,finish,$(WOB_BUILD)/eco.def $(WOB_SETUP) flow/wob/finish.tcl))
+$(eval $(call content_key,fix,$(WOB_BUILD)/eco.def $(WOB_SETUP) flow/wob/fix.tcl))
+$(eval $(call content_key,finish,$(WOB_BUILD)/fix.def $(WOB_SETUP) flow/wob/finish.tcl))
 $(eval $(call content_key,gds,$(WOB_BUILD)/final.def scripts/gds_merge.py $(SLICE_DIR)/final.gds $(SLICE_LEF)))
 $(eval $(call content_key,flat,$(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef $(SLICE_FINAL) $(WOB_SDC_INPUTS) \
   $(SLICE_VIEWS) scripts/top_flat_timing.tcl))
@@ -66,7 +67,7 @@ BUILD       := $(SLICE_BUILD)
 $(WOB_BUILD):
 	mkdir -p $@
 
-WOB_STAGES = floorplan pdn scan global place clock route eco
+WOB_STAGES = floorplan pdn scan global place clock route eco fix
 
 .PHONY: wob-synth $(addprefix wob-,$(WOB_STAGES)) wob-finish wob-gds wob-flat wob-clock-report \
   wob-congestion wob-picture wob-trial-route wob-clean
@@ -103,7 +104,7 @@ $(WOB_BUILD)/synth.v: $(WOB_NETLIST)
 define wob_stage
 	$(WOB_ENV) $(LAYOUT) flow/wob/$(1).tcl > $(WOB_BUILD)/$(1).log 2>&1 \
 	  || { tail -30 $(WOB_BUILD)/$(1).log; exit 1; }
-	@grep -h "^OUTLINE\|^TIMING\|^SCAN\|^CLOCK\|^ROUTE\|^FLOW-FAIL" $(WOB_BUILD)/$(1).log || true
+	@grep -h "^OUTLINE\|^TIMING\|^SCAN\|^CLOCK\|^ROUTE\|^ECO\|^FIX\|^FLOW-FAIL" $(WOB_BUILD)/$(1).log || true
 endef
 
 $(WOB_BUILD)/floorplan.odb $(WOB_BUILD)/floorplan.def &: $(WOB_BUILD)/floorplan.key
@@ -129,6 +130,9 @@ $(WOB_BUILD)/route.odb $(WOB_BUILD)/route.def &: $(WOB_BUILD)/route.key
 
 $(WOB_BUILD)/eco.odb $(WOB_BUILD)/eco.def &: $(WOB_BUILD)/eco.key
 	$(call wob_stage,eco)
+
+$(WOB_BUILD)/fix.odb $(WOB_BUILD)/fix.def &: $(WOB_BUILD)/fix.key
+	$(call wob_stage,fix)
 
 $(WOB_BUILD)/final.odb $(WOB_BUILD)/final.def $(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef &: $(WOB_BUILD)/finish.key
 	$(call wob_stage,finish)
