@@ -55,6 +55,14 @@ wob-route-4 (K)      wob         routed, ECO      +4.9       0           +9.9   
 slice-signoff-5      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
 wob-signoff-5        wob         sign-off run,    +15.0      0           +9.7       -            0        84,314
                                  FAIL
+wob-route-5 (M8)     wob         routed, ECO,     +2.3       0           +3.3       528          0        81,273
+                                 fix stage
+slice-signoff-6      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
+wob-signoff-6        wob         sign-off run,    +9.8       0           +3.5       -            0        81,273
+                                 OPEN
+slice-signoff-7      wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
+wob-signoff-7        wob         sign-off run,    +9.8       0           +3.5       -            0        81,273
+                                 OPEN
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -68,6 +76,9 @@ The wob-route-1 row gives timing on the repaired global route, its
 overflow in gcells after repair, and the router's markers after detailed
 routing. The wob-route-2 row gives the extracted timing after the ECO
 stage, the overflow of the repaired global route and the router's markers
-after the ECO stage, and so do the wob-route-3 and wob-route-4 rows. The slice-context-1 row gives the worst of the three slices that
+after the ECO stage, and so do the wob-route-3 and wob-route-4 rows; the
+wob-route-5 row gives them after the fix stage. The wob-signoff-7 and
+slice-signoff-7 rows are the sign-off runs of ``make signoff`` from a
+clean checkout, on a layout byte for byte that of wob-signoff-6. The slice-context-1 row gives the worst of the three slices that
 could be extracted under the top's wires, each corner in a session of its
 own; u_slice1 could not, because the route shorts to its wires.

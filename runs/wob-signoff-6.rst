@@ -78,8 +78,10 @@ lie at the inner edge of the abstract's exact band, two M6 pins of each
 slice (``ing_in_be[29]`` and ``ing_in_be[58]``): each port ends there, and
 a piece of other slice metal in the band lies 0.032 um beside the port's
 end, inside the keep-out's side reach, while in the slice the pin's wire
-runs on and has no end there. Three lie at one M4 pin on the east edge of
-slices 0 to 2 and have not been read. A port over the whole of the pin's
+runs on and has no end there. Three lie at the M4 pin ``hdr_out_pasid[13]``
+of slices 0 to 2, whose port ends 0.013 um inside the band's edge with a
+neighbouring slice wire 0.024 um beside that end, inside the keep-out's
+side reach on M4 (0.024 um). A port over the whole of the pin's
 own wire, to where the slice's metal itself ends, would leave no end at
 the band's edge.
 

@@ -11,8 +11,8 @@ hardened slices `wob_slice`, 44 register-file macros.
 
 ![Routed top](runs/wob-route.png)
 
-The picture shows the routed top `wob` (293.06 x 245.16 um) of trial K of
-wob-route-4: the four slices in a row, the register files in the slice 0
+The picture shows the routed top `wob` (293.06 x 245.16 um) of trial M8 of
+wob-route-5: the four slices in a row, the register files in the slice 0
 to 1 and east channels, and the top's own wires (M6 horizontal, M7
 vertical), which run over the slices between the slices' own wires. The
 routed slice alone is in `runs/slice-route.png`.
@@ -21,50 +21,50 @@ routed slice alone is in `runs/slice-route.png`.
 ## Status
 
 The block is not signed off. The figures below come from the layout of
-trial K of wob-route-4, built from the flow files of commit fc19d89, and
-from the sign-off runs on it. A clean checkout of commit 5b77d08 (trial J's
-flow), built in an empty folder with `make finish views wob-finish`, gave
-both levels' final DEF and netlists byte for byte as the trial's worktree
-did, so the flow repeats exactly. `make signoff` itself was last run end to
-end from a clean checkout of commit 2eb040f (wob-signoff-3); in this round
-the slice's and the top's sign-off runs were started by hand in the
-trial's build folder, the slice's first, as `make signoff` orders them.
+trial M8 of wob-route-5, built from the flow files of commit c2bedd1, and
+from the sign-off runs and own checks on it.
+
+`make signoff` rebuilt both levels from a clean checkout of commit c2bedd1
+in an empty build folder: the slice's final DEF and netlist and the top's
+final DEF came out byte for byte as in the trial's folders, the slice's
+sign-off passed beside the top's layout (slice-signoff-7), and the slice's
+own checks ran. Its checkout still held the previous pending list and
+record file, so the run was stopped as its top sign-off began, and the
+top's sign-off and own checks were run again, by the same commands, once
+the checkout had moved to commit ce89047, which changes only those two
+files (wob-signoff-7, wob-checks-6).
 
 | Step | Result | Record |
 |---|---|---|
-| slice layout | unchanged since slice-signoff-3 (same final DEF) | slice-signoff-5 |
-| slice sign-off | **SIGNOFF PASS** | slice-signoff-5 |
-| top layout | routed with no router marker after its ECO stage; setup +4.9 ps, hold +9.9 ps in the flow's final report | wob-route-4 |
-| top own checks | flat timing, insertion, floorplan, scan shift, four-state, threshold share and context timing pass; **flat clock skew 103.5 ps against 100 ps** | wob-checks-5 |
-| top sign-off | **SIGNOFF FAIL**: 26 checks pass (slack, clocks, LVS, IR 1.487%, power, levels, bench, coverage, mutants, gatesim, equiv and the rest); failed: routing; open: DRC, electrical | wob-signoff-5 |
+| slice layout | unchanged since slice-signoff-3 (same final DEF), rebuilt byte for byte | slice-signoff-7 |
+| slice own checks | clock insertion 233.4 ps, skew 25.2 ps, SLVT 7.7% pass; **44 pins of clock nets over 40 ps** (worst 55.1 ps) | wob-checks-6 |
+| slice sign-off | **SIGNOFF PASS** | slice-signoff-6, slice-signoff-7 |
+| top layout | routed with no router marker after its ECO and fix stages; setup +2.3 ps, hold +3.3 ps in the flow's final report | wob-route-5 |
+| top own checks | insertion 508.9 ps, flat skew 92.8 ps, M1-M4 share 1.1%, SLVT 12.8%, floorplan, scan shift, four-state and context timing pass; **flat setup -7.6 ps** on one port path; **211 pins of clock nets over 40 ps** | wob-checks-6 |
+| top sign-off | **SIGNOFF OPEN** (wob-signoff-6): 27 checks pass, among them slack (+9.8 / +3.5 ps in every mode and corner), clocks, LVS, DRC, IR 1.487%, power 336.1 mW, levels, bench, coverage, mutants, gatesim and equiv; open: routing (11 end-of-line keep-outs, 1,071 before), electrical (76 slew pins at SS, 408 before). `make signoff` from a clean checkout: the same verdict and figures, record check included (wob-signoff-7); it exits 1 on the three failed own checks | wob-signoff-6, wob-signoff-7 |
 
-The top's routing check fails on 1,071 end-of-line keep-outs that its
-abstract draws against itself: each slice pin's port follows the pin's own
-metal to the inner edge of the abstract's exact band, where the grown
-obstruction of the same wire begins. DRC (129 V4 and V5 cut spacings at the
-slices' edges, where the abstract shows no vias) and slew (408 pins over
-80 ps at SS) stay open on rows of `signoff/pending`.
+What changed this round, and what it gained:
+
+- The slices' abstract keeps its grown obstructions 0.06 um from the pin
+  ports (the keep-out reaches 0.048 um forward): the routing check's
+  end-of-line keep-outs fell from 1,071 to 11.
+- The top's ECO stage sizes up clock gates and clock buffers whose nets
+  break the clock limit, before its hold repair, and repairs design rules
+  on the extracted route with the test ports held as in the functional
+  modes: sign-off's slew misses at SS fell from 408 to 76.
+- A fix stage after the ECO stage pads each register file input with
+  under 3 ps of hold slack on the routed database: the hold path that
+  sign-off read at -0.15 ps on trial M4 now passes, and slack passes in
+  every mode and corner.
+- A project check of the clock nets' 40 ps limit at SS, which the sign-off
+  command does not judge (it reads the registers' clock pins at TT against
+  60 ps), now runs at both levels and fails on both.
 
 CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
-fc19d89: 5 passed, 0 failed. The later commits change the abstract script,
-its test and documents; CI has not run on them, and the changed test was
-run alone (`pytest tests/flow/test_slice_abstract.py`: 2 passed).
-
-Commit bd69795, made after these runs, changes the slices' abstract for
-the two layout findings: its grown obstructions keep 0.04 um from each
-pin port's end (the end-of-line keep-out is 0.031 um), and V4 and V5 are
-closed over the exact band. It is not in the layout of record: the flow
-of main's head builds trial L's layout, not trial K's. Its trial
-(trial L of wob-route-4) routed with no marker after the ECO stage, met
-setup by +16.5 ps in the flow and +9.2 ps flat, with a flat skew of
-79.0 ps; a part of the sign-off command on it passed LVS and DRC, and its
-routing check still read 1,047 end-of-line keep-outs at the ports' ends,
-so the 0.04 um clearance is too small.
-
-Trial J of the same round, whose abstract left a pin's own metal open next
-to the pin, passed every own check (wob-checks-4) but its sign-off found
-three LVS shorts there (wob-signoff-4); trial K's abstract makes that metal
-part of the pin's port.
+0172b27 with an empty HOME in 34 minutes: 5 passed, 0 failed (the flow
+tests, 24, include the new clock transition check's). The later commits
+change only the pending list, the sign-off record file, run records and
+documents.
 
 The RTL is frozen at commit a19ca95. After it an RTL change needs a reason
 from a report, a review or a failing test. The top's RTL changed since, for
@@ -83,57 +83,72 @@ faults of its route.
 
 | Target | Limit | `wob_slice` | `wob` | Source |
 |---|---|---|---|---|
-| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +15.0 ps at sign-off, every mode and corner; +4.9 ps flat (func) | slice-signoff-5; wob-signoff-5, wob-checks-5 |
-| Hold, with and without aging | slack >= 0 | +8.5 ps | +9.7 ps at sign-off; +4.9 ps flat | slice-signoff-5; wob-signoff-5, wob-checks-5 |
+| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +9.8 ps at sign-off, every mode and corner; **flat (func) missed: -7.6 ps** on the path from `u_merge/fab_be[31]` to its port | slice-signoff-7; wob-signoff-6, wob-checks-6 |
+| Hold, with and without aging | slack >= 0 | +8.5 ps | +3.5 ps at sign-off; +7.0 ps flat | slice-signoff-7; wob-signoff-6, wob-checks-6 |
 | Write rate in and out | 54.4 GB/s | 54.42 / 54.42 GB/s (one stream: 54.42; every write a miss: 54.42) | same bench | sign-off bench, `test=workload`, `test=one_stream`, `test=scattered_misses` |
 | Response-to-fabric latency | at most 10 cycles | 9 cycles | same bench | sign-off bench, `test=latency` |
-| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 471.6 ps to every sink of both levels | slice-signoff-3; wob-checks-5 |
-| Clock skew | at most 100 ps | 25.2 ps | **missed: 103.5 ps flat at SS** (the sign-off's clock check, by the slices' views: 71.7 ps) | slice-signoff-3; wob-checks-5, wob-signoff-5 |
-| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 0.9% | slice-signoff-3; wob-checks-5 |
-| Maximum transition, data / clock | 80 / 40 ps | met (sign-off electrical) | data **missed: 408 pins over 80 ps at SS**, worst 206 ps (the scan enable tree passes); clock 26.8 ps at TT | slice-signoff-5; wob-signoff-5 |
-| SLVT share of cells | at most 28% | 7.7% | 15.2% | slice-signoff-3; wob-checks-5 |
-| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD) at slice 2, VSS 1.456% | slice-signoff-5; wob-signoff-5 |
-| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-5 |
+| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 508.9 ps to every sink of both levels | wob-checks-6 |
+| Clock skew | at most 100 ps | 25.2 ps | 92.8 ps flat at SS, 80.1 ps at FF | wob-checks-6 |
+| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | wob-checks-6 |
+| Maximum transition, data / clock | 80 / 40 ps | data met (sign-off electrical); **clock missed: 44 pins over 40 ps at SS**, worst 55.1 ps | data **missed: 76 pins over 80 ps at SS**, worst 272.5 ps; clock **missed: 211 pins over 40 ps at SS** flat (176 of them in the slices), worst 100.9 ps | slice-signoff-7, wob-checks-6; wob-signoff-6, wob-checks-6 |
+| SLVT share of cells | at most 28% | 7.7% | 12.8% | wob-checks-6 |
+| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD) at slice 2, VSS 1.456% | slice-signoff-7; wob-signoff-6 |
+| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-6 |
 | Slice start utilization | 53% | 53% at floorplan | - | slice-sizing |
-| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-5 |
-| Signal layers | slice M1-M6, top M1-M7 | M2-M6, no router marker | M2-M7, no router marker | slice-route-1; wob-route-4 |
-| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,680 | slice-signoff-5; wob-signoff-5 |
+| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-6 |
+| Signal layers | slice M1-M6, top M1-M7 | M2-M6, no router marker | M2-M7, no router marker | slice-route-1; wob-route-5 |
+| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,680 | slice-signoff-7; wob-signoff-6 |
 | Register-file macros | 44 | 10 | 4 (+40 in the slices) | slice-sizing |
-| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-5; wob-signoff-5 |
-| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-5; wob-signoff-5 |
+| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-7; wob-signoff-6 |
+| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-7; wob-signoff-6 |
 
 Known misses and weaknesses, beyond the table:
 
-- The slices' abstract draws their exact M4 to M6 shapes within 1.5 um of
-  their edges, and a pin's own metal there as part of the pin's port
-  (wob-route-4). The top's router then leaves no marker, but the sign-off
-  routing check reads 1,071 end-of-line keep-outs where such a port ends
-  against the grown obstruction of the same wire at the band's inner edge
-  (wob-signoff-5), and the DRC deck finds the top's V4 and V5 vias within
-  0.2 um of the slices' own vias, which the abstract does not show (129
-  markers in the sampled windows). Both need the abstract changed (the
-  port's extension ended clear of the obstruction, the slices' vias drawn
-  in the band), and with it a new route of the top.
+- The sign-off routing check reads 11 end-of-line keep-outs between the
+  top's wires at slice pins and the slices' abstract (1,071 in
+  wob-signoff-5). Eight lie where a pin's port ends at the inner edge of
+  the abstract's exact band and another piece of slice metal lies 0.032 um
+  beside that end, inside the keep-out's side reach, while in the slice
+  itself the pin's wire runs on; three lie at the M4 pin
+  `hdr_out_pasid[13]` of slices 0 to 2, where the port ends beside a
+  neighbouring slice wire 0.024 um away (wob-signoff-6). A port over the whole of each
+  pin's own wire would leave no such end; it needs a new route of the top.
+- 76 pins exceed the 80 ps slew limit at SS (22 at TT, 8 at FF), worst
+  272.5 ps (wob-signoff-6; 408 in wob-signoff-5): repeaters on nets that
+  the router took round crowded gcells (up to 14 times their
+  half-perimeter), chains of hold buffers on the IOMMU port's inputs, and
+  two cells whose drivers legalization left far from their pins: the
+  clock buffer of the merge's lower register file and the fix stage's
+  delay cell at that file's `raddr_in[2]`. A second design repair after a
+  second extraction left 128 pins over the limit in the flow's own report
+  (trial M5 of wob-route-5) and was dropped.
+- Pins of clock nets exceed the specification's 40 ps at SS: 44 in each
+  slice (the register files' clock buffers, 55.1 ps) and 35 on the top,
+  worst 100.9 ps at the clock pins of the merge's lower register file,
+  whose clock buffer stands 30 um away, since the rows between the east
+  register files and slice 3 have no free site for it (wob-checks-6). The
+  sign-off command reads only the registers' clock pins at TT (60 ps) and
+  passes. Sizing the slice's clock buffers in its ECO stage brought the
+  slice to 8 pins (41.2 ps) in trial S, but the top built on that slice
+  (trial N) overflowed its global route in 5,159 gcells, so the change was
+  not adopted.
+- Flat setup misses by 7.6 ps at SS (`func`) on one path, from
+  `u_merge/fab_be[31]` to its port: the register stands 44 um from its
+  pin, beyond the east register files, and the ECO's design repair drove
+  the wire through ten repeaters round them. The flow reads the path met
+  (+2.3 ps) and the sign-off command, which reads the slices by their
+  views, at +88.2 ps; the flat run's port budget counts from the mean clock
+  arrival over both levels' registers (wob-checks-6).
+- The top's placement and route are sensitive to small changes: the top
+  built on trial S's slice overflowed in 5,159 gcells where trial M's
+  route overflowed in 528, and in wob-route-4's trials the repaired global
+  route ranged from -172.5 to +50.6 ps. The ECO stage's repairs move too:
+  three variants of it on one route ended the same port path at +2.3,
+  -7.8 and -25.2 ps (trials M4 to M7 of wob-route-5). A change that moves
+  placement or the ECO needs its layout judged again.
 - With the pin's own metal cut back and left open next to each pin instead
-  (trial J), the top's router put three other nets on that metal, which
-  the sign-off LVS read as shorts (wob-signoff-4); the routing check passed
-  there.
-- The top's placement and route are sensitive to small changes: in this
-  round's eleven trials of the flow, the repaired global route ranged from
-  -172.5 to +50.6 ps and the final setup from -290.3 to +16.5 ps, and a change of the
-  slices' abstract alone moved the clock stage's slack from +35.4 to
-  +2.7 ps (trials J and K, wob-route-4). A change that moves placement needs
-  its route judged again.
-- The flat clock skew of trial K misses its limit by 3.5 ps (103.5 ps at
-  SS, wob-checks-5): slot 56's owner register in the slot manager is the
-  latest sink. Trial J had 72.7 ps (wob-checks-4).
-- 408 pins exceed the 80 ps slew limit at SS (146 at TT, 73 at FF), worst
-  206 ps, on repeaters, hold buffers and clock-gate enables of the slot
-  manager and page table (wob-signoff-5). A design-rule repair on the
-  extracted route in the ECO stage left 232 router markers and setup
-  -290 ps (trial H of wob-route-4), so the route stage repairs with scan
-  enable free and the ECO stage does not repair design rules. The scan
-  enable tree and every input port pass.
+  (trial J of wob-route-4), the top's router put three other nets on that
+  metal, which the sign-off LVS read as shorts (wob-signoff-4).
 - The flat reset path from `rst_n` into slice 0 meets timing since the top
   bounds the port's paths to the slices' reset pins by one period less
   190 ps, the clock insertion that the slice's view folds into its reset
@@ -141,7 +156,7 @@ Known misses and weaknesses, beyond the table:
 - The top routes over the slices, between the slices' own wires on M4 to
   M6 (design review, section 3). The slices were signed off alone, and the
   project's context check times them under the top's wires: all four keep
-  their timing there (wob-checks-5). It leaves out the top's wires within
+  their timing there (wob-checks-6). It leaves out the top's wires within
   1.5 um of each slice pin, where the pin's own metal is part of the pin.
 - The sign-off command samples the die for DRC, so a spacing fault between
   the levels can go unseen (design review, R17).
@@ -149,7 +164,8 @@ Known misses and weaknesses, beyond the table:
   specification's estimate of 16,000 (the plan expected 21,000), inside the
   sign-off size bar of 48,000. Hold repair adds about 10,000 buffers and
   delay cells (wob-route-3: 3,861 at the clock stage, 5,332 on the global
-  route, 783 in the ECO stage), most of them on the root-port inputs, whose registers stand
+  route, 783 in the ECO stage; 1,431 in the ECO stage of wob-route-5's
+  trial M8), most of them on the root-port inputs, whose registers stand
   behind the ingress clock gate, about 57 ps after the mean clock arrival
   at the fast corner.
 - The top's static IR drop is judged with the supply fed over every M9
@@ -167,12 +183,13 @@ Known misses and weaknesses, beyond the table:
   differs for one cycle inside a core reset, where no port or enabled
   assertion sees it. The page table's owner check of wob-signoff-2 (mutant
   103) is now caught by `owner_streams`, which takes every owner-tag row.
+
 ## Issues
 
 | Issue | State | What is open |
 |---|---|---|
 | Trial netlist: specification, models, RTL, testbench, constraints, both levels placed | resolved here | the top places at +52.1 ps (wob-place-5) against the -59 ps asked |
-| First full pass: scan, clock trees, routing, GDS and full sign-off | open | the top's sign-off fails (wob-signoff-5) on the routing check's 1,071 end-of-line keep-outs between the slices' abstract's extended pin ports and its own obstructions; DRC (129 cut spacings at the slices' edges) and slew (408 pins at SS) are open; the flat clock skew misses by 3.5 ps (wob-checks-5); `make signoff` was not run end to end on this round's layout (trial J's layout was rebuilt byte for byte from a clean checkout) |
+| First full pass: scan, clock trees, routing, GDS and full sign-off | open | the top's sign-off is open (wob-signoff-6, wob-signoff-7) on the routing check's 11 end-of-line keep-outs at slice pins and on 76 slew pins at SS; the project's own checks miss the clock nets' 40 ps limit at both levels (44 pins in each slice, 35 on the top) and flat setup by 7.6 ps on one port path (wob-checks-6); `make signoff` ran end to end from a clean checkout, its top sign-off restarted once the checkout held this round's pending list |
 | Cases from a second review of the plan | resolved here | cases 1, 2 and 5 fixed, 3 and 4 already handled (design review, section 4) |
 
 ## Building and testing
@@ -186,9 +203,9 @@ verdict is the project's sign-off. `build/` is created by the flow.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model and constraint tests, the sign-off command's lock, design, bench and mutation checks at both levels, the slice's flow through global placement with its equivalence proof, the early sign-off checks of both levels and the floorplan check |
-| `make finish level-checks` | the slice from RTL to routed layout, GDS, netlist, SPEF and views, with its clock and threshold-voltage checks |
-| `make wob-finish` | the top from RTL to routed layout, GDS, netlist and SPEF, on the slice's views (stages `wob-place`, `wob-clock`, `wob-route` and the ECO stage `wob-eco` on the way) |
-| `make wob-flat wob-level-checks wob-floorplan-check` | the top's flat timing through the slices in every mode and corner, its clock and threshold-voltage checks, and its floorplan check |
+| `make finish level-checks` | the slice from RTL to routed layout, GDS, netlist, SPEF and views, with its clock, threshold-voltage and clock transition checks |
+| `make wob-finish` | the top from RTL to routed layout, GDS, netlist and SPEF, on the slice's views (stages `wob-place`, `wob-clock`, `wob-route`, the ECO stage `wob-eco` and the fix stage `wob-fix` on the way) |
+| `make wob-flat wob-level-checks wob-floorplan-check` | the top's flat timing through the slices in every mode and corner, its clock, threshold-voltage and flat clock transition checks, and its floorplan check |
 | `make scan-shift four-state context-timing` | scan-shift simulation through every chain, the four-state reset check, and the slices' timing under the top's wires |
 | `make signoff` | every level from a clean checkout to GDS, the own checks and the sign-off command on each level, with a summary in `build/signoff/summary.txt` |
 | `make model` | the protocol models (outside CI) |
@@ -206,4 +223,4 @@ in `tools/`. They are listed below by title.
 - Godetia-WOB integration notes: duties of the neighbours and the hand-off views
 - Run table: every layout and sign-off run with its record
 - Godetia-WOB flow tools: the tools' versions and the step each runs
-- The open sign-off items stand in `signoff/pending`, one row each with its figure (rows of the top's sign-off and one of the project's own flat clock-skew check).
+- The open sign-off items stand in `signoff/pending`, one row each with its figure (rows of the top's sign-off, and of the project's own flat setup and clock transition checks at both levels).
