@@ -81,3 +81,8 @@ min    = 54.4
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 10
+
+# Four slice outlines in a row with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 72400

@@ -34,3 +34,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.1
+
+# Outline at the start utilization of 53%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 13010
