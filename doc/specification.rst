@@ -831,25 +831,144 @@ figures are listed in the README with the runs that made them.
 ---------
 
 The plan estimated 26,000 cells in each slice and 16,000 for the top's
-logic, about 120,000 for the block. The cell limit of the specification is
-twice each estimate (52,000 and 32,000), and at most 28% of the cells at
-each level may be SLVT. The counts reached are listed below.
+logic, about 120,000 for the block. It expected the top near 21,000,
+because the owner tags and slot state alone come to about 6,100
+flip-flops. The cell limit of the specification is twice each estimate
+(52,000 and 32,000), and at most 28% of the cells at each level may be
+SLVT. Taps, fill, decap and macros are not counted as cells. The counts of
+the build of record are listed below.
 
 ==========================  ============  ==============  ==========================
 Count                       wob_slice     wob             Run
 ==========================  ============  ==============  ==========================
-synthesized cells           27,701        40,015          slice-sizing, wob-place-4
-synthesized registers       6,237         12,987          slice-sizing, wob-place-4
-placed or routed cells      47,091        80,833          slice-eco-2, wob-route-1
-SLVT share                  7.7%          14.2%           slice-eco-2, wob-route-1
+synthesized cells           27,632        41,680          cell-count-1
+synthesized registers       6,237         13,120          cell-count-1
+routed cells                47,091        81,348          cell-count-1
+SLVT share                  7.7%          12.8%           wob-checks-7
 ==========================  ============  ==============  ==========================
 
-The slice is within its limit. The top's logic is above its estimate and
-above the specification's 32,000 after synthesis, but within the sign-off
-size bar of 48,000 (1.5 times the estimate). Placement adds about 24,000
-buffers, resized copies and taps to it, and hold repair about 11,000 hold
-buffers, most of them on the root-port inputs, whose registers stand late
-on the clock tree behind the ingress clock gate.
+The slice is 6% above its estimate and within its limit. The top's logic is
+2.6 times its estimate and above the limit. The sign-off's size check
+counts 41,171 of its cells, buffers and ties aside, against a bar of
+48,000, 1.5 times the limit, and passes (wob-signoff-8).
+
+The plan gives no estimate for a unit. The synthesized cells and registers
+of each unit are listed below. A cell without a unit in its name is counted
+in the unit of the nearest named cells that it drives, and one that drives
+only ports, macros or registers without a unit is counted outside the
+units.
+
+===================  ========  =========  ===================  ========  =========
+Slice unit           Cells     Registers  Top unit             Cells     Registers
+===================  ========  =========  ===================  ========  =========
+``u_streams``        12,132    2,279      ``u_slot_manager``   21,459    5,755
+``u_links``          5,705     1,440      ``u_page_table``     13,561    4,607
+``u_free``           2,419     686        ``u_ingress``        2,254     969
+``u_egress``         1,191     583        ``u_iommu_port``     1,509     850
+``u_slots``          1,134     265        ``u_merge``          1,466     648
+``u_pending``        1,080     234        ``u_csr``            1,401     281
+``u_store``          875       0          reset synchronizers  26        8
+``u_pick``           821       97         outside units        4         2
+``u_payload_hop``    595       580
+``u_advert``         182       3
+``u_header_hop``     67        60
+outside units        1,431     10
+total                27,632    6,237      total                41,680    13,120
+plan                 26,000               plan                 16,000    6,100
+===================  ========  =========  ===================  ========  =========
+
+The slot manager and the page table hold 84% of the top's cells. The
+plan's 6,100 registers cover their owner tags and slot state alone, which
+come to 9,472: 3,968 in the owner rows, 3,712 in the slot rows (1,280 of
+them response ticks) and 1,792 in the slot links. The links keep the idle
+list in exact order and the ticks time the age limit (section 2.3).
+
+The cells of each class at each stage are listed below, the slice first and
+the top second. The pdn and scan stages have the floorplan's counts. Clock
+cells include the clock gates, and timing repair includes the logic that
+setup repair rebuilds. The scan output inverter restores Q behind a
+flip-flop that has QN only, as every scan flip-flop of the kit has.
+
+=====================  ======  =========  ======  ======  ======  ======  ======  ======  =====
+Slice class             synth  floorplan  global   place   clock   route     eco   final  share
+=====================  ======  =========  ======  ======  ======  ======  ======  ======  =====
+logic                  16,642     16,642  16,871  15,987  15,502  15,500  15,500  15,500  32.9%
+registers               6,237      6,237   6,237   6,237   6,237   6,237   6,237   6,237  13.2%
+scan output inverters   4,724      4,724   4,033   3,601   3,419   3,405   3,405   3,405   7.2%
+tie cells                  10         10       2     655     655     655     655     655   1.4%
+port buffers                0          0       0   2,184   2,184   2,184   2,184   2,184   4.6%
+timing repair               0          0  10,646  15,378  15,657  15,740  15,815  15,815  33.6%
+hold cells                  0          0       0       0   2,260   2,905   2,932   2,932   6.2%
+clock cells                19         19      19      19     363     363     363     363   0.8%
+cells                  27,632     27,632  37,808  44,061  46,277  46,989  47,091  47,091
+taps                        0      2,128   2,128   2,128   2,128   2,128   2,128   2,128
+fill and decap              0          0       0       0       0  37,171  37,203  37,203
+=====================  ======  =========  ======  ======  ======  ======  ======  ======  =====
+
+=====================  ======  =========  ======  ======  ======  ======  ======  ======  ======  ======  =====
+Top class               synth  floorplan  global   place   clock   route     eco     fix   close   final  share
+=====================  ======  =========  ======  ======  ======  ======  ======  ======  ======  ======  =====
+logic                  23,324     23,324  24,013  24,833  24,654  24,612  24,671  24,671  24,672  24,672  30.3%
+registers              13,120     13,120  13,120  13,120  13,120  13,120  13,120  13,120  13,120  13,120  16.1%
+scan output inverters   4,314      4,314   3,129   1,948   1,918   1,851   1,792   1,792   1,791   1,791   2.2%
+tie cells                  13         13      12     906     906     906     906     906     906     906   1.1%
+port buffers                0          0       0       0       0       0      49      49      49      49   0.1%
+timing repair               0          0  20,319  23,607  24,825  26,214  26,492  26,492  26,567  26,567  32.7%
+hold cells                  0          0       0       6   4,379  10,013  11,444  11,445  11,445  11,445  14.1%
+clock cells               909        909     909     911   2,799   2,798   2,798   2,798   2,798   2,798   3.4%
+cells                  41,680     41,680  61,502  65,331  72,601  79,514  81,272  81,273  81,348  81,348
+taps                        0      9,326   9,326   9,326   9,326   9,326   9,326   9,326   9,326   9,326
+fill and decap              0          0       0       0       0  62,957  62,433  62,431  62,328  62,328
+=====================  ======  =========  ======  ======  ======  ======  ======  ======  ======  ======  =====
+
+The routed hold cells are listed below by the interface whose path they
+pad: the port or macro pin at either end of their chain, else the scan
+chain where they feed scan inputs alone, else the unit that they feed.
+
+==================================  =========  ======
+Interface                           wob_slice  wob
+==================================  =========  ======
+scan chains                         214        6,914
+root port inputs (``rp_*``)         -          1,513
+slice inputs (``ing_in_*``,         1,623      -
+``hdr_in_*``, ``wake_*``)
+slice egress outputs at the top     -          854
+fabric outputs (``fab_*``)          -          691
+IOMMU ports (``iommu_*``)           -          556
+register file inputs                1,075      267
+within units and other ports        20         650
+total                               2,932      11,445
+==================================  =========  ======
+
+No class was found that serves no function. Three are larger than their
+function needs, and a change to the flow is proposed for each (the savings
+are estimates, since none was tried).
+
+* Timing repair is a third of the routed cells at both levels. Most of it
+  is inserted by the timing-driven global placement, which keeps its
+  repair: 10,646 buffers in the slice and 20,319 at the top before any
+  repair stage runs. A global stage whose placement repair is undone after
+  each timing pass, or priced lower in area, would show how many of them
+  the later stages need.
+* At the top, 60% of the hold cells pad shift paths between scan
+  flip-flops behind different clock gates. The chains are stitched by
+  location, so 7,666 of the 13,103 hops cross gates, and 3,592 of those
+  carry hold cells (6,974, some shared with port paths), while no hop
+  between flip-flops on one leaf net carries any. Stitching each chain grouped by clock gate would leave about
+  1,250 crossings and about 1,100 hold cells.
+* In each slice, 1,623 hold cells pad the neighbour inputs against a
+  minimum input delay of 0 ps at the mean clock arrival, although only a
+  register of the previous slice or of the top drives them. A minimum
+  input delay equal to that register's least clock-to-output time, with
+  the top's flat hold check judging the real hops, would show how many of
+  them can go, up to 6,492 cells in the block.
+
+The root-port inputs carry 1,513 hold cells, 1.9% of the top's cells.
+Their registers stand behind the ingress input clock gate, about 20 ps
+after the mean arrival at FF. The scan output inverters and the tie cells
+of the register files' write masks and of slice 0's egress inputs serve
+the design.
+
 
 8 Results
 =========
