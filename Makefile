@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/wob/wob.mk
 include flow/checks.mk
 include flow/context.mk
+include flow/handoff.mk
 include murphi/model.mk
 include tools/logs.mk
 
@@ -66,7 +67,7 @@ SIGNOFF_RUN_CORES ?= 6
 SLICE_STEPS = slice-layout:finish slice-checks:level-checks
 TOP_STEPS   = top-layout:wob-finish
 TOP_CHECKS  = top-floorplan:wob-floorplan-check top-flat-timing:wob-flat top-checks:wob-level-checks \
-  scan-shift:scan-shift four-state:four-state
+  scan-shift:scan-shift four-state:four-state handoff:handoff
 
 # make_steps STEP... runs each step's target in turn and logs its result
 make_steps = for step in $(1); do \
@@ -77,8 +78,10 @@ done
 
 # run_signoff LEVEL runs the sign-off command on one level. With
 # SIGNOFF_RECORD=1 the top's run writes its figures to runs/signoff.csv,
-# which the record check of later runs compares against.
+# which the record check of later runs compares against. SIGNOFF_RELEASE=1
+# applies the release bars at every level, under which an open item fails.
 run_signoff = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) $(if $(and $(SIGNOFF_RECORD),$(filter wob,$(1))),--record) \
+    $(if $(SIGNOFF_RELEASE),--release) \
     --out build/signoff/$(1) \
     > build/signoff/$(1).log 2>&1; \
   verdict=$$(grep -ho "SIGNOFF [A-Z]*" build/signoff/$(1).log | tail -1); \

@@ -31,6 +31,15 @@ sdc  = ["constraints/wob.sdc"]
 name = "shift_bol"
 sdc  = ["constraints/wob.sdc"]
 
+# Committed interface views, as make wob-views writes them
+[[rebuilt]]
+committed = "views/wob/wob.lef"
+built     = "build/wob/views/wob.lef"
+
+[[rebuilt]]
+committed = "views/wob/wob_*.lib"
+built     = "build/wob/views/wob_*.lib"
+
 # Hardened slice
 [[macro]]
 name  = "wob_slice"

@@ -27,6 +27,15 @@ sdc  = ["constraints/wob_slice.sdc"]
 name = "shift_bol"
 sdc  = ["constraints/wob_slice.sdc"]
 
+# Committed interface views, as make views writes them
+[[rebuilt]]
+committed = "views/wob_slice/wob_slice.lef"
+built     = "build/wob_slice/views/wob_slice.lef"
+
+[[rebuilt]]
+committed = "views/wob_slice/wob_slice_*.lib"
+built     = "build/wob_slice/views/wob_slice_*.lib"
+
 # Register files
 [[macro]]
 name  = "fakeregfile_128x64"
