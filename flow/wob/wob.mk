@@ -171,12 +171,12 @@ $(WOB_VIEW_DIR)/wob_%.lib: $(WOB_BUILD)/views.key
 	mkdir -p $(WOB_VIEW_DIR)
 	$(WOB_ENV) VIEW_CORNER=$* VIEW_DIR=$(WOB_VIEW_DIR) VIEW_LIBS="$(VIEW_LIBS_$*)" SLICE_VIEW_LIB=$(SLICE_VIEW_LIB_$*) \
 	  $(LAYOUT) flow/wob/views.tcl > $(WOB_VIEW_DIR)/$*.log 2>&1 || { tail -20 $(WOB_VIEW_DIR)/$*.log; exit 1; }
-	{ echo '/* $(WOB_VIEW_HEADER) */'; cat $@; } > $@.next
+	{ echo '/* $(WOB_VIEW_HEADER) */'; grep -v '$(VIEW_STAMP)' $@; } > $@.next
 	mv $@.next $@
 
 # The slow corner's session writes the abstract
 $(WOB_VIEW_DIR)/wob.lef: $(WOB_VIEW_DIR)/wob_slow.lib
-	{ echo '# $(WOB_VIEW_HEADER)'; cat $(WOB_VIEW_DIR)/wob.abstract.lef; } > $@.next
+	{ echo '# $(WOB_VIEW_HEADER)'; grep -v '$(VIEW_STAMP)' $(WOB_VIEW_DIR)/wob.abstract.lef; } > $@.next
 	mv $@.next $@
 
 # ======================================================================
