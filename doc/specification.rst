@@ -541,6 +541,18 @@ with a 0.2 um margin, and the slice's clock wires keep the top's wires
 wires and all of M7. The change and its review are recorded in the
 Godetia-WOB design review, section 3.
 
+Where a top wire ends at a west or east slice pin, only that pin's own
+metal may lie beside it. The slice therefore keeps its own wires off the
+tracks on both sides of each such pin, on the pin's layer, for 2 um from
+its edge, by a routing obstruction beside every pin that its grid stage
+places by query. Reserving whole bands of the top's tracks over the slice
+was not chosen, because the slice's M4 to M6 carry a fifth of its own
+signals and every band would take tracks along the whole slice, where the
+obstructions take 2 um at the pins. With them the abstract needs no cut
+beside a port. The obstructions were tried in trial B of wob-route-8,
+whose slice routed clean, but the layout handed off is built without them
+(Godetia-WOB design review, section 5, C5).
+
 5.5 Pin edges
 -------------
 
@@ -716,6 +728,26 @@ The minimum external delay is 0 ns. A path from an input pin to its register
 must therefore be longer than the register's hold requirement, the 8 ps hold
 uncertainty and the register's clock lateness over the mean. Hold buffers are
 expected on the inputs.
+
+The clock of each port interface's registers must therefore lie in a
+window around the flat mean arrival over every register of both levels.
+An input register clocked later than the mean adds its lateness to every
+input bit's hold padding, and an output register clocked later takes its
+lateness from the output budget. The windows below follow from the
+budgets of the table above and the 50 ps allowance.
+
+==================  =====================================  ======================  ==================
+Registers           Bound                                  Window (ps)             Corner
+==================  =====================================  ======================  ==================
+input, core clock   hold padding no longer than the        -50 to 0                FF, early arrival
+                    port's own buffer
+output, core clock  setup inside the budget less 50 ps     -50 to +50              SS, late arrival
+register port       budget of 2.5 ns                       -200 to +200            both
+==================  =====================================  ======================  ==================
+
+The measured arrivals of each interface against the flat mean are listed
+in the Godetia-WOB design review, section C4, with the hold cells that
+each interface carries.
 
 7.4 Slice port budgets
 ----------------------
