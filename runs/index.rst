@@ -74,6 +74,18 @@ wob-route-7 (V2)     wob         close stage      +4.4       0           +3.4   
                                  trial (dropped)
 wob-route-7 (V4)     wob         close stage      +4.0       0           +3.3       -            0        81,373
                                  trial (dropped)
+cell-count-1         both        counts of the    -          -           -          -            -        81,348
+                                 layout of record
+wob-route-8 (A)      wob         routed, ECO,     +38.0      0           +6.9       696          0        76,798
+                                 fix, close
+                                 (dropped)
+wob-route-8 (A3)     wob         routed, ECO,     +14.4      0           +2.9       337          0        76,891
+                                 fix, close
+                                 (dropped)
+wob-route-8 (A6)     wob         close stage      +5.7       0           +8.1       296          0        -
+                                 (stopped)
+wob-route-8 (B)      wob_slice   routed, ECO      +10.2      0           +3.3       0            0        47,500
+                                 (not adopted)
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -96,6 +108,9 @@ slice-signoff-8 and wob-signoff-8 rows are the sign-off runs of one
 ``make signoff`` from a clean checkout of commit 4063f71, on the layout of
 wob-route-6's R3, whose flow figures (+9.1 / +3.7 ps) the rebuild gave.
 The wob-route-7 rows are close stage trials on that route's fix stage,
-with the flow's final figures; neither was adopted. The slice-context-1 row gives the worst of the three slices that
+with the flow's final figures; neither was adopted. The wob-route-8 rows
+give the flow's final figures of the trials that ended (A, A3), and the
+last kept round of A6's close stage; trial B is a slice, whose top was
+not routed. The slice-context-1 row gives the worst of the three slices that
 could be extracted under the top's wires, each corner in a session of its
 own; u_slice1 could not, because the route shorts to its wires.
