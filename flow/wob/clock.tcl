@@ -29,6 +29,79 @@ foreach sram $srams {
   foreach pin $sram_clock_pins { [$sram findITerm $pin] disconnect }
 }
 
+# Clock gates split by region
+# A page-table owner row's 30 registers lie along the read-out columns, up
+# to 240 um apart, and its clock gate then drove its leaf buffers over
+# 128 um of the south channel at 77.5 ps (wob-checks-7). Each gate keeps
+# the registers within a square of gate_region um of its westmost one, and
+# a copy of the gate on the same enable and clock takes each further group.
+set gate_region   30.0
+set region_dbu    [expr { $gate_region * [[ord::get_db_block] getDbUnitsPerMicron] }]
+set split_gates   0
+set gate_copies   0
+foreach gate [[ord::get_db_block] getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } { continue }
+  set net [[$gate findITerm GCLK] getNet]
+  if { $net eq "NULL" } { continue }
+  set sinks {}
+  foreach sink [$net getITerms] {
+    if { [$sink isOutputSignal] } { continue }
+    lassign [[$sink getInst] getLocation] x y
+    lappend sinks [list $x $y $sink]
+  }
+  set groups {}
+  while { [llength $sinks] } {
+    set sinks [lsort -integer -index 0 $sinks]
+    lassign [lindex $sinks 0] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink x y
+      if { abs($x - $seed_x) <= $region_dbu && abs($y - $seed_y) <= $region_dbu } {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend groups $group
+    set sinks $rest
+  }
+  if { [llength $groups] < 2 } { continue }
+  incr split_gates
+
+  set index 0
+  foreach group $groups {
+    set xs [lmap sink $group { lindex $sink 0 }]
+    set ys [lmap sink $group { lindex $sink 1 }]
+    set cx [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+    set cy [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+    if { $index == 0 } {
+      $gate setLocation $cx $cy
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create [ord::get_db_block] [$gate getMaster] "[$gate getName]_region$index"]
+    foreach iterm [$gate getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create [ord::get_db_block] "[$net getName]_region$index"]
+    $copy_net setSigType [$net getSigType]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+    incr index
+  }
+}
+puts "CLOCK $split_gates clock gates split by region into $gate_copies more gates"
+
 # Clock gates with spread registers
 # A gate of the smallest size whose registers the placer spread along a
 # crowded channel drove two leaf buffers 13 um away at a 137 ps slew, and
@@ -66,6 +139,79 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 set hung [hang_macro_clocks clk $srams $sram_clock_pins $sram_clock_buffer]
 puts "CLOCK $hung register files hung on the register tree"
+
+# Register file clock buffers beside their pins
+# The rows beside a register file are full by now, so legalization moved
+# the lower merge file's buffer 37 um from its clock pins once the ECO
+# stage had sized it, and the pins reached 103.8 ps at SS (wob-signoff-8).
+# Each buffer takes the largest size that fits between the end caps of the
+# nearest row end that faces its file's clock pins, within reach_limit um,
+# and is held there; the next legalization moves out the cells that it
+# covers. A file without such a row keeps the buffer where the builder put
+# it.
+set reach_limit    3.0
+set macro_buffers  {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set dbu            [[ord::get_db_block] getDbUnitsPerMicron]
+set reach          [expr { $reach_limit * $dbu }]
+foreach sram $srams {
+  set clock_iterm [$sram findITerm [lindex $sram_clock_pins 0]]
+  set buffer [[net_driver [$clock_iterm getNet]] getInst]
+  lassign [iterm_center $clock_iterm] pin_x pin_y
+
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] ni {FIXED LOCKED FIRM COVER} || [[$inst getMaster] isBlock] } { continue }
+    set box [$inst getBBox]
+    if { abs([$box xMin] - $pin_x) < 2 * $reach && abs([$box yMin] - $pin_y) < 2 * $reach } {
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { $pin_y < [$box yMin] - $reach || $pin_y > [$box yMax] + $reach } { continue }
+    if { [$box xMax] < $pin_x - 2 * $reach || [$box xMin] > $pin_x + 2 * $reach } { continue }
+    set low  [$box xMin]
+    set high [$box xMax]
+    foreach cell $fixed {
+      lassign $cell fx1 fy1 fx2 fy2
+      if { $fy1 >= [$box yMax] || $fy2 <= [$box yMin] } { continue }
+      if { $fx1 - [$box xMin] < [$box xMax] - $fx2 } {
+        set low [expr { max($low, $fx2) }]
+      } else {
+        set high [expr { min($high, $fx1) }]
+      }
+    }
+    set site_width [[$row getSite] getWidth]
+    foreach name $macro_buffers {
+      set master [[ord::get_db] findMaster $name]
+      set width  [$master getWidth]
+      foreach x [list [expr { $high - $width }] $low] {
+        set x [expr { [$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width }]
+        if { $x < $low || $x + $width > $high } { continue }
+        set distance [expr { abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }]
+        if { $distance > $reach + $width } { continue }
+        if { $best eq "" || [lindex $best 4] > [lsearch $macro_buffers $name]
+             || ([lindex $best 4] == [lsearch $macro_buffers $name] && $distance < [lindex $best 0]) } {
+          set best [list $distance $x [$box yMin] [$row getOrient] [lsearch $macro_buffers $name] $master]
+        }
+      }
+    }
+  }
+  if { $best eq "" } {
+    puts [format "CLOCK %s: no row end within %.1f um of its clock pins" [$sram getName] $reach_limit]
+    continue
+  }
+  lassign $best distance x y orient - master
+  $buffer swapMaster $master
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  puts [format "CLOCK %s %s held at (%.3f %.3f), %.2f um from its file's clock pins" [$buffer getName] \
+    [$master getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] [expr { double($distance) / $dbu }]]
+}
+
 global_connect
 detailed_placement
 

@@ -41,4 +41,55 @@ pdngen
 
 check_supplies $power_net $ground_net
 
+# ======================================================================
+# Pin keep-outs
+# ======================================================================
+
+# The top's wires end at the west and east pins on M4 and M6, inside the
+# abstract's exact band. Slice wires on the tracks beside a pin there gave
+# the top's wire ends end-of-line keep-outs against them (11 in
+# wob-signoff-8), so the tracks on both sides of each such pin are blocked
+# to pin_keepout_depth um from the edge, and only the pin's own wire meets
+# the top there. Straps already hold a track and keep it.
+set block [ord::get_db_block]
+set keepouts 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if { [$layer getName] ni $pin_keepout_layers } { continue }
+      set pitch [$layer getPitchY]
+      set half  [expr { [$layer getWidth] / 2 }]
+      set depth [ord::microns_to_dbu $pin_keepout_depth]
+      if { [$box xMin] == 0 } {
+        set x1 0
+        set x2 $depth
+      } else {
+        set x2 [[$block getDieArea] xMax]
+        set x1 [expr { $x2 - $depth }]
+      }
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      foreach side {-1 1} {
+        set y1 [expr { $y + $side * $pitch - $half }]
+        set y2 [expr { $y + $side * $pitch + $half }]
+        set taken 0
+        foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
+          foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+              if { [$wire getTechLayer] ne $layer } { continue }
+              if { [$wire xMin] < $x2 && [$wire xMax] > $x1 && [$wire yMin] < $y2 && [$wire yMax] > $y1 } {
+                set taken 1
+              }
+            }
+          }
+        }
+        if { $taken } { continue }
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+        incr keepouts
+      }
+    }
+  }
+}
+puts "PDN $keepouts routing keep-outs beside edge pins"
+
 save_stage pdn
