@@ -108,7 +108,7 @@ $(eval $(call content_key,global,$(BUILD)/scan.def $(FLOW_LIB) $(SETUP) flow/$(D
 $(eval $(call content_key,place,$(BUILD)/global.def $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/place.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,clock,$(BUILD)/place.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/clock.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,route,$(BUILD)/clock.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/route.tcl $(LAYOUT_INPUTS)))
-$(eval $(call content_key,eco,$(BUILD)/route.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/eco.tcl scripts/clock_drivers.tcl $(LAYOUT_INPUTS)))
+$(eval $(call content_key,eco,$(BUILD)/route.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/eco.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,finish,$(BUILD)/$(FINISH_SOURCE).def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/finish.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,gds,$(BUILD)/final.def scripts/gds_merge.py))
 $(eval $(call content_key,views,$(BUILD)/final.def $(BUILD)/final.spef $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/views.tcl flow/flow.mk scripts/slice_abstract.py $(LAYOUT_INPUTS)))

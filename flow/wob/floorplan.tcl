@@ -306,67 +306,6 @@ foreach { unit home side } $unit_fences {
   make_fence $unit $members $boxes $area [expr { max($need, $room) }]
 }
 
-# Units over several channels
-# The slot manager and the page table span channels, and a changed slice
-# view moved them: the slot manager put half its cells in the south
-# channel and overflowed the slice 1 to 2 channel (trials N, P and Q of
-# wob-route-5 and -6). Each is held to the channels where the layout of
-# record placed nearly all of its cells, less the spans of the fences
-# above, so that a changed slice leaves the top's floorplan as it was.
-proc span_pieces { box taken } {
-  lassign $box x1 y1 x2 y2
-  set across [expr { $x2 - $x1 > $y2 - $y1 }]
-  set pieces [list [expr { $across ? [list $x1 $x2] : [list $y1 $y2] }]]
-  foreach other $taken {
-    if { ![boxes_overlap $box $other] } { continue }
-    lassign $other ox1 oy1 ox2 oy2
-    set low  [expr { $across ? $ox1 : $oy1 }]
-    set high [expr { $across ? $ox2 : $oy2 }]
-    set next {}
-    foreach piece $pieces {
-      lassign $piece a b
-      if { $high <= $a || $low >= $b } { lappend next $piece; continue }
-      if { $low > $a } { lappend next [list $a $low] }
-      if { $high < $b } { lappend next [list $high $b] }
-    }
-    set pieces $next
-  }
-  return [lmap piece $pieces {
-    lassign $piece a b
-    expr { $across ? [list $a $y1 $b $y2] : [list $x1 $a $x2 $b] }
-  }]
-}
-
-set taken_boxes [lmap { - box } $fence_taken { set box }]
-foreach { unit homes } $unit_channels {
-  set members {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] || ![regexp "^$unit\[./\]" [$inst getName]] } { continue }
-    if { [dict exists $fenced [$inst getName]] || [dict exists $free_cells [$inst getName]] } { continue }
-    lappend members $inst
-    set area [expr { $area + [cell_area $inst] }]
-  }
-  set boxes {}
-  set room 0.0
-  foreach home $homes {
-    lassign [split $home :] name half
-    lassign [dict get $channels $name] x1 y1 x2 y2
-    if { $half ne "" } {
-      set middle [expr { ($y1 + $y2) / 2 }]
-      if { $half eq "low" } { set y2 $middle } else { set y1 $middle }
-    }
-    foreach box [span_pieces [list $x1 $y1 $x2 $y2] $taken_boxes] {
-      lassign $box x1 y1 x2 y2
-      if { $x2 - $x1 < 1.0 || $y2 - $y1 < 1.0 } { continue }
-      lappend boxes $box
-      set room [expr { $room + ($x2 - $x1) * ($y2 - $y1) }]
-    }
-  }
-  make_fence $unit $members $boxes $area $room
-  set taken_boxes [concat $taken_boxes $boxes]
-}
-
 # ======================================================================
 # Density caps
 # ======================================================================

@@ -74,12 +74,6 @@ set unit_fences {
   u_merge         east   north
 }
 
-# Units held to several channels, in the order given
-set unit_channels {
-  u_slot_manager  {gap01 gap12 gap23 north:low}
-  u_page_table    {west south}
-}
-
 # The ingress payload registers stand in the rows of their pins, outside
 # the ingress fence, in columns wide enough for a scan flop and its
 # output inverter.

@@ -32,14 +32,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}[tool_options CLOCK_TREE_OPTIONS]
 
-# Each register file clock pin gets a buffer of its own. One BUFx12f for
-# both 25 fF pins of a file gave 55.1 ps at SS against the 40 ps limit of
-# clock nets (wob-checks-7).
-set hung 0
-foreach pin $sram_clock_pins {
-  incr hung [hang_macro_clocks clk $srams [list $pin] $sram_clock_buffer]
-}
-puts "CLOCK $hung register file clock pins hung on the register tree"
+set hung [hang_macro_clocks clk $srams $sram_clock_pins $sram_clock_buffer]
+puts "CLOCK $hung register files hung on the register tree"
 global_connect
 detailed_placement
 

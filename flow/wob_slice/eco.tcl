@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] .. .. scripts clock_drivers.tcl]
 
 set extraction_rules [file join [flow_setting PLATFORM_DIR] rcx_patterns.rules]
 set route_low_layer  M2
@@ -27,7 +26,6 @@ report_corner_timing eco_before
 # Fill comes out first so that new cells find room, and goes back in last
 remove_fillers
 global_route -start_incremental
-repair_clock_transitions $slew_margin
 unset_case_analysis [get_ports $case_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_constraints [flow_setting SDC_FILE]

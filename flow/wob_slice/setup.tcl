@@ -49,10 +49,6 @@ set sram_m5_strap  {width 0.120 spacing 0.072 pitch 2.700 offset 0.600}
 # M4 only beside the SRAM columns' gaps and M6 clear of the straps.
 set pin_layers       {M4 3 M6 2}
 set pin_clearance    0.100
-# Tracks beside each edge pin stay free of slice wires this far in, past
-# the abstract's exact band of 1.5 um
-set pin_keepout_layers {M4 M6}
-set pin_keepout_depth  2.0
 set north_layer      M5
 set pin_sides {
   ing_in_*  west  hdr_in_*  west  egr_in_*  west
