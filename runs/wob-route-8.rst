@@ -31,7 +31,9 @@ wob-checks-7) left four classes of misses. Read from its reports:
 
 Trials A to A6 change only the top's clock stage and what follows, on the
 placement of record. Trial B changes the slice, and the top on it from
-synthesis. The figures are the flow's own: setup at SS in ``func``, hold
+synthesis. The flow files of trials A, A6 and B stand in commits 88d1ed4,
+d658181 and a8e2b1b, each reverted after it; A2 to A5 differ from A only
+in the lines that section 2.2 describes. The figures are the flow's own: setup at SS in ``func``, hold
 at FF, the global route's overflow after repair, and the data pins over
 80 ps in the final report.
 
