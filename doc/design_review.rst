@@ -252,3 +252,73 @@ faults is not counted by the bench. The port check reads the interface's
 rule that ``rp_ready`` rises no earlier than the fifth edge after release as
 the first edge at which a write can be transferred, so the register may
 change at the fourth.
+
+5 Review of the first full pass
+===============================
+
+A review of the layout of record after its first full sign-off
+(wob-signoff-8, wob-checks-7), of its run records, pictures and worst
+paths, gave the seven findings below. Each is listed with the failing
+case, the fix, the run that covers it and its state. Trials A to A6 and B
+are those of wob-route-8. The release's layout is still trial R3 of
+wob-route-6, so no finding below has changed the layout handed off.
+
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| Item | Failing case                       | State    | Fix                                | Run                                              |
++======+====================================+==========+====================================+==================================================+
+| C1   | The top's placement is not held by | open     | Fences over the channels where the | wob-route-8, section 2.3: global placement       |
+|      | its floorplan. On a changed slice  |          | layout of record placed each unit  | stopped with no rows left for the cells outside  |
+|      | the slot manager moved half into   |          | (slot manager: the three slice     | the fences, and with the north channel's upper   |
+|      | the south channel (trials N, P, Q  |          | channels and the north channel;    | half left free they needed 277% of it. With the  |
+|      | of wob-route-5 and -6; 2,591 to    |          | page table: west and south), and   | fence of specification section 5.3 (205 ps       |
+|      | 5,159 gcells of overflow), and in  |          | the same with half of the north    | worse), three fence sets have failed. The placer |
+|      | trial B it placed at -252.5 ps     |          | channel left free.                 | keeps regions exclusive, and the top's own cells |
+|      | with 26% of it there.              |          |                                    | and the IOMMU port share every channel.          |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| C2   | No room for the register files'    | open     | Slice: a BUFx12f for each register | Trial B: the slice has no clock pin over 40 ps   |
+|      | clock drivers. The merge's lower   |          | file clock pin. Top: the buffer    | (44 before), +10.2 ps setup in the flow, but the |
+|      | file's buffer stands 37 um from    |          | held at the row end beside the     | top moved on it (C1). Trial A: the merge files'  |
+|      | its pins (103.8 ps at SS,          |          | pins (A), held where the tree      | pins under 40 ps, but the payload registers'     |
+|      | wob-signoff-8), and each slice     |          | builder put it (A3, A4), or a      | repeaters lost the room in those rows and 45     |
+|      | file's buffer drives two 25 fF     |          | buffer for each pin (A5).          | data pins read over 80 ps at sign-off; A5 missed |
+|      | pins (55.1 ps).                    |          |                                    | setup by 86.4 ps after its ECO stage. The rows   |
+|      |                                    |          |                                    | beside the merge files must give up one payload  |
+|      |                                    |          |                                    | register's room in the floorplan.                |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| C3   | A page-table clock gate drives     | open     | Each clock gate keeps its          | Trial A: the page table's leaf nets leave the    |
+|      | leaf buffers over 128 um of the    |          | registers within 30 um of its      | list, clock pins over 40 ps at the top fall from |
+|      | south channel (77.5 ps at SS). One |          | westmost, and a copy of the gate   | 35 to 6, hold cells from 11,445 to 7,957, flat   |
+|      | owner row's 30 registers stand up  |          | takes each further group, in the   | setup is met, and sign-off's clocks group passes |
+|      | to 242 um apart.                   |          | clock stage (130 gates become      | with the copies. Not adopted: its routes (A, A6) |
+|      |                                    |          | 309).                              | left more pins over a limit than the layout of   |
+|      |                                    |          |                                    | record (C2).                                     |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| C4   | The root-port input registers are  | open     | Windows around the flat mean for   | cell-count-1 and the flat runs of wob-checks-7:  |
+|      | clocked after the mean arrival,    |          | each interface's registers         | the root-port input registers stand 16.7 ps      |
+|      | so every input bit carries hold    |          | (specification, section 7.3).      | after the flat mean at FF, outside the window of |
+|      | padding. The review's figure of    |          | The tree is not yet built to them. | -50 to 0 ps, with 1,513 hold cells; the fabric   |
+|      | about 11,000 cells is the top's    |          |                                    | output registers 17.8 ps after it at SS, inside  |
+|      | total of hold cells; 1,513 of them |          |                                    | -50 to +50 ps. Trial A: 8.7 ps and 2,571 cells.  |
+|      | pad the root port.                 |          |                                    |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| C5   | Slice pins and the abstract        | open     | In the slice, the tracks on both   | Trial B: the slice routes with no marker. Its    |
+|      | disagree: 11 end-of-line keep-outs |          | sides of every west and east pin   | top was not routed (C1), so the keep-outs are    |
+|      | where a top wire ends beside other |          | are blocked on the pin's layer for | not yet checked against it, and the context      |
+|      | slice metal (wob-signoff-8).       |          | 2 um from the edge (4,884 routing  | check did not run. The abstract's cut rules are  |
+|      |                                    |          | obstructions), so only the pin's   | unchanged.                                       |
+|      |                                    |          | own wire lies in the exact band.   |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| C6   | IR drop has no margin: 1.487%      | met      | None needed while the check        | The release run (wob-signoff-9). Trial A read    |
+|      | against 1.5% on VDD.               |          | passes. The drop peaks at slice 2; | 1.11% on VDD with 4,550 fewer cells.             |
+|      |                                    |          | the grid there is the place to     |                                                  |
+|      |                                    |          | strengthen.                        |                                                  |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+| C7   | Cell counts are not accounted for: | open     | Counts by unit and by class at     | cell-count-1. The largest classes with a cause:  |
+|      | 41,680 synthesized top cells       |          | every stage of both levels         | hold cells on scan hops that cross clock gates   |
+|      | against 16,000 estimated, and the  |          | (specification, section 7.7).      | (6,914 at the top), the slices' neighbour inputs |
+|      | slice grows from 27,632 to 47,091  |          |                                    | (1,623 a slice), and the buffers that timing-    |
+|      | cells by the route.                |          |                                    | driven placement inserts (20,319 at the top).    |
+|      |                                    |          |                                    | Each serves a function; the fixes proposed there |
+|      |                                    |          |                                    | (chains stitched by clock gate, a minimum input  |
+|      |                                    |          |                                    | delay at the slices' ports) are not yet tried.   |
++------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
