@@ -31,25 +31,82 @@ help:
 # signoff/pending.
 SIGNOFF_CORES ?= 12
 
-ci: ci-tests ci-function ci-flow ci-early ci-floorplan-check
-	@echo "ci: 5 passed, 0 failed"
+CI_DIR   = build/ci
+CI_STEPS = ci-tests ci-function ci-flow ci-floorplan-check ci-early
+CI_RUNS  = $(addprefix run-,$(CI_STEPS))
+
+.PHONY: ci-floorplan-check $(CI_RUNS)
+
+# Every step runs, each in a make of its own so that its time counts its
+# prerequisites too, and CI fails at the end if any step failed. The top is
+# synthesized on the slice's committed views, so only the slice's global
+# placement is built here.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) SLICE_VIEWS_FROM=committed $(CI_RUNS)
+	@echo "ci step times"
+	@cat $(CI_DIR)/times.txt
+	@passed=$$(grep -c " pass " $(CI_DIR)/times.txt); \
+	  echo "ci: $$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	  [ $$passed -eq $(words $(CI_STEPS)) ]
+
+# Steps that read the slice's global placement run in turn after ci-flow,
+# which builds it, since each make rewrites the slice's content keys
+run-ci-floorplan-check: run-ci-flow
+run-ci-early: run-ci-floorplan-check
+
+# One step with its start, end and wall time, and its output in build/ci
+$(CI_RUNS): run-%:
+	@echo "$*: started $$(date +%T)"
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1 && result=pass || result=FAIL; \
+	  end=$$(date +%s); \
+	  cat $(CI_DIR)/$*.log; \
+	  printf "%-20s %s  %s to %s  %5d s\n" $* $$result "$$(date -d @$$start +%T)" "$$(date -d @$$end +%T)" \
+	    $$(( end - start )) | tee -a $(CI_DIR)/times.txt
 
 ci-tests:
 	$(PYTHON) -m pytest -q tests/model tests/constraints
 
-ci-function:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
-	    --out build/signoff/$$level.function || exit 1; \
-	done
+# The two levels side by side, the top with two thirds of the cores, since
+# its bench and mutants take nearly twice as long as the slice's
+SLICE_FUNCTION_CORES = $(shell echo $$(( $(SIGNOFF_CORES) / 3 > 1 ? $(SIGNOFF_CORES) / 3 : 1 )))
+TOP_FUNCTION_CORES   = $(shell echo $$(( $(SIGNOFF_CORES) - $(SLICE_FUNCTION_CORES) > 1 ? \
+  $(SIGNOFF_CORES) - $(SLICE_FUNCTION_CORES) : 1 )))
 
-# The top is synthesized against the slice's routed views, so the slice's
-# flow runs to its views first.
+# run_function LEVEL,CORES runs one level's function checks, logged in build/signoff
+run_function = signoff run signoff/$(1).toml --only lock,design,bench,mutants,coverage -j $(2) \
+  --out build/signoff/$(1).function > build/signoff/$(1).function.log 2>&1
+
+ci-function:
+	@mkdir -p build/signoff
+	{ $(call run_function,wob_slice,$(SLICE_FUNCTION_CORES)); } & slice=$$!; \
+	  $(call run_function,wob,$(TOP_FUNCTION_CORES)); top=$$?; \
+	  wait $$slice; slice=$$?; \
+	  cat build/signoff/wob_slice.function.log build/signoff/wob.function.log; \
+	  [ $$slice -eq 0 ] && [ $$top -eq 0 ]
+
+# The two levels' early checks side by side, one core each. The top's
+# sign-off configuration names the slice's views in the slice's build
+# folder, and its early check times the paths through the slices only where
+# it finds them there. With committed views, copies go there when the
+# folder has no abstract, and the slice's views key is removed, so that the
+# flow writes its own views over them before it uses any.
 ci-early: build/wob_slice/global.def
+ifeq ($(SLICE_VIEWS_FROM),committed)
+	test -e $(SLICE_VIEW_DIR_build)/wob_slice.lef || { mkdir -p $(SLICE_VIEW_DIR_build) && rm -f $(SLICE_DIR)/views.key && \
+	  cp $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_VIEW_DIR_build)/; }
+else
 	$(MAKE) views
+endif
 	$(MAKE) wob-synth
-	signoff run signoff/wob_slice.toml --early build/wob_slice/global.def --out build/signoff/wob_slice.early
-	signoff run signoff/wob.toml --early $(WOB_NETLIST) --out build/signoff/wob.early
+	@mkdir -p build/signoff
+	signoff run signoff/wob_slice.toml --early build/wob_slice/global.def -j 1 --out build/signoff/wob_slice.early \
+	  > build/signoff/wob_slice.early.log 2>&1 & slice=$$!; \
+	  signoff run signoff/wob.toml --early $(WOB_NETLIST) -j 1 --out build/signoff/wob.early; top=$$?; \
+	  wait $$slice; slice=$$?; \
+	  cat build/signoff/wob_slice.early.log; \
+	  [ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
 ci-floorplan-check: build/wob_slice/global.def
 	$(PYTHON) -m pytest -q tests/flow

@@ -24,12 +24,23 @@ WOB_THREADS = 6
 # The routed slice as its own flow wrote it. These paths are absolute, so
 # that make takes them as given and never rebuilds the slice from here.
 SLICE_DIR       = $(abspath build/wob_slice)
-SLICE_LEF       = $(SLICE_DIR)/views/wob_slice.lef
-SLICE_SLOW_LIB  = $(SLICE_DIR)/views/wob_slice_slow.lib
-SLICE_FAST_LIB  = $(SLICE_DIR)/views/wob_slice_fast.lib
-SLICE_TYPICAL_LIB = $(SLICE_DIR)/views/wob_slice_typical.lib
-SLICE_VIEWS     = $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
 SLICE_FINAL     = $(foreach kind,v spef gds clock.tsv,$(SLICE_DIR)/final.$(kind))
+
+# The slice's views come from its build folder, or with
+# SLICE_VIEWS_FROM=committed from the copies committed in views/wob_slice,
+# which CI uses so that it need not route the slice.
+SLICE_VIEWS_FROM        ?= build
+SLICE_VIEW_DIR_build     = $(SLICE_DIR)/views
+SLICE_VIEW_DIR_committed = $(abspath views/wob_slice)
+SLICE_VIEW_DIR           = $(SLICE_VIEW_DIR_$(SLICE_VIEWS_FROM))
+ifeq ($(SLICE_VIEW_DIR),)
+$(error SLICE_VIEWS_FROM is "$(SLICE_VIEWS_FROM)", not build or committed)
+endif
+SLICE_LEF         = $(SLICE_VIEW_DIR)/wob_slice.lef
+SLICE_SLOW_LIB    = $(SLICE_VIEW_DIR)/wob_slice_slow.lib
+SLICE_FAST_LIB    = $(SLICE_VIEW_DIR)/wob_slice_fast.lib
+SLICE_TYPICAL_LIB = $(SLICE_VIEW_DIR)/wob_slice_typical.lib
+SLICE_VIEWS       = $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
 
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIB = $(KIT_LIB_DIR)/fakeregfile_64x64.lib
