@@ -9,12 +9,13 @@ Godetia-WOB design review
 1 Findings
 ==========
 
-Before design work started, the plan was reviewed by engineers who had no part
-in it and were given only the requirements and the plan. They worked concrete
-cases through it and recomputed its budgets, and reported the faults that they
-could show. The plan was fixed as listed below, and each finding names the
-run that covers it. A testbench run is named by its plusargs, a protocol
-model run by its make target, and a layout run by the title of its record.
+The plan was reviewed before design work started, with the requirements
+and the plan as the review's only inputs. The review worked concrete cases
+through the plan, recomputed its budgets and recorded each fault that a
+case could show. The plan was fixed as listed below, and each finding names
+the run that covers it. A testbench run is named by its plusargs, a
+protocol model run by its make target, and a layout run by the title of its
+record.
 
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | No.  | Failing case                       | Severity | Fix, or the reason for none        | Covered by                                       |
@@ -140,9 +141,9 @@ R11    Met. ``SLICE_ENTRIES`` is 96, so a slice has ten macros and the block 44.
 The top's first routes overflowed its channels (wob-place-4), and the plan
 was changed so that the top routes over the slices on M4 to M7, between the
 slice's own wires, whose shapes the slice's abstract keeps (wob-place-5).
-The change was reviewed by a reviewer who had no part in it and was given
-the requirements, the plan and the change with its measured figures. The
-findings and their cover are listed below.
+The change was reviewed in the same way, from the requirements, the plan
+and the change with its measured figures. The findings and their cover are
+listed below.
 
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | No.  | Failing case                       | Severity | Fix, or the reason for none        | Covered by                                       |

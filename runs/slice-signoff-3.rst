@@ -14,8 +14,9 @@ level-checks`` at commit 81062b8 and gave the layout of slice-eco-2 again
 (47,091 cells, +14.0 ps and +2.7 ps in the flow's final timing, SLVT 7.7%,
 clock insertion 233.4 ps and skew 25.2 ps at SS). The whole sign-off
 command then ran on it with ``signoff run signoff/wob_slice.toml -j 4
---record`` at commit e092f62, whose bench holds the runs of issue 5 and the
-top's new RTL. It took 61 minutes beside the top's flow.
+--record`` at commit e092f62, whose bench holds the runs of the plan's
+second review (Godetia-WOB design review, section 4) and the top's new RTL.
+It took 61 minutes beside the top's flow.
 
 2 Verdict
 =========

@@ -14,8 +14,9 @@ register files and 351 V6 spacing faults. Three causes were known from it:
 the core M6 strap pair that ran through the slices' top band, with its
 M6-M7 vias beside the slice grid's, no M7 strap over the east register
 files, and the crowding of the slot manager's channel. The RTL also changed
-under issue 5 (PASID rule, translation fence, ready and acknowledge from
-registers), which grew the slot manager.
+for the cases of the plan's second review (Godetia-WOB design review,
+section 4), which added the PASID rule and the translation fence, put ready
+and acknowledge on registers, and grew the slot manager.
 
 2 Trials
 ========
@@ -23,8 +24,8 @@ registers), which grew the slot manager.
 Each trial ran ``make wob-route`` from the floorplan, with the router
 started only when the repaired global route overflowed in at most 1,000
 gcells. The table gives the first and the repaired global route. Trials 1
-to 4 ran on the frozen RTL of wob-route-1, trials 5 to 7 on the RTL of
-issue 5.
+to 4 ran on the frozen RTL of wob-route-1, trials 5 to 7 on the changed
+RTL.
 
 =====  ================================================  ========  ==========  ===========  ========
 Trial  Change                                            First     Repaired    WNS (ps)     Cells
@@ -37,7 +38,7 @@ Trial  Change                                            First     Repaired    W
 3      2 with the M7 offset of wob-route-1 and a pair    520       943         -48.9        78,099
        of M7 straps of their own over the east register
        files
-4      3 on the RTL of issue 5                           1,383     2,915       -176.1       82,030
+4      3 on the changed RTL                              1,383     2,915       -176.1       82,030
 5      4 with one site of padding on each side of the    2,433     7,333       -269.7       84,368
        slot manager's cells
 6      4 with the register port in the south channel's   738       1,761       -28.1        83,822
@@ -58,9 +59,9 @@ the core straps. Trial 3's router ended at 3,421 markers, 1,725 of them in
 the slice 1-2 channel and 1,282 at the edges of slices 1 and 2 that face it;
 the V6 markers of the supply grid were gone.
 
-The fence of issue 5 first counted the fenced slots with references and read
-the fence bit of two slots a cycle through 128-way multiplexers in the slot
-manager's channel (trial 4). Its cells and those of the slot manager's
+The translation fence (design review, R20) first counted the fenced slots
+with references and read the fence bit of two slots a cycle through 128-way
+multiplexers in the slot manager's channel (trial 4). Its cells and those of the slot manager's
 spill then met the register port in the south channel beside the slice 2-3
 channel (547 gcells over capacity there). Padding the slot manager's cells
 spread them further into the channels it shares and was taken back. Moving

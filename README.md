@@ -85,9 +85,10 @@ either layout.
 
 The RTL is frozen at commit a19ca95. After it an RTL change needs a reason
 from a report, a review or a failing test. The top's RTL changed since, for
-the review cases of issue 5 and the failing gate-level run of
-wob-signoff-1 (commit 7b9235d), and for the global route's overflow that
-the first fence caused (commit e22eeb5); the slice's RTL has not changed.
+the cases of the second review of the plan (design review, section 4) and
+the failing gate-level run of wob-signoff-1 (commit 7b9235d), and for the
+global route's overflow that the first fence caused (commit e22eeb5); the
+slice's RTL has not changed.
 
 ## Targets and results
 
@@ -209,14 +210,6 @@ Known misses and weaknesses, beyond the table:
   differs for one cycle inside a core reset, where no port or enabled
   assertion sees it. The page table's owner check of wob-signoff-2 (mutant
   103) is now caught by `owner_streams`, which takes every owner-tag row.
-
-## Issues
-
-| Issue | State | What is open |
-|---|---|---|
-| Trial netlist: specification, models, RTL, testbench, constraints, both levels placed | resolved here | the top places at +52.1 ps (wob-place-5) against the -59 ps asked |
-| First full pass: scan, clock trees, routing, GDS and full sign-off | resolved here | both levels routed, with GDS and a full sign-off run in every mode from one `make signoff` of a clean checkout (slice-signoff-8, wob-signoff-8), the own checks run in it, coverage in CI, RTL freeze declared, every miss in `signoff/pending`. Open misses: the top's sign-off is open (wob-signoff-8) on the routing check's 11 end-of-line keep-outs at slice pins and on 2 slew pins (one register file's clock pins); the project's own checks miss the clock nets' 40 ps limit at both levels (44 pins in each slice, 35 on the top) and flat setup by 16.6 ps on three port paths (wob-checks-7), so `make signoff` exits 1 |
-| Cases from a second review of the plan | resolved here | cases 1, 2 and 5 fixed, 3 and 4 already handled (design review, section 4) |
 
 ## Building and testing
 
