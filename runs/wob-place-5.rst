@@ -80,8 +80,8 @@ the route either. Only both together do (trial 8).
 The abstract of the slice keeps the shapes of its M4, M5 and M6 wires and
 pins as drawn, with shapes closer than two spacings merged, and closes M1
 to M3. Trial 8's
-abstract was reviewed by a reviewer who had no part in it (Godetia-WOB
-design review, section 3), and two findings changed it before trial 10.
+abstract was reviewed apart from its flow (Godetia-WOB design review,
+section 3), and two findings changed it before trial 10.
 M4 is closed over each register file with a 0.2 um margin, because the
 register files' views carry no layout that a check could compare with. The
 slice's clock wires on M4 to M6 keep the top 0.2 um further away, because
