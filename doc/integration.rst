@@ -435,8 +435,8 @@ File                                 Contents
                                      uses closed
 ``LEVEL_slow.lib``, ``_fast.lib``,   timing views, each written in a session of its own
 ``_typical.lib``                     corner from constraints without a driving cell
-``LEVEL_slow.spef``, ``_fast.spef``, extracted parasitics
-``_typical.spef``
+``LEVEL_slow.spef``,                 extracted parasitics
+``_fast.spef``, ``_typical.spef``
 ``LEVEL.MODE.sdc``                   the constraints of each mode (``func``,
                                      ``func_bol``, ``shift``, ``shift_bol``) as read on
                                      the final layout, with every value resolved
@@ -464,8 +464,8 @@ as the Godetia-WOB specification, section 6, defines it.
 ===============
 
 The block is not signed off. The misses that stand at hand-off are listed
-below with their figures, as the sign-off pending list and the README
-(section Targets and results) give them.
+below with their figures, as the sign-off pending list and the
+Godetia-WOB 1.0 release notes, section 4, give them.
 
 ===========================  =====================================================  ==============
 Item                         Figure                                                 Run

@@ -75,7 +75,7 @@ wob-route-7 (V2)     wob         close stage      +4.4       0           +3.4   
 wob-route-7 (V4)     wob         close stage      +4.0       0           +3.3       -            0        81,373
                                  trial (dropped)
 cell-count-1         both        counts of the    -          -           -          -            -        81,348
-                                 layout of record
+                                 record layout
 wob-route-8 (A)      wob         routed, ECO,     +38.0      0           +6.9       696          0        76,798
                                  fix, close
                                  (dropped)

@@ -2,9 +2,9 @@
 .. wob-checks-8.rst  Own checks and hand-off in the release run
 .. ----------------------------------------------------------------------
 
-=======================================================
+========================================================
 wob-checks-8: own checks and hand-off in the release run
-=======================================================
+========================================================
 
 1 Run
 =====
