@@ -857,7 +857,7 @@ The macros draw 11 mW in each slice (ten at 1.1 mW) and 5.6 mW at the top
 workload run. The sign-off command measures each level's drop with the
 supply fed over that level's top pins (the slice's M6 pins, the top's M9
 straps), so the top's figure includes the slices' own drop. The measured
-figures are listed in the README with the runs that made them.
+figures are listed in section 8 with the runs that made them.
 
 7.7 Cells
 ---------
@@ -1007,8 +1007,8 @@ the design.
 
 The testbench runs on the RTL of the whole block, and the slice is tested
 where it stands, with each slice instance. The layout figures come from the
-run records. The results so far are listed below, with the run that gave
-each.
+release run of 1.0 (slice-signoff-9, wob-signoff-9, wob-checks-8), whose
+layout is trial R3 of wob-route-6. They are listed below.
 
 ==============================  ==============  ==============  ============================================
 Figure                          Result          Limit           Run
@@ -1017,27 +1017,32 @@ Figure                          Result          Limit           Run
 ``egress_gbps``                 54.42 GB/s      54.4 or more    ``+test=workload +seed=1``
 one stream, egress              54.42 GB/s      54.4 or more    ``+test=one_stream``
 ``latency_cycles``              9               10 or fewer     ``+test=latency``
-miss rate, every write a miss   54.42 GB/s      51.68 or more   ``+test=scattered_misses`` (in the last run)
-slice setup, signed off         +51.0 ps        0 or more       slice-signoff-1
-slice hold, signed off          +8.5 ps         0 or more       slice-signoff-1
-slice clock latency, SS         196 ps          section 5.6     slice-signoff-1
-slice skew                      23.1 ps         100 ps          slice-signoff-1
-slice non-leaf clock on M1-M4   2.4%            10%             slice-eco-2
-slice static IR drop            0.59%           1.0%            slice-signoff-1
-slice power (workload)          72.9 mW         none            slice-signoff-3
-top WNS, placed                 +26.4 ps        0 or more       wob-route-4
-top router markers              0               0               wob-route-4
-top setup, flat, extracted      +22.6 ps        0 or more       wob-checks-4
-top hold, flat, extracted       +8.3 ps         0 or more       wob-checks-4
-top clock insertion, SS         484.9 ps        600 ps          wob-checks-4
-top skew, flat, SS              72.7 ps         100 ps          wob-checks-4
-top non-leaf clock on M1-M4     1.0%            10%             wob-checks-4
+miss rate, every write a miss   54.42 GB/s      51.68 or more   ``+test=scattered_misses``
+slice setup, signed off         +51.0 ps        0 or more       slice-signoff-9
+slice hold, signed off          +8.5 ps         0 or more       slice-signoff-9
+slice clock insertion, SS       233.4 ps        section 5.6     wob-checks-8
+slice skew                      25.2 ps         100 ps          wob-checks-8
+slice non-leaf clock on M1-M4   2.4%            10%             wob-checks-8
+slice clock nets over 40 ps     **44 pins**     none            wob-checks-8
+slice static IR drop            0.59%           1.0%            slice-signoff-9
+slice power (workload)          72.87 mW        none            slice-signoff-9
+top setup, sign-off             +10.8 ps        0 or more       wob-signoff-9
+top hold, sign-off              +5.2 ps         0 or more       wob-signoff-9
+top pins over 80 ps, SS         **2 pins**      none            wob-signoff-9
+top router markers              0               0               wob-route-6
+top setup, flat, extracted      **-16.6 ps**    0 or more       wob-checks-8
+top hold, flat, extracted       +7.0 ps         0 or more       wob-checks-8
+top clock insertion, SS         512.4 ps        600 ps          wob-checks-8
+top skew, flat, SS              96.3 ps         100 ps          wob-checks-8
+top non-leaf clock on M1-M4     1.1%            10%             wob-checks-8
+clock nets over 40 ps, flat     **211 pins**    none            wob-checks-8
+top static IR drop              1.49%           1.5%            wob-signoff-9
 ==============================  ==============  ==============  ============================================
 
 The bench figures are those of the sign-off bench check, at both levels.
-The slice's figures are those of its whole sign-off run, which passed every
-check that applies (slice-signoff-3). The top is routed with no router
-marker after its ECO stage (wob-route-4); its sign-off still finds three
-shorts at the slices' edges (wob-signoff-4). The register files have
-typical-only views, so every timing figure that depends on them is an
-estimate.
+The slice passes every check of its sign-off under the release bars. The
+top's sign-off is open on the routing check's 11 end-of-line keep-outs at
+slice pins and on the two clock pins of the merge's lower register file,
+and its flat setup and clock nets miss as the table shows; the Godetia-WOB
+1.0 release notes, section 4, give the causes. The register files have typical-only
+views, so every timing figure that depends on them is an estimate.

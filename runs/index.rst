@@ -86,6 +86,11 @@ wob-route-8 (A6)     wob         close stage      +5.7       0           +8.1   
                                  (stopped)
 wob-route-8 (B)      wob_slice   routed, ECO      +10.2      0           +3.3       0            0        47,500
                                  (not adopted)
+slice-signoff-9      wob_slice   signed off,      +51.0      0           +8.5       0            0        47,091
+                                 release bars
+wob-signoff-9        wob         sign-off run,    +10.8      0           +5.2       -            0        81,348
+                                 release bars,
+                                 FAIL
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -111,6 +116,7 @@ The wob-route-7 rows are close stage trials on that route's fix stage,
 with the flow's final figures; neither was adopted. The wob-route-8 rows
 give the flow's final figures of the trials that ended (A, A3), and the
 last kept round of A6's close stage; trial B is a slice, whose top was
-not routed. The slice-context-1 row gives the worst of the three slices that
+not routed. The slice-signoff-9 and wob-signoff-9 rows are the release
+run of 1.0, on a layout byte for byte that of wob-signoff-8. The slice-context-1 row gives the worst of the three slices that
 could be extracted under the top's wires, each corner in a session of its
 own; u_slice1 could not, because the route shorts to its wires.

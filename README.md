@@ -6,82 +6,75 @@ transaction layer, looks up or requests each write's page translation from
 the IOMMU, holds the writes in four identical slices until their
 translations return, and sends them to the coherent fabric in stream order,
 at one write per cycle in and out (54.4 GB/s at 850 MHz). It is built on
-ASAP7 for a ten-year, continuous-duty grade: a top level `wob` over four
-hardened slices `wob_slice`, 44 register-file macros.
+ASAP7 for a ten-year, continuous-duty grade: a top level `wob` of
+293.06 x 245.16 um over four hardened slices `wob_slice`, and 44
+register-file macros.
 
-![Routed top](runs/wob-route.png)
+<img src="runs/wob-route.png" width="360" alt="Routed top level">
 
-The picture shows the routed top `wob` (293.06 x 245.16 um) of trial R3
-of wob-route-6: the four slices in a row, the register files in the slice 0
-to 1 and east channels, and the top's own wires (M6 horizontal, M7
-vertical), which run over the slices between the slices' own wires. The
-routed slice alone is in `runs/slice-route.png`.
+The picture shows the routed top: the four slices in a row, the register
+files in the slice 0 to 1 and east channels, and the top's own wires over
+the slices. The routed slice alone is in `runs/slice-route.png`.
 
+## Release 1.0
 
-## Status
-
-The block is not signed off. The figures below come from one run of
-`make signoff SIGNOFF_RECORD=1` from a clean checkout of commit 4063f71
-(the flow files of commit ac8b957) in an empty build folder. It rebuilt
-both levels from RTL to GDS, signed the slice off (slice-signoff-8), ran
-the top's sign-off (wob-signoff-8) and the own checks of both levels
-(wob-checks-7) end to end, with no step stopped or run again, in 2 hours
-50 minutes. The top's layout is trial R3 of wob-route-6: trial M8's route
-of wob-route-5 with the close stage.
+Release 1.0 is commit 88a35c6, tagged `v1.0`. Every figure below comes
+from its release run, `make signoff SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` from
+a clean checkout of that commit in an empty build folder (slice-signoff-9,
+wob-signoff-9, wob-checks-8). The release notes give the hand-off manifest.
 
 | Step | Result | Record |
 |---|---|---|
-| slice layout | flow files unchanged since slice-signoff-3, rebuilt with the same figures | slice-signoff-8 |
-| slice own checks | clock insertion 233.4 ps, skew 25.2 ps, SLVT 7.7% pass; **44 pins of clock nets over 40 ps** (worst 55.1 ps) | wob-checks-7 |
-| slice sign-off | **SIGNOFF PASS** | slice-signoff-8 |
-| top layout | routed with no router marker after its ECO, fix and close stages; setup +9.1 ps, hold +3.7 ps in the flow's final report | wob-route-6, wob-signoff-8 |
-| top own checks | insertion 512.4 ps, flat skew 96.3 ps, M1-M4 share 1.1%, SLVT 12.8%, floorplan, scan shift, four-state and context timing pass; **flat setup -16.6 ps** on three port paths; **211 pins of clock nets over 40 ps** | wob-checks-7 |
-| top sign-off | **SIGNOFF OPEN**: 27 checks pass, among them slack (+10.8 / +5.2 ps in every mode and corner), clocks, LVS, DRC, IR 1.487%, power 336.2 mW, levels, bench, coverage, mutants, gatesim and equiv; open: routing (11 end-of-line keep-outs), electrical (2 clock pins of one register file, 103.8 ps at SS; 76 pins before); the record is written to `runs/signoff.csv` | wob-signoff-8 |
+| slice layout and own checks | rebuilt byte for byte as in the layout of record; clock insertion 233.4 ps, skew 25.2 ps, SLVT 7.7% pass; **44 pins of clock nets over 40 ps** (worst 55.1 ps) | slice-signoff-9, wob-checks-8 |
+| slice sign-off, release bars | **SIGNOFF PASS**, 30 checks, committed views equal to the build | slice-signoff-9 |
+| top layout | trial R3 of wob-route-6, rebuilt byte for byte; no router marker; setup +9.1 ps, hold +3.7 ps in the flow | wob-signoff-9 |
+| top own checks | insertion 512.4 ps, flat skew 96.3 ps, M1-M4 share 1.1%, SLVT 12.8%, floorplan, scan shift and four-state pass; **flat setup -16.6 ps** on three port paths; **211 pins of clock nets over 40 ps** | wob-checks-8 |
+| hand-off | both levels' folders with every view and a checksummed manifest | wob-checks-8, release notes |
+| top sign-off, release bars | **SIGNOFF FAIL** under the release bars: 29 checks pass, among them slack (+10.8 / +5.2 ps in every mode and corner), rebuilt, goals, record, clocks, LVS, DRC, IR 1.49%, power 336.18 mW, levels, bench, coverage, mutants, gatesim and equiv; failed: routing (11 end-of-line keep-outs) and electrical (2 clock pins of one register file, 103.8 ps at SS), the two items open in `signoff/pending` | wob-signoff-9 |
 
-What changed this round, and what it gained:
+The release is not signed off at the top. The top's sign-off inside the
+release run stopped at once with SIGNOFF ERROR, because the sign-off command
+refuses to write the record (`--record`) in a release run (`--release`),
+and the make rule passed both. The top's sign-off with the release bars
+then ran alone in the same checkout and build folder (`signoff run
+signoff/wob.toml -j 6 --release`, 94 minutes), and its verdict is the one
+above. `make signoff` now passes `--release` without `--record` (commit
+308bd42). The layout and every figure equal those of the run of commit
+4063f71 (wob-signoff-8), byte for byte in the final DEF and netlists.
 
-- A close stage after the fix stage runs the layout tool's routed repair
-  rounds, each routed and extracted before the next, with scan enable and
-  test mode free, so that the scan enable tree is repaired too: sign-off's
-  slew misses fell from 76 pins at SS (22 at TT, 8 at FF) to the 2 clock
-  pins of the merge's lower register file in every corner, sign-off's
-  setup rose from +9.8 to +10.8 ps and hold from +3.5 to +5.2 ps, and the
-  flow's from +2.3 to +9.1 ps and from +3.3 to +3.7 ps. With the case held
-  (trial R) 29 pins were left at SS. The flat setup miss on the fabric
-  byte-enable ports grew from -7.6 to -16.6 ps, since the rounds judge
-  those paths by the slices' views.
-- `make signoff SIGNOFF_RECORD=1` has the top's sign-off write its figures
-  to `runs/signoff.csv`, so one run from a clean checkout gives both the
-  verdict and the record.
-- Tried and taken back (wob-route-6): an abstract that leaves stubs of
-  other wires beside ports to the grown obstruction (for the 11
-  end-of-line keep-outs), the lower register file of each pair mirrored
-  (for its clock pins), the fabric byte-enable pins level with the slice's
-  (for the flat setup miss), clock nets split where the largest driver
-  misses the limit, and a clock buffer for each register file clock pin in
-  the slice. That slice signs off with no clock pin over 40 ps, but the top
-  on its timing views put half the slot manager in the south channel and
-  overflowed the slice 1 to 2 channel; on the slice of record, the other
-  changes left the route with 108 markers below the mirrored register
-  file, and the ECO stage with 1,022.
-- Tried and not adopted (wob-route-7): in the close stage, a rule of three
-  times the width on the long clock net of the merge's lower register
-  file, and its driver moved nearer. The net's pins fell from 102.5 to
-  70 ps in the flow, but no series of repair rounds after it left every
-  pin under the 80 ps limit (2 to 29 data pins over), setup fell to
-  +4.0 to +4.9 ps, and the same rule on the page table's lower file took
-  that net down to M4 and M5 and its pins from 71 to 106 ps. A 40 ps
-  margin on the fabric outputs during the rounds, for the flat setup
-  miss, left 29 data pins over the limit and was dropped too.
+What is closed and what is open:
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
-9a559e1 with an empty HOME in 38 minutes: 5 passed, 0 failed (and from
-commit ac8b957 before it). The later commits change only documents. That
-commit differs from the run of record's (4063f71) in run records, the
-tools' notes and the patterns of the tools' log lines that the make rules
-show; with them, `make finish wob-finish` in the checkout of record rebuilt
-only the slice's timing views, byte for byte the same, and no stage of
-either layout.
+- Closed: both levels routed to GDS from one clean checkout, the slice
+  signed off under the release bars, the hand-off views of both levels
+  with their manifest (`make handoff`), the committed LEF and Liberty
+  views equal to the build, integration notes, cell accounting by unit and
+  class (cell-count-1), and CI's step times.
+- Open, each a row of `signoff/pending` with its figure: the top's
+  sign-off on routing (11 end-of-line keep-outs at slice pins) and
+  electrical (2 register file clock pins at 103.8 ps), flat setup on three
+  fabric byte-enable paths (-16.6 ps), and clock nets over 40 ps at both
+  levels. The review of the first full pass (design review, section 5,
+  C1 to C7) has its trials recorded in wob-route-8 and cell-count-1; none
+  changed the layout handed off.
+
+The closure trials of this release (wob-route-8) split the page table's
+clock gates by region, held the register files' clock buffers beside
+their pins, gave each slice register file clock pin a buffer of its own
+with keep-outs beside the slice's edge pins, and fenced the top's two
+large units. Splitting the gates removed the slow page-table clock nets,
+the flat setup miss and 3,500 hold cells, and holding the merge files'
+buffers brought their clock pins under 40 ps, but every top route with
+them left more pins over a slew limit than the layout of record, because
+the rows beside the merge files also carry the fabric's payload registers
+and their repeaters. The changed slice signs its clock nets off under
+40 ps, but the top's placement moved on it, and three fence sets failed
+to hold it. None was adopted.
+
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 19d81ac with an empty HOME and `SIGNOFF_CORES=3` in 27 minutes, beside the release run: 5 passed, 0 failed (the function checks 1,590 s, the early checks 944 s beside them). The commits after it change the sign-off recipe's release flags and documents. It now prints each step's
+time, runs the two levels' function checks side by side, and synthesizes
+the top on the slice's committed views, so it no longer routes the slice
+(38 minutes before). The function checks alone need about 26 minutes of
+three cores, so CI stays above 20 minutes there.
 
 The RTL is frozen at commit a19ca95. After it an RTL change needs a reason
 from a report, a review or a failing test. The top's RTL changed since, for
@@ -101,29 +94,29 @@ faults of its route.
 
 | Target | Limit | `wob_slice` | `wob` | Source |
 |---|---|---|---|---|
-| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +10.8 ps at sign-off, every mode and corner; **flat (func) missed: -16.6 ps** on the path from `u_merge/fab_be[31]` to its port | slice-signoff-8; wob-signoff-8, wob-checks-7 |
-| Hold, with and without aging | slack >= 0 | +8.5 ps | +5.2 ps at sign-off; +7.0 ps flat | slice-signoff-8; wob-signoff-8, wob-checks-7 |
+| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +10.8 ps at sign-off, every mode and corner; **flat (func) missed: -16.6 ps** on the path from `u_merge/fab_be[31]` to its port | slice-signoff-9; wob-signoff-9, wob-checks-8 |
+| Hold, with and without aging | slack >= 0 | +8.5 ps | +5.2 ps at sign-off; +7.0 ps flat | slice-signoff-9; wob-signoff-9, wob-checks-8 |
 | Write rate in and out | 54.4 GB/s | 54.42 / 54.42 GB/s (one stream: 54.42; every write a miss: 54.42) | same bench | sign-off bench, `test=workload`, `test=one_stream`, `test=scattered_misses` |
 | Response-to-fabric latency | at most 10 cycles | 9 cycles | same bench | sign-off bench, `test=latency` |
-| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 512.4 ps to every sink of both levels | wob-checks-7 |
-| Clock skew | at most 100 ps | 25.2 ps | 96.3 ps flat at SS, 82.7 ps at FF | wob-checks-7 |
-| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | wob-checks-7 |
-| Maximum transition, data / clock | 80 / 40 ps | data met (sign-off electrical); **clock missed: 44 pins over 40 ps at SS**, worst 55.1 ps | **missed: 2 pins over 80 ps** in every corner, the clock pins of one register file (103.8 ps at SS); clock **missed: 211 pins over 40 ps at SS** flat (176 of them in the slices), worst 102.6 ps | slice-signoff-8, wob-checks-7; wob-signoff-8, wob-checks-7 |
-| SLVT share of cells | at most 28% | 7.7% | 12.8% | wob-checks-7 |
-| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD, 10.4 mV at slice 2), VSS 1.456% | slice-signoff-8; wob-signoff-8 |
-| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-7 |
+| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 512.4 ps to every sink of both levels | wob-checks-8 |
+| Clock skew | at most 100 ps | 25.2 ps | 96.3 ps flat at SS, 82.7 ps at FF | wob-checks-8 |
+| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | wob-checks-8 |
+| Maximum transition, data / clock | 80 / 40 ps | data met (sign-off electrical); **clock missed: 44 pins over 40 ps at SS**, worst 55.1 ps | **missed: 2 pins over 80 ps** in every corner, the clock pins of one register file (103.8 ps at SS); clock **missed: 211 pins over 40 ps at SS** flat (176 of them in the slices), worst 102.6 ps | slice-signoff-9, wob-checks-8; wob-signoff-9, wob-checks-8 |
+| SLVT share of cells | at most 28% | 7.7% | 12.8% | wob-checks-8 |
+| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD, 10.4 mV at slice 2), VSS 1.456% | slice-signoff-9; wob-signoff-9 |
+| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-8 |
 | Slice start utilization | 53% | 53% at floorplan | - | slice-sizing |
-| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-7 |
+| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-8 |
 | Signal layers | slice M1-M6, top M1-M7 | M2-M6, no router marker | M2-M7, no router marker | slice-route-1; wob-route-6 |
-| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,680 | slice-signoff-8; wob-signoff-8 |
+| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,680 | slice-signoff-9; wob-signoff-9 |
 | Register-file macros | 44 | 10 | 4 (+40 in the slices) | slice-sizing |
-| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-8; wob-signoff-8 |
-| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-8; wob-signoff-8 |
+| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-9; wob-signoff-9 |
+| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-9; wob-signoff-9 |
 
 Known misses and weaknesses, beyond the table:
 
 - The sign-off routing check reads 11 end-of-line keep-outs between the
-  top's wires at slice pins and the slices' abstract (wob-signoff-8, as in
+  top's wires at slice pins and the slices' abstract (wob-signoff-9, as in
   wob-signoff-6). Each lies at a port's end beside a stub of another slice
   wire that the abstract's exact band cut to 0.014 to 0.023 um; eight of
   those ends are made by the band's edge itself, while in the slice the
@@ -133,7 +126,7 @@ Known misses and weaknesses, beyond the table:
   not converge.
 - Two pins exceed the 80 ps slew limit in every mode and corner, the
   clock pins of the merge's lower register file (103.8 ps at SS, 97.7 ps
-  at FF; wob-signoff-8, 76 pins at SS in wob-signoff-6). Their clock
+  at FF; wob-signoff-9, 76 pins at SS in wob-signoff-6). Their clock
   buffer, a BUFx24 of 1.62 um, stands 37 um from the pins, since the
   1.84 um rows between the file and slice 3 have 1.9 um free in all, and
   the net runs up the die's east edge through 34 vias. Mirroring that
@@ -145,13 +138,16 @@ Known misses and weaknesses, beyond the table:
   slice (the register files' clock buffers, 55.1 ps) and 35 on the top,
   worst 102.6 ps at the clock pins of the merge's lower register file, and
   77.5 ps at the leaf buffers behind one of the page table's clock gates,
-  which a BUFx24 drives over 128 um of the south channel (wob-checks-7).
+  which a BUFx24 drives over 128 um of the south channel (wob-checks-8).
   The sign-off command reads only the registers' clock pins at TT (60 ps)
   and passes. A slice with a clock buffer for each register file clock
   pin has no pin over the limit and signs off (trial P of wob-route-6),
   but on its timing views the top's placement put half the slot manager in
   the south channel and overflowed the slice 1 to 2 channel (3,131
   gcells), as trial S's slice did in wob-route-5, so it was not adopted.
+  The same slice with keep-outs beside its edge pins (trial B of
+  wob-route-8) moved the top again, and fences over the channels left the
+  placer no rows for the top's other cells.
 - Flat setup misses by 16.6 ps at SS (`func`) on the path from
   `u_merge/fab_be[31]` to its port, 6.3 ps on `fab_be[0]` and 0.8 ps on
   `fab_be[29]`: the registers stand in the rows of slice 3's byte-enable
@@ -159,7 +155,7 @@ Known misses and weaknesses, beyond the table:
   files. The flow reads the paths met and the sign-off command, which
   reads the slices by their views, passes them; the flat run's port
   budget counts from the mean clock arrival over both levels' registers
-  (wob-checks-7). Putting the fab_be pins level with the slice's pins was
+  (wob-checks-8). Putting the fab_be pins level with the slice's pins was
   tried in trial T of wob-route-6, whose route did not converge, and a
   40 ps margin on the fabric outputs during the close stage's rounds in
   trial V1 of wob-route-7, which left 29 data pins over the slew limit.
@@ -183,18 +179,18 @@ Known misses and weaknesses, beyond the table:
 - The top routes over the slices, between the slices' own wires on M4 to
   M6 (design review, section 3). The slices were signed off alone, and the
   project's context check times them under the top's wires: all four keep
-  their timing there (wob-checks-7). It leaves out the top's wires within
+  their timing there (wob-checks-8). It leaves out the top's wires within
   1.5 um of each slice pin, where the pin's own metal is part of the pin.
 - The sign-off command samples the die for DRC, so a spacing fault between
   the levels can go unseen (design review, R17).
 - The top's own logic synthesizes to 41,680 cells against the
   specification's estimate of 16,000 (the plan expected 21,000), inside the
-  sign-off size bar of 48,000. Hold repair adds about 10,000 buffers and
-  delay cells (wob-route-3: 3,861 at the clock stage, 5,332 on the global
-  route, 783 in the ECO stage; 1,431 in the ECO stage of wob-route-5's
-  trial M8), most of them on the root-port inputs, whose registers stand
-  behind the ingress clock gate, about 57 ps after the mean clock arrival
-  at the fast corner.
+  sign-off size bar of 48,000. The routed top carries 11,445 hold cells:
+  6,914 on scan hops between flops under different clock gates, since the
+  chains are stitched by location, and 1,513 on the root-port inputs,
+  whose registers stand 16.7 ps after the flat mean clock arrival at the
+  fast corner, outside the window that the specification now gives them
+  (cell-count-1; specification, sections 7.3 and 7.7).
 - The top's static IR drop is judged with the supply fed over every M9
   strap, as the sign-off command does without bump positions.
 - Each of the sixteen counterexamples of the protocol models is a directed
@@ -221,12 +217,14 @@ verdict is the project's sign-off. `build/` is created by the flow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and constraint tests, the sign-off command's lock, design, bench and mutation checks at both levels, the slice's flow through global placement with its equivalence proof, the early sign-off checks of both levels and the floorplan check |
+| `make ci` | the test command: model and constraint tests, the sign-off command's lock, design, bench and mutation checks at both levels, the slice's flow through global placement with its equivalence proof, the top's synthesis on the committed slice views, the early sign-off checks of both levels and the floorplan check, with each step's time in `build/ci/times.txt` |
 | `make finish level-checks` | the slice from RTL to routed layout, GDS, netlist, SPEF and views, with its clock, threshold-voltage and clock transition checks |
 | `make wob-finish` | the top from RTL to routed layout, GDS, netlist and SPEF, on the slice's views (stages `wob-place`, `wob-clock`, `wob-route`, the ECO stage `wob-eco`, the fix stage `wob-fix` and the close stage `wob-close` on the way) |
 | `make wob-flat wob-level-checks wob-floorplan-check` | the top's flat timing through the slices in every mode and corner, its clock, threshold-voltage and flat clock transition checks, and its floorplan check |
 | `make scan-shift four-state context-timing` | scan-shift simulation through every chain, the four-state reset check, and the slices' timing under the top's wires |
-| `make signoff` | every level from a clean checkout to GDS, the own checks and the sign-off command on each level, with a summary in `build/signoff/summary.txt`; with `SIGNOFF_RECORD=1` the top's run also writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS, the own checks, the hand-off and the sign-off command on each level, with a summary in `build/signoff/summary.txt`; with `SIGNOFF_RECORD=1` the top's run also writes `runs/signoff.csv`, and with `SIGNOFF_RELEASE=1` every level is judged by the release bars and compared with that record |
+| `make handoff` | each level's hand-off folder in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, long-life set-up, timing and clock reports, and a manifest with sizes and checksums |
+| `make wob-views`, `make commit-views` | the top's own LEF and Liberty views; both levels' views copied into `views/`, which sign-off compares with the build |
 | `make model` | the protocol models (outside CI) |
 | `signoff run signoff/NAME.toml` | the whole sign-off of one level |
 
@@ -237,9 +235,10 @@ in `tools/`. They are listed below by title.
 
 - Godetia-WOB specification: the plan, floorplan, clocking and budgets
 - Godetia-WOB interface specification: ports, registers, ordering outcomes and the timing contract between top and slices
-- Godetia-WOB design review: findings R1 to R23 and what covers each
+- Godetia-WOB design review: findings R1 to R23 and C1 to C7, and what covers each
 - Godetia-WOB protocol models: the Murphi models and their results
 - Godetia-WOB integration notes: duties of the neighbours and the hand-off views
+- Godetia-WOB 1.0 release notes: what the release contains, every target with its figure, the open misses and the hand-off manifest
 - Run table: every layout and sign-off run with its record
 - Godetia-WOB flow tools: the tools' versions and the step each runs
 - The open sign-off items stand in `signoff/pending`, one row each with its figure (rows of the top's sign-off, and of the project's own flat setup and clock transition checks at both levels).
