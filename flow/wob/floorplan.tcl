@@ -105,6 +105,79 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $row_halo -halo_width_y $row_halo
 
 # ======================================================================
+# Register file clock sites
+# ======================================================================
+
+# The rows beside the merge's register files hold the fabric's payload
+# registers and their repeaters, so a clock buffer put there after
+# placement pushed those repeaters 26 um away (trial A of wob-route-8).
+# The row end that faces each file's clock pins, where one within
+# clock_site_reach um has room for a BUFx24 between its end caps, is held
+# by decap cells from here to the clock stage, which puts the file's
+# clock buffer there.
+set clock_site_reach  3.0
+set clock_site_width  1.620
+set clock_site_cells  {DECAPx10_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+set reach  [expr { round($clock_site_reach * $dbu) }]
+set needed [expr { round($clock_site_width * $dbu) }]
+set site_index 0
+foreach sram [macros_of $sram_master] {
+  set clock_iterm [$sram findITerm [lindex $sram_clock_pins 0]]
+  set box [$clock_iterm getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIXED LOCKED FIRM COVER} } { continue }
+    set ibox [$inst getBBox]
+    if { abs([$ibox xMin] - $pin_x) < 2 * $reach && abs([$ibox yMin] - $pin_y) < 2 * $reach } {
+      lappend fixed [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]
+    }
+  }
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set rbox [$row getBBox]
+    if { $pin_y < [$rbox yMin] - $reach || $pin_y > [$rbox yMax] + $reach } { continue }
+    if { [$rbox xMax] < $pin_x - 2 * $reach || [$rbox xMin] > $pin_x + 2 * $reach } { continue }
+    set low  [$rbox xMin]
+    set high [$rbox xMax]
+    foreach cell $fixed {
+      lassign $cell fx1 fy1 fx2 fy2
+      if { $fy1 >= [$rbox yMax] || $fy2 <= [$rbox yMin] } { continue }
+      if { $fx1 - [$rbox xMin] < [$rbox xMax] - $fx2 } {
+        set low [expr { max($low, $fx2) }]
+      } else {
+        set high [expr { min($high, $fx1) }]
+      }
+    }
+    if { $high - $low < $needed } { continue }
+    foreach x [list [expr { $high - $needed }] $low] {
+      set distance [expr { abs($x + $needed / 2 - $pin_x) + abs(([$rbox yMin] + [$rbox yMax]) / 2 - $pin_y) }]
+      if { $distance > $reach + $needed } { continue }
+      if { $best eq "" || $distance < [lindex $best 0] } {
+        set best [list $distance $x [$rbox yMin] [$row getOrient]]
+      }
+    }
+  }
+  if { $best eq "" } { continue }
+  lassign $best distance x y orient
+  set part 0
+  foreach master_name $clock_site_cells {
+    set master [[ord::get_db] findMaster $master_name]
+    set cell [odb::dbInst_create [ord::get_db_block] $master "clock_site_${site_index}_$part"]
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus LOCKED
+    set x [expr { $x + [$master getWidth] }]
+    incr part
+  }
+  puts [format "OUTLINE clock site %d held for %s at (%.3f %.3f)" $site_index [$sram getName] \
+    [expr { double([lindex $best 1]) / $dbu }] [expr { double($y) / $dbu }]]
+  incr site_index
+}
+
+# ======================================================================
 # Unit fences
 # ======================================================================
 
