@@ -34,8 +34,6 @@ proc size_clock_drivers { limit rounds } {
       set master [[$inst getMaster] getName]
       if { ![string match ICG* $master] && ![string match *clkbuf_* [$inst getName]]
            && ![string match *macro_clock_buffer_* [$inst getName]] } { continue }
-      # A buffer on its held site keeps the size that fits there
-      if { [$inst getPlacementStatus] eq "FIRM" } { continue }
       set net ""
       foreach iterm [$inst getITerms] {
         if { [$iterm isOutputSignal] } { set net [$iterm getNet] }

@@ -29,79 +29,6 @@ foreach sram $srams {
   foreach pin $sram_clock_pins { [$sram findITerm $pin] disconnect }
 }
 
-# Clock gates split by region
-# A page-table owner row's 30 registers lie along the read-out columns, up
-# to 240 um apart, and its clock gate then drove its leaf buffers over
-# 128 um of the south channel at 77.5 ps (wob-checks-7). Each gate keeps
-# the registers within a square of gate_region um of its westmost one, and
-# a copy of the gate on the same enable and clock takes each further group.
-set gate_region   30.0
-set region_dbu    [expr { $gate_region * [[ord::get_db_block] getDbUnitsPerMicron] }]
-set split_gates   0
-set gate_copies   0
-foreach gate [[ord::get_db_block] getInsts] {
-  if { ![string match ICG* [[$gate getMaster] getName]] } { continue }
-  set net [[$gate findITerm GCLK] getNet]
-  if { $net eq "NULL" } { continue }
-  set sinks {}
-  foreach sink [$net getITerms] {
-    if { [$sink isOutputSignal] } { continue }
-    lassign [[$sink getInst] getLocation] x y
-    lappend sinks [list $x $y $sink]
-  }
-  set groups {}
-  while { [llength $sinks] } {
-    set sinks [lsort -integer -index 0 $sinks]
-    lassign [lindex $sinks 0] seed_x seed_y
-    set group {}
-    set rest {}
-    foreach sink $sinks {
-      lassign $sink x y
-      if { abs($x - $seed_x) <= $region_dbu && abs($y - $seed_y) <= $region_dbu } {
-        lappend group $sink
-      } else {
-        lappend rest $sink
-      }
-    }
-    lappend groups $group
-    set sinks $rest
-  }
-  if { [llength $groups] < 2 } { continue }
-  incr split_gates
-
-  set index 0
-  foreach group $groups {
-    set xs [lmap sink $group { lindex $sink 0 }]
-    set ys [lmap sink $group { lindex $sink 1 }]
-    set cx [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
-    set cy [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
-    if { $index == 0 } {
-      $gate setLocation $cx $cy
-      incr index
-      continue
-    }
-    set copy [odb::dbInst_create [ord::get_db_block] [$gate getMaster] "[$gate getName]_region$index"]
-    foreach iterm [$gate getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
-    }
-    set copy_net [odb::dbNet_create [ord::get_db_block] "[$net getName]_region$index"]
-    $copy_net setSigType [$net getSigType]
-    [$copy findITerm GCLK] connect $copy_net
-    foreach sink $group {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation $cx $cy
-    $copy setPlacementStatus PLACED
-    incr gate_copies
-    incr index
-  }
-}
-puts "CLOCK $split_gates clock gates split by region into $gate_copies more gates"
-
 # Clock gates with spread registers
 # A gate of the smallest size whose registers the placer spread along a
 # crowded channel drove two leaf buffers 13 um away at a 137 ps slew, and
@@ -139,31 +66,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 set hung [hang_macro_clocks clk $srams $sram_clock_pins $sram_clock_buffer]
 puts "CLOCK $hung register files hung on the register tree"
-
-# Each file's clock buffer takes the site that the floorplan held for it
-# beside the file's clock pins, at the largest size, and stays there.
-set macro_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-foreach sram $srams {
-  set clock_iterm [$sram findITerm [lindex $sram_clock_pins 0]]
-  set buffer [[net_driver [$clock_iterm getNet]] getInst]
-  lassign [iterm_center $clock_iterm] pin_x pin_y
-  set site {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match clock_site_* [$inst getName]] } { continue }
-    lassign [$inst getLocation] x y
-    if { abs($x - $pin_x) + abs($y - $pin_y) < 8000 } { lappend site $inst }
-  }
-  if { ![llength $site] } { continue }
-  set xs [lmap inst $site { lindex [$inst getLocation] 0 }]
-  set y [lindex [[lindex $site 0] getLocation] 1]
-  set orient [[lindex $site 0] getOrient]
-  foreach inst $site { odb::dbInst_destroy $inst }
-  $buffer swapMaster $macro_buffer
-  $buffer setOrient $orient
-  $buffer setLocation [tcl::mathfunc::min {*}$xs] $y
-  $buffer setPlacementStatus FIRM
-  puts "CLOCK [$buffer getName] placed at its held site"
-}
 global_connect
 detailed_placement
 
