@@ -31,8 +31,8 @@ wob-checks-7) left four classes of misses. Read from its reports:
 
 Trials A to A6 change only the top's clock stage and what follows, on the
 placement of record. Trial B changes the slice, and the top on it from
-synthesis. The flow files of trials A, A6 and B stand in commits 88d1ed4,
-d658181 and a8e2b1b, each reverted after it; A2 to A5 differ from A only
+synthesis. The flow files of trials A, A6, B and C stand in commits 88d1ed4,
+d658181, a8e2b1b and 9edbe05, each reverted after it; A2 to A5 differ from A only
 in the lines that section 2.2 describes. The figures are the flow's own: setup at SS in ``func``, hold
 at FF, the global route's overflow after repair, and the data pins over
 80 ps in the final report.
@@ -53,7 +53,13 @@ A5     gates split; a buffer for each register file       424, -18.1    stopped 
        clock pin, none held                                             -86.4
 A6     gates split only                                   296, +12.7    stopped at  -          -           -
                                                                         +5.7
+C      A6, with a site beside each file's clock pins      263, -98.0    stopped in  -          -           -
+       held from the floorplan for its buffer                           route
+                                                                        stage
 =====  =================================================  ============  ==========  =========  ==========  ============
+
+Trial C's global route figures are those before repair, which it did
+not finish.
 
 2.1 Clock gates split by region
 -------------------------------
@@ -141,6 +147,21 @@ first  -17.4       +8.1       192
 22     +5.7        +8.1       100
 =====  ==========  =========  ========================
 
+3.1 Trial C
+-----------
+
+Trial C holds, from the floorplan on, the row end beside each register
+file's clock pins where one within 3 um has room for a BUFx24 between its
+end caps (the merge's two files and the page table's upper file), with
+decap cells that the clock stage replaces by the file's clock buffer at
+that size, and it splits the clock gates as A6 does. The held sites moved
+the top's placement: it placed at +18.5 ps (+56.4 ps in the layout of
+record), 213 gates became 562, and the global route overflowed in 263
+gcells before repair, at -98.0 ps. The route stage's repair then read
+-2.1 ns at ``u_page_table/i3_slot[5]`` and had not ended after 68 minutes
+at low priority beside the release run, so the trial was stopped. The
+cause of that figure was not found.
+
 4 Result
 ========
 
@@ -179,8 +200,8 @@ routing,electrical,slack,clocks,ir``), lines from its log:
 5 Not checked
 =============
 
-Trials A2, A4 and A5 were stopped after their ECO or fix stage, and A6
-in its close stage. Trial B's top was not routed, and trial B's slice was
+Trials A2, A4 and A5 were stopped after their ECO or fix stage, A6 in
+its close stage, and C in its route stage. Trial B's top was not routed, and trial B's slice was
 not signed off. Sign-off ran only on trial A, in part (``--only
 routing,electrical,slack,clocks,ir``): slack passed in every mode and
 corner, IR drop read 1.11% on VDD and 1.01% on VSS, the routing check
