@@ -323,3 +323,10 @@ wob-route-6, so no finding below has changed the layout handed off.
 |      |                                    |          |                                    | (chains stitched by clock gate, a minimum input  |
 |      |                                    |          |                                    | delay at the slices' ports) are not yet tried.   |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
+
+A third trial for C2 and C3 together (trial C of wob-route-8) held a
+site beside each merge file's clock pins from the floorplan on, so that
+the payload registers' repeaters keep their room, and split the clock
+gates. The held sites moved the top's placement, and the trial was
+stopped in its route stage with its repair unfinished, so C2 and C3 stay
+open with three trials each.

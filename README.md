@@ -68,7 +68,9 @@ them left more pins over a slew limit than the layout of record, because
 the rows beside the merge files also carry the fabric's payload registers
 and their repeaters. The changed slice signs its clock nets off under
 40 ps, but the top's placement moved on it, and three fence sets failed
-to hold it. None was adopted.
+to hold it. Holding the merge files' clock sites from the floorplan on
+(trial C) moved the placement too, and its route stage was stopped
+unfinished. None was adopted.
 
 CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 19d81ac with an empty HOME and `SIGNOFF_CORES=3` in 27 minutes, beside the release run: 5 passed, 0 failed (the function checks 1,590 s, the early checks 944 s beside them). The commits after it change the sign-off recipe's release flags and documents. It now prints each step's
 time, runs the two levels' function checks side by side, and synthesizes
