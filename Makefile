@@ -15,7 +15,7 @@ include tools/logs.mk
 PYTHON ?= python3
 LEVELS  = wob_slice wob
 
-.PHONY: help ci ci-function ci-early ci-tests signoff
+.PHONY: help ci ci-function ci-early ci-tests signoff signoff-verdict
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -119,7 +119,7 @@ ci-floorplan-check: build/wob_slice/global.def
 # the own checks. The slice's sign-off runs beside the top's layout, and
 # the top's own checks beside its sign-off. A step that fails does not stop
 # the others that do not need it, and the summary lists every step with
-# its result. Only a run in which every step passes exits 0.
+# its result.
 SIGNOFF_RUN_CORES ?= 6
 SLICE_STEPS = slice-layout:finish slice-checks:level-checks
 TOP_STEPS   = top-layout:wob-finish
@@ -152,4 +152,12 @@ signoff:
 	@$(call make_steps,$(SLICE_STEPS))
 	@{ $(call run_signoff,wob_slice); } & { $(call make_steps,$(TOP_STEPS)); }; wait
 	@{ $(call run_signoff,wob); } & { $(call make_steps,$(TOP_CHECKS)); }; wait
-	@! grep -q "FAIL\|no verdict" build/signoff/summary.txt
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# The run passes only when every step passes and every level reads
+# SIGNOFF PASS
+SIGNOFF_SUMMARY ?= build/signoff/summary.txt
+
+signoff-verdict:
+	@$(PYTHON) scripts/signoff_verdict.py $(SIGNOFF_SUMMARY) --levels $(LEVELS) \
+	  --steps $(foreach step,$(SLICE_STEPS) $(TOP_STEPS) $(TOP_CHECKS),$(firstword $(subst :, ,$(step))))

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# test_signoff_verdict.py  Exit status of make signoff's verdict
+# ----------------------------------------------------------------------
+
+import subprocess
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+STEPS = ["slice-layout:finish", "slice-checks:level-checks", "top-layout:wob-finish",
+         "top-floorplan:wob-floorplan-check", "top-flat-timing:wob-flat", "top-checks:wob-level-checks",
+         "scan-shift:scan-shift", "four-state:four-state", "handoff:handoff"]
+
+
+def summary(level_results, failed_step=None, extra=""):
+    """A summary in the form make signoff writes it"""
+    lines = []
+    for step in STEPS:
+        name, target = step.split(":")
+        result = "FAIL" if name == failed_step else "pass"
+        lines.append(f"{name:<18} {result}  (make {target}, build/signoff/{name}.log)")
+    for level, verdict in level_results.items():
+        lines.append(f"{'signoff-' + level:<18} {verdict}  (build/signoff/{level})")
+    return "\n".join(lines) + "\n" + extra
+
+
+class VerdictTest(unittest.TestCase):
+
+    def verdict(self, text):
+        with tempfile.TemporaryDirectory() as folder:
+            path = Path(folder) / "summary.txt"
+            path.write_text(text)
+            run = subprocess.run(["make", "-s", "--no-print-directory", "signoff-verdict",
+                                  f"SIGNOFF_SUMMARY={path}"], cwd=ROOT, capture_output=True, text=True)
+        return run.returncode
+
+    def test_every_level_passes(self):
+        self.assertEqual(self.verdict(summary({"wob_slice": "SIGNOFF PASS", "wob": "SIGNOFF PASS"})), 0)
+
+    def test_level_without_pass(self):
+        for verdict in ["SIGNOFF ERROR", "SIGNOFF OPEN", "SIGNOFF PARTIAL", "SIGNOFF FAIL", "no verdict"]:
+            with self.subTest(verdict=verdict):
+                self.assertNotEqual(self.verdict(summary({"wob_slice": "SIGNOFF PASS", "wob": verdict})), 0)
+
+    def test_failed_step(self):
+        text = summary({"wob_slice": "SIGNOFF PASS", "wob": "SIGNOFF PASS"}, failed_step="handoff")
+        self.assertNotEqual(self.verdict(text), 0)
+
+    def test_missing_level(self):
+        self.assertNotEqual(self.verdict(summary({"wob_slice": "SIGNOFF PASS"})), 0)
+
+    def test_unparsed_line(self):
+        text = summary({"wob_slice": "SIGNOFF PASS", "wob": "SIGNOFF PASS"}, extra="signoff-wob\n")
+        self.assertNotEqual(self.verdict(text), 0)
+
+    def test_missing_summary(self):
+        run = subprocess.run(["make", "-s", "--no-print-directory", "signoff-verdict",
+                              "SIGNOFF_SUMMARY=/nonexistent/summary.txt"], cwd=ROOT, capture_output=True)
+        self.assertNotEqual(run.returncode, 0)
+
+
+if __name__ == "__main__":
+    unittest.main()
