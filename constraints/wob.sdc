@@ -72,9 +72,16 @@ set_timing_derate -late  -cell_delay $cell_late
 set_timing_derate -early -net_delay  $longlife_ocv_early
 set_timing_derate -late  -net_delay  $longlife_ocv_late
 
-# Register files with a typical view only
-set_timing_derate -early -cell_delay $longlife_macro_early [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late  -cell_delay $macro_late           [get_lib_cells */fakeregfile_64x64]
+# Register files with a typical view only. Each master is derated wherever
+# its library is loaded, so the slices' files keep their derate when the
+# top is timed flat through them.
+foreach macro_cell $longlife_macro_cells {
+  set macro_lib_cells [get_lib_cells -quiet */$macro_cell]
+  if {[llength $macro_lib_cells] > 0} {
+    set_timing_derate -early -cell_delay $longlife_macro_early $macro_lib_cells
+    set_timing_derate -late  -cell_delay $macro_late           $macro_lib_cells
+  }
+}
 
 # ======================================================================
 # Port budgets
