@@ -228,10 +228,11 @@ below.
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | R21  | Fabric credits returned while the  | already  | The interface already requires the | ``+test=credits``: full counts of 255, 64 and 5  |
 |      | block is still in reset are lost,  | handled  | fabric to return its credits from  | returned from that edge, all counted, and a      |
-|      | and no output tells the fabric     |          | the first edge at which            | second part showing that credits returned        |
-|      | when the block has left reset.     |          | ``iommu_rsp_ready`` is 1, and the  | earlier are lost. Its credit checks passed on    |
-|      |                                    |          | credit counter leaves reset at     | the design as it stood.                          |
-|      |                                    |          | that edge (sections 6.2 and 8.1).  |                                                  |
+|      | and no output tells the fabric     |          | the first edge at which            | second part showing that credits returned while  |
+|      | when the block has left reset.     |          | ``iommu_rsp_ready`` is 1, and the  | the synchronizer holds the counter in reset are  |
+|      |                                    |          | credit counter leaves reset no     | lost. Its credit checks passed on the design as  |
+|      |                                    |          | later than that edge (sections 6.2 | it stood. ``+test=reset_stray`` also checks the  |
+|      |                                    |          | and 8.1).                          | first credit after a reset.                      |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | R22  | One IOMMU request register, held   | already  | The design has a seven-entry       | ``+test=scattered_misses``: 4,000 writes, each   |
 |      | until its header is inserted,      | handled  | request queue, and each request    | to a new page, over all streams, with an IOMMU   |
@@ -249,10 +250,7 @@ below.
 
 The runs of R19 to R23 pass in the sign-off bench on the changed design. The
 fence is checked by the testbench only at the ports, and a fenced slot that
-faults is not counted by the bench. The port check reads the interface's
-rule that ``rp_ready`` rises no earlier than the fifth edge after release as
-the first edge at which a write can be transferred, so the register may
-change at the fourth.
+faults is not counted by the bench.
 
 5 Review of the first full pass
 ===============================

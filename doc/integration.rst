@@ -177,11 +177,14 @@ sequence.
 Step   Event                                               Neighbour
 =====  ==================================================  ==============================================
 1      ``rst_n`` rises, at any time                        -
-2      ``iommu_rsp_ready`` rises as its synchronizer       the fabric may return credits from this edge
-       releases, and the credit counter leaves reset
-3      ``rp_ready`` rises, no earlier than the fifth edge  the root port may transfer writes
-       of ``clk`` after ``rst_n`` rises
-4      the core domain answers register accesses, from     the register requester's time-out must cover
+2      the credit counter leaves reset as its              -
+       synchronizer releases
+3      ``iommu_rsp_ready`` rises no earlier than the       from the next edge the IOMMU may transfer
+       third edge of ``clk`` after ``rst_n`` rises, once   responses and the fabric may return credits
+       the response register is out of reset
+4      ``rp_ready`` rises no earlier than the fourth edge  the root port may transfer writes from the
+       of ``clk`` after ``rst_n`` rises                    next edge, the fifth at the earliest
+5      the core domain answers register accesses, from     the register requester's time-out must cover
        31 cycles after its reset ends                      the core reset and these cycles
 =====  ==================================================  ==============================================
 
@@ -194,8 +197,9 @@ the rules below.
 
 * After each core reset the block holds no credit. The fabric must return
   its full count, at most 255, starting no earlier than the first edge at
-  which ``iommu_rsp_ready`` is 1. A credit returned earlier is lost, because
-  the counter is still held in reset.
+  which ``iommu_rsp_ready`` is 1. The counter takes every credit from that
+  edge. A credit returned earlier can be lost, because the counter may still
+  be held in reset.
 * The block never sends a write without a credit. A credit returned in the
   cycle of a write counts.
 * A write whose translation faulted takes a credit when it is granted and
@@ -204,8 +208,8 @@ the rules below.
 
 ``STATUS`` bits [7:0] read the credits held. The sign-off bench returns full
 counts of 255, 64 and 5 at the first allowed edge and checks that a credit
-returned earlier is lost (``+test=credits``, Godetia-WOB design review,
-section 4).
+returned while the synchronizer holds the counter in reset is lost
+(``+test=credits``, Godetia-WOB design review, section 4).
 
 5 Register port
 ===============

@@ -119,6 +119,7 @@ for ``fab_`` and 2.5 ns for ``csr_``, in each direction. The scan ports keep
 A write is transferred at a rising edge of ``clk`` at which ``rp_valid`` and
 ``rp_ready`` are both 1. ``rp_ready`` comes from a register and does not depend
 on ``rp_valid`` in the same cycle. The block can accept one write every cycle.
+While ``rp_ready`` is 0 the root port may change or withdraw its offer.
 
 ``rp_ready`` changes only at rising edges of ``clk``, also when ``rst_n``
 falls, so the root port never sees it change inside a cycle. It falls at the
@@ -155,8 +156,9 @@ requests wait in the block while ``iommu_req_ready`` is 0.
 -------------
 
 A response is transferred at a rising edge at which ``iommu_rsp_valid`` and
-``iommu_rsp_ready`` are 1. ``iommu_rsp_ready`` is 1 at all times outside the
-core reset, and 0 from the moment ``rst_n`` falls. Responses may come in any
+``iommu_rsp_ready`` are 1. ``iommu_rsp_ready`` is 0 from the moment ``rst_n``
+falls until the logic behind the port is out of reset (section 8.1), and 1 at
+all other times. Responses may come in any
 order, no earlier than the cycle after their request was transferred, and at
 most one per cycle.
 
@@ -196,7 +198,8 @@ taken.
 
 A slot stops accepting hits at its age limit. A hit is accepted for at least
 ``AGE_LIMIT`` cycles after the response, and never after ``AGE_LIMIT + 256``
-cycles. The limit bounds only new hits. A write that already holds a slot
+cycles. A slot that has passed its age limit takes no further hit, even when
+``AGE_LIMIT`` is raised. The limit bounds only new hits. A write that already holds a slot
 keeps its translation until it drains, however long its stream waits, so the
 age limit alone does not bound how long a translation is used after an IOMMU
 invalidation.
@@ -208,8 +211,8 @@ The block has no invalidation input. Software completes an IOMMU invalidation
 at the block with a fence through the register port:
 
 1. Write ``FENCE`` with bit 0 set. From the edge at which the write takes
-   effect in the core domain, every slot that holds or awaits a translation is
-   fenced and accepts no further hit. A header that has already hit a fenced
+   effect in the core domain, every slot in use, including one whose request
+   has not yet been transferred, is fenced and accepts no further hit. A header that has already hit a fenced
    slot in the lookup still takes its reference.
 2. Read ``FENCE`` until bit 0 is 0. The bit is 1 while any fenced slot still
    has a reference, that is while a write that uses a translation from before
@@ -220,8 +223,8 @@ at the block with a fence through the register port:
 
 A fenced slot with no reference is taken like any idle slot and then requests
 a new translation. A later write to a fenced page misses and requests again.
-A fence written while another is pending fences the slots that hold or await
-a translation at that time as well. A core reset clears every fence.
+A fence written while another is pending fences the slots in use at that
+time as well. A core reset clears every fence.
 
 6 Fabric interface
 ==================
@@ -248,7 +251,9 @@ returned inside the block when the write is dropped.
 
 Writes of one stream reach the fabric in the order in which they arrived at
 the root port. Writes of different streams may pass each other, so a write
-that waits for its translation does not hold back other streams.
+that waits for its translation does not hold back other streams. The slices
+are granted, and the ready stream heads of each slice drained, in round-robin
+order.
 
 With translations present, credits available and no back-pressure, the block
 sustains one write per cycle in and out (54.4 GB/s), also when all writes are
@@ -272,7 +277,8 @@ The register port is a four-phase request and acknowledge on ``reg_clk``.
 4. The block lowers ``csr_ack``. A new request may start after that.
 
 While the core domain is in reset, a request stays unanswered until the core
-reset has ended. A register reset alone abandons a handshake in progress and
+reset has ended. A write that meets a core reset takes effect after the reset
+ends, or before it and is then cleared by it. A register reset alone abandons a handshake in progress and
 does not disturb the core domain. ``csr_ack`` changes only at rising edges of
 ``reg_clk``: it falls at the first edge after ``reg_rst_n`` falls, and the
 register-domain logic behind it is reset from the next edge on. A core reset
@@ -294,14 +300,15 @@ Address   Name                  Type  Reset         Function
 0x04      ``AGE_LIMIT``         RW    0x00001000    slot age limit in cycles, bits [15:0]
 0x08      ``FAULT_DROPS``       RC    0             faulting writes dropped
 0x0C      ``STRAY_RESPONSES``   RC    0             stray responses dropped
-0x10      ``IOMMU_REQUESTS``    RC    0             translation requests sent
+0x10      ``IOMMU_REQUESTS``    RC    0             translation requests transferred
 0x14      ``WRITES_IN``         RC    0             writes accepted from the root port
 0x18      ``WRITES_OUT``        RC    0             writes sent to the fabric
 0x1C      ``STATUS``            RO    -             bits [7:0] fabric credits held, bits [15:8] free
                                                     or idle slots (0 to 128)
-0x20      ``FENCE``             RW    0             bit 0: write 1 to fence every slot that holds or
-                                                    awaits a translation, reads 1 while a fenced
-                                                    slot has references (section 5.4)
+0x20      ``FENCE``             RW    0             bit 0: write 1 to fence every slot in use,
+                                                    reads 1 while a fenced slot has references
+                                                    (section 5.4). A write with bit 0 clear has no
+                                                    effect.
 ========  ====================  ====  ============  ==============================================
 
 All registers except ``ID`` live in the core domain and are reset by the core
@@ -310,6 +317,9 @@ reset.
 8 Resets
 ========
 
+A reset pulse of any width that the synchronizer flip-flops take resets the
+whole domain.
+
 8.1 Core reset
 --------------
 
@@ -317,9 +327,12 @@ reset.
 core reset discards every buffered write, every slot, every fence and every
 counter. ``rp_ready`` falls at the first rising edge of ``clk`` after ``rst_n``
 falls, and the core logic is reset from the second edge on (section 4.1).
-``iommu_rsp_ready`` rises when the synchronizer releases the reset, and
-``rp_ready`` follows no earlier than the fifth rising edge of ``clk`` after
-``rst_n`` is released. The fabric must return its credits no earlier than the
+``iommu_rsp_ready`` rises no earlier than the third rising edge of ``clk``
+after ``rst_n`` is released, once the logic behind the port is out of reset,
+so the first response is transferred no earlier than the fourth. ``rp_ready``
+rises no earlier than the fourth rising edge of ``clk`` after ``rst_n`` is
+released, so the first write is transferred no earlier than the fifth. The
+fabric must return its credits no earlier than the
 first edge at which ``iommu_rsp_ready`` is 1, because credits returned while
 the synchronizer still holds the reset are lost. The core domain answers no register access until 31 cycles
 after its reset ends. The
@@ -369,9 +382,10 @@ No.  Case                                                Outcome
                                                          discarded with the buffered writes. A fabric write
                                                          or IOMMU request on the ports in that cycle is
                                                          void, since both neighbours' ends are reset too.
-12   A register read meets the core reset.               The read completes after the core reset ends
+12   A register read or write meets the core reset.      The read completes after the core reset ends
                                                          with the register's reset value, or completes
-                                                         before it with the old value.
+                                                         before it with the old value. The write is
+                                                         handled as section 7.1 gives.
 ===  ==================================================  ==================================================
 
 10 Slice partition ports

@@ -349,12 +349,14 @@ bypassed, so the reset pin controls the logic directly during scan.
 The core reset has three synchronizers. The first resets the slices at
 once, and one register behind it gives the synchronous reset of the top's
 units, so the top's logic is reset from the second edge of a reset. The
-second clears the ``rp_ready`` register at the first edge. The third drives
-``iommu_rsp_ready``, resets the fabric credits and clears the fabric and
-IOMMU request valid registers. The copies stand apart from the reset tree,
-so that each is placed at its port, and the credits count from the first
-edge at which the fabric may return one. The synchronizers can release one
-cycle apart.
+second clears the ``rp_ready`` register at the first edge. The third takes
+``iommu_rsp_ready`` low, resets the fabric credits and clears the fabric and
+IOMMU request valid registers. ``iommu_rsp_ready`` rises only when the top's
+units are out of reset as well, at the third edge after release or later, so
+no response is transferred while the response register is held. The copies
+stand apart from the reset tree, so that each is placed at its port, and the
+credits count from an edge no later than the first at which the fabric may
+return one. The synchronizers can release one cycle apart.
 
 ``rp_ready`` and ``csr_ack`` are plain register outputs. Each falls at the
 first edge of its domain's reset, one edge before the logic behind it is
