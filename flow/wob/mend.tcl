@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------
+# mend.tcl  Response-port reset mend on the routed top
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set extraction_rules [file join [flow_setting PLATFORM_DIR] rcx_patterns.rules]
+set route_low_layer  M2
+set route_high_layer M7
+set route_minutes    20
+set gate_master      AND2x2_ASAP7_75t_SL
+set ready_port       iommu_rsp_ready
+set unit_reset_flop  {core_rst_n$_DFF_P_}
+
+load_top_corners close
+
+# ======================================================================
+# Unit reset
+# ======================================================================
+
+# The RTL takes the unit reset from core_rst_n. The flop has only an
+# inverted output, so its tree is followed through buffers and inverters,
+# and the gate takes the net of true polarity whose driver lies nearest the
+# port, to keep its new wire short.
+set block [ord::get_db_block]
+set port  [$block findBTerm $ready_port]
+if { $port eq "NULL" } { flow_fail "no port $ready_port" }
+set port_box [$port getBBox]
+set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+set port_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]
+
+set flop [$block findInst $unit_reset_flop]
+if { $flop eq "NULL" } { flow_fail "no flop $unit_reset_flop" }
+set flop_output NULL
+foreach iterm [$flop getITerms] {
+  if { [$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" } { set flop_output $iterm }
+}
+if { $flop_output eq "NULL" || [[$flop_output getMTerm] getName] ne "QN" } {
+  flow_fail "$unit_reset_flop has no connected QN output"
+}
+
+set queue [list [list [$flop_output getNet] 0]]
+set true_nets {}
+while { [llength $queue] } {
+  set queue [lassign $queue entry]
+  lassign $entry net true_polarity
+  if { $true_polarity } { lappend true_nets $net }
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } { continue }
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [string match BUF* $master] || [string match HB* $master] } {
+      set next $true_polarity
+    } elseif { [string match INV* $master] } {
+      set next [expr { !$true_polarity }]
+    } else {
+      continue
+    }
+    foreach out [[$iterm getInst] getITerms] {
+      if { [$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL" } {
+        lappend queue [list [$out getNet] $next]
+      }
+    }
+  }
+}
+if { ![llength $true_nets] } { flow_fail "no net of true polarity in the tree of $unit_reset_flop" }
+
+set reset_net NULL
+set best_distance -1
+foreach net $true_nets {
+  lassign [iterm_center [net_driver $net]] x y
+  set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+  if { $best_distance < 0 || $distance < $best_distance } {
+    set reset_net $net
+    set best_distance $distance
+  }
+}
+puts [format "MEND unit reset taken from %s, driver %.1f um from the port, of %d nets of true polarity" \
+  [$reset_net getName] [ord::dbu_to_microns $best_distance] [llength $true_nets]]
+
+# ======================================================================
+# Gate
+# ======================================================================
+
+# The port's net keeps its other loads, the credit counter's reset among
+# them, and the gate drives the port alone.
+set ready_net [$port getNet]
+if { $ready_net eq "NULL" } { flow_fail "$ready_port is not connected" }
+set master [[ord::get_db] findMaster $gate_master]
+if { $master eq "NULL" } { flow_fail "no master $gate_master" }
+
+lassign [iterm_center [net_driver $ready_net]] driver_x driver_y
+set gate_x [expr { ($driver_x + $port_x) / 2 }]
+set gate_y [expr { ($driver_y + $port_y) / 2 }]
+
+remove_fillers
+global_route -start_incremental
+
+set gate_net [odb::dbNet_create $block response_ready_mend]
+set gate [odb::dbInst_create $block $master u_iommu_port/response_ready_mend]
+$port disconnect
+$port connect $gate_net
+[$gate findITerm A] connect $ready_net
+[$gate findITerm B] connect $reset_net
+[$gate findITerm Y] connect $gate_net
+$gate setLocation $gate_x $gate_y
+$gate setPlacementStatus PLACED
+
+detailed_placement
+set box [$gate getBBox]
+puts [format "MEND %s placed at %.2f %.2f um, %.1f um from its first site" [$gate getName] \
+  [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+  [ord::dbu_to_microns [expr { abs([$box xMin] - $gate_x) + abs([$box yMin] - $gate_y) }]]]
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $route_low_layer -top_routing_layer $route_high_layer \
+  -output_drc [stage_file mend drc.rpt] -verbose 1 {*}[tool_options ROUTE_TIME_LIMIT] [expr { 60 * $route_minutes }]
+set mended [{*}[tool_options ROUTE_MEND_COMMAND]]
+puts "ROUTE markers after mending $mended"
+
+set fill_masters {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# ======================================================================
+# Result
+# ======================================================================
+
+extract_parasitics -ext_model_file $extraction_rules {*}[tool_options EXTRACTION_OPTIONS]
+write_spef [stage_file mend spef]
+read_spef [stage_file mend spef]
+report_corner_timing mend
+report_checks -through [get_pins u_iommu_port/response_ready_mend/Y] -path_delay max \
+  -format full_clock_expanded -fields { slew capacitance fanout } > [stage_file mend port.rpt]
+report_checks -through [get_nets [$reset_net getName]] -path_delay max -group_path_count 3 \
+  -format full_clock_expanded >> [stage_file mend port.rpt]
+
+detailed_route {*}[tool_options ROUTE_CHECK_OPTIONS] -output_drc [stage_file mend check.rpt]
+puts "ROUTE router violations [count_markers [stage_file mend check.rpt]]"
+
+check_supplies $power_net $ground_net
+save_stage mend
