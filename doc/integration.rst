@@ -179,11 +179,15 @@ Step   Event                                               Neighbour
 1      ``rst_n`` rises, at any time                        -
 2      the credit counter leaves reset as its              -
        synchronizer releases
-3      ``iommu_rsp_ready`` rises no earlier than the       from the next edge the IOMMU may transfer
-       third edge of ``clk`` after ``rst_n`` rises, once   responses and the fabric may return credits
-       the response register is out of reset
-4      ``rp_ready`` rises no earlier than the fourth edge  the root port may transfer writes from the
-       of ``clk`` after ``rst_n`` rises                    next edge, the fifth at the earliest
+3      ``iommu_rsp_ready`` rises no earlier than the       the IOMMU may transfer responses and the
+       third rising edge of ``clk`` after ``rst_n`` is     fabric may return credits
+       released, once the response register is out of
+       reset, so the first response is transferred no
+       earlier than the fourth
+4      ``rp_ready`` rises no earlier than the fourth       the root port may transfer writes
+       rising edge of ``clk`` after ``rst_n`` is
+       released, so the first write is transferred no
+       earlier than the fifth
 5      the core domain answers register accesses, from     the register requester's time-out must cover
        31 cycles after its reset ends                      the core reset and these cycles
 =====  ==================================================  ==============================================
