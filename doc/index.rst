@@ -22,5 +22,6 @@ Godetia-WOB protocol models                     model checking of the ordering a
 Godetia-WOB design review                       review findings on the plan and their cover
 Godetia-WOB integration notes                   what the chip team provides and receives
 Godetia-WOB 1.0 release notes                   what release 1.0 contains, its targets and
-                                                figures, open misses and hand-off manifest
+                                                figures, open misses and hand-off manifest,
+                                                and the mends after it
 ==============================================  ================================================

@@ -17,10 +17,11 @@ carries eight copies, one for each root port. Each copy is a hard block of
 on ASAP7 for 850 MHz under the long-life set-up of the Godetia-WOB
 specification, section 6.
 
-The layout handed off is trial R3 of wob-route-6. Its slice is signed off
-(slice-signoff-8). The top's sign-off is open on two items, and the
-project's own checks miss three targets (wob-signoff-8, wob-checks-7).
-Section 11 lists them with their figures.
+The layout handed off is trial R3 of wob-route-6 with one gate added at
+``iommu_rsp_ready`` by the mend stage (wob-route-9), as built at commit
+8664165. Its slice is signed off (slice-signoff-10). The top's sign-off is
+open on two items, and the project's own checks miss three targets
+(wob-signoff-10, wob-checks-9). Section 11 lists them with their figures.
 
 The ports, their budgets, the registers and the behaviour at each port are
 defined in the Godetia-WOB interface specification. These notes add what the
@@ -478,22 +479,22 @@ Godetia-WOB 1.0 release notes, section 4, give them.
 ===========================  =====================================================  ==============
 Item                         Figure                                                 Run
 ===========================  =====================================================  ==============
-sign-off routing             11 end-of-line keep-outs (M4 3, M6 8) between the      wob-signoff-8
+sign-off routing             11 end-of-line keep-outs (M4 3, M6 8) between the      wob-signoff-10
                              top's wires at slice pins and the slices' abstract,
                              at ``ing_in_be[29]`` and ``ing_in_be[58]`` of each
                              slice and ``hdr_out_pasid[13]`` of slices 0 to 2
-sign-off slew (80 ps)        2 pins over in every mode and corner, the clock pins   wob-signoff-8
+sign-off slew (80 ps)        2 pins over in every mode and corner, the clock pins   wob-signoff-10
                              of the merge's lower register file, 103.8 ps at SS,
                              99.8 ps at TT, 97.7 ps at FF
-flat setup                   -16.6 ps at SS (``func``) on the path from             wob-checks-7
+flat setup                   -16.6 ps at SS (``func``) on the path from             wob-checks-9
                              ``u_merge/fab_be[31]`` to its port, -6.3 ps on
                              ``fab_be[0]``, -0.8 ps on ``fab_be[29]``
-clock transition (40 ps)     211 clock pins over at SS in the flat run, 35 on the   wob-checks-7
+clock transition (40 ps)     211 clock pins over at SS in the flat run, 35 on the   wob-checks-9
                              top and 44 in each slice, worst 102.6 ps at the clock
                              pins of the merge's lower register file
-slice clock transition       44 pins over 40 ps, worst 55.1 ps at the register      wob-checks-7
+slice clock transition       44 pins over 40 ps, worst 55.1 ps at the register      wob-checks-9
                              files' clock buffers
-top cells                    41,680 after synthesis against the specification's     wob-signoff-8
+top cells                    41,468 after synthesis against the specification's     wob-signoff-10
                              limit of 32,000, inside the sign-off size bar of
                              48,000
 ===========================  =====================================================  ==============
@@ -507,7 +508,7 @@ run, which reads the slices by their views, meets these paths with
 The weaknesses below fail no check but bear on the chip:
 
 * The sign-off DRC ran on 150 of the die's 750 windows, so a spacing fault
-  between the levels can go unseen (wob-signoff-8, Godetia-WOB design
+  between the levels can go unseen (wob-signoff-10, Godetia-WOB design
   review, R17).
 * The IR drop holds only for a supply fed over every M9 strap (section 7.1).
 * Every figure that rests on the register files' typical-only views is an
@@ -516,4 +517,7 @@ The weaknesses below fail no check but bear on the chip:
   wires within 1.5 um of each slice pin (wob-checks-7).
 * The top's placement and route are sensitive to small changes. A change
   that moves the placement, the ECO stage or the close stage needs the
-  layout judged again (wob-route-5, wob-route-7).
+  layout judged again (wob-route-5, wob-route-7). A new run of the RTL with
+  the response port's mend left 94 router violations, so the layout keeps
+  the placement of record and adds that gate on the routed database
+  (wob-route-9).

@@ -202,7 +202,8 @@ figure and cause, and each is a row of the sign-off pending list.
        its pins hold the fabric's payload registers and their repeaters
    * - Flat setup
      - -16.6 ps at SS (``func``) on ``fab_be[31]`` to its port, -6.3 ps on
-       ``fab_be[0]``, -0.8 ps on ``fab_be[29]`` (wob-checks-8)
+       ``fab_be[0]``, -0.8 ps on ``fab_be[29]`` (wob-checks-8; the same with
+       the slices' register files derated in wob-checks-9)
      - the registers stand 44 um from their pins, and the flat budget counts
        from the mean over both levels' registers, which the slices' views
        do not show
@@ -295,3 +296,69 @@ The folder ``build/handoff/wob`` holds the files below.
    timing/shift_bol.typical.rpt         85639  f8e828724487fadfdda70c9b1ed7278c0d0fad0620573ef50efd24d836884687
    timing/summary.txt                    1080  0f8761e708ca93498d7f17db8192e131e273ab8c3805f85c8c832e3c7affee92
 
+
+6 Changes after 1.0
+===================
+
+Three faults were mended after 1.0, each with a test that failed before
+its mend. The changes are listed below.
+
+=====================================  ==============================================  ========
+Fault                                  Mend                                            Commit
+=====================================  ==============================================  ========
+A stray response transferred at the    ``iommu_rsp_ready`` rises only once the top's   6e4a8cc
+first edge of ``iommu_rsp_ready``      unit reset has released the response register
+after a core reset was dropped         (``+test=reset_stray``); the layout carries
+uncounted                              the AND2 by the mend stage (wob-route-9)
+The flat run timed the slices'         both SDCs derate every register-file master     65ef8e5
+register files with the cells'         of the long-life set-up
+derate, 11.6 ps optimistic in setup
+and 10.9 ps in hold
+``make signoff`` exited 0 with a       it exits 0 only when every step passes and      4244887
+level in SIGNOFF ERROR, OPEN or        every level reads SIGNOFF PASS
+PARTIAL
+=====================================  ==============================================  ========
+
+The sign-off run of commit 8664165 (slice-signoff-10, wob-signoff-10,
+wob-checks-9) gives every figure of section 3 again, the flat run now with
+the slices' register files derated: slice SIGNOFF PASS, top SIGNOFF OPEN
+on the routing and electrical items of section 4, flat setup -16.6 ps on
+the same three port paths and flat hold +7.0 ps. The top's synthesized
+cell count, which sign-off takes from the mended RTL, is 41,468. The
+slice's hand-off folder keeps the checksums of section 5 except for its
+GDS, whose header carries the date it was written. The top's folder
+``build/handoff/wob`` now holds the files below.
+
+.. code-block:: text
+
+   # Hand-off of wob
+   # The kit's extraction rules hold one RC corner. The SPEF files of the slow, fast and typical corners are copies of one extraction and have the same checksum.
+   # file                                 bytes  sha256
+   wob.gds                          179597744  6bd99de599e707369357e2ffd4ee374bd23bda73bf0c00e5eb812ab1a6e2868d
+   wob.v                             12489199  1a32234a537577991700c5c71636156c6abaecdedfc673b69f6502cd95beee2d
+   wob.lef                             385577  e148a13b609d0deb65a0986a854eabb4d2b026fcfa6afdfa5a5a9abec976361f
+   wob_slow.lib                       3970567  769ce9786d2588e1339ef48b19f2eabe00cbf451892f5d2273ab9fa4b927453e
+   wob_fast.lib                       3999844  67af5eeb3b4e0cdc138bdd2702388f119006cc18b273d82202e93f7b0967965c
+   wob_typical.lib                    4042270  7775865e9dee241c8a57b29fd3eac8ed274dddb4384d93e816d305c5ec3d999d
+   wob_slow.spef                    120764291  ed4626708a6329a056c53d81e9157652028f3582892e02163acac8974ca6b84d
+   wob_fast.spef                    120764291  ed4626708a6329a056c53d81e9157652028f3582892e02163acac8974ca6b84d
+   wob_typical.spef                 120764291  ed4626708a6329a056c53d81e9157652028f3582892e02163acac8974ca6b84d
+   longlife.tcl                          1152  5a7a1d12ba28d904912c2a803b82d61e6f84eff571882ed49bab4c93772acf77
+   wob.func.sdc                        699436  d46615504d3ac706728da80257b91a4cdbdd7c2e0fb93808413c93b6599c9d65
+   wob.func_bol.sdc                    681778  66bfea4ff4b06fb3f672ec507caf4a31298ab81844dd694dc02b069c03db4a23
+   wob.shift.sdc                       699402  81b649afe67b389a800186795c98f2cc9dce25f504d9ec5e3c89c4fff33aad54
+   wob.shift_bol.sdc                   681744  0afe9b334ac1945bd45e05296e3d2b47e7c19252eb7b160bb8ebf4df2524fb7d
+   clock_report.txt                       602  36066240093bb5c3f9fa3b50f3f0dfe1cba1b4aa9100577a540c012d2dec8f2b
+   timing/func.slow.rpt                 89505  55949b554fe78fb12e85069c8817a506b3ce428600599aef18a2ae9fc18571a9
+   timing/func.fast.rpt                 83597  a54f9082cca6ac3ec704665ffe13299e4a10c04181624ab6be6b3c80fcdf761e
+   timing/func.typical.rpt              83241  cbc4485249bdd33c8025bfc1985953295262b2a7625e337616975437c8b7326b
+   timing/func_bol.slow.rpt             83304  8d13efedd73b94de2091cc81677784463afc9fa5ef3cf8c689579c07f0e34614
+   timing/func_bol.fast.rpt             82929  35468a446ee7d65cade05a20e71788845f80e1b8ee70e9c226d573edfda18115
+   timing/func_bol.typical.rpt          83306  f899b1f82d67e7a11b30cd1c9ae89f4d0bc81cbaaf1228f3bc1ad2a89494f07e
+   timing/shift.slow.rpt                85855  bcef83f3ef9dbc8d14edc9549741047f0994dda73a1a3bca79fe46a618c5f36e
+   timing/shift.fast.rpt                85481  c6e2a37f8973b4ee4c0133200208421c0a76470fde0eb6e18354e54d77d6a82c
+   timing/shift.typical.rpt             85658  d181950f4f391af0b6eef20c41874d4ea84367184c59f8e0257d8a6974631db7
+   timing/shift_bol.slow.rpt            83448  678e6883e1d0a683b936198ae1757c547a217722477cbd176c14300b33456249
+   timing/shift_bol.fast.rpt            86102  2653a7a1838c2c028698069846c6b0deb318cae69187b968c6c04df4be95ac25
+   timing/shift_bol.typical.rpt         85639  f8e828724487fadfdda70c9b1ed7278c0d0fad0620573ef50efd24d836884687
+   timing/summary.txt                    1080  ce58c777bc2e620ddbf5399548e50a6cba14e28267ae389c6c9bba853baa04fc

@@ -1009,8 +1009,11 @@ the design.
 
 The testbench runs on the RTL of the whole block, and the slice is tested
 where it stands, with each slice instance. The layout figures come from the
-release run of 1.0 (slice-signoff-9, wob-signoff-9, wob-checks-8), whose
-layout is trial R3 of wob-route-6. They are listed below.
+sign-off run of commit 8664165 (slice-signoff-10, wob-signoff-10,
+wob-checks-9), whose layout is trial R3 of wob-route-6 with the response
+port's gate added by the mend stage (wob-route-9). The flat run derates the
+slices' register files as the long-life set-up gives. The figures are
+listed below.
 
 ==============================  ==============  ==============  ============================================
 Figure                          Result          Limit           Run
@@ -1020,31 +1023,31 @@ Figure                          Result          Limit           Run
 one stream, egress              54.42 GB/s      54.4 or more    ``+test=one_stream``
 ``latency_cycles``              9               10 or fewer     ``+test=latency``
 miss rate, every write a miss   54.42 GB/s      51.68 or more   ``+test=scattered_misses``
-slice setup, signed off         +51.0 ps        0 or more       slice-signoff-9
-slice hold, signed off          +8.5 ps         0 or more       slice-signoff-9
-slice clock insertion, SS       233.4 ps        section 5.6     wob-checks-8
-slice skew                      25.2 ps         100 ps          wob-checks-8
-slice non-leaf clock on M1-M4   2.4%            10%             wob-checks-8
-slice clock nets over 40 ps     **44 pins**     none            wob-checks-8
-slice static IR drop            0.59%           1.0%            slice-signoff-9
-slice power (workload)          72.87 mW        none            slice-signoff-9
-top setup, sign-off             +10.8 ps        0 or more       wob-signoff-9
-top hold, sign-off              +5.2 ps         0 or more       wob-signoff-9
-top pins over 80 ps, SS         **2 pins**      none            wob-signoff-9
-top router markers              0               0               wob-route-6
-top setup, flat, extracted      **-16.6 ps**    0 or more       wob-checks-8
-top hold, flat, extracted       +7.0 ps         0 or more       wob-checks-8
-top clock insertion, SS         512.4 ps        600 ps          wob-checks-8
-top skew, flat, SS              96.3 ps         100 ps          wob-checks-8
-top non-leaf clock on M1-M4     1.1%            10%             wob-checks-8
-clock nets over 40 ps, flat     **211 pins**    none            wob-checks-8
-top static IR drop              1.49%           1.5%            wob-signoff-9
+slice setup, signed off         +51.0 ps        0 or more       slice-signoff-10
+slice hold, signed off          +8.5 ps         0 or more       slice-signoff-10
+slice clock insertion, SS       233.4 ps        section 5.6     wob-checks-9
+slice skew                      25.2 ps         100 ps          wob-checks-9
+slice non-leaf clock on M1-M4   2.4%            10%             wob-checks-9
+slice clock nets over 40 ps     **44 pins**     none            wob-checks-9
+slice static IR drop            0.59%           1.0%            slice-signoff-10
+slice power (workload)          72.87 mW        none            slice-signoff-10
+top setup, sign-off             +10.8 ps        0 or more       wob-signoff-10
+top hold, sign-off              +5.2 ps         0 or more       wob-signoff-10
+top pins over 80 ps, SS         **2 pins**      none            wob-signoff-10
+top router markers              0               0               wob-route-9
+top setup, flat, extracted      **-16.6 ps**    0 or more       wob-checks-9
+top hold, flat, extracted       +7.0 ps         0 or more       wob-checks-9
+top clock insertion, SS         512.4 ps        600 ps          wob-checks-9
+top skew, flat, SS              96.3 ps         100 ps          wob-checks-9
+top non-leaf clock on M1-M4     1.1%            10%             wob-checks-9
+clock nets over 40 ps, flat     **211 pins**    none            wob-checks-9
+top static IR drop              1.49%           1.5%            wob-signoff-10
 ==============================  ==============  ==============  ============================================
 
 The bench figures are those of the sign-off bench check, at both levels.
-The slice passes every check of its sign-off under the release bars. The
-top's sign-off is open on the routing check's 11 end-of-line keep-outs at
-slice pins and on the two clock pins of the merge's lower register file,
-and its flat setup and clock nets miss as the table shows; the Godetia-WOB
-1.0 release notes, section 4, give the causes. The register files have typical-only
-views, so every timing figure that depends on them is an estimate.
+The slice passes every check of its sign-off. The top's sign-off is open
+on the routing check's 11 end-of-line keep-outs at slice pins and on the
+two clock pins of the merge's lower register file, and its flat setup and
+clock nets miss as the table shows; the Godetia-WOB 1.0 release notes, section
+4, give the causes. The register files have typical-only views, so every
+timing figure that depends on them is an estimate.

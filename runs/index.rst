@@ -91,6 +91,13 @@ slice-signoff-9      wob_slice   signed off,      +51.0      0           +8.5   
 wob-signoff-9        wob         sign-off run,    +10.8      0           +5.2       -            0        81,348
                                  release bars,
                                  FAIL
+wob-route-9 (new)    wob         routed, ECO,     -121.1     -1,078      +5.8       836          94       79,911
+                                 fix (stopped)
+wob-route-9 (mend)   wob         mend stage on    +9.1       0           +3.7       528          0        81,349
+                                 the record
+slice-signoff-10     wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
+wob-signoff-10       wob         sign-off run,    +10.8      0           +5.2       -            0        81,349
+                                 OPEN
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -117,6 +124,9 @@ with the flow's final figures; neither was adopted. The wob-route-8 rows
 give the flow's final figures of the trials that ended (A, A3), and the
 last kept round of A6's close stage; trial B is a slice, whose top was
 not routed. The slice-signoff-9 and wob-signoff-9 rows are the release
-run of 1.0, on a layout byte for byte that of wob-signoff-8. The slice-context-1 row gives the worst of the three slices that
+run of 1.0, on a layout byte for byte that of wob-signoff-8. The
+wob-route-9 rows are a new run of the mended RTL, stopped in its close
+stage with the figures of its fix stage, and the mend stage on the layout
+of record, which slice-signoff-10 and wob-signoff-10 sign off. The slice-context-1 row gives the worst of the three slices that
 could be extracted under the top's wires, each corner in a session of its
 own; u_slice1 could not, because the route shorts to its wires.

@@ -16,48 +16,51 @@ The picture shows the routed top: the four slices in a row, the register
 files in the slice 0 to 1 and east channels, and the top's own wires over
 the slices. The routed slice alone is in `runs/slice-route.png`.
 
-## Release 1.0
+## Sign-off status
 
-Release 1.0 is commit 88a35c6, tagged `v1.0`. Every figure below comes
-from its release run, `make signoff SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` from
-a clean checkout of that commit in an empty build folder (slice-signoff-9,
-wob-signoff-9, wob-checks-8). The release notes give the hand-off manifest.
+The figures below come from `make signoff SIGNOFF_RECORD=1` at commit
+8664165 (slice-signoff-10, wob-signoff-10, wob-checks-9). Its layout is
+that of release 1.0 with one gate added by the mend stage on the routed
+database (wob-route-9), and the slice's layout is 1.0's byte for byte. The
+run exited 2, because the top's sign-off is open and three own checks
+fail.
 
 | Step | Result | Record |
 |---|---|---|
-| slice layout and own checks | rebuilt byte for byte as in the layout of record; clock insertion 233.4 ps, skew 25.2 ps, SLVT 7.7% pass; **44 pins of clock nets over 40 ps** (worst 55.1 ps) | slice-signoff-9, wob-checks-8 |
-| slice sign-off, release bars | **SIGNOFF PASS**, 30 checks, committed views equal to the build | slice-signoff-9 |
-| top layout | trial R3 of wob-route-6, rebuilt byte for byte; no router marker; setup +9.1 ps, hold +3.7 ps in the flow | wob-signoff-9 |
-| top own checks | insertion 512.4 ps, flat skew 96.3 ps, M1-M4 share 1.1%, SLVT 12.8%, floorplan, scan shift and four-state pass; **flat setup -16.6 ps** on three port paths; **211 pins of clock nets over 40 ps** | wob-checks-8 |
-| hand-off | both levels' folders with every view and a checksummed manifest | wob-checks-8, release notes |
-| top sign-off, release bars | **SIGNOFF FAIL** under the release bars: 29 checks pass, among them slack (+10.8 / +5.2 ps in every mode and corner), rebuilt, goals, record, clocks, LVS, DRC, IR 1.49%, power 336.18 mW, levels, bench, coverage, mutants, gatesim and equiv; failed: routing (11 end-of-line keep-outs) and electrical (2 clock pins of one register file, 103.8 ps at SS), the two items open in `signoff/pending` | wob-signoff-9 |
+| slice layout and own checks | rebuilt byte for byte; SLVT 7.7% passes; **44 pins of clock nets over 40 ps** (worst 55.1 ps) | slice-signoff-10, wob-checks-9 |
+| slice sign-off | **SIGNOFF PASS**, 30 checks, committed views equal to the build | slice-signoff-10 |
+| top layout | the layout of record through the close stage, rebuilt byte for byte, and the mend stage's AND2 at `iommu_rsp_ready`; no router marker; setup +9.1 ps, hold +3.7 ps in the flow | wob-route-9 |
+| top own checks | insertion 512.4 ps, flat skew 96.3 ps, M1-M4 share 1.1%, SLVT 12.8%, floorplan, scan shift and four-state pass; **flat setup -16.6 ps** on three port paths, with the slices' register files now derated in the flat run; **211 pins of clock nets over 40 ps** | wob-checks-9 |
+| hand-off | both levels' folders with every view and a checksummed manifest | wob-checks-9, release notes |
+| top sign-off | **SIGNOFF OPEN**: 28 checks pass, among them slack (+10.8 / +5.2 ps in every mode and corner), rebuilt, equiv and rtl on the mended RTL, bench with `test=reset_stray`, gatesim, mutants, LVS, DRC, IR 1.49%, power 336.18 mW and goals; open: routing (11 end-of-line keep-outs) and electrical (2 clock pins of one register file, 103.8 ps at SS), the two rows of `signoff/pending` | wob-signoff-10 |
 
-The release is not signed off at the top. The top's sign-off inside the
-release run stopped at once with SIGNOFF ERROR, because the sign-off command
-refuses to write the record (`--record`) in a release run (`--release`),
-and the make rule passed both. The top's sign-off with the release bars
-then ran alone in the same checkout and build folder (`signoff run
-signoff/wob.toml -j 6 --release`, 94 minutes), and its verdict is the one
-above. `make signoff` now passes `--release` without `--record` (commit
-308bd42). The layout and every figure equal those of the run of commit
-4063f71 (wob-signoff-8), byte for byte in the final DEF and netlists.
+Release 1.0 is commit 88a35c6, tagged `v1.0`, with its release run and
+release notes (slice-signoff-9, wob-signoff-9, wob-checks-8). Three
+faults were mended after it. The response port took a stray response
+before its register left reset, so `iommu_rsp_ready` now rises only with
+the top's unit reset (commit 6e4a8cc). The flat run timed the slices'
+register files with the cells' derate, 11.6 ps optimistic in setup, so
+both SDCs now derate every register-file master (commit 65ef8e5).
+`make signoff` exited 0 with a level in SIGNOFF ERROR, OPEN or PARTIAL,
+and now exits 0 only when every step passes and every level reads
+SIGNOFF PASS (commit 4244887). Each has a test that failed before the mend.
 
 What is closed and what is open:
 
-- Closed: both levels routed to GDS from one clean checkout, the slice
-  signed off under the release bars, the hand-off views of both levels
-  with their manifest (`make handoff`), the committed LEF and Liberty
-  views equal to the build, integration notes, cell accounting by unit and
-  class (cell-count-1), and CI's step times.
+- Closed: both levels routed to GDS and carrying the three mends, the
+  slice signed off, the hand-off views of both levels with their manifest
+  (`make handoff`), the committed LEF and Liberty views equal to the
+  build, integration notes, cell accounting by unit and class
+  (cell-count-1), and CI's step times.
 - Open, each a row of `signoff/pending` with its figure: the top's
   sign-off on routing (11 end-of-line keep-outs at slice pins) and
   electrical (2 register file clock pins at 103.8 ps), flat setup on three
   fabric byte-enable paths (-16.6 ps), and clock nets over 40 ps at both
   levels. The review of the first full pass (design review, section 5,
   C1 to C7) has its trials recorded in wob-route-8 and cell-count-1; none
-  changed the layout handed off.
+  changed the layout.
 
-The closure trials of this release (wob-route-8) split the page table's
+The closure trials after the first full pass (wob-route-8) split the page table's
 clock gates by region, held the register files' clock buffers beside
 their pins, gave each slice register file clock pin a buffer of its own
 with keep-outs beside the slice's edge pins, and fenced the top's two
@@ -70,20 +73,28 @@ and their repeaters. The changed slice signs its clock nets off under
 40 ps, but the top's placement moved on it, and three fence sets failed
 to hold it. Holding the merge files' clock sites from the floorplan on
 (trial C) moved the placement too, and its route stage was stopped
-unfinished. None was adopted.
+unfinished. None was adopted. A new run of the mended RTL moved the
+placement as well and left 94 router violations (wob-route-9), which is
+why the mend is carried by an ECO stage.
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 19d81ac with an empty HOME and `SIGNOFF_CORES=3` in 27 minutes, beside the release run: 5 passed, 0 failed (the function checks 1,590 s, the early checks 944 s beside them). The commits after it change the sign-off recipe's release flags and documents. It now prints each step's
-time, runs the two levels' function checks side by side, and synthesizes
-the top on the slice's committed views, so it no longer routes the slice
-(38 minutes before). The function checks alone need about 26 minutes of
-three cores, so CI stays above 20 minutes there.
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
+ac92d69 with an empty HOME and `SIGNOFF_CORES=3` in 22 minutes, beside
+the sign-off run: 5 passed, 0 failed (the function checks 1,308 s, the
+early checks 561 s beside them). The commits after it add records and
+documents. CI prints each step's time, runs the two levels' function
+checks side by side, and synthesizes the top on the slice's committed
+views, so it does not route the slice. The function checks alone need
+about 22 minutes of three cores, so CI stays above 20 minutes there.
 
 The RTL is frozen at commit a19ca95. After it an RTL change needs a reason
 from a report, a review or a failing test. The top's RTL changed since, for
 the cases of the second review of the plan (design review, section 4) and
 the failing gate-level run of wob-signoff-1 (commit 7b9235d), and for the
-global route's overflow that the first fence caused (commit e22eeb5); the
-slice's RTL has not changed.
+global route's overflow that the first fence caused (commit e22eeb5), and
+for a stray response that the response port took before its register left
+reset (commit 6e4a8cc, `test=reset_stray`); the slice's RTL has not
+changed. The last change is one gate, which the layout carries by an ECO
+stage on the routed database of record (wob-route-9).
 
 ## Targets and results
 
@@ -96,29 +107,29 @@ faults of its route.
 
 | Target | Limit | `wob_slice` | `wob` | Source |
 |---|---|---|---|---|
-| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +10.8 ps at sign-off, every mode and corner; **flat (func) missed: -16.6 ps** on the path from `u_merge/fab_be[31]` to its port | slice-signoff-9; wob-signoff-9, wob-checks-8 |
-| Hold, with and without aging | slack >= 0 | +8.5 ps | +5.2 ps at sign-off; +7.0 ps flat | slice-signoff-9; wob-signoff-9, wob-checks-8 |
+| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +10.8 ps at sign-off, every mode and corner; **flat (func) missed: -16.6 ps** on the path from `u_merge/fab_be[31]` to its port, with the slices' register files derated in the flat run | slice-signoff-10; wob-signoff-10, wob-checks-9 |
+| Hold, with and without aging | slack >= 0 | +8.5 ps | +5.2 ps at sign-off; +7.0 ps flat | slice-signoff-10; wob-signoff-10, wob-checks-9 |
 | Write rate in and out | 54.4 GB/s | 54.42 / 54.42 GB/s (one stream: 54.42; every write a miss: 54.42) | same bench | sign-off bench, `test=workload`, `test=one_stream`, `test=scattered_misses` |
 | Response-to-fabric latency | at most 10 cycles | 9 cycles | same bench | sign-off bench, `test=latency` |
-| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 512.4 ps to every sink of both levels | wob-checks-8 |
-| Clock skew | at most 100 ps | 25.2 ps | 96.3 ps flat at SS, 82.7 ps at FF | wob-checks-8 |
-| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | wob-checks-8 |
-| Maximum transition, data / clock | 80 / 40 ps | data met (sign-off electrical); **clock missed: 44 pins over 40 ps at SS**, worst 55.1 ps | **missed: 2 pins over 80 ps** in every corner, the clock pins of one register file (103.8 ps at SS); clock **missed: 211 pins over 40 ps at SS** flat (176 of them in the slices), worst 102.6 ps | slice-signoff-9, wob-checks-8; wob-signoff-9, wob-checks-8 |
-| SLVT share of cells | at most 28% | 7.7% | 12.8% | wob-checks-8 |
-| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD, 10.4 mV at slice 2), VSS 1.456% | slice-signoff-9; wob-signoff-9 |
-| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-8 |
+| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 512.4 ps to every sink of both levels | wob-checks-9 |
+| Clock skew | at most 100 ps | 25.2 ps | 96.3 ps flat at SS, 82.7 ps at FF | wob-checks-9 |
+| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | wob-checks-9 |
+| Maximum transition, data / clock | 80 / 40 ps | data met (sign-off electrical); **clock missed: 44 pins over 40 ps at SS**, worst 55.1 ps | **missed: 2 pins over 80 ps** in every corner, the clock pins of one register file (103.8 ps at SS); clock **missed: 211 pins over 40 ps at SS** flat (176 of them in the slices), worst 102.6 ps | slice-signoff-10, wob-checks-9; wob-signoff-10, wob-checks-9 |
+| SLVT share of cells | at most 28% | 7.7% | 12.8% | wob-checks-9 |
+| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD, 10.4 mV at slice 2), VSS 1.456% | slice-signoff-10; wob-signoff-10 |
+| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-9 |
 | Slice start utilization | 53% | 53% at floorplan | - | slice-sizing |
-| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-8 |
+| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-9 |
 | Signal layers | slice M1-M6, top M1-M7 | M2-M6, no router marker | M2-M7, no router marker | slice-route-1; wob-route-6 |
-| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,680 | slice-signoff-9; wob-signoff-9 |
+| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,468 | slice-signoff-10; wob-signoff-10 |
 | Register-file macros | 44 | 10 | 4 (+40 in the slices) | slice-sizing |
-| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-9; wob-signoff-9 |
-| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-9; wob-signoff-9 |
+| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-10; wob-signoff-10 |
+| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-10; wob-signoff-10 |
 
 Known misses and weaknesses, beyond the table:
 
 - The sign-off routing check reads 11 end-of-line keep-outs between the
-  top's wires at slice pins and the slices' abstract (wob-signoff-9, as in
+  top's wires at slice pins and the slices' abstract (wob-signoff-10, as in
   wob-signoff-6). Each lies at a port's end beside a stub of another slice
   wire that the abstract's exact band cut to 0.014 to 0.023 um; eight of
   those ends are made by the band's edge itself, while in the slice the
@@ -128,7 +139,7 @@ Known misses and weaknesses, beyond the table:
   not converge.
 - Two pins exceed the 80 ps slew limit in every mode and corner, the
   clock pins of the merge's lower register file (103.8 ps at SS, 97.7 ps
-  at FF; wob-signoff-9, 76 pins at SS in wob-signoff-6). Their clock
+  at FF; wob-signoff-10, 76 pins at SS in wob-signoff-6). Their clock
   buffer, a BUFx24 of 1.62 um, stands 37 um from the pins, since the
   1.84 um rows between the file and slice 3 have 1.9 um free in all, and
   the net runs up the die's east edge through 34 vias. Mirroring that
@@ -140,7 +151,7 @@ Known misses and weaknesses, beyond the table:
   slice (the register files' clock buffers, 55.1 ps) and 35 on the top,
   worst 102.6 ps at the clock pins of the merge's lower register file, and
   77.5 ps at the leaf buffers behind one of the page table's clock gates,
-  which a BUFx24 drives over 128 um of the south channel (wob-checks-8).
+  which a BUFx24 drives over 128 um of the south channel (wob-checks-9).
   The sign-off command reads only the registers' clock pins at TT (60 ps)
   and passes. A slice with a clock buffer for each register file clock
   pin has no pin over the limit and signs off (trial P of wob-route-6),
@@ -157,7 +168,7 @@ Known misses and weaknesses, beyond the table:
   files. The flow reads the paths met and the sign-off command, which
   reads the slices by their views, passes them; the flat run's port
   budget counts from the mean clock arrival over both levels' registers
-  (wob-checks-8). Putting the fab_be pins level with the slice's pins was
+  (wob-checks-9). Putting the fab_be pins level with the slice's pins was
   tried in trial T of wob-route-6, whose route did not converge, and a
   40 ps margin on the fabric outputs during the close stage's rounds in
   trial V1 of wob-route-7, which left 29 data pins over the slew limit.
@@ -181,11 +192,18 @@ Known misses and weaknesses, beyond the table:
 - The top routes over the slices, between the slices' own wires on M4 to
   M6 (design review, section 3). The slices were signed off alone, and the
   project's context check times them under the top's wires: all four keep
-  their timing there (wob-checks-8). It leaves out the top's wires within
+  their timing there (wob-checks-9). It leaves out the top's wires within
   1.5 um of each slice pin, where the pin's own metal is part of the pin.
 - The sign-off command samples the die for DRC, so a spacing fault between
   the levels can go unseen (design review, R17).
-- The top's own logic synthesizes to 41,680 cells against the
+- The layout is built from the netlist of the RTL before the response
+  port's mend (41,680 cells as sign-off counts them) and carries the mend
+  as one gate added on the routed database; sign-off compares the mended
+  RTL with its own synthesis (41,468 cells) and proves the routed netlist
+  equal to it (wob-signoff-10). A later change that needs a new placement
+  starts from the mended RTL, whose new run left 94 router violations
+  (wob-route-9).
+- The top's own logic synthesizes to 41,468 cells against the
   specification's estimate of 16,000 (the plan expected 21,000), inside the
   sign-off size bar of 48,000. The routed top carries 11,445 hold cells:
   6,914 on scan hops between flops under different clock gates, since the
@@ -221,10 +239,10 @@ verdict is the project's sign-off. `build/` is created by the flow.
 |---|---|
 | `make ci` | the test command: model and constraint tests, the sign-off command's lock, design, bench and mutation checks at both levels, the slice's flow through global placement with its equivalence proof, the top's synthesis on the committed slice views, the early sign-off checks of both levels and the floorplan check, with each step's time in `build/ci/times.txt` |
 | `make finish level-checks` | the slice from RTL to routed layout, GDS, netlist, SPEF and views, with its clock, threshold-voltage and clock transition checks |
-| `make wob-finish` | the top from RTL to routed layout, GDS, netlist and SPEF, on the slice's views (stages `wob-place`, `wob-clock`, `wob-route`, the ECO stage `wob-eco`, the fix stage `wob-fix` and the close stage `wob-close` on the way) |
+| `make wob-finish` | the top from RTL to routed layout, GDS, netlist and SPEF, on the slice's views (stages `wob-place`, `wob-clock`, `wob-route`, the ECO stage `wob-eco`, the fix stage `wob-fix`, the close stage `wob-close` and the mend stage `wob-mend` on the way); the layout stages start from the RTL with the response port's reset mend in `eco/` taken back, and the mend stage adds it to the routed database |
 | `make wob-flat wob-level-checks wob-floorplan-check` | the top's flat timing through the slices in every mode and corner, its clock, threshold-voltage and flat clock transition checks, and its floorplan check |
 | `make scan-shift four-state context-timing` | scan-shift simulation through every chain, the four-state reset check, and the slices' timing under the top's wires |
-| `make signoff` | every level from a clean checkout to GDS, the own checks, the hand-off and the sign-off command on each level, with a summary in `build/signoff/summary.txt`; with `SIGNOFF_RECORD=1` the top's run also writes `runs/signoff.csv`, and with `SIGNOFF_RELEASE=1` every level is judged by the release bars and compared with that record |
+| `make signoff` | every level from a clean checkout to GDS, the own checks, the hand-off and the sign-off command on each level, with a summary in `build/signoff/summary.txt`; with `SIGNOFF_RECORD=1` the top's run also writes `runs/signoff.csv`, and with `SIGNOFF_RELEASE=1` every level is judged by the release bars and compared with that record; it exits 0 only when every step passes and every level reads SIGNOFF PASS |
 | `make handoff` | each level's hand-off folder in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, long-life set-up, timing and clock reports, and a manifest with sizes and checksums |
 | `make wob-views`, `make commit-views` | the top's own LEF and Liberty views; both levels' views copied into `views/`, which sign-off compares with the build |
 | `make model` | the protocol models (outside CI) |
@@ -240,7 +258,7 @@ in `tools/`. They are listed below by title.
 - Godetia-WOB design review: findings R1 to R23 and C1 to C7, and what covers each
 - Godetia-WOB protocol models: the Murphi models and their results
 - Godetia-WOB integration notes: duties of the neighbours and the hand-off views
-- Godetia-WOB 1.0 release notes: what the release contains, every target with its figure, the open misses and the hand-off manifest
+- Godetia-WOB 1.0 release notes: what the release contains, every target with its figure, the open misses, the hand-off manifest, and the mends after 1.0
 - Run table: every layout and sign-off run with its record
 - Godetia-WOB flow tools: the tools' versions and the step each runs
 - The open sign-off items stand in `signoff/pending`, one row each with its figure (rows of the top's sign-off, and of the project's own flat setup and clock transition checks at both levels).
