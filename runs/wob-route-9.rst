@@ -78,7 +78,12 @@ Path                              Slack      Slew at port
 ================================  =========  ==========
 
 The flow's final report reads setup +9.1 ps and hold +3.7 ps, as the layout
-of record, with 81,349 cells and no router marker. The sign-off of both
+of record, with 81,349 cells and no router marker. The stage stops when
+the database does not hold what it edits: run from a copy of the script
+with the flop's name changed, it ended with ``FLOW-FAIL: no flop
+core_rst_n_missing`` and exit 1, and the reversed patch fails on a copy of
+the RTL that already lacks the mend (``Unreversed patch detected!``, exit
+1). The sign-off of both
 levels on this layout is wob-signoff-10 and slice-signoff-10.
 
 4 Not checked
