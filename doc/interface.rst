@@ -158,9 +158,8 @@ requests wait in the block while ``iommu_req_ready`` is 0.
 A response is transferred at a rising edge at which ``iommu_rsp_valid`` and
 ``iommu_rsp_ready`` are 1. ``iommu_rsp_ready`` is 0 from the moment ``rst_n``
 falls until the logic behind the port is out of reset (section 8.1), and 1 at
-all other times. Responses may come in any
-order, no earlier than the cycle after their request was transferred, and at
-most one per cycle.
+all other times. Responses may come in any order, no earlier than the cycle
+after their request was transferred, and at most one per cycle.
 
 A response whose tag names a slot that is not waiting for a translation is a
 stray response. A slot waits from the edge at which its request is
@@ -199,10 +198,10 @@ taken.
 A slot stops accepting hits at its age limit. A hit is accepted for at least
 ``AGE_LIMIT`` cycles after the response, and never after ``AGE_LIMIT + 256``
 cycles. A slot that has passed its age limit takes no further hit, even when
-``AGE_LIMIT`` is raised. The limit bounds only new hits. A write that already holds a slot
-keeps its translation until it drains, however long its stream waits, so the
-age limit alone does not bound how long a translation is used after an IOMMU
-invalidation.
+``AGE_LIMIT`` is raised. The limit bounds only new hits. A write that already
+holds a slot keeps its translation until it drains, however long its stream
+waits, so the age limit alone does not bound how long a translation is used
+after an IOMMU invalidation.
 
 5.4 Translation fence
 ---------------------
@@ -212,8 +211,9 @@ at the block with a fence through the register port:
 
 1. Write ``FENCE`` with bit 0 set. From the edge at which the write takes
    effect in the core domain, every slot in use, including one whose request
-   has not yet been transferred, is fenced and accepts no further hit. A header that has already hit a fenced
-   slot in the lookup still takes its reference.
+   has not yet been transferred, is fenced and accepts no further hit. A
+   header that has already hit a fenced slot in the lookup still takes its
+   reference.
 2. Read ``FENCE`` until bit 0 is 0. The bit is 1 while any fenced slot still
    has a reference, that is while a write that uses a translation from before
    the fence is buffered or still in the lookup.
@@ -278,11 +278,12 @@ The register port is a four-phase request and acknowledge on ``reg_clk``.
 
 While the core domain is in reset, a request stays unanswered until the core
 reset has ended. A write that meets a core reset takes effect after the reset
-ends, or before it and is then cleared by it. A register reset alone abandons a handshake in progress and
-does not disturb the core domain. ``csr_ack`` changes only at rising edges of
-``reg_clk``: it falls at the first edge after ``reg_rst_n`` falls, and the
-register-domain logic behind it is reset from the next edge on. A core reset
-alone does not corrupt the data of a read in progress.
+ends, or before it and is then cleared by it. A register reset alone abandons
+a handshake in progress and does not disturb the core domain. ``csr_ack``
+changes only at rising edges of ``reg_clk``: it falls at the first edge after
+``reg_rst_n`` falls, and the register-domain logic behind it is reset from the
+next edge on. A core reset alone does not corrupt the data of a read in
+progress.
 
 7.2 Registers
 -------------
@@ -325,20 +326,20 @@ whole domain.
 
 ``rst_n`` asserts asynchronously and is released through a synchronizer. A
 core reset discards every buffered write, every slot, every fence and every
-counter. ``rp_ready`` falls at the first rising edge of ``clk`` after ``rst_n``
-falls, and the core logic is reset from the second edge on (section 4.1).
-``iommu_rsp_ready`` rises no earlier than the third rising edge of ``clk``
-after ``rst_n`` is released, once the logic behind the port is out of reset,
-so the first response is transferred no earlier than the fourth. ``rp_ready``
-rises no earlier than the fourth rising edge of ``clk`` after ``rst_n`` is
-released, so the first write is transferred no earlier than the fifth. The
-fabric must return its credits no earlier than the
-first edge at which ``iommu_rsp_ready`` is 1, because credits returned while
-the synchronizer still holds the reset are lost. The core domain answers no register access until 31 cycles
-after its reset ends. The
-core reset domain includes the IOMMU's and the fabric's ends of their ports.
-The IOMMU must drop responses to requests issued before the reset, and the
-fabric must return its full credit count after it.
+counter. ``rp_ready`` falls at the first rising edge of ``clk`` after
+``rst_n`` falls, and the core logic is reset from the second edge on (section
+4.1). ``iommu_rsp_ready`` rises no earlier than the third rising edge of
+``clk`` after ``rst_n`` is released, once the logic behind the port is out of
+reset, so the first response is transferred no earlier than the fourth.
+``rp_ready`` rises no earlier than the fourth rising edge of ``clk`` after
+``rst_n`` is released, so the first write is transferred no earlier than the
+fifth. The fabric must return its credits no earlier than the first edge at
+which ``iommu_rsp_ready`` is 1, because credits returned while the
+synchronizer still holds the reset are lost. The core domain answers no
+register access until 31 cycles after its reset ends. The core reset domain
+includes the IOMMU's and the fabric's ends of their ports. The IOMMU must drop
+responses to requests issued before the reset, and the fabric must return its
+full credit count after it.
 
 8.2 Register reset
 ------------------
