@@ -78,13 +78,13 @@ placement as well and left 94 router violations (wob-route-9), which is
 why the mend is carried by an ECO stage.
 
 CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
-ac92d69 with an empty HOME and `SIGNOFF_CORES=3` in 22 minutes, beside
-the sign-off run: 5 passed, 0 failed (the function checks 1,308 s, the
-early checks 561 s beside them). The commits after it add records and
-documents. CI prints each step's time, runs the two levels' function
-checks side by side, and synthesizes the top on the slice's committed
-views, so it does not route the slice. The function checks alone need
-about 22 minutes of three cores, so CI stays above 20 minutes there.
+cf30232 with an empty HOME and `SIGNOFF_CORES=6` in 14 minutes: 5 passed,
+0 failed (the function checks 809 s, the early checks 675 s beside them).
+From a clean clone of ac92d69 with `SIGNOFF_CORES=3`, beside the sign-off
+run, it passed in 22 minutes. The commits after cf30232 change records
+and documents only. CI prints each step's time, runs the two levels'
+function checks side by side, and synthesizes the top on the slice's
+committed views, so it does not route the slice.
 
 The RTL is frozen at commit a19ca95. After it an RTL change needs a reason
 from a report, a review or a failing test. The top's RTL changed since, for
