@@ -220,11 +220,12 @@ below.
 |      |                                    |          |                                    | ``pasid_valid``.                                 |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | R20  | The age limit stops only new hits. | fixed    | Register ``FENCE``: a write marks  | ``+test=fence``: a write held 3,000 cycles       |
-|      | A write buffered behind a slow     |          | every slot in use and revokes      | behind a slow page walk, a fabric stall, an idle |
-|      | page walk or a fabric stall keeps  |          | every stream's last-page entry,    | fence, a second fence and a core reset. It       |
-|      | using its translation after an     |          | and bit 0 reads 1 until no marked  | failed (no register), and passes now.            |
-|      | invalidation, and software cannot  |          | slot has a reference (interface    |                                                  |
-|      | learn when it has drained.         |          | specification, section 5.4).       |                                                  |
+|      | A write buffered behind a slow     |          | every slot used since reset and    | behind a slow page walk, a fabric stall, an idle |
+|      | page walk or a fabric stall keeps  |          | revokes every stream's last-page   | fence, a second fence and a core reset. It       |
+|      | using its translation after an     |          | entry, and bit 0 reads 1 until no  | failed (no register), and passes now.            |
+|      | invalidation, and software cannot  |          | marked slot has a reference        |                                                  |
+|      | learn when it has drained.         |          | (interface specification, section  |                                                  |
+|      |                                    |          | 5.4).                              |                                                  |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | R21  | Fabric credits returned while the  | already  | The interface already requires the | ``+test=credits``: full counts of 255, 64 and 5  |
 |      | block is still in reset are lost,  | handled  | fabric to return its credits from  | returned from that edge, all counted, and a      |

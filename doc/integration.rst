@@ -249,8 +249,8 @@ with the steps below (interface specification, section 5.4).
 The fence waits for every buffered write that holds an old translation, so
 its time follows the slowest of those writes, including any fabric stall.
 Software must therefore not end the polling after a fixed count. A fence
-written while another is pending fences the slots of that time as well, and
-a core reset clears every fence. The bench checks the fence at the ports
+written while another is pending fences every slot used since reset as well,
+and a core reset clears every fence. The bench checks the fence at the ports
 only, and a fenced slot that faults is not counted by it (Godetia-WOB design
 review, section 4).
 

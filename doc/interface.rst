@@ -210,8 +210,9 @@ The block has no invalidation input. Software completes an IOMMU invalidation
 at the block with a fence through the register port:
 
 1. Write ``FENCE`` with bit 0 set. From the edge at which the write takes
-   effect in the core domain, every slot in use, including one whose request
-   has not yet been transferred, is fenced and accepts no further hit. A
+   effect in the core domain, every slot used since reset, an idle one and
+   one whose request has not yet been transferred included, is fenced and
+   accepts no further hit. A
    header that has already hit a fenced slot in the lookup still takes its
    reference.
 2. Read ``FENCE`` until bit 0 is 0. The bit is 1 while any fenced slot still
@@ -223,8 +224,8 @@ at the block with a fence through the register port:
 
 A fenced slot with no reference is taken like any idle slot and then requests
 a new translation. A later write to a fenced page misses and requests again.
-A fence written while another is pending fences the slots in use at that
-time as well. A core reset clears every fence.
+A fence written while another is pending fences every slot used since reset
+as well. A core reset clears every fence.
 
 6 Fabric interface
 ==================
@@ -306,10 +307,10 @@ Address   Name                  Type  Reset         Function
 0x18      ``WRITES_OUT``        RC    0             writes sent to the fabric
 0x1C      ``STATUS``            RO    -             bits [7:0] fabric credits held, bits [15:8] free
                                                     or idle slots (0 to 128)
-0x20      ``FENCE``             RW    0             bit 0: write 1 to fence every slot in use,
-                                                    reads 1 while a fenced slot has references
-                                                    (section 5.4). A write with bit 0 clear has no
-                                                    effect.
+0x20      ``FENCE``             RW    0             bit 0: write 1 to fence every slot used
+                                                    since reset, reads 1 while a fenced slot has
+                                                    references (section 5.4). A write with bit 0
+                                                    clear has no effect.
 ========  ====================  ====  ============  ==============================================
 
 All registers except ``ID`` live in the core domain and are reset by the core

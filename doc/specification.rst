@@ -147,15 +147,15 @@ last-page entry is used only while its slot still belongs to that stream and
 is within its age.
 
 The block has no invalidation input, so software completes an IOMMU
-invalidation with a fence (``FENCE`` register, interface specification
-section 5.4). The fence marks every slot in use, and the page table revokes the
-last-page entry of every stream at the next edge, so no marked slot takes a
-new hit. ``FENCE`` reads 1 while any marked slot still has references, and
-for three edges after the fence, which cover the headers that had already
-hit in I3 and I4. A write returns its reference two edges after the merge
-has read its physical page, so the fence cannot end while a write still has
-to read an old translation. The fence costs 131 flip-flops in the slot
-manager and one OR over its 128 rows.
+invalidation with a fence (``FENCE`` register, interface specification section
+5.4). The fence marks every slot used since reset, and the page table revokes
+the last-page entry of every stream at the next edge, so no marked slot takes a
+new hit. ``FENCE`` reads 1 while any marked slot still has references, and for
+three edges after the fence, which cover the headers that had already hit in I3
+and I4. A write returns its reference two edges after the merge has read its
+physical page, so the fence cannot end while a write still has to read an old
+translation. The fence costs 131 flip-flops in the slot manager and one OR over
+its 128 rows.
 
 Two identities can share a stream, so a hit also needs the owner tag to match.
 The 128 owner tags (30 bits each) are kept in flip-flops, because the 64-bit
