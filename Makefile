@@ -13,7 +13,12 @@ include murphi/model.mk
 include tools/logs.mk
 
 PYTHON ?= python3
-LEVELS  = wob_slice wob
+
+# Sign-off configurations: the two levels, and the top with the
+# response-port reset ECO, which is the top that is handed off
+LEVELS      = wob_slice wob
+ECO_CONFIGS = wob_response_ready
+CONFIGS     = $(LEVELS) $(ECO_CONFIGS)
 
 .PHONY: help ci ci-function ci-early ci-tests signoff signoff-verdict
 
@@ -21,6 +26,8 @@ help:
 	@echo "make ci        checks run on every landing"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 	@echo "make model     protocol models (outside CI)"
+	@echo "make response-ready-wob-layout   the response-port reset ECO to GDS and views"
+	@echo "make signoff-response-ready      that ECO's sign-off alone"
 
 # ======================================================================
 # Continuous integration
@@ -68,25 +75,32 @@ $(CI_RUNS): run-%:
 ci-tests:
 	$(PYTHON) -m pytest -q tests/model tests/constraints
 
-# The two levels side by side, the top with two thirds of the cores, since
-# its bench and mutants take nearly twice as long as the slice's
-SLICE_FUNCTION_CORES = $(shell echo $$(( $(SIGNOFF_CORES) / 3 > 1 ? $(SIGNOFF_CORES) / 3 : 1 )))
-TOP_FUNCTION_CORES   = $(shell echo $$(( $(SIGNOFF_CORES) - $(SLICE_FUNCTION_CORES) > 1 ? \
-  $(SIGNOFF_CORES) - $(SLICE_FUNCTION_CORES) : 1 )))
+# The three configurations side by side, each top with three eighths of
+# the cores, since a top's bench and mutants take nearly twice as long as
+# the slice's
+SLICE_FUNCTION_CORES = $(shell echo $$(( $(SIGNOFF_CORES) / 4 > 1 ? $(SIGNOFF_CORES) / 4 : 1 )))
+TOP_FUNCTION_CORES   = $(shell echo $$(( ($(SIGNOFF_CORES) - $(SLICE_FUNCTION_CORES)) / 2 > 1 ? \
+  ($(SIGNOFF_CORES) - $(SLICE_FUNCTION_CORES)) / 2 : 1 )))
 
-# run_function LEVEL,CORES runs one level's function checks, logged in build/signoff
+# run_function CONFIG,CORES runs one configuration's function checks,
+# logged in build/signoff
 run_function = signoff run signoff/$(1).toml --only lock,design,bench,mutants,coverage -j $(2) \
   --out build/signoff/$(1).function > build/signoff/$(1).function.log 2>&1
 
+# The ECO's function checks read its patched copy of the sources
 ci-function:
 	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory response-ready-wob-eco-source
 	{ $(call run_function,wob_slice,$(SLICE_FUNCTION_CORES)); } & slice=$$!; \
+	  { $(call run_function,wob_response_ready,$(TOP_FUNCTION_CORES)); } & eco=$$!; \
 	  $(call run_function,wob,$(TOP_FUNCTION_CORES)); top=$$?; \
 	  wait $$slice; slice=$$?; \
-	  cat build/signoff/wob_slice.function.log build/signoff/wob.function.log; \
-	  [ $$slice -eq 0 ] && [ $$top -eq 0 ]
+	  wait $$eco; eco=$$?; \
+	  cat $(foreach config,$(CONFIGS),build/signoff/$(config).function.log); \
+	  [ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$eco -eq 0 ]
 
-# The two levels' early checks side by side, one core each. The top's
+# The early checks side by side, one core each, the ECO's on the
+# netlist of its patched RTL. The top's
 # sign-off configuration names the slice's views in the slice's build
 # folder, and its early check times the paths through the slices only where
 # it finds them there. With committed views, copies go there when the
@@ -99,14 +113,17 @@ ifeq ($(SLICE_VIEWS_FROM),committed)
 else
 	$(MAKE) views
 endif
-	$(MAKE) wob-synth
+	$(MAKE) wob-synth response-ready-wob-synth
 	@mkdir -p build/signoff
 	signoff run signoff/wob_slice.toml --early build/wob_slice/global.def -j 1 --out build/signoff/wob_slice.early \
 	  > build/signoff/wob_slice.early.log 2>&1 & slice=$$!; \
+	  signoff run signoff/wob_response_ready.toml --early $(WOB_ECO_BUILD_response_ready)/synth/wob.v -j 1 \
+	    --out build/signoff/wob_response_ready.early > build/signoff/wob_response_ready.early.log 2>&1 & eco=$$!; \
 	  signoff run signoff/wob.toml --early $(WOB_NETLIST) -j 1 --out build/signoff/wob.early; top=$$?; \
 	  wait $$slice; slice=$$?; \
-	  cat build/signoff/wob_slice.early.log; \
-	  [ $$slice -eq 0 ] && [ $$top -eq 0 ]
+	  wait $$eco; eco=$$?; \
+	  cat build/signoff/wob_slice.early.log build/signoff/wob_response_ready.early.log; \
+	  [ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$eco -eq 0 ]
 
 ci-floorplan-check: build/wob_slice/global.def
 	$(PYTHON) -m pytest -q tests/flow
@@ -115,16 +132,20 @@ ci-floorplan-check: build/wob_slice/global.def
 # Sign-off
 # ======================================================================
 
-# Every level from its sources to GDS, the sign-off command on each, and
-# the own checks. The slice's sign-off runs beside the top's layout, and
-# the top's own checks beside its sign-off. A step that fails does not stop
+# Every level from its sources to GDS, the ECO from the frozen top's
+# routed database, the sign-off command on each configuration, and the own
+# checks. The slice's sign-off runs beside the top's layout and the ECO,
+# and the own checks beside the two tops' sign-offs. The own checks of the
+# top run on the ECO's database, which is the one handed off, and its
+# floorplan check on the frozen placement. A step that fails does not stop
 # the others that do not need it, and the summary lists every step with
 # its result.
 SIGNOFF_RUN_CORES ?= 6
 SLICE_STEPS = slice-layout:finish slice-checks:level-checks
-TOP_STEPS   = top-layout:wob-finish
-TOP_CHECKS  = top-floorplan:wob-floorplan-check top-flat-timing:wob-flat top-checks:wob-level-checks \
-  scan-shift:scan-shift four-state:four-state handoff:handoff
+TOP_STEPS   = top-layout:wob-finish eco-layout:response-ready-wob-layout
+TOP_CHECKS  = top-floorplan:wob-floorplan-check top-flat-timing:response-ready-wob-flat \
+  top-checks:response-ready-wob-level-checks scan-shift:response-ready-scan-shift \
+  four-state:response-ready-four-state handoff:handoff
 
 # make_steps STEP... runs each step's target in turn and logs its result
 make_steps = for step in $(1); do \
@@ -133,14 +154,14 @@ make_steps = for step in $(1); do \
   printf "%-18s %s  (make %s, build/signoff/%s.log)\n" $$name $$result $$target $$name | tee -a build/signoff/summary.txt; \
 done
 
-# run_signoff LEVEL runs the sign-off command on one level. With
-# SIGNOFF_RECORD=1 the top's run writes its figures to runs/signoff.csv,
+# run_signoff CONFIG runs the sign-off command on one configuration. With
+# SIGNOFF_RECORD=1 the tops' runs write their figures to runs/signoff.csv,
 # which the record check of later runs compares against. SIGNOFF_RELEASE=1
 # applies the release bars at every level, under which an open item fails.
 # The sign-off command writes the record only in a run of its own, so a
 # release run compares its figures with the record instead.
 run_signoff = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) \
-    $(if $(SIGNOFF_RELEASE),--release,$(if $(and $(SIGNOFF_RECORD),$(filter wob,$(1))),--record)) \
+    $(if $(SIGNOFF_RELEASE),--release,$(if $(and $(SIGNOFF_RECORD),$(filter wob $(ECO_CONFIGS),$(1))),--record)) \
     --out build/signoff/$(1) \
     > build/signoff/$(1).log 2>&1; \
   verdict=$$(grep -ho "SIGNOFF [A-Z]*" build/signoff/$(1).log | tail -1); \
@@ -151,13 +172,21 @@ signoff:
 	@rm -f build/signoff/summary.txt
 	@$(call make_steps,$(SLICE_STEPS))
 	@{ $(call run_signoff,wob_slice); } & { $(call make_steps,$(TOP_STEPS)); }; wait
-	@{ $(call run_signoff,wob); } & { $(call make_steps,$(TOP_CHECKS)); }; wait
+	@{ $(call run_signoff,wob); } & { $(call run_signoff,wob_response_ready); } & \
+	  { $(call make_steps,$(TOP_CHECKS)); }; wait
 	@$(MAKE) --no-print-directory signoff-verdict
 
-# The run passes only when every step passes and every level reads
-# SIGNOFF PASS
+# The ECO's layout and sign-off alone
+.PHONY: signoff-response-ready
+signoff-response-ready:
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory response-ready-wob-layout
+	signoff run signoff/wob_response_ready.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/wob_response_ready
+
+# The run passes only when every step passes and every configuration
+# reads SIGNOFF PASS
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 
 signoff-verdict:
-	@$(PYTHON) scripts/signoff_verdict.py $(SIGNOFF_SUMMARY) --levels $(LEVELS) \
+	@$(PYTHON) scripts/signoff_verdict.py $(SIGNOFF_SUMMARY) --levels $(CONFIGS) \
 	  --steps $(foreach step,$(SLICE_STEPS) $(TOP_STEPS) $(TOP_CHECKS),$(firstword $(subst :, ,$(step))))

@@ -6,13 +6,14 @@ ifndef FLOW_ROOT
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 
-CHECKS_DIR = build/checks
+CHECKS_DIR = build/checks$(if $(WOB_ECO),/$(WOB_ECO))
 CELL_LIBS  = $(strip $(SLOW_LIBS))
 
-# The top's checks read its final netlist. Until the top is routed, the
-# netlist of its global stage, whose chains are already stitched, can be
-# named instead.
-WOB_CHECK_NETLIST ?= build/wob/final.v
+# The top's checks read its final netlist, of the frozen design or, with
+# WOB_ECO, of that ECO. Until the top is routed, the netlist of its global
+# stage, whose chains are already stitched, can be named instead. The
+# chains are stitched in the frozen design's global stage.
+WOB_CHECK_NETLIST ?= $(WOB_BUILD)/final.v
 
 .PHONY: scan-shift scan-shift-wob_slice scan-shift-wob four-state four-state-rtl four-state-netlist
 
@@ -34,11 +35,11 @@ scan-shift-wob_slice: $(SIMULATE_INPUTS)
 	  --folder $(CHECKS_DIR)/scan/wob_slice --simulate '$(SIMULATE)'
 
 scan-shift-wob: $(SIMULATE_INPUTS)
-	@for file in $(WOB_CHECK_NETLIST) build/wob/global.log build/wob_slice/final.v build/wob_slice/global.log; do \
+	@for file in $(WOB_CHECK_NETLIST) $(WOB_FROZEN_BUILD)/global.log build/wob_slice/final.v build/wob_slice/global.log; do \
 	  test -f $$file || { echo "scan shift: no $$file, run the top and slice flows first"; exit 1; }; done
 	python3 scripts/scan_shift.py --design wob --netlist $(WOB_CHECK_NETLIST) build/wob_slice/final.v \
 	  --models macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v --package rtl/common/wob_pkg.sv \
-	  --lib $(CELL_LIBS) --bench tests/scan/wob_scan_tb.sv --report build/wob/global.log \
+	  --lib $(CELL_LIBS) --bench tests/scan/wob_scan_tb.sv --report $(WOB_FROZEN_BUILD)/global.log \
 	  --through build/wob_slice/global.log --through-module wob_slice \
 	  --folder $(CHECKS_DIR)/scan/wob --simulate '$(SIMULATE)'
 
@@ -50,15 +51,15 @@ scan-shift-wob: $(SIMULATE_INPUTS)
 # Every register and register file word starts unknown.
 four-state: four-state-rtl four-state-netlist
 
-four-state-rtl: $(SIMULATE_INPUTS)
-	python3 scripts/four_state.py --design designs/wob.json --models macros/fakeregfile_64x64.v \
+four-state-rtl: $(SIMULATE_INPUTS) $(WOB_DESIGN)
+	python3 scripts/four_state.py --design $(WOB_DESIGN) --models macros/fakeregfile_64x64.v \
 	  macros/fakeregfile_128x64.v --lib $(CELL_LIBS) --bench tests/four_state/wob_four_state_tb.sv \
 	  --folder $(CHECKS_DIR)/four_state/rtl --simulate '$(SIMULATE)'
 
 four-state-netlist: $(SIMULATE_INPUTS)
 	@for file in $(WOB_CHECK_NETLIST) build/wob_slice/final.v; do \
 	  test -f $$file || { echo "four-state: no $$file, run the top and slice flows first"; exit 1; }; done
-	python3 scripts/four_state.py --design designs/wob.json --netlist $(WOB_CHECK_NETLIST) build/wob_slice/final.v \
+	python3 scripts/four_state.py --design $(WOB_DESIGN) --netlist $(WOB_CHECK_NETLIST) build/wob_slice/final.v \
 	  --models macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v --lib $(CELL_LIBS) \
 	  --bench tests/four_state/wob_four_state_tb.sv --folder $(CHECKS_DIR)/four_state/netlist \
 	  --simulate '$(SIMULATE)'

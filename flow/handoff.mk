@@ -2,6 +2,12 @@
 # handoff.mk  Hand-off folders and committed views of both levels
 # ----------------------------------------------------------------------
 
+# The top is handed off with the ECO named here, so in the frozen design's
+# context the hand-off targets are made in that ECO's
+HANDOFF_ECO = response_ready
+
+ifeq ($(WOB_ECO),$(HANDOFF_ECO))
+
 HANDOFF         = build/handoff
 HANDOFF_WORK    = $(HANDOFF)/work
 HANDOFF_LEVELS  = wob_slice wob
@@ -152,3 +158,11 @@ commit-views: $(VIEWS) $(WOB_VIEWS)
 	mkdir -p views/wob_slice views/wob
 	cp $(VIEWS) views/wob_slice/
 	cp $(WOB_VIEWS) views/wob/
+
+else
+
+.PHONY: handoff handoff-wob_slice handoff-wob commit-views
+handoff handoff-wob_slice handoff-wob commit-views:
+	$(MAKE) --no-print-directory WOB_ECO=$(HANDOFF_ECO) $@
+
+endif

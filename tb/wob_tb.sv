@@ -2864,15 +2864,14 @@ module wob_tb;
     check_counters("credits");
 
     // A fabric that returns its credits while the block still holds its
-    // reset loses those that the synchronizer meets before it releases
+    // reset loses those that meet iommu_rsp_ready at 0
     u_fabric.early_credits = 1;
-    u_fabric.credits_early = 0;
     u_fabric.credits_lost  = 0;
     core_reset(4);
     wait_ready(200);
     lost = u_fabric.credits_lost;
-    note($sformatf("credits: %0d credits returned ahead of iommu_rsp_ready, %0d lost, first at edge %0d, ready at %0d",
-                   u_fabric.credits_early, lost, credit_edge, rsp_ready_edge));
+    note($sformatf("credits: %0d credits returned ahead of iommu_rsp_ready, first at edge %0d, ready at %0d",
+                   lost, credit_edge, rsp_ready_edge));
     if (lost == 0) fail("credits: the early fabric returned no credit during the block's reset");
     count_credits(64 - int'(lost), "credits returned early");
 
@@ -3054,83 +3053,6 @@ module wob_tb;
   endtask
 
   // ====================================================================
-  // Test: a stray response at the first edge of iommu_rsp_ready
-  // ====================================================================
-
-  // Core reset released a given time ahead of an edge, with a stray for
-  // tag 5 offered from the release on. The IOMMU model registers its valid,
-  // so it cannot wait to see iommu_rsp_ready at 1 and still meet the first
-  // edge that finds it there. It holds valid instead, and the transfer
-  // falls on that edge however many edges the synchronizers take.
-  task automatic stray_after_reset(real ahead_ns, string step);
-    longint      released;
-    longint      received;
-    longint      delivered;
-    int          edge_number;
-
-    received  = u_fabric.received;
-    delivered = u_scoreboard.deliver_count;
-    @(posedge clk);
-    #(period_ns * 0.37);
-    assert_core_reset();
-    wait_cycles(3);
-    #(period_ns - ahead_ns);
-    rst_n    = 1'b1;
-    released = cycle;
-    u_iommu.inject_stray(5, cycle);
-
-    while (u_iommu.last_response_cycle < released && cycle - released < 40) @(posedge clk);
-    if (u_iommu.last_response_cycle < released) begin
-      fail($sformatf("%s: stray not transferred within 40 edges of the release", step));
-      return;
-    end
-    edge_number = int'(u_iommu.last_response_cycle - released) + 1;
-    note($sformatf("%s: iommu_rsp_ready first 1 at edge %0d after the release, stray transferred at edge %0d",
-                   step, rsp_ready_edge - released + 1, edge_number));
-    if (u_iommu.last_response_cycle != rsp_ready_edge) begin
-      fail($sformatf("%s: stray transferred at edge %0d, iommu_rsp_ready first 1 at edge %0d", step,
-                     edge_number, rsp_ready_edge - released + 1));
-    end
-    @(negedge clk);
-    if (iommu_rsp_valid !== 1'b0) fail($sformatf("%s: iommu_rsp_valid is %b after the transfer", step, iommu_rsp_valid));
-
-    // One count for the transfer, read once the core answers
-    u_register_port.expect_value(REG_STRAY_RESPONSES, 32'd1, {step, " STRAY_RESPONSES once the core answers"});
-    wait_ready(200);
-    if (credit_edge != rsp_ready_edge) begin
-      fail($sformatf("%s: first credit at edge %0d, iommu_rsp_ready first 1 at edge %0d", step,
-                     credit_edge - released + 1, rsp_ready_edge - released + 1));
-    end
-    wait_quiet(1000, step);
-    check_counters(step);
-    if (u_fabric.received != received || u_scoreboard.deliver_count != delivered) begin
-      fail($sformatf("%s: %0d fabric writes after a stray", step, u_fabric.received - received));
-    end
-  endtask
-
-  task automatic test_reset_stray();
-    longint received;
-
-    // Released mid-cycle and 30 ps ahead of an edge
-    stray_after_reset(period_ns * 0.39, "reset stray mid-cycle");
-    stray_after_reset(0.030, "reset stray near an edge");
-
-    // The same tag well after the reset, with a fault this time
-    u_register_port.write(REG_STRAY_RESPONSES, 32'h0);
-    u_register_port.expect_value(REG_STRAY_RESPONSES, 32'h0, "reset stray STRAY_RESPONSES after its clear");
-    u_iommu.strays = 0;
-    received = u_fabric.received;
-    wait_cycles(200);
-    u_iommu.inject_stray(5, cycle + 4, 1'b1);
-    wait_cycles(40);
-    if (u_iommu.strays != 1) fail($sformatf("reset stray late: %0d strays transferred, expected 1", u_iommu.strays));
-    u_register_port.expect_value(REG_STRAY_RESPONSES, 32'd1, "reset stray late STRAY_RESPONSES");
-    wait_quiet(1000, "reset stray late");
-    check_counters("reset stray late");
-    if (u_fabric.received != received) fail("reset stray late: a fabric write after a stray");
-  endtask
-
-  // ====================================================================
   // Run
   // ====================================================================
 
@@ -3188,7 +3110,6 @@ module wob_tb;
       "credits":          test_credits();
       "scattered_misses": test_scattered_misses();
       "reset_edges":      test_reset_edges();
-      "reset_stray":      test_reset_stray();
       default:            fail({"unknown test ", name});
     endcase
   endtask

@@ -22,14 +22,12 @@ module wob_tb_fabric
   bit early_credits  = 0;
 
   // State
-  int     occupancy     = 0;
-  int     owed          = 0;
-  bit     credit_on     = 0;
-  longint received      = 0;
-  longint credits_early = 0;
-  longint credits_lost  = 0;
-  int     reset_edges   = 0;
-  int     release_edges = 0;
+  int     occupancy    = 0;
+  int     owed         = 0;
+  bit     credit_on    = 0;
+  longint received     = 0;
+  longint credits_lost = 0;
+  int     reset_edges  = 0;
 
   function automatic int credits_outside();
     return occupancy + owed;
@@ -38,10 +36,7 @@ module wob_tb_fabric
   // The fabric's end leaves reset before the block's and holds its credits
   // until iommu_rsp_ready shows that the block counts them. With
   // early_credits it breaks that rule and returns them as soon as rst_n
-  // rises. Those returned at the two edges after the rise, while the
-  // block's synchronizer still holds the credit count in reset, are lost.
-  // iommu_rsp_ready may rise edges later than that, so a 0 on it does not
-  // mark a lost credit.
+  // rises, and the credits that meet a 0 on iommu_rsp_ready are lost.
   assign fab_credit = credit_on && (block_ready || early_credits) && rst_n;
 
   initial begin
@@ -53,8 +48,6 @@ module wob_tb_fabric
     owed        = capacity;
     reset_edges = 2;
   end
-
-  always @(posedge rst_n) release_edges = 2;
 
   // A write at either of the two edges after rst_n falls is void, also when
   // the reset has ended again by then, because the block's logic is reset
@@ -74,8 +67,7 @@ module wob_tb_fabric
 
       if (fab_credit) begin
         owed--;
-        if (block_ready !== 1'b1) credits_early++;
-        if (release_edges != 0) credits_lost++;
+        if (block_ready !== 1'b1) credits_lost++;
       end
 
       if (!stall && occupancy > 0 && $urandom_range(999) < drain_permille) begin
@@ -84,7 +76,6 @@ module wob_tb_fabric
       end
     end
     if (reset_edges != 0) reset_edges--;
-    if (release_edges != 0) release_edges--;
     credit_on <= owed > 0;
   end
 

@@ -106,11 +106,11 @@ module wob_tb_iommu
   endfunction
 
   // The caller must know that no slot waits for this tag
-  function automatic void inject_stray(int tag, longint at, bit fault = 1'b0);
+  function automatic void inject_stray(int tag, longint at);
     response_t response;
     response.tag   = 7'(tag);
     response.ppn   = 40'hBA_0000_0000 | 40'(tag);
-    response.fault = fault;
+    response.fault = 1'b0;
     response.stray = 1'b1;
     response.at    = at;
     extra.push_back(response);

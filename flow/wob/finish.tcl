@@ -7,7 +7,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set extraction_rules [file join [flow_setting PLATFORM_DIR] rcx_patterns.rules]
 set physical_cells   {FILLER* DECAP*}
 
-load_top_corners mend
+# The stage to finish: close for the frozen design, an ECO's last stage
+# for that ECO
+load_top_corners [flow_setting FINISH_FROM close]
 
 # Nets named after ports
 # Scan stitching moves a scan output port to the end of its chain, and the

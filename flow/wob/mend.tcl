@@ -12,7 +12,8 @@ set gate_master      AND2x2_ASAP7_75t_SL
 set ready_port       iommu_rsp_ready
 set unit_reset_flop  {core_rst_n$_DFF_P_}
 
-load_top_corners close
+# A copy of the frozen design's routed database
+load_top_corners start
 
 # ======================================================================
 # Unit reset
@@ -91,9 +92,64 @@ if { $master eq "NULL" } { flow_fail "no master $gate_master" }
 lassign [iterm_center [net_driver $ready_net]] driver_x driver_y
 set gate_x [expr { ($driver_x + $port_x) / 2 }]
 set gate_y [expr { ($driver_y + $port_y) / 2 }]
+set gate_width [$master getWidth]
 
-remove_fillers
+# Site of the gate
+# The gate takes the place of fill cells in the run of fill nearest the
+# midpoint of the port and the net's driver, and no other cell moves, so
+# that the frozen placement stays as it was.
+set search_distance [ord::microns_to_dbu 10]
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { ![string match FILLER* $master_name] && ![string match DECAP* $master_name] } { continue }
+  set box [$inst getBBox]
+  if { abs([$box yMin] - $gate_y) > $search_distance } { continue }
+  dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+
+set best_distance -1
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_y [$row_box yMin]
+  if { ![dict exists $fill_rows $row_y] } { continue }
+  set site_width [[$row getSite] getWidth]
+  set run_start -1
+  set run_end -1
+  foreach fill [concat [lsort -integer -index 0 [dict get $fill_rows $row_y]] {{-1 -1 NULL}}] {
+    lassign $fill fill_start fill_end
+    if { $fill_start == $run_end } {
+      set run_end $fill_end
+      continue
+    }
+    if { $run_start >= 0 && $run_end - $run_start >= $gate_width } {
+      set x [expr { $run_start + round(double($gate_x - $run_start) / $site_width) * $site_width }]
+      set x [expr { min(max($x, $run_start), $run_end - $gate_width) }]
+      set distance [expr { abs($x - $gate_x) + abs($row_y - $gate_y) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best_distance $distance
+        set best_x $x
+        set best_row $row
+      }
+    }
+    set run_start $fill_start
+    set run_end $fill_end
+  }
+}
+if { $best_distance < 0 } { flow_fail "no run of fill within 10 um of the gate's site is wide enough" }
+set best_y [[$best_row getBBox] yMin]
+
 global_route -start_incremental
+
+set removed {}
+foreach fill [dict get $fill_rows $best_y] {
+  lassign $fill fill_start fill_end inst
+  if { $fill_end > $best_x && $fill_start < $best_x + $gate_width } {
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "MEND fill cells removed for the gate: [lsort $removed]"
 
 set gate_net [odb::dbNet_create $block response_ready_mend]
 set gate [odb::dbInst_create $block $master u_iommu_port/response_ready_mend]
@@ -102,14 +158,11 @@ $port connect $gate_net
 [$gate findITerm A] connect $ready_net
 [$gate findITerm B] connect $reset_net
 [$gate findITerm Y] connect $gate_net
-$gate setLocation $gate_x $gate_y
+$gate setOrient [$best_row getOrient]
+$gate setLocation $best_x $best_y
 $gate setPlacementStatus PLACED
-
-detailed_placement
-set box [$gate getBBox]
-puts [format "MEND %s placed at %.2f %.2f um, %.1f um from its first site" [$gate getName] \
-  [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-  [ord::dbu_to_microns [expr { abs([$box xMin] - $gate_x) + abs([$box yMin] - $gate_y) }]]]
+puts [format "MEND %s placed at %.2f %.2f um, %.1f um from the midpoint" [$gate getName] \
+  [ord::dbu_to_microns $best_x] [ord::dbu_to_microns $best_y] [ord::dbu_to_microns $best_distance]]
 
 global_route -end_incremental
 detailed_route -bottom_routing_layer $route_low_layer -top_routing_layer $route_high_layer \

@@ -18,6 +18,7 @@ WOB_SYNTH   = $(WOB_BUILD)/synth
 WOB_NETLIST = $(WOB_SYNTH)/wob.v
 WOB_RTL     = $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 WOB_SDC     = constraints/wob.sdc
+WOB_DESIGN  = designs/wob.json
 WOB_SDC_INPUTS = $(WOB_SDC) $(wildcard constraints/*.tcl)
 WOB_THREADS = 6
 
@@ -52,16 +53,29 @@ WOB_ENV = DESIGN=wob BUILD_DIR=$(WOB_BUILD) SYNTH_DIR=$(WOB_SYNTH) NETLIST=$(WOB
 
 WOB_SETUP = $(FLOW_LIB) flow/wob/setup.tcl $(WOB_SDC_INPUTS) $(SLICE_VIEWS) $(LAYOUT_INPUTS)
 
-# The layout of record was built from the RTL before the response port's
-# mend, and the mend stage carries that change into the routed database.
-# The layout stages therefore take the netlist of a copy of the RTL with
-# the mend in eco/ taken back.
-WOB_ECO_PATCH    = eco/response_ready.patch
-WOB_BASE         = $(WOB_BUILD)/base
-WOB_BASE_RTL     = $(addprefix $(WOB_BASE)/,$(WOB_RTL))
-WOB_BASE_SYNTH   = $(WOB_BUILD)/base_synth
-WOB_BASE_NETLIST = $(WOB_BASE_SYNTH)/wob.v
-WOB_STAGE_ENV    = $(WOB_ENV) NETLIST=$(WOB_BASE_NETLIST)
+WOB_VIEW_DIR    = $(WOB_BUILD)/views
+WOB_VIEWS       = $(WOB_VIEW_DIR)/wob.lef $(foreach corner,slow fast typical,$(WOB_VIEW_DIR)/wob_$(corner).lib)
+WOB_VIEW_TARGET = wob-views
+
+# ======================================================================
+# ECOs
+# ======================================================================
+
+# The frozen top is built in build/wob. With WOB_ECO=NAME, make builds the
+# ECO of that name instead, in a folder of its own from the frozen routed
+# database, as flow/wob/eco_NAME.mk sets out. The finish stage then starts
+# from the ECO's last stage.
+WOB_ECO         ?=
+WOB_ECOS         = response_ready
+WOB_ECO_BUILD_response_ready = build/wob_response_ready
+WOB_FROZEN_BUILD = build/wob
+WOB_FINISH_FROM  = close
+ifneq ($(WOB_ECO),)
+ifeq ($(filter $(WOB_ECO),$(WOB_ECOS)),)
+$(error WOB_ECO is "$(WOB_ECO)", not one of $(WOB_ECOS))
+endif
+include $(FLOW_ROOT)/flow/wob/eco_$(WOB_ECO).mk
+endif
 
 # ======================================================================
 # Content keys
@@ -73,8 +87,7 @@ WOB_STAGE_ENV    = $(WOB_ENV) NETLIST=$(WOB_BASE_NETLIST)
 SLICE_BUILD := $(BUILD)
 BUILD       := $(WOB_BUILD)
 $(eval $(call content_key,synth,$(WOB_RTL) $(WOB_SDC_INPUTS) $(SYNTH_INPUTS) $(SLICE_VIEWS)))
-$(eval $(call content_key,base_synth,$(WOB_RTL) $(WOB_ECO_PATCH) $(WOB_SDC_INPUTS) $(SYNTH_INPUTS) $(SLICE_VIEWS)))
-$(eval $(call content_key,floorplan,$(WOB_BASE_NETLIST) $(WOB_SETUP) flow/wob/floorplan.tcl))
+$(eval $(call content_key,floorplan,$(WOB_NETLIST) $(WOB_SETUP) flow/wob/floorplan.tcl))
 $(eval $(call content_key,pdn,$(WOB_BUILD)/floorplan.def $(WOB_SETUP) flow/wob/pdn.tcl))
 $(eval $(call content_key,scan,$(WOB_BUILD)/pdn.def $(WOB_SETUP) flow/wob/scan.tcl scripts/scan_swap.tcl))
 $(eval $(call content_key,global,$(WOB_BUILD)/scan.def $(WOB_SETUP) flow/wob/global.tcl scripts/scan_stitch.tcl))
@@ -84,8 +97,7 @@ $(eval $(call content_key,route,$(WOB_BUILD)/clock.def $(WOB_SETUP) flow/wob/rou
 $(eval $(call content_key,eco,$(WOB_BUILD)/route.def $(WOB_SETUP) flow/wob/eco.tcl scripts/clock_drivers.tcl))
 $(eval $(call content_key,fix,$(WOB_BUILD)/eco.def $(WOB_SETUP) flow/wob/fix.tcl))
 $(eval $(call content_key,close,$(WOB_BUILD)/fix.def $(WOB_SETUP) flow/wob/close.tcl $(CLOSE_INPUTS)))
-$(eval $(call content_key,mend,$(WOB_BUILD)/close.def $(WOB_SETUP) flow/wob/mend.tcl $(WOB_ECO_PATCH)))
-$(eval $(call content_key,finish,$(WOB_BUILD)/mend.def $(WOB_SETUP) flow/wob/finish.tcl))
+$(eval $(call content_key,finish,$(WOB_BUILD)/$(WOB_FINISH_FROM).def $(WOB_SETUP) flow/wob/finish.tcl))
 $(eval $(call content_key,gds,$(WOB_BUILD)/final.def scripts/gds_merge.py $(SLICE_DIR)/final.gds $(SLICE_LEF)))
 $(eval $(call content_key,views,$(WOB_BUILD)/final.def $(WOB_BUILD)/final.spef $(WOB_SETUP) $(SLICE_TYPICAL_LIB) \
   flow/wob/views.tcl flow/wob/wob.mk))
@@ -96,15 +108,16 @@ BUILD       := $(SLICE_BUILD)
 $(WOB_BUILD):
 	mkdir -p $@
 
-WOB_STAGES = floorplan pdn scan global place clock route eco fix close mend
+WOB_STAGES = floorplan pdn scan global place clock route eco fix close
 
-.PHONY: wob-synth $(addprefix wob-,$(WOB_STAGES)) wob-finish wob-gds wob-views wob-flat wob-clock-report \
+.PHONY: wob-synth $(addprefix wob-,$(WOB_STAGES)) wob-finish wob-layout wob-gds wob-views wob-flat wob-clock-report \
   wob-congestion wob-picture wob-trial-route wob-clean
 
 wob-synth:        $(WOB_NETLIST)
 wob-views:        $(WOB_VIEWS)
 $(foreach stage,$(WOB_STAGES),$(eval wob-$(stage): $(WOB_BUILD)/$(stage).odb))
 wob-finish:       $(WOB_BUILD)/final.odb $(WOB_BUILD)/synth.v wob-gds
+wob-layout:       wob-finish wob-views
 wob-gds:          $(WOB_BUILD)/final.gds
 wob-flat:         $(WOB_BUILD)/flat.done
 wob-clock-report: $(WOB_BUILD)/clock_report.txt
@@ -126,27 +139,19 @@ $(WOB_NETLIST): $(WOB_BUILD)/synth.key
 $(WOB_BUILD)/synth.v: $(WOB_NETLIST)
 	cp $< $@
 
-# The netlist that the layout stages start from
-$(WOB_BASE_NETLIST): $(WOB_BUILD)/base_synth.key
-	rm -rf $(WOB_BASE) $(WOB_BASE_SYNTH)
-	mkdir -p $(WOB_BASE) $(WOB_BASE_SYNTH)
-	cp --parents $(WOB_RTL) $(WOB_BASE)/
-	patch --reverse --forward --batch --silent --no-backup-if-mismatch -r - -p1 -d $(WOB_BASE) < $(WOB_ECO_PATCH)
-	$(WOB_ENV) SYNTH_DIR=$(WOB_BASE_SYNTH) NETLIST=$@ RTL_FILES="$(WOB_BASE_RTL)" SYNTH_KEEP_UNITS=1 \
-	  $(SYNTHESIZE) > $(WOB_BUILD)/base_synth.log 2>&1 || { tail -20 $(WOB_BUILD)/base_synth.log; exit 1; }
-	@grep -h "$(SYNTH_SUMMARY_LINES)" $(WOB_BUILD)/base_synth.log
-
 # ======================================================================
 # Layout stages
 # ======================================================================
 
-# $(call wob_stage,STAGE)
+# $(call wob_stage,STAGE[,SETTINGS])
 define wob_stage
-	$(WOB_STAGE_ENV) $(LAYOUT) flow/wob/$(1).tcl > $(WOB_BUILD)/$(1).log 2>&1 \
+	$(WOB_ENV) $(2) $(LAYOUT) flow/wob/$(1).tcl > $(WOB_BUILD)/$(1).log 2>&1 \
 	  || { tail -30 $(WOB_BUILD)/$(1).log; exit 1; }
-	@grep -h "^OUTLINE\|^TIMING\|^SCAN\|^CLOCK\|^ROUTE\|^ECO\|^FIX\|^FLOW-FAIL" $(WOB_BUILD)/$(1).log || true
+	@grep -h "^OUTLINE\|^TIMING\|^SCAN\|^CLOCK\|^ROUTE\|^ECO\|^FIX\|^MEND\|^FLOW-FAIL" $(WOB_BUILD)/$(1).log || true
 endef
 
+# An ECO starts from the frozen routed database and runs none of these
+ifeq ($(WOB_ECO),)
 $(WOB_BUILD)/floorplan.odb $(WOB_BUILD)/floorplan.def &: $(WOB_BUILD)/floorplan.key
 	$(call wob_stage,floorplan)
 
@@ -176,12 +181,10 @@ $(WOB_BUILD)/fix.odb $(WOB_BUILD)/fix.def &: $(WOB_BUILD)/fix.key
 
 $(WOB_BUILD)/close.odb $(WOB_BUILD)/close.def &: $(WOB_BUILD)/close.key
 	$(call wob_stage,close)
-
-$(WOB_BUILD)/mend.odb $(WOB_BUILD)/mend.def &: $(WOB_BUILD)/mend.key
-	$(call wob_stage,mend)
+endif
 
 $(WOB_BUILD)/final.odb $(WOB_BUILD)/final.def $(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef &: $(WOB_BUILD)/finish.key
-	$(call wob_stage,finish)
+	$(call wob_stage,finish,FINISH_FROM=$(WOB_FINISH_FROM))
 
 # The register files have no layout of their own and stay empty cells
 $(WOB_BUILD)/final.gds: $(WOB_BUILD)/gds.key
@@ -196,9 +199,7 @@ $(WOB_BUILD)/final.gds: $(WOB_BUILD)/gds.key
 # Views
 # ======================================================================
 
-WOB_VIEW_DIR    = $(WOB_BUILD)/views
-WOB_VIEWS       = $(WOB_VIEW_DIR)/wob.lef $(foreach corner,slow fast typical,$(WOB_VIEW_DIR)/wob_$(corner).lib)
-WOB_VIEW_HEADER = Generated by make wob-views from flow/wob/views.tcl; do not edit
+WOB_VIEW_HEADER = Generated by make $(WOB_VIEW_TARGET) from flow/wob/views.tcl; do not edit
 SLICE_VIEW_LIB_slow    = $(SLICE_SLOW_LIB)
 SLICE_VIEW_LIB_fast    = $(SLICE_FAST_LIB)
 SLICE_VIEW_LIB_typical = $(SLICE_TYPICAL_LIB)
@@ -301,7 +302,17 @@ $(WOB_BUILD)/final.png: $(WOB_BUILD)/final.def flow/wob/picture.tcl
 	$(WOB_ENV) PICTURE_DEF=$(WOB_BUILD)/final.def PICTURE=$@ $(DRAW) flow/wob/picture.tcl \
 	  > $(WOB_BUILD)/picture.log 2>&1 || { tail -20 $(WOB_BUILD)/picture.log; exit 1; }
 
+# ======================================================================
+# ECO targets
+# ======================================================================
+
+# make response-ready-TARGET makes TARGET in the response-ready ECO's
+# context, for example response-ready-wob-finish or response-ready-wob-flat
+ifeq ($(WOB_ECO),)
+$(foreach eco,$(WOB_ECOS),$(eval $(subst _,-,$(eco))-%: ; $$(MAKE) --no-print-directory WOB_ECO=$(eco) $$*))
+endif
+
 wob-clean:
 	rm -rf $(WOB_BUILD)/*.key $(WOB_BUILD)/*.odb $(WOB_BUILD)/*.def $(WOB_BUILD)/*.log $(WOB_BUILD)/*.rpt \
 	  $(WOB_BUILD)/*.txt $(WOB_BUILD)/*.json $(WOB_BUILD)/*.png $(WOB_BUILD)/final.* $(WOB_BUILD)/flat* \
-	  $(WOB_BUILD)/synth.v $(WOB_SYNTH) $(WOB_BASE) $(WOB_BASE_SYNTH) $(WOB_VIEW_DIR)
+	  $(WOB_BUILD)/synth.v $(WOB_SYNTH) $(WOB_VIEW_DIR)

@@ -168,9 +168,9 @@ module wob
 
   // Each ready port has its own copy, apart from the synchronous reset
   // tree, so that the copy is placed at its port. The ready copy clears the
-  // rp_ready register. The response copy takes iommu_rsp_ready low and
-  // resets the fabric credits, so they count from an edge no later than the
-  // one at which iommu_rsp_ready rises.
+  // rp_ready register. The response copy drives iommu_rsp_ready and resets
+  // the fabric credits, which must count from the edge at which
+  // iommu_rsp_ready rises.
   wob_reset_sync u_ready_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),

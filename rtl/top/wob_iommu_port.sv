@@ -183,10 +183,8 @@ module wob_iommu_port
   // Response register
   // ======================================================================
 
-  // Ready falls with its own reset copy, at once, but rises only with the
-  // reset of the response register behind it, so that no response is
-  // transferred while that register is held.
-  assign iommu_rsp_ready = ready_rst_n && rst_n;
+  // Driven by its own reset copy, apart from the reset tree
+  assign iommu_rsp_ready = ready_rst_n;
 
   // The response is registered as it arrives and checked against the slot
   // state behind the register. A request is transferred at least one edge

@@ -11,8 +11,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 
 STEPS = ["slice-layout:finish", "slice-checks:level-checks", "top-layout:wob-finish",
-         "top-floorplan:wob-floorplan-check", "top-flat-timing:wob-flat", "top-checks:wob-level-checks",
-         "scan-shift:scan-shift", "four-state:four-state", "handoff:handoff"]
+         "eco-layout:response-ready-wob-layout", "top-floorplan:wob-floorplan-check",
+         "top-flat-timing:response-ready-wob-flat", "top-checks:response-ready-wob-level-checks",
+         "scan-shift:response-ready-scan-shift", "four-state:response-ready-four-state", "handoff:handoff"]
+
+PASSED = {"wob_slice": "SIGNOFF PASS", "wob": "SIGNOFF PASS", "wob_response_ready": "SIGNOFF PASS"}
 
 
 def summary(level_results, failed_step=None, extra=""):
@@ -37,23 +40,28 @@ class VerdictTest(unittest.TestCase):
                                   f"SIGNOFF_SUMMARY={path}"], cwd=ROOT, capture_output=True, text=True)
         return run.returncode
 
-    def test_every_level_passes(self):
-        self.assertEqual(self.verdict(summary({"wob_slice": "SIGNOFF PASS", "wob": "SIGNOFF PASS"})), 0)
+    def test_every_configuration_passes(self):
+        self.assertEqual(self.verdict(summary(PASSED)), 0)
 
-    def test_level_without_pass(self):
-        for verdict in ["SIGNOFF ERROR", "SIGNOFF OPEN", "SIGNOFF PARTIAL", "SIGNOFF FAIL", "no verdict"]:
-            with self.subTest(verdict=verdict):
-                self.assertNotEqual(self.verdict(summary({"wob_slice": "SIGNOFF PASS", "wob": verdict})), 0)
+    def test_configuration_without_pass(self):
+        for config in PASSED:
+            for verdict in ["SIGNOFF ERROR", "SIGNOFF OPEN", "SIGNOFF PARTIAL", "SIGNOFF FAIL", "no verdict"]:
+                with self.subTest(config=config, verdict=verdict):
+                    self.assertNotEqual(self.verdict(summary({**PASSED, config: verdict})), 0)
 
     def test_failed_step(self):
-        text = summary({"wob_slice": "SIGNOFF PASS", "wob": "SIGNOFF PASS"}, failed_step="handoff")
-        self.assertNotEqual(self.verdict(text), 0)
+        for step in STEPS:
+            with self.subTest(step=step):
+                self.assertNotEqual(self.verdict(summary(PASSED, failed_step=step.split(":")[0])), 0)
 
-    def test_missing_level(self):
-        self.assertNotEqual(self.verdict(summary({"wob_slice": "SIGNOFF PASS"})), 0)
+    def test_missing_configuration(self):
+        for config in PASSED:
+            with self.subTest(config=config):
+                self.assertNotEqual(self.verdict(summary({key: value for key, value in PASSED.items()
+                                                          if key != config})), 0)
 
     def test_unparsed_line(self):
-        text = summary({"wob_slice": "SIGNOFF PASS", "wob": "SIGNOFF PASS"}, extra="signoff-wob\n")
+        text = summary(PASSED, extra="signoff-wob\n")
         self.assertNotEqual(self.verdict(text), 0)
 
     def test_missing_summary(self):

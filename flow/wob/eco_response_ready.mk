@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------
+# eco_response_ready.mk  Response-port reset ECO on the frozen top
+# ----------------------------------------------------------------------
+
+# Read by wob.mk with WOB_ECO=response_ready. The RTL and testbench change
+# is a patch that is applied to a copy of the sources, and the mend stage
+# adds its gate to a copy of the frozen routed database.
+ECO_PATCH       = eco/response_ready.patch
+WOB_BUILD       = $(WOB_ECO_BUILD_response_ready)
+ECO_SOURCE      = $(WOB_BUILD)/source
+ECO_COPIED      = $(sort $(wildcard rtl/*/*.sv tb/*.sv)) designs/wob.json
+ECO_SOURCES     = $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED))
+WOB_RTL        := $(addprefix $(ECO_SOURCE)/,$(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)))
+WOB_DESIGN      = $(WOB_BUILD)/design.json
+WOB_FINISH_FROM = mend
+WOB_VIEW_TARGET = response-ready-wob-views
+
+# Content keys, written in the ECO's folder
+ECO_SLICE_BUILD := $(BUILD)
+BUILD           := $(WOB_BUILD)
+$(eval $(call content_key,source,$(ECO_COPIED) $(ECO_PATCH)))
+$(eval $(call content_key,mend,$(WOB_BUILD)/start.odb $(WOB_SETUP) flow/wob/mend.tcl))
+BUILD           := $(ECO_SLICE_BUILD)
+
+.PHONY: wob-eco-source wob-mend
+wob-eco-source: $(ECO_SOURCES) $(WOB_DESIGN)
+wob-mend:       $(WOB_BUILD)/mend.odb
+
+# ======================================================================
+# Sources
+# ======================================================================
+
+# A patch that no longer applies leaves no copy behind
+$(ECO_SOURCES) &: $(WOB_BUILD)/source.key
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	patch --forward --batch --silent --no-backup-if-mismatch -r - -p1 -d $(ECO_SOURCE) < $(ECO_PATCH) \
+	  || { rm -rf $(ECO_SOURCE); exit 1; }
+
+# The design description names the patched copies
+$(WOB_DESIGN): $(ECO_SOURCE)/designs/wob.json scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_SOURCE)/designs/wob.json --source $(ECO_SOURCE) > $@.next \
+	  || { cat $@.next; exit 1; }
+	mv $@.next $@
+
+# ======================================================================
+# Mend
+# ======================================================================
+
+# The frozen routed database, built in the frozen design's context and
+# copied when its content changes
+$(WOB_BUILD)/start.odb: FORCE | $(WOB_BUILD)
+	$(MAKE) --no-print-directory WOB_ECO= $(WOB_FROZEN_BUILD)/close.odb
+	cmp -s $(WOB_FROZEN_BUILD)/close.odb $@ || cp $(WOB_FROZEN_BUILD)/close.odb $@
+
+$(WOB_BUILD)/mend.odb $(WOB_BUILD)/mend.def &: $(WOB_BUILD)/mend.key
+	$(call wob_stage,mend)
+
+# Sign-off reads the design description beside the layout
+wob-layout: $(WOB_DESIGN)
