@@ -6,7 +6,7 @@ wob,bench_latency_cycles,9
 wob,bench_miss_egress_gbps,54.42
 wob,bench_miss_ingress_gbps,54.42
 wob,bench_single_stream_egress_gbps,54.42
-wob,cell_area_um2,11625.3
+wob,cell_area_um2,11625.2
 wob,core_area_um2,71846.1
 wob,die_area_um2,71846.1
 wob,excepted_endpoints,2236
@@ -16,9 +16,29 @@ wob,max_delays_ns,26.972
 wob,period_ns,1.176
 wob,power_mw,336.181
 wob,setup_slack_ns,0.010803
-wob,synth_cells,41468
+wob,synth_cells,41680
 wob,timed_endpoints,123180
-wob,wire_length_um,752629
+wob,wire_length_um,752619
+wob_response_ready,bench_cycles,6141
+wob_response_ready,bench_egress_gbps,54.42
+wob_response_ready,bench_ingress_gbps,54.42
+wob_response_ready,bench_latency_cycles,9
+wob_response_ready,bench_miss_egress_gbps,54.42
+wob_response_ready,bench_miss_ingress_gbps,54.42
+wob_response_ready,bench_single_stream_egress_gbps,54.42
+wob_response_ready,cell_area_um2,11625.3
+wob_response_ready,core_area_um2,71846.1
+wob_response_ready,die_area_um2,71846.1
+wob_response_ready,excepted_endpoints,2236
+wob_response_ready,exceptions,11
+wob_response_ready,hold_slack_ns,0.005152
+wob_response_ready,max_delays_ns,26.972
+wob_response_ready,period_ns,1.176
+wob_response_ready,power_mw,336.181
+wob_response_ready,setup_slack_ns,0.010803
+wob_response_ready,synth_cells,41468
+wob_response_ready,timed_endpoints,123180
+wob_response_ready,wire_length_um,752629
 wob_slice,bench_cycles,6141
 wob_slice,bench_egress_gbps,54.42
 wob_slice,bench_ingress_gbps,54.42
