@@ -98,6 +98,11 @@ wob-route-9 (mend)   wob         mend stage on    +9.1       0           +3.7   
 slice-signoff-10     wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
 wob-signoff-10       wob         sign-off run,    +10.8      0           +5.2       -            0        81,349
                                  OPEN
+slice-signoff-11     wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
+wob-signoff-11       wob         sign-off run,    +10.8      0           +5.2       -            0        81,348
+                                 frozen, OPEN
+wob-eco-signoff-1    wob         sign-off run,    +10.8      0           +5.2       -            0        81,349
+                                 ECO, OPEN
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -127,6 +132,11 @@ not routed. The slice-signoff-9 and wob-signoff-9 rows are the release
 run of 1.0, on a layout byte for byte that of wob-signoff-8. The
 wob-route-9 rows are a new run of the mended RTL, stopped in its close
 stage with the figures of its fix stage, and the mend stage on the layout
-of record, which slice-signoff-10 and wob-signoff-10 sign off. The slice-context-1 row gives the worst of the three slices that
+of record, which slice-signoff-10 and wob-signoff-10 sign off. The
+slice-signoff-11, wob-signoff-11 and wob-eco-signoff-1 rows are one
+``make signoff`` from a clean checkout of commit 78b06e2: the frozen top
+rebuilt byte for byte and its sign-off, and the response-ready ECO built
+from its close database and signed off by its own configuration with a
+``[frozen]`` table; wob-checks-10 holds that run's own checks. The slice-context-1 row gives the worst of the three slices that
 could be extracted under the top's wires, each corner in a session of its
 own; u_slice1 could not, because the route shorts to its wires.
