@@ -233,7 +233,7 @@ below.
 |      | when the block has left reset.     |          | ``iommu_rsp_ready`` is 1, and the  | the synchronizer holds the counter in reset are  |
 |      |                                    |          | credit counter leaves reset no     | lost. Its credit checks passed on the design as  |
 |      |                                    |          | later than that edge (sections 6.2 | it stood. ``+test=reset_stray`` also checks the  |
-|      |                                    |          | and 8.1).                          | first credit after a reset.                      |
+|      |                                    |          | and 8.1).                          | first credit after a reset, in the ECO's bench.  |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | R22  | One IOMMU request register, held   | already  | The design has a seven-entry       | ``+test=scattered_misses``: 4,000 writes, each   |
 |      | until its header is inserted,      | handled  | request queue, and each request    | to a new page, over all streams, with an IOMMU   |

@@ -17,11 +17,17 @@ carries eight copies, one for each root port. Each copy is a hard block of
 on ASAP7 for 850 MHz under the long-life set-up of the Godetia-WOB
 specification, section 6.
 
-The layout handed off is trial R3 of wob-route-6 with one gate added at
-``iommu_rsp_ready`` by the mend stage (wob-route-9), as built at commit
-8664165. Its slice is signed off (slice-signoff-10). The top's sign-off is
-open on two items, and the project's own checks miss three targets
-(wob-signoff-10, wob-checks-9). Section 11 lists them with their figures.
+The layout handed off is the response-ready ECO: the frozen top, trial R3
+of wob-route-6 as its RTL and scripts rebuild it, with one gate added at
+``iommu_rsp_ready`` by the ECO's mend stage on its routed database
+(``eco/response_ready.patch``; wob-route-9). Both are signed off by the
+run of commit 78b06e2, the frozen top by ``signoff/wob.toml`` and the ECO
+by ``signoff/wob_response_ready.toml``, which has the same limits and a
+``[frozen]`` table on the frozen close database. The slice is signed off
+(slice-signoff-11). Both tops' sign-offs are open on the same two items,
+and the project's own checks miss three targets (wob-signoff-11,
+wob-eco-signoff-1, wob-checks-10). Section 11 lists them with their
+figures.
 
 The ports, their budgets, the registers and the behaviour at each port are
 defined in the Godetia-WOB interface specification. These notes add what the
@@ -476,28 +482,28 @@ The block is not signed off. The misses that stand at hand-off are listed
 below with their figures, as the sign-off pending list and the
 Godetia-WOB 1.0 release notes, section 4, give them.
 
-===========================  =====================================================  ==============
+===========================  =====================================================  =================
 Item                         Figure                                                 Run
-===========================  =====================================================  ==============
-sign-off routing             11 end-of-line keep-outs (M4 3, M6 8) between the      wob-signoff-10
+===========================  =====================================================  =================
+sign-off routing             11 end-of-line keep-outs (M4 3, M6 8) between the      wob-eco-signoff-1
                              top's wires at slice pins and the slices' abstract,
                              at ``ing_in_be[29]`` and ``ing_in_be[58]`` of each
                              slice and ``hdr_out_pasid[13]`` of slices 0 to 2
-sign-off slew (80 ps)        2 pins over in every mode and corner, the clock pins   wob-signoff-10
+sign-off slew (80 ps)        2 pins over in every mode and corner, the clock pins   wob-eco-signoff-1
                              of the merge's lower register file, 103.8 ps at SS,
                              99.8 ps at TT, 97.7 ps at FF
-flat setup                   -16.6 ps at SS (``func``) on the path from             wob-checks-9
+flat setup                   -16.6 ps at SS (``func``) on the path from             wob-checks-10
                              ``u_merge/fab_be[31]`` to its port, -6.3 ps on
                              ``fab_be[0]``, -0.8 ps on ``fab_be[29]``
-clock transition (40 ps)     211 clock pins over at SS in the flat run, 35 on the   wob-checks-9
+clock transition (40 ps)     211 clock pins over at SS in the flat run, 35 on the   wob-checks-10
                              top and 44 in each slice, worst 102.6 ps at the clock
                              pins of the merge's lower register file
-slice clock transition       44 pins over 40 ps, worst 55.1 ps at the register      wob-checks-9
+slice clock transition       44 pins over 40 ps, worst 55.1 ps at the register      wob-checks-10
                              files' clock buffers
-top cells                    41,468 after synthesis against the specification's     wob-signoff-10
+top cells                    41,468 after synthesis against the specification's     wob-eco-signoff-1
                              limit of 32,000, inside the sign-off size bar of
                              48,000
-===========================  =====================================================  ==============
+===========================  =====================================================  =================
 
 The flat setup miss bears directly on the chip. Until it is closed, the
 fabric's input registers of ``fab_be[31]``, ``fab_be[0]`` and ``fab_be[29]``
@@ -508,7 +514,7 @@ run, which reads the slices by their views, meets these paths with
 The weaknesses below fail no check but bear on the chip:
 
 * The sign-off DRC ran on 150 of the die's 750 windows, so a spacing fault
-  between the levels can go unseen (wob-signoff-10, Godetia-WOB design
+  between the levels can go unseen (wob-eco-signoff-1, Godetia-WOB design
   review, R17).
 * The IR drop holds only for a supply fed over every M9 strap (section 7.1).
 * Every figure that rests on the register files' typical-only views is an
@@ -517,7 +523,6 @@ The weaknesses below fail no check but bear on the chip:
   wires within 1.5 um of each slice pin (wob-checks-7).
 * The top's placement and route are sensitive to small changes. A change
   that moves the placement, the ECO stage or the close stage needs the
-  layout judged again (wob-route-5, wob-route-7). A new run of the RTL with
-  the response port's mend left 94 router violations, so the layout keeps
-  the placement of record and adds that gate on the routed database
+  layout judged again (wob-route-5, wob-route-7). A new run of the
+  patched RTL, with the response port's mend, left 94 router violations
   (wob-route-9).

@@ -308,8 +308,9 @@ Fault                                  Mend                                     
 =====================================  ==============================================  ========
 A stray response transferred at the    ``iommu_rsp_ready`` rises only once the top's   6e4a8cc
 first edge of ``iommu_rsp_ready``      unit reset has released the response register
-after a core reset was dropped         (``+test=reset_stray``); the layout carries
-uncounted                              the AND2 by the mend stage (wob-route-9)
+after a core reset was dropped         (``+test=reset_stray``), carried by the
+uncounted                              response-ready ECO on the frozen top
+                                       (wob-route-9, wob-eco-signoff-1)
 The flat run timed the slices'         both SDCs derate every register-file master     65ef8e5
 register files with the cells'         of the long-life set-up
 derate, 11.6 ps optimistic in setup
@@ -319,30 +320,40 @@ level in SIGNOFF ERROR, OPEN or        every level reads SIGNOFF PASS
 PARTIAL
 =====================================  ==============================================  ========
 
-The sign-off run of commit 8664165 (slice-signoff-10, wob-signoff-10,
-wob-checks-9) gives every figure of section 3 again, the flat run now with
-the slices' register files derated: slice SIGNOFF PASS, top SIGNOFF OPEN
-on the routing and electrical items of section 4, flat setup -16.6 ps on
-the same three port paths and flat hold +7.0 ps. The top's synthesized
-cell count, which sign-off takes from the mended RTL, is 41,468. The
-slice's hand-off folder keeps the checksums of section 5 except for its
-GDS, whose header carries the date it was written. The top's folder
-``build/handoff/wob`` now holds the files below.
+The response port's mend is an ECO of the frozen design: the top's RTL,
+testbench and layout scripts stay those of 1.0, make applies
+``eco/response_ready.patch`` to a copy of them, and the ECO's mend stage
+adds the AND2 to a copy of the frozen routed database. The configuration
+``signoff/wob.toml`` judges the frozen top, and
+``signoff/wob_response_ready.toml``, with the same limits and a
+``[frozen]`` table on the frozen close database, judges the ECO, which is
+handed off. The sign-off run of commit 78b06e2, from a clean checkout
+(slice-signoff-11, wob-signoff-11, wob-eco-signoff-1, wob-checks-10),
+gives every figure of section 3 again: slice SIGNOFF PASS; both tops
+SIGNOFF OPEN on the routing and electrical items of section 4, the ECO's
+frozen check passing with one cell added and none removed, resized or
+moved; flat setup -16.6 ps on the same three port paths and flat hold
++7.0 ps, the flat run with the slices' register files derated. The
+synthesized cell count is 41,680 for the frozen top and 41,468 for the
+ECO's patched RTL. The slice's hand-off folder keeps the checksums of
+section 5 except for its GDS, whose header carries the date it was
+written. The top's folder ``build/handoff/wob``, written from the ECO,
+holds the files below.
 
 .. code-block:: text
 
    # Hand-off of wob
    # The kit's extraction rules hold one RC corner. The SPEF files of the slow, fast and typical corners are copies of one extraction and have the same checksum.
    # file                                 bytes  sha256
-   wob.gds                          179597744  6bd99de599e707369357e2ffd4ee374bd23bda73bf0c00e5eb812ab1a6e2868d
+   wob.gds                          179597820  81316be903bb1cde2276768255e3e0f0a680beda52c9643a0441c5c93b6dff44
    wob.v                             12489199  1a32234a537577991700c5c71636156c6abaecdedfc673b69f6502cd95beee2d
-   wob.lef                             385577  e148a13b609d0deb65a0986a854eabb4d2b026fcfa6afdfa5a5a9abec976361f
-   wob_slow.lib                       3970567  769ce9786d2588e1339ef48b19f2eabe00cbf451892f5d2273ab9fa4b927453e
-   wob_fast.lib                       3999844  67af5eeb3b4e0cdc138bdd2702388f119006cc18b273d82202e93f7b0967965c
-   wob_typical.lib                    4042270  7775865e9dee241c8a57b29fd3eac8ed274dddb4384d93e816d305c5ec3d999d
-   wob_slow.spef                    120764291  ed4626708a6329a056c53d81e9157652028f3582892e02163acac8974ca6b84d
-   wob_fast.spef                    120764291  ed4626708a6329a056c53d81e9157652028f3582892e02163acac8974ca6b84d
-   wob_typical.spef                 120764291  ed4626708a6329a056c53d81e9157652028f3582892e02163acac8974ca6b84d
+   wob.lef                             385592  8f3d7003356c64e3da784fad742ec808c80231719dc6fc708794ea409aa0b35d
+   wob_slow.lib                       3970579  2e5446d31a49e50c7c2b0703f45b414056fadb60522aa2473f842ae4657915de
+   wob_fast.lib                       3999859  76e827f8644c7927570e8c057fe6c9bb263783dda625378789d5b980a2217753
+   wob_typical.lib                    4042285  a6a01fcbded0a050532158d666779f70bcd9e698dd1a5029863e7e0c07180908
+   wob_slow.spef                    120764293  bfe22c68bb4521fbc9a8cb201b1c8a8625bbcb19b6b157164df11cc83f409f23
+   wob_fast.spef                    120764293  bfe22c68bb4521fbc9a8cb201b1c8a8625bbcb19b6b157164df11cc83f409f23
+   wob_typical.spef                 120764293  bfe22c68bb4521fbc9a8cb201b1c8a8625bbcb19b6b157164df11cc83f409f23
    longlife.tcl                          1152  5a7a1d12ba28d904912c2a803b82d61e6f84eff571882ed49bab4c93772acf77
    wob.func.sdc                        699436  d46615504d3ac706728da80257b91a4cdbdd7c2e0fb93808413c93b6599c9d65
    wob.func_bol.sdc                    681778  66bfea4ff4b06fb3f672ec507caf4a31298ab81844dd694dc02b069c03db4a23

@@ -1009,10 +1009,13 @@ the design.
 
 The testbench runs on the RTL of the whole block, and the slice is tested
 where it stands, with each slice instance. The layout figures come from the
-sign-off run of commit 8664165 (slice-signoff-10, wob-signoff-10,
-wob-checks-9), whose layout is trial R3 of wob-route-6 with the response
-port's gate added by the mend stage (wob-route-9). The flat run derates the
-slices' register files as the long-life set-up gives. The figures are
+sign-off run of commit 78b06e2 (slice-signoff-11, wob-signoff-11,
+wob-eco-signoff-1, wob-checks-10). The top's figures are those of the
+layout handed off, the response-ready ECO: the frozen top, trial R3 of
+wob-route-6, with the response port's gate added by the ECO's mend stage
+(wob-route-9). The frozen top's sign-off gives the same figures except
+its synthesized cell count. The flat run derates the slices' register
+files as the long-life set-up gives. The figures are
 listed below.
 
 ==============================  ==============  ==============  ============================================
@@ -1023,25 +1026,25 @@ Figure                          Result          Limit           Run
 one stream, egress              54.42 GB/s      54.4 or more    ``+test=one_stream``
 ``latency_cycles``              9               10 or fewer     ``+test=latency``
 miss rate, every write a miss   54.42 GB/s      51.68 or more   ``+test=scattered_misses``
-slice setup, signed off         +51.0 ps        0 or more       slice-signoff-10
-slice hold, signed off          +8.5 ps         0 or more       slice-signoff-10
-slice clock insertion, SS       233.4 ps        section 5.6     wob-checks-9
-slice skew                      25.2 ps         100 ps          wob-checks-9
-slice non-leaf clock on M1-M4   2.4%            10%             wob-checks-9
-slice clock nets over 40 ps     **44 pins**     none            wob-checks-9
-slice static IR drop            0.59%           1.0%            slice-signoff-10
-slice power (workload)          72.87 mW        none            slice-signoff-10
-top setup, sign-off             +10.8 ps        0 or more       wob-signoff-10
-top hold, sign-off              +5.2 ps         0 or more       wob-signoff-10
-top pins over 80 ps, SS         **2 pins**      none            wob-signoff-10
-top router markers              0               0               wob-route-9
-top setup, flat, extracted      **-16.6 ps**    0 or more       wob-checks-9
-top hold, flat, extracted       +7.0 ps         0 or more       wob-checks-9
-top clock insertion, SS         512.4 ps        600 ps          wob-checks-9
-top skew, flat, SS              96.3 ps         100 ps          wob-checks-9
-top non-leaf clock on M1-M4     1.1%            10%             wob-checks-9
-clock nets over 40 ps, flat     **211 pins**    none            wob-checks-9
-top static IR drop              1.49%           1.5%            wob-signoff-10
+slice setup, signed off         +51.0 ps        0 or more       slice-signoff-11
+slice hold, signed off          +8.5 ps         0 or more       slice-signoff-11
+slice clock insertion, SS       233.4 ps        section 5.6     wob-checks-10
+slice skew                      25.2 ps         100 ps          wob-checks-10
+slice non-leaf clock on M1-M4   2.4%            10%             wob-checks-10
+slice clock nets over 40 ps     **44 pins**     none            wob-checks-10
+slice static IR drop            0.59%           1.0%            slice-signoff-11
+slice power (workload)          72.87 mW        none            slice-signoff-11
+top setup, sign-off             +10.8 ps        0 or more       wob-eco-signoff-1
+top hold, sign-off              +5.2 ps         0 or more       wob-eco-signoff-1
+top pins over 80 ps, SS         **2 pins**      none            wob-eco-signoff-1
+top router markers              0               0               wob-eco-signoff-1
+top setup, flat, extracted      **-16.6 ps**    0 or more       wob-checks-10
+top hold, flat, extracted       +7.0 ps         0 or more       wob-checks-10
+top clock insertion, SS         512.4 ps        600 ps          wob-checks-10
+top skew, flat, SS              96.3 ps         100 ps          wob-checks-10
+top non-leaf clock on M1-M4     1.1%            10%             wob-checks-10
+clock nets over 40 ps, flat     **211 pins**    none            wob-checks-10
+top static IR drop              1.49%           1.5%            wob-eco-signoff-1
 ==============================  ==============  ==============  ============================================
 
 The bench figures are those of the sign-off bench check, at both levels.

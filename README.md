@@ -18,42 +18,53 @@ the slices. The routed slice alone is in `runs/slice-route.png`.
 
 ## Sign-off status
 
-The figures below come from `make signoff SIGNOFF_RECORD=1` at commit
-8664165 (slice-signoff-10, wob-signoff-10, wob-checks-9). Its layout is
-that of release 1.0 with one gate added by the mend stage on the routed
-database (wob-route-9), and the slice's layout is 1.0's byte for byte. The
-run exited 2, because the top's sign-off is open and three own checks
-fail.
+The figures below come from `make signoff` at commit 78b06e2, run from a
+clean checkout in an empty build folder (slice-signoff-11, wob-signoff-11,
+wob-eco-signoff-1, wob-checks-10). The top has two sign-off
+configurations, both with the same locked limits:
+
+- `signoff/wob.toml` judges the frozen design: the top's RTL, testbench
+  and layout scripts as they stand in the tree, which rebuild the routed
+  database of record byte for byte.
+- `signoff/wob_response_ready.toml` judges the response-ready ECO, the
+  layout that is handed off. Make applies `eco/response_ready.patch` (the
+  response port's reset mend and its test, `test=reset_stray`) to a copy
+  of the sources, and the ECO's mend stage adds the one AND2 at
+  `iommu_rsp_ready` to a copy of the frozen routed database. Its
+  `[frozen]` table starts from the frozen close database and keeps ports,
+  pins, pin order, outline, clock tree and the placement of every start
+  cell; the fill cell under the gate's site gives way.
+
+The run exited 2, because both tops' sign-offs are open and three own
+checks fail.
 
 | Step | Result | Record |
 |---|---|---|
-| slice layout and own checks | rebuilt byte for byte; SLVT 7.7% passes; **44 pins of clock nets over 40 ps** (worst 55.1 ps) | slice-signoff-10, wob-checks-9 |
-| slice sign-off | **SIGNOFF PASS**, 30 checks, committed views equal to the build | slice-signoff-10 |
-| top layout | the layout of record through the close stage, rebuilt byte for byte, and the mend stage's AND2 at `iommu_rsp_ready`; no router marker; setup +9.1 ps, hold +3.7 ps in the flow | wob-route-9 |
-| top own checks | insertion 512.4 ps, flat skew 96.3 ps, M1-M4 share 1.1%, SLVT 12.8%, floorplan, scan shift and four-state pass; **flat setup -16.6 ps** on three port paths, with the slices' register files now derated in the flat run; **211 pins of clock nets over 40 ps** | wob-checks-9 |
-| hand-off | both levels' folders with every view and a checksummed manifest | wob-checks-9, release notes |
-| top sign-off | **SIGNOFF OPEN**: 28 checks pass, among them slack (+10.8 / +5.2 ps in every mode and corner), rebuilt, equiv and rtl on the mended RTL, bench with `test=reset_stray`, gatesim, mutants, LVS, DRC, IR 1.49%, power 336.18 mW and goals; open: routing (11 end-of-line keep-outs) and electrical (2 clock pins of one register file, 103.8 ps at SS), the two rows of `signoff/pending` | wob-signoff-10 |
+| slice layout and own checks | rebuilt from RTL, its views equal to the committed ones; SLVT 7.7% passes; **44 pins of clock nets over 40 ps** (worst 55.1 ps) | slice-signoff-11, wob-checks-10 |
+| slice sign-off | **SIGNOFF PASS**, 30 checks, committed views equal to the build | slice-signoff-11 |
+| frozen top layout | the layout of record, rebuilt byte for byte from the frozen sources; no router marker; setup +9.1 ps, hold +3.7 ps in the flow | wob-signoff-11 |
+| ECO layout | the frozen close database with the AND2 at `iommu_rsp_ready`; no router marker; setup +9.1 ps, hold +3.7 ps in the flow | wob-eco-signoff-1 |
+| top own checks, on the ECO's layout | insertion 512.4 ps, flat skew 96.3 ps, M1-M4 share 1.1%, SLVT 12.8%, floorplan (on the frozen placement), scan shift and four-state pass; **flat setup -16.6 ps** on three port paths; **211 pins of clock nets over 40 ps** | wob-checks-10 |
+| hand-off | both levels' folders, the top's from the ECO, with every view and a checksummed manifest | wob-checks-10 |
+| frozen top sign-off | **SIGNOFF OPEN**: 28 checks pass, among them slack (+10.8 / +5.2 ps in every mode and corner), equiv, rtl, bench, gatesim, mutants, LVS, DRC, IR, power and record (22 figures equal to the record); open: routing (11 end-of-line keep-outs) and electrical (2 clock pins of one register file, 103.8 ps at SS) | wob-signoff-11 |
+| ECO sign-off | **SIGNOFF OPEN**: 30 checks pass, among them frozen (6 of 6: one cell added, none removed, resized or moved), goals, slack (+10.8 / +5.2 ps), rebuilt, equiv and rtl on the patched RTL, bench with `test=reset_stray`, gatesim, mutants, LVS, DRC, IR 1.49%, power 336.18 mW, record (22 figures equal to the record); open: the frozen top's routing and electrical items, which the mend leaves as they are | wob-eco-signoff-1 |
 
-Release 1.0 is commit 88a35c6, tagged `v1.0`, with its release run and
-release notes (slice-signoff-9, wob-signoff-9, wob-checks-8). Three
-faults were mended after it. The response port took a stray response
-before its register left reset, so `iommu_rsp_ready` now rises only with
-the top's unit reset (commit 6e4a8cc). The flat run timed the slices'
-register files with the cells' derate, 11.6 ps optimistic in setup, so
-both SDCs now derate every register-file master (commit 65ef8e5).
-`make signoff` exited 0 with a level in SIGNOFF ERROR, OPEN or PARTIAL,
-and now exits 0 only when every step passes and every level reads
-SIGNOFF PASS (commit 4244887). Each has a test that failed before the mend.
+Release 1.0 is commit 88a35c6, with its release run and release notes
+(slice-signoff-9, wob-signoff-9, wob-checks-8). The frozen top's RTL,
+testbench and layout are those of 1.0, and the Godetia-WOB 1.0 release
+notes, section 6, list the changes after it.
 
 What is closed and what is open:
 
-- Closed: both levels routed to GDS and carrying the three mends, the
-  slice signed off, the hand-off views of both levels with their manifest
-  (`make handoff`), the committed LEF and Liberty views equal to the
-  build, integration notes, cell accounting by unit and class
-  (cell-count-1), and CI's step times.
-- Open, each a row of `signoff/pending` with its figure: the top's
-  sign-off on routing (11 end-of-line keep-outs at slice pins) and
+- Closed: both levels routed to GDS, the frozen top rebuilt by make and
+  the response-ready ECO built from its routed database, with the ECO's
+  own sign-off configuration and `[frozen]` check passing; the slice
+  signed off; the hand-off views of both levels with their manifest
+  (`make handoff`); the committed LEF and Liberty views equal to the
+  build; integration notes; cell accounting by unit and class
+  (cell-count-1); and CI's step times.
+- Open, each a row of `signoff/pending` with its figure: both tops'
+  sign-offs on routing (11 end-of-line keep-outs at slice pins) and
   electrical (2 register file clock pins at 103.8 ps), flat setup on three
   fabric byte-enable paths (-16.6 ps), and clock nets over 40 ps at both
   levels. The review of the first full pass (design review, section 5,
@@ -73,28 +84,26 @@ and their repeaters. The changed slice signs its clock nets off under
 40 ps, but the top's placement moved on it, and three fence sets failed
 to hold it. Holding the merge files' clock sites from the floorplan on
 (trial C) moved the placement too, and its route stage was stopped
-unfinished. None was adopted. A new run of the mended RTL moved the
-placement as well and left 94 router violations (wob-route-9), which is
-why the mend is carried by an ECO stage.
+unfinished. None was adopted. A new run of the RTL with the response
+port's mend moved the placement as well and left 94 router violations
+(wob-route-9).
 
 CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
-cf30232 with an empty HOME and `SIGNOFF_CORES=6` in 14 minutes: 5 passed,
-0 failed (the function checks 809 s, the early checks 675 s beside them).
-From a clean clone of ac92d69 with `SIGNOFF_CORES=3`, beside the sign-off
-run, it passed in 22 minutes. The commits after cf30232 change records
-and documents only. CI prints each step's time, runs the two levels'
-function checks side by side, and synthesizes the top on the slice's
-committed views, so it does not route the slice.
+47350ef with an empty HOME and `SIGNOFF_CORES=6` in 26 minutes: 5 passed,
+0 failed (the function checks 1,536 s, the early checks 640 s beside
+them). The commits after 47350ef change records and documents only. CI
+prints each step's time, runs the function checks of the three
+configurations (slice, frozen top, ECO) side by side, and synthesizes the
+top on the slice's committed views, so it does not route the slice.
 
 The RTL is frozen at commit a19ca95. After it an RTL change needs a reason
-from a report, a review or a failing test. The top's RTL changed since, for
-the cases of the second review of the plan (design review, section 4) and
-the failing gate-level run of wob-signoff-1 (commit 7b9235d), and for the
-global route's overflow that the first fence caused (commit e22eeb5), and
-for a stray response that the response port took before its register left
-reset (commit 6e4a8cc, `test=reset_stray`); the slice's RTL has not
-changed. The last change is one gate, which the layout carries by an ECO
-stage on the routed database of record (wob-route-9).
+from a report, a review or a failing test. The top's RTL in `rtl/` changed
+since, for the cases of the second review of the plan (design review,
+section 4) and the failing gate-level run of wob-signoff-1 (commit
+7b9235d), and for the global route's overflow that the first fence caused
+(commit e22eeb5); that is the frozen design's RTL. The response port's
+reset mend is not in `rtl/`: it is the ECO's patch, `eco/response_ready.patch`,
+which make applies to a copy. The slice's RTL has not changed.
 
 ## Targets and results
 
@@ -103,34 +112,36 @@ measured on the design. SS is the slow corner in the `func` mode with the
 long-life derates (1.113 late on cells, 1.166 on the register files) and
 35 ps of setup uncertainty. Figures that rest on the register files'
 typical-only views are estimates, and the top's extracted figures keep the
-faults of its route.
+faults of its route. The `wob` column gives the response-ready ECO, the
+layout handed off; the frozen top's sign-off gives the same figures except
+its synthesized cell count, 41,680 (wob-signoff-11).
 
 | Target | Limit | `wob_slice` | `wob` | Source |
 |---|---|---|---|---|
-| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +10.8 ps at sign-off, every mode and corner; **flat (func) missed: -16.6 ps** on the path from `u_merge/fab_be[31]` to its port, with the slices' register files derated in the flat run | slice-signoff-10; wob-signoff-10, wob-checks-9 |
-| Hold, with and without aging | slack >= 0 | +8.5 ps | +5.2 ps at sign-off; +7.0 ps flat | slice-signoff-10; wob-signoff-10, wob-checks-9 |
+| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +10.8 ps at sign-off, every mode and corner; **flat (func) missed: -16.6 ps** on the path from `u_merge/fab_be[31]` to its port, with the slices' register files derated in the flat run | slice-signoff-11; wob-eco-signoff-1, wob-checks-10 |
+| Hold, with and without aging | slack >= 0 | +8.5 ps | +5.2 ps at sign-off; +7.0 ps flat | slice-signoff-11; wob-eco-signoff-1, wob-checks-10 |
 | Write rate in and out | 54.4 GB/s | 54.42 / 54.42 GB/s (one stream: 54.42; every write a miss: 54.42) | same bench | sign-off bench, `test=workload`, `test=one_stream`, `test=scattered_misses` |
 | Response-to-fabric latency | at most 10 cycles | 9 cycles | same bench | sign-off bench, `test=latency` |
-| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 512.4 ps to every sink of both levels | wob-checks-9 |
-| Clock skew | at most 100 ps | 25.2 ps | 96.3 ps flat at SS, 82.7 ps at FF | wob-checks-9 |
-| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | wob-checks-9 |
-| Maximum transition, data / clock | 80 / 40 ps | data met (sign-off electrical); **clock missed: 44 pins over 40 ps at SS**, worst 55.1 ps | **missed: 2 pins over 80 ps** in every corner, the clock pins of one register file (103.8 ps at SS); clock **missed: 211 pins over 40 ps at SS** flat (176 of them in the slices), worst 102.6 ps | slice-signoff-10, wob-checks-9; wob-signoff-10, wob-checks-9 |
-| SLVT share of cells | at most 28% | 7.7% | 12.8% | wob-checks-9 |
-| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD, 10.4 mV at slice 2), VSS 1.456% | slice-signoff-10; wob-signoff-10 |
-| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-9 |
+| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 512.4 ps to every sink of both levels | wob-checks-10 |
+| Clock skew | at most 100 ps | 25.2 ps | 96.3 ps flat at SS, 82.7 ps at FF | wob-checks-10 |
+| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | wob-checks-10 |
+| Maximum transition, data / clock | 80 / 40 ps | data met (sign-off electrical); **clock missed: 44 pins over 40 ps at SS**, worst 55.1 ps | **missed: 2 pins over 80 ps** in every corner, the clock pins of one register file (103.8 ps at SS); clock **missed: 211 pins over 40 ps at SS** flat (176 of them in the slices), worst 102.6 ps | slice-signoff-11, wob-checks-10; wob-eco-signoff-1, wob-checks-10 |
+| SLVT share of cells | at most 28% | 7.7% | 12.8% | wob-checks-10 |
+| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD, 10.4 mV at slice 2), VSS 1.456% | slice-signoff-11; wob-eco-signoff-1 |
+| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-10 |
 | Slice start utilization | 53% | 53% at floorplan | - | slice-sizing |
-| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-9 |
+| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-10 |
 | Signal layers | slice M1-M6, top M1-M7 | M2-M6, no router marker | M2-M7, no router marker | slice-route-1; wob-route-6 |
-| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,468 | slice-signoff-10; wob-signoff-10 |
+| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,468 | slice-signoff-11; wob-eco-signoff-1 |
 | Register-file macros | 44 | 10 | 4 (+40 in the slices) | slice-sizing |
-| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-10; wob-signoff-10 |
-| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-10; wob-signoff-10 |
+| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-11; wob-eco-signoff-1 |
+| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-11; wob-eco-signoff-1 |
 
 Known misses and weaknesses, beyond the table:
 
 - The sign-off routing check reads 11 end-of-line keep-outs between the
-  top's wires at slice pins and the slices' abstract (wob-signoff-10, as in
-  wob-signoff-6). Each lies at a port's end beside a stub of another slice
+  top's wires at slice pins and the slices' abstract (wob-signoff-11 and
+  wob-eco-signoff-1, as in wob-signoff-6). Each lies at a port's end beside a stub of another slice
   wire that the abstract's exact band cut to 0.014 to 0.023 um; eight of
   those ends are made by the band's edge itself, while in the slice the
   pin's wire runs on. An abstract that leaves such stubs to the grown
@@ -139,7 +150,7 @@ Known misses and weaknesses, beyond the table:
   not converge.
 - Two pins exceed the 80 ps slew limit in every mode and corner, the
   clock pins of the merge's lower register file (103.8 ps at SS, 97.7 ps
-  at FF; wob-signoff-10, 76 pins at SS in wob-signoff-6). Their clock
+  at FF; wob-signoff-11 and wob-eco-signoff-1, 76 pins at SS in wob-signoff-6). Their clock
   buffer, a BUFx24 of 1.62 um, stands 37 um from the pins, since the
   1.84 um rows between the file and slice 3 have 1.9 um free in all, and
   the net runs up the die's east edge through 34 vias. Mirroring that
@@ -151,7 +162,7 @@ Known misses and weaknesses, beyond the table:
   slice (the register files' clock buffers, 55.1 ps) and 35 on the top,
   worst 102.6 ps at the clock pins of the merge's lower register file, and
   77.5 ps at the leaf buffers behind one of the page table's clock gates,
-  which a BUFx24 drives over 128 um of the south channel (wob-checks-9).
+  which a BUFx24 drives over 128 um of the south channel (wob-checks-10).
   The sign-off command reads only the registers' clock pins at TT (60 ps)
   and passes. A slice with a clock buffer for each register file clock
   pin has no pin over the limit and signs off (trial P of wob-route-6),
@@ -168,7 +179,7 @@ Known misses and weaknesses, beyond the table:
   files. The flow reads the paths met and the sign-off command, which
   reads the slices by their views, passes them; the flat run's port
   budget counts from the mean clock arrival over both levels' registers
-  (wob-checks-9). Putting the fab_be pins level with the slice's pins was
+  (wob-checks-10). Putting the fab_be pins level with the slice's pins was
   tried in trial T of wob-route-6, whose route did not converge, and a
   40 ps margin on the fabric outputs during the close stage's rounds in
   trial V1 of wob-route-7, which left 29 data pins over the slew limit.
@@ -192,17 +203,19 @@ Known misses and weaknesses, beyond the table:
 - The top routes over the slices, between the slices' own wires on M4 to
   M6 (design review, section 3). The slices were signed off alone, and the
   project's context check times them under the top's wires: all four keep
-  their timing there (wob-checks-9). It leaves out the top's wires within
+  their timing there (wob-checks-7, on the frozen layout, which the
+  ECO's gate at the north edge does not reach; the check did not run on
+  the ECO's layout). It leaves out the top's wires within
   1.5 um of each slice pin, where the pin's own metal is part of the pin.
 - The sign-off command samples the die for DRC, so a spacing fault between
   the levels can go unseen (design review, R17).
-- The layout is built from the netlist of the RTL before the response
-  port's mend (41,680 cells as sign-off counts them) and carries the mend
-  as one gate added on the routed database; sign-off compares the mended
-  RTL with its own synthesis (41,468 cells) and proves the routed netlist
-  equal to it (wob-signoff-10). A later change that needs a new placement
-  starts from the mended RTL, whose new run left 94 router violations
-  (wob-route-9).
+- The frozen top is built from the RTL without the response port's mend
+  (41,680 cells as sign-off counts them), and the ECO carries the mend as
+  one gate added on its routed database; the ECO's sign-off compares the
+  patched RTL with its own synthesis (41,468 cells) and proves the routed
+  netlist equal to it (wob-eco-signoff-1). A change that needs a new
+  placement starts from the patched RTL, whose new run left 94 router
+  violations (wob-route-9).
 - The top's own logic synthesizes to 41,468 cells against the
   specification's estimate of 16,000 (the plan expected 21,000), inside the
   sign-off size bar of 48,000. The routed top carries 11,445 hold cells:
@@ -239,14 +252,16 @@ verdict is the project's sign-off. `build/` is created by the flow.
 |---|---|
 | `make ci` | the test command: model and constraint tests, the sign-off command's lock, design, bench and mutation checks at both levels, the slice's flow through global placement with its equivalence proof, the top's synthesis on the committed slice views, the early sign-off checks of both levels and the floorplan check, with each step's time in `build/ci/times.txt` |
 | `make finish level-checks` | the slice from RTL to routed layout, GDS, netlist, SPEF and views, with its clock, threshold-voltage and clock transition checks |
-| `make wob-finish` | the top from RTL to routed layout, GDS, netlist and SPEF, on the slice's views (stages `wob-place`, `wob-clock`, `wob-route`, the ECO stage `wob-eco`, the fix stage `wob-fix`, the close stage `wob-close` and the mend stage `wob-mend` on the way); the layout stages start from the RTL with the response port's reset mend in `eco/` taken back, and the mend stage adds it to the routed database |
-| `make wob-flat wob-level-checks wob-floorplan-check` | the top's flat timing through the slices in every mode and corner, its clock, threshold-voltage and flat clock transition checks, and its floorplan check |
-| `make scan-shift four-state context-timing` | scan-shift simulation through every chain, the four-state reset check, and the slices' timing under the top's wires |
-| `make signoff` | every level from a clean checkout to GDS, the own checks, the hand-off and the sign-off command on each level, with a summary in `build/signoff/summary.txt`; with `SIGNOFF_RECORD=1` the top's run also writes `runs/signoff.csv`, and with `SIGNOFF_RELEASE=1` every level is judged by the release bars and compared with that record; it exits 0 only when every step passes and every level reads SIGNOFF PASS |
-| `make handoff` | each level's hand-off folder in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, long-life set-up, timing and clock reports, and a manifest with sizes and checksums |
-| `make wob-views`, `make commit-views` | the top's own LEF and Liberty views; both levels' views copied into `views/`, which sign-off compares with the build |
+| `make wob-finish` | the frozen top from RTL to routed layout, GDS, netlist and SPEF in `build/wob`, on the slice's views (stages `wob-place`, `wob-clock`, `wob-route`, the ECO stage `wob-eco`, the fix stage `wob-fix` and the close stage `wob-close` on the way) |
+| `make response-ready-wob-layout` | the response-ready ECO in `build/wob_response_ready`: `eco/response_ready.patch` applied to a copy of the sources, its synthesis for sign-off's comparison, the frozen top's close database copied (and built first when out of date), the mend stage that adds the AND2 at `iommu_rsp_ready`, and the GDS, netlist, SPEF and views from it; `make response-ready-TARGET` makes any top target in the ECO's folder |
+| `make wob-flat wob-level-checks wob-floorplan-check` | the top's flat timing through the slices in every mode and corner, its clock, threshold-voltage and flat clock transition checks, and its floorplan check; `make response-ready-wob-flat response-ready-wob-level-checks` run them on the ECO's layout |
+| `make scan-shift four-state context-timing` | scan-shift simulation through every chain, the four-state reset check, and the slices' timing under the top's wires; `make response-ready-scan-shift response-ready-four-state` run the first two on the ECO |
+| `make signoff` | every level from a clean checkout to GDS, the ECO from the frozen top, the own checks (the top's on the ECO's layout), the hand-off and the sign-off command on each of the three configurations (`wob_slice`, `wob`, `wob_response_ready`), with a summary in `build/signoff/summary.txt`; with `SIGNOFF_RECORD=1` the tops' runs also write `runs/signoff.csv`, and with `SIGNOFF_RELEASE=1` every configuration is judged by the release bars and compared with that record; it exits 0 only when every step passes and every configuration reads SIGNOFF PASS |
+| `make signoff-response-ready` | the ECO's layout and its sign-off alone |
+| `make handoff` | each level's hand-off folder in `build/handoff/`, the top's from the ECO: GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, long-life set-up, timing and clock reports, and a manifest with sizes and checksums |
+| `make wob-views`, `make commit-views` | the frozen top's own LEF and Liberty views; the slice's views and the ECO's top views copied into `views/`, which sign-off compares with the build |
 | `make model` | the protocol models (outside CI) |
-| `signoff run signoff/NAME.toml` | the whole sign-off of one level |
+| `signoff run signoff/NAME.toml` | the whole sign-off of one configuration |
 
 ## Documents
 
@@ -258,7 +273,7 @@ in `tools/`. They are listed below by title.
 - Godetia-WOB design review: findings R1 to R23 and C1 to C7, and what covers each
 - Godetia-WOB protocol models: the Murphi models and their results
 - Godetia-WOB integration notes: duties of the neighbours and the hand-off views
-- Godetia-WOB 1.0 release notes: what the release contains, every target with its figure, the open misses, the hand-off manifest, and the mends after 1.0
+- Godetia-WOB 1.0 release notes: what the release contains, every target with its figure, the open misses, the hand-off manifest, and the changes after 1.0, the response-ready ECO among them
 - Run table: every layout and sign-off run with its record
 - Godetia-WOB flow tools: the tools' versions and the step each runs
 - The open sign-off items stand in `signoff/pending`, one row each with its figure (rows of the top's sign-off, and of the project's own flat setup and clock transition checks at both levels).
