@@ -89,9 +89,9 @@ port's mend moved the placement as well and left 94 router violations
 (wob-route-9).
 
 CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
-47350ef with an empty HOME and `SIGNOFF_CORES=6` in 26 minutes: 5 passed,
-0 failed (the function checks 1,536 s, the early checks 640 s beside
-them). The commits after 47350ef change records and documents only. CI
+ef3257d with an empty HOME and `SIGNOFF_CORES=6` in 20 minutes: 5 passed,
+0 failed (the function checks 1,173 s, the early checks 388 s beside
+them). The commits after ef3257d change the README only. CI
 prints each step's time, runs the function checks of the three
 configurations (slice, frozen top, ECO) side by side, and synthesizes the
 top on the slice's committed views, so it does not route the slice.
