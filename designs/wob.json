@@ -84,7 +84,7 @@
    "+test=resets",
    "+test=registers",
    "+test=sweep",
-   "+test=pasid_stream,owner_streams,fence,credits,scattered_misses,reset_edges"
+   "+test=pasid_stream,owner_streams,fence,credits,scattered_misses,reset_edges,advert"
   ]
  },
  "spec": "doc/specification.rst",

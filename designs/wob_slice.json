@@ -71,7 +71,8 @@
    "+test=backpressure",
    "+test=resets",
    "+test=registers",
-   "+test=sweep"
+   "+test=sweep",
+   "+test=advert"
   ],
   "instance": "dut.u_slice0"
  },

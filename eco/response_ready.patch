@@ -3,15 +3,15 @@
 # ----------------------------------------------------------------------
 
 diff --git a/designs/wob.json b/designs/wob.json
-index 8d95eb3..da61b1c 100644
+index ba6b970..3c30183 100644
 --- a/designs/wob.json
 +++ b/designs/wob.json
 @@ -84,7 +84,7 @@
     "+test=resets",
     "+test=registers",
     "+test=sweep",
--   "+test=pasid_stream,owner_streams,fence,credits,scattered_misses,reset_edges"
-+   "+test=pasid_stream,owner_streams,fence,credits,scattered_misses,reset_edges,reset_stray"
+-   "+test=pasid_stream,owner_streams,fence,credits,scattered_misses,reset_edges,advert"
++   "+test=pasid_stream,owner_streams,fence,credits,scattered_misses,reset_edges,advert,reset_stray"
    ]
   },
   "spec": "doc/specification.rst",
@@ -50,7 +50,7 @@ index 72f03b6..21057ed 100644
    // The response is registered as it arrives and checked against the slot
    // state behind the register. A request is transferred at least one edge
 diff --git a/tb/wob_tb.sv b/tb/wob_tb.sv
-index 348c052..2b2f5cc 100644
+index beb1e3f..76215f7 100644
 --- a/tb/wob_tb.sv
 +++ b/tb/wob_tb.sv
 @@ -2864,14 +2864,15 @@ module wob_tb;
@@ -72,8 +72,8 @@ index 348c052..2b2f5cc 100644
      if (lost == 0) fail("credits: the early fabric returned no credit during the block's reset");
      count_credits(64 - int'(lost), "credits returned early");
  
-@@ -3052,6 +3053,83 @@ module wob_tb;
-     check_counters("reset edges register");
+@@ -3170,6 +3171,83 @@ module wob_tb;
+     check_counters("advert");
    endtask
  
 +  // ====================================================================
@@ -156,10 +156,10 @@ index 348c052..2b2f5cc 100644
    // ====================================================================
    // Run
    // ====================================================================
-@@ -3110,6 +3188,7 @@ module wob_tb;
-       "credits":          test_credits();
+@@ -3229,6 +3307,7 @@ module wob_tb;
        "scattered_misses": test_scattered_misses();
        "reset_edges":      test_reset_edges();
+       "advert":           test_advert();
 +      "reset_stray":      test_reset_stray();
        default:            fail({"unknown test ", name});
      endcase

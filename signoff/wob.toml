@@ -9,3 +9,10 @@ design  = "designs/wob.json"
 synth = "build/wob/synth.v"
 def   = "build/wob/final.def"
 gds   = "build/wob/final.gds"
+
+# The advertisement's adder tree sums each stream's ready run. A dropped
+# carry under-advertises two or more part-ready streams, which only the
+# drain spacing at the fabric port shows (test=advert).
+[[fault]]
+patch = "tests/faults/advert_carry.patch"
+fails = "bench"

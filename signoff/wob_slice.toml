@@ -83,3 +83,10 @@ input_ns  = [0.0, 0.400]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
+
+# The advertisement's adder tree sums each stream's ready run. A dropped
+# carry under-advertises two or more part-ready streams, which only the
+# drain spacing at the fabric port shows (test=advert).
+[[fault]]
+patch = "tests/faults/advert_carry.patch"
+fails = "bench"

@@ -3053,6 +3053,124 @@ module wob_tb;
   endtask
 
   // ====================================================================
+  // Test: ready writes of several streams of one slice leave back to back
+  // ====================================================================
+
+  // Ready writes per stream of the slice, one row a round
+  localparam int ADVERT_ROUNDS = 7;
+
+  int advert_runs [ADVERT_ROUNDS][4] = '{
+    '{1, 1, 0, 0},
+    '{1, 2, 0, 0},
+    '{2, 2, 0, 0},
+    '{1, 1, 1, 0},
+    '{2, 1, 1, 0},
+    '{1, 1, 1, 1},
+    '{3, 3, 0, 0}
+  };
+
+  // The writes of a round become ready while the fabric is stopped and the
+  // block holds no credit. The fabric then returns a credit every cycle, so
+  // the advertised sum must let the whole round leave in consecutive cycles.
+  task automatic advert_round(int slice, int round, logic [36:0] filler);
+    int     total;
+    int     gap;
+    int     pages;
+    longint delivered;
+    longint requests;
+    longint start;
+    string  runs;
+    string  step;
+
+    total = 0;
+    runs  = "";
+    foreach (advert_runs[round][stream]) begin
+      if (advert_runs[round][stream] == 0) continue;
+      total += advert_runs[round][stream];
+      runs = runs == "" ? $sformatf("%0d", advert_runs[round][stream])
+                        : $sformatf("%s+%0d", runs, advert_runs[round][stream]);
+    end
+    step = $sformatf("advert slice %0d streams %s", slice, runs);
+
+    // Every credit spent on writes held by the stopped fabric
+    u_fabric.stall = 1;
+    delivered = u_scoreboard.deliver_count;
+    for (int count = 0; count < u_fabric.capacity; count++) begin
+      void'(u_root_port.push(filler, address(52'hD_F000, count % 64)));
+    end
+    start = cycle;
+    while (u_scoreboard.deliver_count - delivered < u_fabric.capacity && cycle - start < 400) @(posedge clk);
+    if (u_scoreboard.deliver_count - delivered != u_fabric.capacity) begin
+      fail($sformatf("%s: %0d of %0d writes sent to the stopped fabric", step,
+                     u_scoreboard.deliver_count - delivered, u_fabric.capacity));
+    end
+    delivered = u_scoreboard.deliver_count;
+
+    // Writes of the round, a new page in each stream
+    requests = u_iommu.requests;
+    pages    = 0;
+    foreach (advert_runs[round][stream]) begin
+      if (advert_runs[round][stream] != 0) pages++;
+      for (int line = 0; line < advert_runs[round][stream]; line++) begin
+        void'(u_root_port.push(identities[stream], address(52'hD_0000 + 52'(round * 4 + stream), line)));
+      end
+    end
+    start = cycle;
+    while ((u_iommu.requests - requests != pages || u_iommu.outstanding() != 0 || u_iommu.presenting) &&
+           cycle - start < 400) @(posedge clk);
+    if (u_iommu.requests - requests != pages || u_iommu.outstanding() != 0) begin
+      fail($sformatf("%s: %0d of %0d pages translated", step, u_iommu.requests - requests - u_iommu.outstanding(),
+                     pages));
+    end
+    wait_cycles(20);
+    if (u_scoreboard.deliver_count != delivered) begin
+      fail($sformatf("%s: %0d writes left with every credit spent", step, u_scoreboard.deliver_count - delivered));
+    end
+
+    // Fabric restarted
+    u_scoreboard.keep_times = 1;
+    u_scoreboard.accept_cycle.delete();
+    u_scoreboard.deliver_cycle.delete();
+    @(negedge clk);
+    u_fabric.stall = 0;
+    wait_quiet(400, step);
+    u_scoreboard.keep_times = 0;
+
+    if (u_scoreboard.deliver_cycle.size() != total) begin
+      fail($sformatf("%s: %0d of %0d ready writes delivered", step, u_scoreboard.deliver_cycle.size(), total));
+      return;
+    end
+    for (int index = 1; index < total; index++) begin
+      gap = int'(u_scoreboard.deliver_cycle[index] - u_scoreboard.deliver_cycle[index - 1]);
+      if (gap != 1) begin
+        fail($sformatf("%s: ready write %0d of %0d left %0d cycles after the one before, %s %0d",
+                       step, index + 1, total, gap, "expected back to back under an advertisement of",
+                       total < 4 ? total : 4));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_advert();
+    logic [36:0] filler;
+    int          slices [2];
+
+    // Eight credits cover the largest round, so the credits of the held
+    // writes alone let a round leave at full rate
+    u_fabric.capacity = 8;
+    core_reset(4);
+    wait_ready(200);
+
+    slices = '{0, 3};
+    foreach (slices[index]) begin
+      pick_identities(5, 1 << slices[index], 31000 + slices[index] * 100);
+      filler = identities[4];
+      for (int round = 0; round < ADVERT_ROUNDS; round++) advert_round(slices[index], round, filler);
+    end
+    check_counters("advert");
+  endtask
+
+  // ====================================================================
   // Run
   // ====================================================================
 
@@ -3110,6 +3228,7 @@ module wob_tb;
       "credits":          test_credits();
       "scattered_misses": test_scattered_misses();
       "reset_edges":      test_reset_edges();
+      "advert":           test_advert();
       default:            fail({"unknown test ", name});
     endcase
   endtask
