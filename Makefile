@@ -139,11 +139,13 @@ ci-floorplan-check: build/wob_slice/global.def
 # top run on the ECO's database, which is the one handed off, and its
 # floorplan check on the frozen placement. A step that fails does not stop
 # the others that do not need it, and the summary lists every step with
-# its result.
+# its result. The line-end checks measure the GDS of each level and of the
+# ECO.
 SIGNOFF_RUN_CORES ?= 6
-SLICE_STEPS = slice-layout:finish slice-checks:level-checks
+SLICE_STEPS = slice-layout:finish slice-checks:level-checks slice-line-end:line-end-check-wob_slice
 TOP_STEPS   = top-layout:wob-finish eco-layout:response-ready-wob-layout
-TOP_CHECKS  = top-floorplan:wob-floorplan-check top-flat-timing:response-ready-wob-flat \
+TOP_CHECKS  = top-floorplan:wob-floorplan-check top-line-end:line-end-check-wob \
+  eco-line-end:response-ready-line-end-check-wob top-flat-timing:response-ready-wob-flat \
   top-checks:response-ready-wob-level-checks scan-shift:response-ready-scan-shift \
   four-state:response-ready-four-state handoff:handoff
 

@@ -63,3 +63,26 @@ four-state-netlist: $(SIMULATE_INPUTS)
 	  --models macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v --lib $(CELL_LIBS) \
 	  --bench tests/four_state/wob_four_state_tb.sv --folder $(CHECKS_DIR)/four_state/netlist \
 	  --simulate '$(SIMULATE)'
+
+# ======================================================================
+# Line-end spacing
+# ======================================================================
+
+# The sign-off rule deck reads a share of a large die, so the tip-to-tip
+# rules of the gridded layers are measured here over the whole GDS of
+# each level. The slice has no M7.
+.PHONY: line-end-check line-end-check-wob_slice line-end-check-wob
+LINE_END_RULES_wob_slice = M4.S.2 M5.S.2 M6.S.2
+LINE_END_RULES_wob       = M4.S.2 M5.S.2 M6.S.2 M7.S.2
+
+line-end-check: line-end-check-wob_slice line-end-check-wob
+
+line-end-check-wob_slice: scripts/line_end_spacing.py
+	@test -f build/wob_slice/final.gds || { echo "line-end check: no build/wob_slice/final.gds, run the slice flow first"; exit 1; }
+	python3 scripts/line_end_spacing.py build/wob_slice/final.gds --name wob_slice \
+	  --rules $(LINE_END_RULES_wob_slice) --report build/wob_slice/line_end.txt
+
+line-end-check-wob: scripts/line_end_spacing.py
+	@test -f $(WOB_BUILD)/final.gds || { echo "line-end check: no $(WOB_BUILD)/final.gds, run the top's flow first"; exit 1; }
+	python3 scripts/line_end_spacing.py $(WOB_BUILD)/final.gds --name $(if $(WOB_ECO),wob_$(WOB_ECO),wob) \
+	  --rules $(LINE_END_RULES_wob) --report $(WOB_BUILD)/line_end.txt
