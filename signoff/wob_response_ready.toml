@@ -14,10 +14,12 @@ gds   = "build/wob_response_ready/final.gds"
 
 # The mend adds one gate and its net to the frozen routed database and
 # reroutes the nets around it. Fill cells under the gate's site give way.
+# The pin metal stage then reroutes the top nets that pass too near slice
+# pin metal which the slice's abstract leaves out.
 [frozen]
 start  = "build/wob/close.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "one-gate mend of iommu_rsp_ready on the frozen routed top"
+reason = "one-gate mend of iommu_rsp_ready and a reroute of the top nets beside slice pin metal, on the frozen routed top"
 
 # Committed interface views of the top that is handed off, as make
 # response-ready-wob-views writes them

@@ -4,7 +4,9 @@
 
 # Read by wob.mk with WOB_ECO=response_ready. The RTL and testbench change
 # is a patch that is applied to a copy of the sources, and the mend stage
-# adds its gate to a copy of the frozen routed database.
+# adds its gate to a copy of the frozen routed database. The pin metal
+# stage then routes again the top wires that end too near slice metal
+# which the slice's abstract leaves out.
 ECO_PATCH       = eco/response_ready.patch
 WOB_BUILD       = $(WOB_ECO_BUILD_response_ready)
 ECO_SOURCE      = $(WOB_BUILD)/source
@@ -12,7 +14,8 @@ ECO_COPIED      = $(sort $(wildcard rtl/*/*.sv tb/*.sv)) designs/wob.json
 ECO_SOURCES     = $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED))
 WOB_RTL        := $(addprefix $(ECO_SOURCE)/,$(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)))
 WOB_DESIGN      = $(WOB_BUILD)/design.json
-WOB_FINISH_FROM = mend
+WOB_FINISH_FROM = pin_metal
+ABSTRACT_GAPS   = $(WOB_BUILD)/abstract_gaps.tsv
 WOB_VIEW_TARGET = response-ready-wob-views
 
 # Content keys, written in the ECO's folder
@@ -20,11 +23,13 @@ ECO_SLICE_BUILD := $(BUILD)
 BUILD           := $(WOB_BUILD)
 $(eval $(call content_key,source,$(ECO_COPIED) $(ECO_PATCH)))
 $(eval $(call content_key,mend,$(WOB_BUILD)/start.odb $(WOB_SETUP) flow/wob/mend.tcl))
+$(eval $(call content_key,pin_metal,$(WOB_BUILD)/mend.def $(ABSTRACT_GAPS) $(WOB_SETUP) flow/wob/pin_metal.tcl))
 BUILD           := $(ECO_SLICE_BUILD)
 
-.PHONY: wob-eco-source wob-mend
+.PHONY: wob-eco-source wob-mend wob-pin-metal
 wob-eco-source: $(ECO_SOURCES) $(WOB_DESIGN)
 wob-mend:       $(WOB_BUILD)/mend.odb
+wob-pin-metal:  $(WOB_BUILD)/pin_metal.odb
 
 # ======================================================================
 # Sources
@@ -56,6 +61,18 @@ $(WOB_BUILD)/start.odb: FORCE | $(WOB_BUILD)
 
 $(WOB_BUILD)/mend.odb $(WOB_BUILD)/mend.def &: $(WOB_BUILD)/mend.key
 	$(call wob_stage,mend)
+
+# ======================================================================
+# Pin metal
+# ======================================================================
+
+# Slice metal outside the abstract that the top used, from the slice's GDS
+$(ABSTRACT_GAPS): $(SLICE_DIR)/final.gds $(SLICE_LEF) scripts/abstract_gaps.py | $(WOB_BUILD)
+	python3 scripts/abstract_gaps.py $(SLICE_DIR)/final.gds $(SLICE_LEF) --out $@.next
+	mv $@.next $@
+
+$(WOB_BUILD)/pin_metal.odb $(WOB_BUILD)/pin_metal.def &: $(WOB_BUILD)/pin_metal.key
+	$(call wob_stage,pin_metal,PIN_METAL_FROM=mend ABSTRACT_GAPS=$(ABSTRACT_GAPS))
 
 # Sign-off reads the design description beside the layout
 wob-layout: $(WOB_DESIGN)
