@@ -31,14 +31,14 @@ wob_response_ready,core_area_um2,71846.1
 wob_response_ready,die_area_um2,71846.1
 wob_response_ready,excepted_endpoints,2236
 wob_response_ready,exceptions,11
-wob_response_ready,hold_slack_ns,0.005152
+wob_response_ready,hold_slack_ns,0.004745
 wob_response_ready,max_delays_ns,26.972
 wob_response_ready,period_ns,1.176
-wob_response_ready,power_mw,336.181
-wob_response_ready,setup_slack_ns,0.010803
+wob_response_ready,power_mw,336.186
+wob_response_ready,setup_slack_ns,0.010219
 wob_response_ready,synth_cells,41468
 wob_response_ready,timed_endpoints,123180
-wob_response_ready,wire_length_um,752629
+wob_response_ready,wire_length_um,753090
 wob_slice,bench_cycles,6141
 wob_slice,bench_egress_gbps,54.42
 wob_slice,bench_ingress_gbps,54.42
