@@ -103,6 +103,11 @@ wob-signoff-11       wob         sign-off run,    +10.8      0           +5.2   
                                  frozen, OPEN
 wob-eco-signoff-1    wob         sign-off run,    +10.8      0           +5.2       -            0        81,349
                                  ECO, OPEN
+slice-signoff-12     wob_slice   signed off       +51.0      0           +8.5       0            0        47,091
+wob-signoff-12       wob         sign-off run,    +10.8      0           +5.2       -            0        81,348
+                                 frozen, OPEN
+wob-eco-signoff-2    wob         sign-off run,    +10.2      0           +4.7       -            0        81,349
+                                 ECO, OPEN
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -137,6 +142,10 @@ slice-signoff-11, wob-signoff-11 and wob-eco-signoff-1 rows are one
 ``make signoff`` from a clean checkout of commit 78b06e2: the frozen top
 rebuilt byte for byte and its sign-off, and the response-ready ECO built
 from its close database and signed off by its own configuration with a
-``[frozen]`` table; wob-checks-10 holds that run's own checks. The slice-context-1 row gives the worst of the three slices that
+``[frozen]`` table; wob-checks-10 holds that run's own checks. The
+slice-signoff-12, wob-signoff-12 and wob-eco-signoff-2 rows are one
+``make signoff`` from a clean checkout of commit 11b3142, with the
+advertisement test in the bench and the ECO's pin metal stage;
+wob-checks-11 holds its own checks, the line-end checks among them. The slice-context-1 row gives the worst of the three slices that
 could be extracted under the top's wires, each corner in a session of its
 own; u_slice1 could not, because the route shorts to its wires.
