@@ -177,10 +177,12 @@ listed below.
 |      | wires under the top's existing     |          | again. The integration notes say   |                                                  |
 |      | wires.                             |          | so.                                |                                                  |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
-| R17  | Sign-off DRC on this kit checks a  | medium   | None within the project. The       | Listed as a weakness in the README.              |
-|      | sample of the die's windows, so a  |          | router keeps to the abstract's     |                                                  |
-|      | spacing fault between the levels   |          | grown obstructions, and LVS traces |                                                  |
-|      | may go unseen.                     |          | the whole GDS.                     |                                                  |
+| R17  | Sign-off DRC on this kit checks a  | medium   | The line-end check measures the    | ``make signoff`` runs the line-end check on the  |
+|      | sample of the die's windows, so a  |          | tip-to-tip rules of M4 to M7 over  | slice, the frozen top and the ECO. It finds two  |
+|      | spacing fault between the levels   |          | the whole GDS of each level. The   | M6 line ends 10 nm from slice pin metal on the   |
+|      | may go unseen.                     |          | ECO's pin metal stage routes the   | frozen top and none on the ECO (wob-checks-11).  |
+|      |                                    |          | top clear of the slice pin metal   | The other rules are checked only in the sampled  |
+|      |                                    |          | that the abstract leaves out.      | windows.                                         |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | R18  | The handed-off SPEF files of the   | low      | The integration notes say so.      | Godetia-WOB integration notes.                   |
 |      | levels leave out the coupling      |          |                                    |                                                  |
@@ -192,7 +194,10 @@ abstract's shapes as grown by two spacings. The abstract written by the
 layout tool merges shapes that lie closer than that but keeps each shape's
 own edges (a slice M6 wire grows by 7 nm at its ends), so a top wire can run
 at the minimum spacing beside a slice wire, which the router keeps as it
-does between its own wires. The coupling that this adds is measured by the
+does between its own wires. The exception is the 60 nm of each edge pin's
+wire just outside the abstract's exact band, which is in no pin or
+obstruction, so the router ended two top M6 wires of the frozen top 10 nm
+from it (R17). The coupling that this adds is measured by the
 context check of R14 ("slice-context-1: slice timing under the top's
 wires"), where a slice M6 net
 with top wires on the next tracks on both sides gained 112% of its

@@ -20,13 +20,16 @@ specification, section 6.
 The layout handed off is the response-ready ECO: the frozen top, trial R3
 of wob-route-6 as its RTL and scripts rebuild it, with one gate added at
 ``iommu_rsp_ready`` by the ECO's mend stage on its routed database
-(``eco/response_ready.patch``; wob-route-9). Both are signed off by the
-run of commit 78b06e2, the frozen top by ``signoff/wob.toml`` and the ECO
+(``eco/response_ready.patch``; wob-route-9), and the top nets that ran
+too near slice pin metal outside the slice's abstract routed again by its
+pin metal stage (section 9). Both are signed off by the run of commit
+11b3142, the frozen top by ``signoff/wob.toml`` and the ECO
 by ``signoff/wob_response_ready.toml``, which has the same limits and a
 ``[frozen]`` table on the frozen close database. The slice is signed off
-(slice-signoff-11). Both tops' sign-offs are open on the same two items,
-and the project's own checks miss three targets (wob-signoff-11,
-wob-eco-signoff-1, wob-checks-10). Section 11 lists them with their
+(slice-signoff-12). Both tops' sign-offs are open on the same two items,
+and the project's own checks miss three targets on the ECO and a fourth,
+line-end spacing, on the frozen top (wob-signoff-12, wob-eco-signoff-2,
+wob-checks-11). Section 11 lists them with their
 figures.
 
 The ports, their budgets, the registers and the behaviour at each port are
@@ -418,7 +421,13 @@ The abstract keeps the slice's M4 to M6 wires and pins as drawn, with shapes
 closer than two spacings merged. The slice's clock wires keep the top's
 wires 0.2 um further away, because the slice's clock timing was signed off
 without them. Within 1.5 um of the slice's edges the open layers keep their
-exact shapes and each pin's own metal there joins its port. The grown
+exact shapes and each pin's own metal there joins its port. The pin's wire
+is cut at the band's inner edge, and the 60 nm of it just outside the band
+is in no pin or obstruction: 1,133 pieces on M6, 132 on M4 and 2 on M5 in
+each slice. A router that works from the abstract must keep the kit's
+40 nm of line-end spacing from them. Make lists them from the slice's GDS
+and abstract, and the ECO's pin metal stage routes the top's wires clear of
+them. The grown
 obstructions keep 0.06 um from a port's end, and V4 and V5 are closed over
 that band. The top grid's M7 straps stand in pairs of 0.544 um at a 10.8 um
 pitch, six pairs over slices 0 and 2 and five over slices 1 and 3, in the
@@ -485,36 +494,41 @@ Godetia-WOB 1.0 release notes, section 4, give them.
 ===========================  =====================================================  =================
 Item                         Figure                                                 Run
 ===========================  =====================================================  =================
-sign-off routing             11 end-of-line keep-outs (M4 3, M6 8) between the      wob-eco-signoff-1
+sign-off routing             11 end-of-line keep-outs (M4 3, M6 8) between the      wob-eco-signoff-2
                              top's wires at slice pins and the slices' abstract,
                              at ``ing_in_be[29]`` and ``ing_in_be[58]`` of each
                              slice and ``hdr_out_pasid[13]`` of slices 0 to 2
-sign-off slew (80 ps)        2 pins over in every mode and corner, the clock pins   wob-eco-signoff-1
+sign-off slew (80 ps)        2 pins over in every mode and corner, the clock pins   wob-eco-signoff-2
                              of the merge's lower register file, 103.8 ps at SS,
                              99.8 ps at TT, 97.7 ps at FF
-flat setup                   -16.6 ps at SS (``func``) on the path from             wob-checks-10
-                             ``u_merge/fab_be[31]`` to its port, -6.3 ps on
-                             ``fab_be[0]``, -0.8 ps on ``fab_be[29]``
-clock transition (40 ps)     211 clock pins over at SS in the flat run, 35 on the   wob-checks-10
+flat setup                   -16.4 ps at SS (``func``) on the path from             wob-checks-11
+                             ``u_merge/fab_be[31]`` to its port, -11.9 ps on
+                             ``fab_be[0]``, -0.9 ps from ``core_rst_n`` to
+                             ``iommu_rsp_ready``
+clock transition (40 ps)     219 clock pins over at SS in the flat run, 43 on the   wob-checks-11
                              top and 44 in each slice, worst 102.6 ps at the clock
                              pins of the merge's lower register file
-slice clock transition       44 pins over 40 ps, worst 55.1 ps at the register      wob-checks-10
+slice clock transition       44 pins over 40 ps, worst 55.1 ps at the register      wob-checks-11
                              files' clock buffers
-top cells                    41,468 after synthesis against the specification's     wob-eco-signoff-1
+top cells                    41,468 after synthesis against the specification's     wob-eco-signoff-2
                              limit of 32,000, inside the sign-off size bar of
                              48,000
 ===========================  =====================================================  =================
 
 The flat setup miss bears directly on the chip. Until it is closed, the
-fabric's input registers of ``fab_be[31]``, ``fab_be[0]`` and ``fab_be[29]``
-must take 16.6, 6.3 and 0.8 ps less than the 0.530 ns budget. The sign-off
-run, which reads the slices by their views, meets these paths with
-+78.2 ps.
+fabric's input registers of ``fab_be[31]`` and ``fab_be[0]`` must take
+16.4 and 11.9 ps less than the 0.530 ns budget, and the IOMMU's register
+of ``iommu_rsp_ready`` 0.9 ps less than its budget. The sign-off run,
+which reads the slices by their views, meets these paths (wob-eco-signoff-2,
+worst slack +10.2 ps). The frozen top, which is not handed off, also has
+two M6 line ends 10 nm from slice pin metal (wob-checks-11).
 
 The weaknesses below fail no check but bear on the chip:
 
-* The sign-off DRC ran on 150 of the die's 750 windows, so a spacing fault
-  between the levels can go unseen (wob-eco-signoff-1, Godetia-WOB design
+* The sign-off DRC ran on 150 of the die's 750 windows. The project's
+  line-end check measures the tip-to-tip rules of M4 to M7 over the whole
+  GDS and passes on the ECO; every other rule is judged in the sampled
+  windows only (wob-eco-signoff-2, wob-checks-11, Godetia-WOB design
   review, R17).
 * The IR drop holds only for a supply fed over every M9 strap (section 7.1).
 * Every figure that rests on the register files' typical-only views is an

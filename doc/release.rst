@@ -300,8 +300,9 @@ The folder ``build/handoff/wob`` holds the files below.
 6 Changes after 1.0
 ===================
 
-Three faults were mended after 1.0, each with a test that failed before
-its mend. The changes are listed below.
+Four faults were mended after 1.0, each with a test or check that failed
+before its mend, and one test was added for a fault that the bench did
+not see. The changes are listed below.
 
 =====================================  ==============================================  ========
 Fault                                  Mend                                            Commit
@@ -318,22 +319,36 @@ and 10.9 ps in hold
 ``make signoff`` exited 0 with a       it exits 0 only when every step passes and      4244887
 level in SIGNOFF ERROR, OPEN or        every level reads SIGNOFF PASS
 PARTIAL
+Two top M6 wires ended 10 nm from      the ECO's pin metal stage routes the top's      c51c37c,
+slice pin metal that the slice's       nets clear of that metal; the line-end check    44542ae
+abstract leaves out, which the         measures the tip-to-tip rules of M4 to M7
+sampled sign-off DRC passed            over the whole GDS of each level
+                                       (wob-eco-signoff-2, wob-checks-11)
+An advertisement adder that drops      ``+test=advert`` requires the ready writes of   909e587
+its carry passed every bench run       several streams of one slice to leave back to
+                                       back, and both levels' sign-offs plant that
+                                       fault (slice-signoff-12, wob-signoff-12)
 =====================================  ==============================================  ========
 
 The response port's mend is an ECO of the frozen design: the top's RTL,
 testbench and layout scripts stay those of 1.0, make applies
-``eco/response_ready.patch`` to a copy of them, and the ECO's mend stage
-adds the AND2 to a copy of the frozen routed database. The configuration
+``eco/response_ready.patch`` to a copy of them, the ECO's mend stage adds
+the AND2 to a copy of the frozen routed database, and its pin metal stage
+then routes the 82 top nets that the router's check marks against the
+slice pin metal outside the abstract. The configuration
 ``signoff/wob.toml`` judges the frozen top, and
 ``signoff/wob_response_ready.toml``, with the same limits and a
 ``[frozen]`` table on the frozen close database, judges the ECO, which is
-handed off. The sign-off run of commit 78b06e2, from a clean checkout
-(slice-signoff-11, wob-signoff-11, wob-eco-signoff-1, wob-checks-10),
-gives every figure of section 3 again: slice SIGNOFF PASS; both tops
-SIGNOFF OPEN on the routing and electrical items of section 4, the ECO's
-frozen check passing with one cell added and none removed, resized or
-moved; flat setup -16.6 ps on the same three port paths and flat hold
-+7.0 ps, the flat run with the slices' register files derated. The
+handed off. The sign-off run of commit 11b3142, from a clean checkout
+(slice-signoff-12, wob-signoff-12, wob-eco-signoff-2, wob-checks-11),
+gives the figures of section 3 again, with the ECO's as listed here:
+slice SIGNOFF PASS; both tops SIGNOFF OPEN on the routing and electrical
+items of section 4; the ECO's frozen check passing with one cell added and
+none removed, resized or moved; sign-off setup +10.2 ps and hold +4.7 ps
+on the ECO; flat setup -16.4 ps on the same three port paths and flat hold
++7.0 ps, the flat run with the slices' register files derated; 219 clock
+pins over 40 ps in the flat run. The line-end check passes on the slice
+and the ECO and fails on the frozen top (two M6 line ends at 10 nm). The
 synthesized cell count is 41,680 for the frozen top and 41,468 for the
 ECO's patched RTL. The slice's hand-off folder keeps the checksums of
 section 5 except for its GDS, whose header carries the date it was
@@ -345,31 +360,31 @@ holds the files below.
    # Hand-off of wob
    # The kit's extraction rules hold one RC corner. The SPEF files of the slow, fast and typical corners are copies of one extraction and have the same checksum.
    # file                                 bytes  sha256
-   wob.gds                          179597820  81316be903bb1cde2276768255e3e0f0a680beda52c9643a0441c5c93b6dff44
+   wob.gds                          180210134  84af84073772222757281d27be7e4ce501ed41c93ed53ef46330b674e08d6559
    wob.v                             12489199  1a32234a537577991700c5c71636156c6abaecdedfc673b69f6502cd95beee2d
    wob.lef                             385592  8f3d7003356c64e3da784fad742ec808c80231719dc6fc708794ea409aa0b35d
-   wob_slow.lib                       3970579  2e5446d31a49e50c7c2b0703f45b414056fadb60522aa2473f842ae4657915de
-   wob_fast.lib                       3999859  76e827f8644c7927570e8c057fe6c9bb263783dda625378789d5b980a2217753
-   wob_typical.lib                    4042285  a6a01fcbded0a050532158d666779f70bcd9e698dd1a5029863e7e0c07180908
-   wob_slow.spef                    120764293  bfe22c68bb4521fbc9a8cb201b1c8a8625bbcb19b6b157164df11cc83f409f23
-   wob_fast.spef                    120764293  bfe22c68bb4521fbc9a8cb201b1c8a8625bbcb19b6b157164df11cc83f409f23
-   wob_typical.spef                 120764293  bfe22c68bb4521fbc9a8cb201b1c8a8625bbcb19b6b157164df11cc83f409f23
+   wob_slow.lib                       3969922  3879ee37ee535e1d615e697ca179e58d8c3fc54a965839cddfb97b7091b56001
+   wob_fast.lib                       4000307  8c71047d7a712f49ee1274dcba2c4e4c3994d27f2813499c44b113776c65b89c
+   wob_typical.lib                    4041708  6a2009f1a0b26204ec6dcbc15a3f33e20ca0746a1dba528aefc9cf20078c28ac
+   wob_slow.spef                    121040886  eeef0a9fd4c4518bd488d89cd2b8861ec28dc76570bd22ca0e01b52076ec736e
+   wob_fast.spef                    121040886  eeef0a9fd4c4518bd488d89cd2b8861ec28dc76570bd22ca0e01b52076ec736e
+   wob_typical.spef                 121040886  eeef0a9fd4c4518bd488d89cd2b8861ec28dc76570bd22ca0e01b52076ec736e
    longlife.tcl                          1152  5a7a1d12ba28d904912c2a803b82d61e6f84eff571882ed49bab4c93772acf77
-   wob.func.sdc                        699436  d46615504d3ac706728da80257b91a4cdbdd7c2e0fb93808413c93b6599c9d65
-   wob.func_bol.sdc                    681778  66bfea4ff4b06fb3f672ec507caf4a31298ab81844dd694dc02b069c03db4a23
-   wob.shift.sdc                       699402  81b649afe67b389a800186795c98f2cc9dce25f504d9ec5e3c89c4fff33aad54
-   wob.shift_bol.sdc                   681744  0afe9b334ac1945bd45e05296e3d2b47e7c19252eb7b160bb8ebf4df2524fb7d
-   clock_report.txt                       602  36066240093bb5c3f9fa3b50f3f0dfe1cba1b4aa9100577a540c012d2dec8f2b
-   timing/func.slow.rpt                 89505  55949b554fe78fb12e85069c8817a506b3ce428600599aef18a2ae9fc18571a9
-   timing/func.fast.rpt                 83597  a54f9082cca6ac3ec704665ffe13299e4a10c04181624ab6be6b3c80fcdf761e
-   timing/func.typical.rpt              83241  cbc4485249bdd33c8025bfc1985953295262b2a7625e337616975437c8b7326b
-   timing/func_bol.slow.rpt             83304  8d13efedd73b94de2091cc81677784463afc9fa5ef3cf8c689579c07f0e34614
-   timing/func_bol.fast.rpt             82929  35468a446ee7d65cade05a20e71788845f80e1b8ee70e9c226d573edfda18115
-   timing/func_bol.typical.rpt          83306  f899b1f82d67e7a11b30cd1c9ae89f4d0bc81cbaaf1228f3bc1ad2a89494f07e
-   timing/shift.slow.rpt                85855  bcef83f3ef9dbc8d14edc9549741047f0994dda73a1a3bca79fe46a618c5f36e
-   timing/shift.fast.rpt                85481  c6e2a37f8973b4ee4c0133200208421c0a76470fde0eb6e18354e54d77d6a82c
-   timing/shift.typical.rpt             85658  d181950f4f391af0b6eef20c41874d4ea84367184c59f8e0257d8a6974631db7
-   timing/shift_bol.slow.rpt            83448  678e6883e1d0a683b936198ae1757c547a217722477cbd176c14300b33456249
-   timing/shift_bol.fast.rpt            86102  2653a7a1838c2c028698069846c6b0deb318cae69187b968c6c04df4be95ac25
-   timing/shift_bol.typical.rpt         85639  f8e828724487fadfdda70c9b1ed7278c0d0fad0620573ef50efd24d836884687
-   timing/summary.txt                    1080  ce58c777bc2e620ddbf5399548e50a6cba14e28267ae389c6c9bba853baa04fc
+   wob.func.sdc                        690634  845bc5aa89a2363fb3ec5f0af7a426beed94cd34b0e6b453268c16d31b008101
+   wob.func_bol.sdc                    693514  0392d537d01e051b15e1b496350e0ce84a1ebf270f385b2947466853c224c142
+   wob.shift.sdc                       690600  b58c8259c51dd923d15740902c9910b0f22ddf5728e2b7ca3926af5f4ba5f23c
+   wob.shift_bol.sdc                   693480  fd1ffe76b6c83003e44f7f96809f66489f276ccdd0cd79dbb377798a28593441
+   clock_report.txt                       602  905da5b020f2d07cb6beb9ea6d76c70e76ca19bbb126929a1c683aad33ca2e85
+   timing/func.slow.rpt                 85933  e5e45e45446f2175500e9bf53c66223e630e1ee65de72a347650004dbb944d88
+   timing/func.fast.rpt                 84268  0d618d30757927d320fb328a1e166a1d63b0865115fda99aa21211d7d35f64e9
+   timing/func.typical.rpt              83835  caab2e7800f643396364575e866743ff211831a5c7a86ea13f6f3a18dbba86c1
+   timing/func_bol.slow.rpt             83669  6624640e73e1e065a558d598a4022ccdc29285dc7af56db4514577919b66db34
+   timing/func_bol.fast.rpt             84037  d3e215599b4f124fbb887e1990d0c291cb86ca64423c69946b35792c67eb6961
+   timing/func_bol.typical.rpt          83671  42b6e9680e3439c913f7aa012997ead047a347db2ed4377e0a02082904ea00af
+   timing/shift.slow.rpt                86368  66372e593da051fef75755069065efd39e2a82037b67a564ac8b49af1a16d669
+   timing/shift.fast.rpt                86702  412c03a0925c4f0484f0f35a1353c083a741221c6d2d87a2c64935484a2ac1f6
+   timing/shift.typical.rpt             86171  56b5b2634ba16d3f1c569a28c209ac0aff15fa7a26e04c81aaa48adb5858430c
+   timing/shift_bol.slow.rpt            83814  49794be29fe1696d78d42a431eb17f3118d8cd0359204fd643ca829fdb9ec115
+   timing/shift_bol.fast.rpt            86470  ad41ba2fa03173cb8c0ee9955eb8616cc351fbaa9298765d89a9feaaaed79a7a
+   timing/shift_bol.typical.rpt         86007  8321fb6e02d0c69e9c733c73d686ac499178870c0220afb5677d3e9e678d5480
+   timing/summary.txt                    1080  12e460500939200a4dc47d94692ceef602d7c84d3dce8abc30189834ff060e24

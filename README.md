@@ -18,56 +18,63 @@ the slices. The routed slice alone is in `runs/slice-route.png`.
 
 ## Sign-off status
 
-The figures below come from `make signoff` at commit 78b06e2, run from a
-clean checkout in an empty build folder (slice-signoff-11, wob-signoff-11,
-wob-eco-signoff-1, wob-checks-10). The top has two sign-off
+The figures below come from `make signoff` at commit 11b3142, run from a
+clean checkout in an empty build folder (slice-signoff-12, wob-signoff-12,
+wob-eco-signoff-2, wob-checks-11). The top has two sign-off
 configurations, both with the same locked limits:
 
-- `signoff/wob.toml` judges the frozen design: the top's RTL, testbench
-  and layout scripts as they stand in the tree, which rebuild the routed
-  database of record byte for byte.
+- `signoff/wob.toml` judges the frozen design: the top's RTL and layout
+  scripts as they stand in the tree, which rebuild the routed database of
+  record byte for byte, and the testbench.
 - `signoff/wob_response_ready.toml` judges the response-ready ECO, the
   layout that is handed off. Make applies `eco/response_ready.patch` (the
   response port's reset mend and its test, `test=reset_stray`) to a copy
   of the sources, and the ECO's mend stage adds the one AND2 at
-  `iommu_rsp_ready` to a copy of the frozen routed database. Its
-  `[frozen]` table starts from the frozen close database and keeps ports,
+  `iommu_rsp_ready` to a copy of the frozen routed database. Its pin
+  metal stage then routes again the 82 top nets that ran too near slice
+  pin metal which the slice's abstract leaves out. Its `[frozen]` table starts from the frozen close database and keeps ports,
   pins, pin order, outline, clock tree and the placement of every start
   cell; the fill cell under the gate's site gives way.
 
-The run exited 2, because both tops' sign-offs are open and three own
-checks fail.
+The run exited 2, because both tops' sign-offs are open and four own
+checks fail. The sign-off command's DRC reads 150 of the top's 750
+windows, and on its default draw it passes the frozen top; the project's
+line-end check measures the tip-to-tip rules of M4 to M7 over the whole
+GDS of each level and stands in for that part of the deck.
 
 | Step | Result | Record |
 |---|---|---|
-| slice layout and own checks | rebuilt from RTL, its views equal to the committed ones; SLVT 7.7% passes; **44 pins of clock nets over 40 ps** (worst 55.1 ps) | slice-signoff-11, wob-checks-10 |
-| slice sign-off | **SIGNOFF PASS**, 30 checks, committed views equal to the build | slice-signoff-11 |
-| frozen top layout | the layout of record, rebuilt byte for byte from the frozen sources; no router marker; setup +9.1 ps, hold +3.7 ps in the flow | wob-signoff-11 |
-| ECO layout | the frozen close database with the AND2 at `iommu_rsp_ready`; no router marker; setup +9.1 ps, hold +3.7 ps in the flow | wob-eco-signoff-1 |
-| top own checks, on the ECO's layout | insertion 512.4 ps, flat skew 96.3 ps, M1-M4 share 1.1%, SLVT 12.8%, floorplan (on the frozen placement), scan shift and four-state pass; **flat setup -16.6 ps** on three port paths; **211 pins of clock nets over 40 ps** | wob-checks-10 |
-| hand-off | both levels' folders, the top's from the ECO, with every view and a checksummed manifest | wob-checks-10 |
-| frozen top sign-off | **SIGNOFF OPEN**: 28 checks pass, among them slack (+10.8 / +5.2 ps in every mode and corner), equiv, rtl, bench, gatesim, mutants, LVS, DRC, IR, power and record (22 figures equal to the record); open: routing (11 end-of-line keep-outs) and electrical (2 clock pins of one register file, 103.8 ps at SS) | wob-signoff-11 |
-| ECO sign-off | **SIGNOFF OPEN**: 30 checks pass, among them frozen (6 of 6: one cell added, none removed, resized or moved), goals, slack (+10.8 / +5.2 ps), rebuilt, equiv and rtl on the patched RTL, bench with `test=reset_stray`, gatesim, mutants, LVS, DRC, IR 1.49%, power 336.18 mW, record (22 figures equal to the record); open: the frozen top's routing and electrical items, which the mend leaves as they are | wob-eco-signoff-1 |
+| slice layout and own checks | rebuilt from RTL, its views equal to the committed ones; SLVT 7.7% and line ends pass; **44 pins of clock nets over 40 ps** (worst 55.1 ps) | slice-signoff-12, wob-checks-11 |
+| slice sign-off | **SIGNOFF PASS**, 30 checks, among them bench with `test=advert` and faults (the advertisement adder's dropped carry, caught) | slice-signoff-12 |
+| frozen top layout | the layout of record, rebuilt byte for byte from the frozen sources; no router marker; setup +9.1 ps, hold +3.7 ps in the flow; **line ends missed: 2 M6 pairs at 10 nm** against 40 nm | wob-signoff-12, wob-checks-11 |
+| ECO layout | the frozen close database with the AND2 at `iommu_rsp_ready` and the pin metal stage's 82 nets routed again; no router marker; line ends pass; setup +4.4 ps, hold +3.7 ps in the flow | wob-eco-signoff-2, wob-checks-11 |
+| top own checks, on the ECO's layout | insertion 512.4 ps, flat skew 96.3 ps, M1-M4 share 1.1%, SLVT 12.8%, floorplan (on the frozen placement), scan shift and four-state pass; **flat setup -16.4 ps** on three port paths; **219 pins of clock nets over 40 ps** | wob-checks-11 |
+| hand-off | both levels' folders, the top's from the ECO, with every view and a checksummed manifest | wob-checks-11 |
+| frozen top sign-off | **SIGNOFF OPEN**: 27 checks pass, among them slack (+10.8 / +5.2 ps in every mode and corner), equiv, rtl, bench, faults, gatesim, mutants, LVS, DRC on the default draw, IR and power; record written again with the same figures; open: routing (11 end-of-line keep-outs) and electrical (2 clock pins of one register file, 103.8 ps at SS) | wob-signoff-12 |
+| ECO sign-off | **SIGNOFF OPEN**: 28 checks pass, among them frozen (6 of 6: one cell added, none removed, resized or moved, 2,452 nets rerouted), goals, slack (+10.2 / +4.7 ps), rebuilt, equiv and rtl on the patched RTL, bench with `test=reset_stray` and `test=advert`, gatesim, mutants, LVS, DRC, IR 1.49%, power 336.19 mW; record written again; open: the frozen top's routing and electrical items, which the ECO leaves as they are | wob-eco-signoff-2 |
 
 Release 1.0 is commit 88a35c6, with its release run and release notes
-(slice-signoff-9, wob-signoff-9, wob-checks-8). The frozen top's RTL,
-testbench and layout are those of 1.0, and the Godetia-WOB 1.0 release
-notes, section 6, list the changes after it.
+(slice-signoff-9, wob-signoff-9, wob-checks-8). The frozen top's RTL
+and layout are those of 1.0, its testbench has `test=advert` added, and
+the Godetia-WOB 1.0 release notes, section 6, list the changes after it.
 
 What is closed and what is open:
 
 - Closed: both levels routed to GDS, the frozen top rebuilt by make and
   the response-ready ECO built from its routed database, with the ECO's
-  own sign-off configuration and `[frozen]` check passing; the slice
+  own sign-off configuration and `[frozen]` check passing, and its
+  layout clear of the slice pin metal that the abstract leaves out; the
+  bench's `test=advert`, which catches an advertisement that is one short;
+  the slice
   signed off; the hand-off views of both levels with their manifest
   (`make handoff`); the committed LEF and Liberty views equal to the
   build; integration notes; cell accounting by unit and class
   (cell-count-1); and CI's step times.
 - Open, each a row of `signoff/pending` with its figure: both tops'
   sign-offs on routing (11 end-of-line keep-outs at slice pins) and
-  electrical (2 register file clock pins at 103.8 ps), flat setup on three
-  fabric byte-enable paths (-16.6 ps), and clock nets over 40 ps at both
-  levels. The review of the first full pass (design review, section 5,
+  electrical (2 register file clock pins at 103.8 ps), the frozen top's
+  two M6 line ends at 10 nm from slice pin metal, flat setup on three port
+  paths (-16.4 ps), and clock nets over 40 ps at both levels. The review of the first full pass (design review, section 5,
   C1 to C7) has its trials recorded in wob-route-8 and cell-count-1; none
   changed the layout.
 
@@ -114,34 +121,61 @@ long-life derates (1.113 late on cells, 1.166 on the register files) and
 typical-only views are estimates, and the top's extracted figures keep the
 faults of its route. The `wob` column gives the response-ready ECO, the
 layout handed off; the frozen top's sign-off gives the same figures except
-its synthesized cell count, 41,680 (wob-signoff-11).
+its synthesized cell count, 41,680, its sign-off slack, +10.8 / +5.2 ps,
+and its line ends (wob-signoff-12, wob-checks-11).
 
 | Target | Limit | `wob_slice` | `wob` | Source |
 |---|---|---|---|---|
-| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +10.8 ps at sign-off, every mode and corner; **flat (func) missed: -16.6 ps** on the path from `u_merge/fab_be[31]` to its port, with the slices' register files derated in the flat run | slice-signoff-11; wob-eco-signoff-1, wob-checks-10 |
-| Hold, with and without aging | slack >= 0 | +8.5 ps | +5.2 ps at sign-off; +7.0 ps flat | slice-signoff-11; wob-eco-signoff-1, wob-checks-10 |
+| Core clock at SS (setup slack) | 1.176 ns, slack >= 0 | +51.0 ps, every mode and corner | +10.2 ps at sign-off, every mode and corner; **flat (func) missed: -16.4 ps** on the path from `u_merge/fab_be[31]` to its port, with the slices' register files derated in the flat run | slice-signoff-12; wob-eco-signoff-2, wob-checks-11 |
+| Hold, with and without aging | slack >= 0 | +8.5 ps | +4.7 ps at sign-off; +7.0 ps flat | slice-signoff-12; wob-eco-signoff-2, wob-checks-11 |
 | Write rate in and out | 54.4 GB/s | 54.42 / 54.42 GB/s (one stream: 54.42; every write a miss: 54.42) | same bench | sign-off bench, `test=workload`, `test=one_stream`, `test=scattered_misses` |
 | Response-to-fabric latency | at most 10 cycles | 9 cycles | same bench | sign-off bench, `test=latency` |
-| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 512.4 ps to every sink of both levels | wob-checks-10 |
-| Clock skew | at most 100 ps | 25.2 ps | 96.3 ps flat at SS, 82.7 ps at FF | wob-checks-10 |
-| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | wob-checks-10 |
-| Maximum transition, data / clock | 80 / 40 ps | data met (sign-off electrical); **clock missed: 44 pins over 40 ps at SS**, worst 55.1 ps | **missed: 2 pins over 80 ps** in every corner, the clock pins of one register file (103.8 ps at SS); clock **missed: 211 pins over 40 ps at SS** flat (176 of them in the slices), worst 102.6 ps | slice-signoff-11, wob-checks-10; wob-eco-signoff-1, wob-checks-10 |
-| SLVT share of cells | at most 28% | 7.7% | 12.8% | wob-checks-10 |
-| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD, 10.4 mV at slice 2), VSS 1.456% | slice-signoff-11; wob-eco-signoff-1 |
-| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-10 |
+| Clock insertion from the port | at most 600 ps | 233.4 ps (slice tree alone) | 512.4 ps to every sink of both levels | wob-checks-11 |
+| Clock skew | at most 100 ps | 25.2 ps | 96.3 ps flat at SS, 82.6 ps at FF | wob-checks-11 |
+| Non-leaf clock wire on M1-M4 | at most 10% | 2.4% | 1.1% | wob-checks-11 |
+| Maximum transition, data / clock | 80 / 40 ps | data met (sign-off electrical); **clock missed: 44 pins over 40 ps at SS**, worst 55.1 ps | **missed: 2 pins over 80 ps** in every corner, the clock pins of one register file (103.8 ps at SS); clock **missed: 219 pins over 40 ps at SS** flat (176 of them in the slices), worst 102.6 ps | slice-signoff-12, wob-checks-11; wob-eco-signoff-2, wob-checks-11 |
+| SLVT share of cells | at most 28% | 7.7% | 12.8% | wob-checks-11 |
+| Static IR drop | slice 1.0%, top 1.5% | 0.59% | 1.487% (VDD, 10.4 mV at slice 2), VSS 1.456% | slice-signoff-12; wob-eco-signoff-2 |
+| Outline | rectangle, 1.2:1 | 58.75 x 221.40 um | 293.06 x 245.16 um (1.195:1) | wob-checks-11 |
 | Slice start utilization | 53% | 53% at floorplan | - | slice-sizing |
-| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-10 |
+| Channel width | at most 12 um | - | 11.52 to 11.97 um | wob-checks-11 |
 | Signal layers | slice M1-M6, top M1-M7 | M2-M6, no router marker | M2-M7, no router marker | slice-route-1; wob-route-6 |
-| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,468 | slice-signoff-11; wob-eco-signoff-1 |
+| Line-end spacing, M4 to M7, whole GDS | at least 40 nm (kit) | met | met; **frozen top missed: 2 M6 pairs at 10 nm** | wob-checks-11 |
+| Cells (synthesis) | 26,000 a slice, 16,000 top | 27,632 | 41,468 | slice-signoff-12; wob-eco-signoff-2 |
 | Register-file macros | 44 | 10 | 4 (+40 in the slices) | slice-sizing |
-| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-11; wob-eco-signoff-1 |
-| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-11; wob-eco-signoff-1 |
+| Mutants caught (all / control) | 85% / 70% | 96.7% / 100% | 96.7% / 95% | slice-signoff-12; wob-eco-signoff-2 |
+| Coverage, lines / branches | 90% / 90% | 100% / 98.8% | 100% / 99.3% | slice-signoff-12; wob-eco-signoff-2 |
 
 Known misses and weaknesses, beyond the table:
 
+- The frozen top has two M6 line ends 10 nm from slice metal, against
+  the kit's 40 nm, at (68.72, 20.37) and (209.26, 20.37) um. The slice's
+  abstract cuts each edge pin's wire at the inner edge of its exact band
+  and leaves the 60 nm just outside it in no pin or obstruction (1,133
+  pieces on M6, 132 on M4 and 2 on M5 in each slice), and the router ended
+  a top wire on the track of pin `ing_out_data[26]` of slices 0 and 2
+  beside such a piece. The sign-off DRC passes the frozen top on its
+  default draw of windows and fails the first place with `--seed 1`
+  (wob-signoff-12). The ECO's pin metal stage routes the 82 nets that the
+  router marks against those pieces again, and the line-end check passes
+  on its GDS; the abstract itself is unchanged, since a new abstract gives
+  the top a new placement (wob-eco-signoff-2).
+- The pin metal stage moved the ECO's flat timing: `fab_be[0]` went from
+  -6.3 to -11.9 ps, the ECO's gate path from `core_rst_n` to
+  `iommu_rsp_ready` from met to -0.9 ps, and the top's clock pins over
+  40 ps from 35 to 43, while `fab_be[29]` now meets (wob-checks-10,
+  wob-checks-11). The sign-off slack by the slices' views stays met at
+  +10.2 ps.
+- The line-end check measures only the tip-to-tip rules of M4 to M7 over
+  the whole die. Every other rule of the kit's deck is judged in the
+  sign-off command's sampled windows only (design review, R17).
+- `test=advert` runs in slices 0 and 3 with runs of up to three writes a
+  stream, and checks the spacing of the departures, not their cycles. It
+  does not see an advertisement that is too high, which the slice's
+  assertion on a granted slice's ready head covers.
 - The sign-off routing check reads 11 end-of-line keep-outs between the
-  top's wires at slice pins and the slices' abstract (wob-signoff-11 and
-  wob-eco-signoff-1, as in wob-signoff-6). Each lies at a port's end beside a stub of another slice
+  top's wires at slice pins and the slices' abstract (wob-signoff-12 and
+  wob-eco-signoff-2, as in wob-signoff-6). Each lies at a port's end beside a stub of another slice
   wire that the abstract's exact band cut to 0.014 to 0.023 um; eight of
   those ends are made by the band's edge itself, while in the slice the
   pin's wire runs on. An abstract that leaves such stubs to the grown
@@ -150,7 +184,7 @@ Known misses and weaknesses, beyond the table:
   not converge.
 - Two pins exceed the 80 ps slew limit in every mode and corner, the
   clock pins of the merge's lower register file (103.8 ps at SS, 97.7 ps
-  at FF; wob-signoff-11 and wob-eco-signoff-1, 76 pins at SS in wob-signoff-6). Their clock
+  at FF; wob-signoff-12 and wob-eco-signoff-2, 76 pins at SS in wob-signoff-6). Their clock
   buffer, a BUFx24 of 1.62 um, stands 37 um from the pins, since the
   1.84 um rows between the file and slice 3 have 1.9 um free in all, and
   the net runs up the die's east edge through 34 vias. Mirroring that
@@ -159,10 +193,10 @@ Known misses and weaknesses, beyond the table:
   brought the pins to 70 ps, but the repair rounds after it left other
   pins over the limit (wob-route-7).
 - Pins of clock nets exceed the specification's 40 ps at SS: 44 in each
-  slice (the register files' clock buffers, 55.1 ps) and 35 on the top,
+  slice (the register files' clock buffers, 55.1 ps) and 43 on the top,
   worst 102.6 ps at the clock pins of the merge's lower register file, and
-  77.5 ps at the leaf buffers behind one of the page table's clock gates,
-  which a BUFx24 drives over 128 um of the south channel (wob-checks-10).
+  77.4 ps at the leaf buffers behind one of the page table's clock gates,
+  which a BUFx24 drives over 128 um of the south channel (wob-checks-11).
   The sign-off command reads only the registers' clock pins at TT (60 ps)
   and passes. A slice with a clock buffer for each register file clock
   pin has no pin over the limit and signs off (trial P of wob-route-6),
@@ -172,14 +206,13 @@ Known misses and weaknesses, beyond the table:
   The same slice with keep-outs beside its edge pins (trial B of
   wob-route-8) moved the top again, and fences over the channels left the
   placer no rows for the top's other cells.
-- Flat setup misses by 16.6 ps at SS (`func`) on the path from
-  `u_merge/fab_be[31]` to its port, 6.3 ps on `fab_be[0]` and 0.8 ps on
-  `fab_be[29]`: the registers stand in the rows of slice 3's byte-enable
+- Flat setup misses by 16.4 ps at SS (`func`) on the path from
+  `u_merge/fab_be[31]` to its port and 11.9 ps on `fab_be[0]`: the registers stand in the rows of slice 3's byte-enable
   pins and their port pins about 44 um lower, below the east register
   files. The flow reads the paths met and the sign-off command, which
   reads the slices by their views, passes them; the flat run's port
   budget counts from the mean clock arrival over both levels' registers
-  (wob-checks-10). Putting the fab_be pins level with the slice's pins was
+  (wob-checks-11). Putting the fab_be pins level with the slice's pins was
   tried in trial T of wob-route-6, whose route did not converge, and a
   40 ps margin on the fabric outputs during the close stage's rounds in
   trial V1 of wob-route-7, which left 29 data pins over the slew limit.
@@ -203,17 +236,15 @@ Known misses and weaknesses, beyond the table:
 - The top routes over the slices, between the slices' own wires on M4 to
   M6 (design review, section 3). The slices were signed off alone, and the
   project's context check times them under the top's wires: all four keep
-  their timing there (wob-checks-7, on the frozen layout, which the
-  ECO's gate at the north edge does not reach; the check did not run on
-  the ECO's layout). It leaves out the top's wires within
+  their timing there (wob-checks-7, on the frozen layout). The check did
+  not run on the ECO's layout, whose pin metal stage routed top nets over
+  the slices' edges again. It leaves out the top's wires within
   1.5 um of each slice pin, where the pin's own metal is part of the pin.
-- The sign-off command samples the die for DRC, so a spacing fault between
-  the levels can go unseen (design review, R17).
 - The frozen top is built from the RTL without the response port's mend
   (41,680 cells as sign-off counts them), and the ECO carries the mend as
   one gate added on its routed database; the ECO's sign-off compares the
   patched RTL with its own synthesis (41,468 cells) and proves the routed
-  netlist equal to it (wob-eco-signoff-1). A change that needs a new
+  netlist equal to it (wob-eco-signoff-2). A change that needs a new
   placement starts from the patched RTL, whose new run left 94 router
   violations (wob-route-9).
 - The top's own logic synthesizes to 41,468 cells against the
@@ -253,8 +284,9 @@ verdict is the project's sign-off. `build/` is created by the flow.
 | `make ci` | the test command: model and constraint tests, the sign-off command's lock, design, bench and mutation checks at both levels, the slice's flow through global placement with its equivalence proof, the top's synthesis on the committed slice views, the early sign-off checks of both levels and the floorplan check, with each step's time in `build/ci/times.txt` |
 | `make finish level-checks` | the slice from RTL to routed layout, GDS, netlist, SPEF and views, with its clock, threshold-voltage and clock transition checks |
 | `make wob-finish` | the frozen top from RTL to routed layout, GDS, netlist and SPEF in `build/wob`, on the slice's views (stages `wob-place`, `wob-clock`, `wob-route`, the ECO stage `wob-eco`, the fix stage `wob-fix` and the close stage `wob-close` on the way) |
-| `make response-ready-wob-layout` | the response-ready ECO in `build/wob_response_ready`: `eco/response_ready.patch` applied to a copy of the sources, its synthesis for sign-off's comparison, the frozen top's close database copied (and built first when out of date), the mend stage that adds the AND2 at `iommu_rsp_ready`, and the GDS, netlist, SPEF and views from it; `make response-ready-TARGET` makes any top target in the ECO's folder |
+| `make response-ready-wob-layout` | the response-ready ECO in `build/wob_response_ready`: `eco/response_ready.patch` applied to a copy of the sources, its synthesis for sign-off's comparison, the frozen top's close database copied (and built first when out of date), the mend stage that adds the AND2 at `iommu_rsp_ready`, the pin metal stage that routes the top's nets clear of slice pin metal outside the slice's abstract, and the GDS, netlist, SPEF and views from it; `make response-ready-TARGET` makes any top target in the ECO's folder |
 | `make wob-flat wob-level-checks wob-floorplan-check` | the top's flat timing through the slices in every mode and corner, its clock, threshold-voltage and flat clock transition checks, and its floorplan check; `make response-ready-wob-flat response-ready-wob-level-checks` run them on the ECO's layout |
+| `make line-end-check` | the line-end check: the kit's tip-to-tip rules of M4 to M7 measured over the whole GDS of the slice and the frozen top; `make response-ready-line-end-check-wob` runs it on the ECO's GDS |
 | `make scan-shift four-state context-timing` | scan-shift simulation through every chain, the four-state reset check, and the slices' timing under the top's wires; `make response-ready-scan-shift response-ready-four-state` run the first two on the ECO |
 | `make signoff` | every level from a clean checkout to GDS, the ECO from the frozen top, the own checks (the top's on the ECO's layout), the hand-off and the sign-off command on each of the three configurations (`wob_slice`, `wob`, `wob_response_ready`), with a summary in `build/signoff/summary.txt`; with `SIGNOFF_RECORD=1` the tops' runs also write `runs/signoff.csv`, and with `SIGNOFF_RELEASE=1` every configuration is judged by the release bars and compared with that record; it exits 0 only when every step passes and every configuration reads SIGNOFF PASS |
 | `make signoff-response-ready` | the ECO's layout and its sign-off alone |
