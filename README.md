@@ -96,9 +96,9 @@ port's mend moved the placement as well and left 94 router violations
 (wob-route-9).
 
 CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
-ef3257d with an empty HOME and `SIGNOFF_CORES=6` in 20 minutes: 5 passed,
-0 failed (the function checks 1,173 s, the early checks 388 s beside
-them). The commits after ef3257d change the README only. CI
+6057948 with an empty HOME and `SIGNOFF_CORES=6` in 25 minutes: 5 passed,
+0 failed (the function checks 1,497 s, the early checks 828 s beside
+them). The commits after 6057948 change the README only. CI
 prints each step's time, runs the function checks of the three
 configurations (slice, frozen top, ECO) side by side, and synthesizes the
 top on the slice's committed views, so it does not route the slice.
