@@ -137,13 +137,15 @@ ci-floorplan-check: build/wob_slice/global.def
 # checks. The slice's sign-off runs beside the top's layout and the ECO,
 # and the own checks beside the two tops' sign-offs. The own checks of the
 # top run on the ECO's database, which is the one handed off, and its
-# floorplan check on the frozen placement. A step that fails does not stop
+# floorplan check on the frozen placement. The frozen top's slice views are
+# rebuilt from the slice without its clock mend stage beside the slice's
+# sign-off. A step that fails does not stop
 # the others that do not need it, and the summary lists every step with
 # its result. The line-end checks measure the GDS of each level and of the
 # ECO.
 SIGNOFF_RUN_CORES ?= 6
 SLICE_STEPS = slice-layout:finish slice-checks:level-checks slice-line-end:line-end-check-wob_slice
-TOP_STEPS   = top-layout:wob-finish eco-layout:response-ready-wob-layout
+TOP_STEPS   = top-layout:wob-finish eco-layout:response-ready-wob-layout slice-frozen-views:slice-frozen-views
 TOP_CHECKS  = top-floorplan:wob-floorplan-check top-line-end:line-end-check-wob \
   eco-line-end:response-ready-line-end-check-wob top-flat-timing:response-ready-wob-flat \
   top-checks:response-ready-wob-level-checks scan-shift:response-ready-scan-shift \

@@ -6,7 +6,9 @@ FLOW_ROOT := $(patsubst %/flow/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 include $(FLOW_ROOT)/tools/tools.mk
 
 DESIGN ?= wob_slice
-BUILD  := build/$(DESIGN)
+# A level's stages run in build/DESIGN unless LEVEL_BUILD names another folder
+LEVEL_BUILD ?= build/$(DESIGN)
+BUILD       := $(LEVEL_BUILD)
 
 # ======================================================================
 # Kit
@@ -267,6 +269,21 @@ level-checks: $(BUILD)/final.def $(BUILD)/final.clock.tsv $(BUILD)/final.electri
 	@cat $(BUILD)/clock_report.txt $(BUILD)/vt_share.txt
 	python3 scripts/clock_transition.py $(BUILD)/final.electrical.rpt --limit $(CLOCK_TRANSITION_LIMIT) \
 	  --name "$(DESIGN), final report, worst corner"
+
+# The frozen top's slice views (views/wob_slice_frozen) are those of the
+# slice without its clock mend stage: the slice is built so in a folder of
+# its own, and the views that it writes must equal them byte for byte.
+SLICE_FROZEN_BUILD = build/wob_slice_frozen
+SLICE_FROZEN_FILES = wob_slice.lef wob_slice_slow.lib wob_slice_fast.lib wob_slice_typical.lib
+
+.PHONY: slice-frozen-views
+slice-frozen-views:
+	$(MAKE) --no-print-directory DESIGN=wob_slice LEVEL_BUILD=$(SLICE_FROZEN_BUILD) FINISH_SOURCE=eco views
+	@for view in $(SLICE_FROZEN_FILES); do \
+	  cmp $(SLICE_FROZEN_BUILD)/views/$$view views/wob_slice_frozen/$$view \
+	    || { echo "FROZEN-VIEWS FAIL: $$view differs from views/wob_slice_frozen"; exit 1; }; \
+	done
+	@echo "FROZEN-VIEWS PASS: the slice without its clock mend stage writes views/wob_slice_frozen"
 
 # ======================================================================
 # Continuous integration

@@ -43,15 +43,38 @@ SLICE_FAST_LIB    = $(SLICE_VIEW_DIR)/wob_slice_fast.lib
 SLICE_TYPICAL_LIB = $(SLICE_VIEW_DIR)/wob_slice_typical.lib
 SLICE_VIEWS       = $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
 
+# The frozen top was synthesized and laid out on the slice's views as they
+# stood before the slice's clock mend stage, and its databases carry that
+# abstract. Those views stay committed in views/wob_slice_frozen, and the
+# frozen top's synthesis and layout stages read them, so that it rebuilds
+# byte for byte. All that judges the top with the slice as it now is reads
+# the slice's own views and layout: the GDS, the top's timing views, flat
+# timing, the ECO's stages and sign-off.
+SLICE_FROZEN_DIR      = $(abspath views/wob_slice_frozen)
+SLICE_FROZEN_LEF      = $(SLICE_FROZEN_DIR)/wob_slice.lef
+SLICE_FROZEN_SLOW_LIB = $(SLICE_FROZEN_DIR)/wob_slice_slow.lib
+SLICE_FROZEN_FAST_LIB = $(SLICE_FROZEN_DIR)/wob_slice_fast.lib
+SLICE_FROZEN_VIEWS    = $(SLICE_FROZEN_LEF) $(SLICE_FROZEN_SLOW_LIB) $(SLICE_FROZEN_FAST_LIB)
+
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIB = $(KIT_LIB_DIR)/fakeregfile_64x64.lib
 
-WOB_ENV = DESIGN=wob BUILD_DIR=$(WOB_BUILD) SYNTH_DIR=$(WOB_SYNTH) NETLIST=$(WOB_NETLIST) \
+# $(call wob_env,LEF,SLOW_LIB,FAST_LIB): the top's settings with the given
+# views of the slice
+wob_env = DESIGN=wob BUILD_DIR=$(WOB_BUILD) SYNTH_DIR=$(WOB_SYNTH) NETLIST=$(WOB_NETLIST) \
   SDC_FILE=$(WOB_SDC) RTL_FILES="$(WOB_RTL)" FLOW_THREADS=$(WOB_THREADS) \
-  MACRO_LEFS="$(SRAM_LEF) $(SLICE_LEF)" MACRO_SLOW_LIBS="$(SRAM_LIB) $(SLICE_SLOW_LIB)" \
-  SRAM_LIBS="$(SRAM_LIB)" SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
+  MACRO_LEFS="$(SRAM_LEF) $(1)" MACRO_SLOW_LIBS="$(SRAM_LIB) $(2)" \
+  SRAM_LIBS="$(SRAM_LIB)" SLICE_SLOW_LIB=$(2) SLICE_FAST_LIB=$(3)
+WOB_ENV        = $(call wob_env,$(SLICE_LEF),$(SLICE_SLOW_LIB),$(SLICE_FAST_LIB))
+WOB_FROZEN_ENV = $(call wob_env,$(SLICE_FROZEN_LEF),$(SLICE_FROZEN_SLOW_LIB),$(SLICE_FROZEN_FAST_LIB))
 
-WOB_SETUP = $(FLOW_LIB) flow/wob/setup.tcl $(WOB_SDC_INPUTS) $(SLICE_VIEWS) $(LAYOUT_INPUTS)
+WOB_SETUP        = $(FLOW_LIB) flow/wob/setup.tcl $(WOB_SDC_INPUTS) $(SLICE_VIEWS) $(LAYOUT_INPUTS)
+WOB_FROZEN_SETUP = $(FLOW_LIB) flow/wob/setup.tcl $(WOB_SDC_INPUTS) $(SLICE_FROZEN_VIEWS) $(LAYOUT_INPUTS)
+
+# The layout stages' settings: the frozen top's own stages read the frozen
+# views, and an ECO's stages the slice's own
+WOB_STAGE_ENV   = $(if $(WOB_ECO),$(WOB_ENV),$(WOB_FROZEN_ENV))
+WOB_STAGE_SETUP = $(if $(WOB_ECO),$(WOB_SETUP),$(WOB_FROZEN_SETUP))
 
 WOB_VIEW_DIR    = $(WOB_BUILD)/views
 WOB_VIEWS       = $(WOB_VIEW_DIR)/wob.lef $(foreach corner,slow fast typical,$(WOB_VIEW_DIR)/wob_$(corner).lib)
@@ -86,18 +109,18 @@ endif
 # keys are made.
 SLICE_BUILD := $(BUILD)
 BUILD       := $(WOB_BUILD)
-$(eval $(call content_key,synth,$(WOB_RTL) $(WOB_SDC_INPUTS) $(SYNTH_INPUTS) $(SLICE_VIEWS)))
-$(eval $(call content_key,floorplan,$(WOB_NETLIST) $(WOB_SETUP) flow/wob/floorplan.tcl))
-$(eval $(call content_key,pdn,$(WOB_BUILD)/floorplan.def $(WOB_SETUP) flow/wob/pdn.tcl))
-$(eval $(call content_key,scan,$(WOB_BUILD)/pdn.def $(WOB_SETUP) flow/wob/scan.tcl scripts/scan_swap.tcl))
-$(eval $(call content_key,global,$(WOB_BUILD)/scan.def $(WOB_SETUP) flow/wob/global.tcl scripts/scan_stitch.tcl))
-$(eval $(call content_key,place,$(WOB_BUILD)/global.def $(WOB_SETUP) flow/wob/place.tcl))
-$(eval $(call content_key,clock,$(WOB_BUILD)/place.def $(WOB_SETUP) flow/wob/clock.tcl))
-$(eval $(call content_key,route,$(WOB_BUILD)/clock.def $(WOB_SETUP) flow/wob/route.tcl))
-$(eval $(call content_key,eco,$(WOB_BUILD)/route.def $(WOB_SETUP) flow/wob/eco.tcl scripts/clock_drivers.tcl))
-$(eval $(call content_key,fix,$(WOB_BUILD)/eco.def $(WOB_SETUP) flow/wob/fix.tcl))
-$(eval $(call content_key,close,$(WOB_BUILD)/fix.def $(WOB_SETUP) flow/wob/close.tcl $(CLOSE_INPUTS)))
-$(eval $(call content_key,finish,$(WOB_BUILD)/$(WOB_FINISH_FROM).def $(WOB_SETUP) flow/wob/finish.tcl))
+$(eval $(call content_key,synth,$(WOB_RTL) $(WOB_SDC_INPUTS) $(SYNTH_INPUTS) $(SLICE_FROZEN_VIEWS)))
+$(eval $(call content_key,floorplan,$(WOB_NETLIST) $(WOB_FROZEN_SETUP) flow/wob/floorplan.tcl))
+$(eval $(call content_key,pdn,$(WOB_BUILD)/floorplan.def $(WOB_FROZEN_SETUP) flow/wob/pdn.tcl))
+$(eval $(call content_key,scan,$(WOB_BUILD)/pdn.def $(WOB_FROZEN_SETUP) flow/wob/scan.tcl scripts/scan_swap.tcl))
+$(eval $(call content_key,global,$(WOB_BUILD)/scan.def $(WOB_FROZEN_SETUP) flow/wob/global.tcl scripts/scan_stitch.tcl))
+$(eval $(call content_key,place,$(WOB_BUILD)/global.def $(WOB_FROZEN_SETUP) flow/wob/place.tcl))
+$(eval $(call content_key,clock,$(WOB_BUILD)/place.def $(WOB_FROZEN_SETUP) flow/wob/clock.tcl))
+$(eval $(call content_key,route,$(WOB_BUILD)/clock.def $(WOB_FROZEN_SETUP) flow/wob/route.tcl))
+$(eval $(call content_key,eco,$(WOB_BUILD)/route.def $(WOB_FROZEN_SETUP) flow/wob/eco.tcl scripts/clock_drivers.tcl))
+$(eval $(call content_key,fix,$(WOB_BUILD)/eco.def $(WOB_FROZEN_SETUP) flow/wob/fix.tcl))
+$(eval $(call content_key,close,$(WOB_BUILD)/fix.def $(WOB_FROZEN_SETUP) flow/wob/close.tcl $(CLOSE_INPUTS)))
+$(eval $(call content_key,finish,$(WOB_BUILD)/$(WOB_FINISH_FROM).def $(WOB_STAGE_SETUP) flow/wob/finish.tcl))
 $(eval $(call content_key,gds,$(WOB_BUILD)/final.def scripts/gds_merge.py $(SLICE_DIR)/final.gds $(SLICE_LEF)))
 $(eval $(call content_key,views,$(WOB_BUILD)/final.def $(WOB_BUILD)/final.spef $(WOB_SETUP) $(SLICE_TYPICAL_LIB) \
   flow/wob/views.tcl flow/wob/wob.mk))
@@ -132,7 +155,7 @@ wob-picture:      $(WOB_BUILD)/final.png
 # that every cell keeps its unit's name for the fences.
 $(WOB_NETLIST): $(WOB_BUILD)/synth.key
 	mkdir -p $(WOB_SYNTH)
-	$(WOB_ENV) SYNTH_KEEP_UNITS=1 $(SYNTHESIZE) > $(WOB_BUILD)/synth.log 2>&1 || { tail -20 $(WOB_BUILD)/synth.log; exit 1; }
+	$(WOB_FROZEN_ENV) SYNTH_KEEP_UNITS=1 $(SYNTHESIZE) > $(WOB_BUILD)/synth.log 2>&1 || { tail -20 $(WOB_BUILD)/synth.log; exit 1; }
 	@grep -h "$(SYNTH_SUMMARY_LINES)" $(WOB_BUILD)/synth.log
 
 # Sign-off takes the synthesized netlist under the level's own name
@@ -145,7 +168,7 @@ $(WOB_BUILD)/synth.v: $(WOB_NETLIST)
 
 # $(call wob_stage,STAGE[,SETTINGS])
 define wob_stage
-	$(WOB_ENV) $(2) $(LAYOUT) flow/wob/$(1).tcl > $(WOB_BUILD)/$(1).log 2>&1 \
+	$(WOB_STAGE_ENV) $(2) $(LAYOUT) flow/wob/$(1).tcl > $(WOB_BUILD)/$(1).log 2>&1 \
 	  || { tail -30 $(WOB_BUILD)/$(1).log; exit 1; }
 	@grep -h "^OUTLINE\|^TIMING\|^SCAN\|^CLOCK\|^ROUTE\|^ECO\|^FIX\|^MEND\|^FLOW-FAIL" $(WOB_BUILD)/$(1).log || true
 endef
@@ -273,7 +296,7 @@ wob-floorplan-check: $(WOB_BUILD)/place.def scripts/check_top_floorplan.py
 # placement change before the clock tree
 TRIAL_STAGE ?= place
 wob-trial-route: $(WOB_BUILD)/$(TRIAL_STAGE).odb
-	$(WOB_ENV) TRIAL_STAGE=$(TRIAL_STAGE) $(LAYOUT) flow/wob/trial_route.tcl > $(WOB_BUILD)/trial_route.log 2>&1 \
+	$(WOB_STAGE_ENV) TRIAL_STAGE=$(TRIAL_STAGE) $(LAYOUT) flow/wob/trial_route.tcl > $(WOB_BUILD)/trial_route.log 2>&1 \
 	  || { tail -30 $(WOB_BUILD)/trial_route.log; exit 1; }
 	@grep -h "$(ROUTE_CONGESTION_LINES)\|^ROUTE" $(WOB_BUILD)/trial_route.log
 	python3 scripts/channel_report.py $(WOB_BUILD)/$(TRIAL_STAGE).def $(WOB_BUILD)/trial_route.$(TRIAL_STAGE).rpt \
