@@ -61,8 +61,9 @@ export RTL_INCLUDE = rtl/common
 export SDC_FILE = $(wildcard constraints/$(DESIGN).sdc)
 SDC_INPUTS = $(SDC_FILE) $(wildcard constraints/*.tcl)
 
-# The final database comes from the ECO stage where a level has one
-export FINISH_SOURCE = $(if $(wildcard flow/$(DESIGN)/eco.tcl),eco,route)
+# The final database comes from the last of the stages after routing that
+# a level has: the ECO stage, and after it the clock mend stage
+export FINISH_SOURCE = $(if $(wildcard flow/$(DESIGN)/clock_mend.tcl),clock_mend,$(if $(wildcard flow/$(DESIGN)/eco.tcl),eco,route))
 
 VIEW_DIR = $(BUILD)/views
 VIEWS    = $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,slow fast typical,$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
@@ -111,6 +112,7 @@ $(eval $(call content_key,place,$(BUILD)/global.def $(FLOW_LIB) $(SETUP) flow/$(
 $(eval $(call content_key,clock,$(BUILD)/place.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/clock.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,route,$(BUILD)/clock.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/route.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,eco,$(BUILD)/route.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/eco.tcl $(LAYOUT_INPUTS)))
+$(eval $(call content_key,clock_mend,$(BUILD)/eco.def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/clock_mend.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,finish,$(BUILD)/$(FINISH_SOURCE).def $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/finish.tcl $(LAYOUT_INPUTS)))
 $(eval $(call content_key,gds,$(BUILD)/final.def scripts/gds_merge.py))
 $(eval $(call content_key,views,$(BUILD)/final.def $(BUILD)/final.spef $(SDC_INPUTS) $(FLOW_LIB) $(SETUP) flow/$(DESIGN)/views.tcl flow/flow.mk scripts/slice_abstract.py $(LAYOUT_INPUTS)))
@@ -121,7 +123,7 @@ $(BUILD):
 
 FORCE:
 
-.PHONY: FORCE synth floorplan pdn scan global place clock route eco finish gds views level-checks picture equivalence ci-flow flow-clean
+.PHONY: FORCE synth floorplan pdn scan global place clock route eco clock-mend finish gds views level-checks picture equivalence ci-flow flow-clean
 
 # ======================================================================
 # Stages
@@ -136,6 +138,7 @@ place: $(BUILD)/place.odb
 clock: $(BUILD)/clock.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+clock-mend: $(BUILD)/clock_mend.odb
 finish: $(BUILD)/final.odb $(BUILD)/synth.v gds views
 gds: $(BUILD)/final.gds
 views: $(VIEWS)
@@ -177,6 +180,9 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.key
 
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(BUILD)/eco.key
 	$(call layout_stage,eco)
+
+$(BUILD)/clock_mend.odb $(BUILD)/clock_mend.def &: $(BUILD)/clock_mend.key
+	$(call layout_stage,clock_mend)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.clock.tsv &: $(BUILD)/finish.key
 	$(call layout_stage,finish)

@@ -34,7 +34,7 @@ CLOCK_MASTER = re.compile(r"^(ICG|CKINV)")
 # Such a cell fits no class unless it is a buffer, inverter or delay cell,
 # or logic that repair rebuilt (remap).
 NAMED_CLASSES = [
-    (re.compile(r"^(clkbuf_\w+|clkload\d+|macro_clock_buffer_\d+)$"), "clock cells"),
+    (re.compile(r"^(clkbuf_\w+|clkload\d+|macro_clock_buffer_\d+(_wclk\d+)?)$"), "clock cells"),
     (re.compile(r"^(hold\d+|macro_hold_pad\d*)$"), "hold cells"),
     (re.compile(r"^(input\d+|output\d+|port_buffer\d*)$"), "port buffers"),
     (re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|fanout|remap)\d+$"), "timing repair"),

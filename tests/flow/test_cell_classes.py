@@ -122,6 +122,14 @@ def test_bad_master_is_unclassified(tmp_path):
     assert "CELLS-FAIL: 2 cells fit no class" in result.stdout
 
 
+def test_register_file_clock_buffers_are_clock_cells(tmp_path):
+    components = COMPONENTS + [("macro_clock_buffer_124009", "BUFx12f"),
+                               ("macro_clock_buffer_124009_wclk30493", "BUFx12f")]
+    result = run(write_def(tmp_path / "final.def", components))
+    assert result.returncode == 0, result.stdout
+    assert table_row(result.stdout, "Cells by class", "clock cells") == [4]
+
+
 def test_missing_file_fails(tmp_path):
     result = run(tmp_path / "none.def")
     assert result.returncode == 1
