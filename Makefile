@@ -100,18 +100,21 @@ ci-function:
 	  [ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$eco -eq 0 ]
 
 # The early checks side by side, one core each, the ECO's on the
-# netlist of its patched RTL. The top's
-# sign-off configuration names the slice's views in the slice's build
-# folder, and its early check times the paths through the slices only where
-# it finds them there. With committed views, copies go there when the
-# folder has no abstract, and the slice's views key is removed, so that the
-# flow writes its own views over them before it uses any.
+# netlist of its patched RTL. The tops' sign-off configurations name the
+# slice's views in a build folder, the frozen top's in that of the frozen
+# slice and the ECO's in the slice's own, and their early checks time the
+# paths through the slices only where they find them there. With committed
+# views, copies go there when a folder has no abstract, and its views key
+# is removed, so that the flow writes its own views over them before it
+# uses any.
 ci-early: build/wob_slice/global.def
 ifeq ($(SLICE_VIEWS_FROM),committed)
 	test -e $(SLICE_VIEW_DIR_build)/wob_slice.lef || { mkdir -p $(SLICE_VIEW_DIR_build) && rm -f $(SLICE_DIR)/views.key && \
 	  cp $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_VIEW_DIR_build)/; }
+	test -e $(SLICE_FROZEN_BUILD)/views/wob_slice.lef || { mkdir -p $(SLICE_FROZEN_BUILD)/views && \
+	  rm -f $(SLICE_FROZEN_BUILD)/views.key && cp $(SLICE_FROZEN_DIR)/wob_slice*.l* $(SLICE_FROZEN_BUILD)/views/; }
 else
-	$(MAKE) views
+	$(MAKE) views slice-frozen-views
 endif
 	$(MAKE) wob-synth response-ready-wob-synth
 	@mkdir -p build/signoff
@@ -137,15 +140,15 @@ ci-floorplan-check: build/wob_slice/global.def
 # checks. The slice's sign-off runs beside the top's layout and the ECO,
 # and the own checks beside the two tops' sign-offs. The own checks of the
 # top run on the ECO's database, which is the one handed off, and its
-# floorplan check on the frozen placement. The frozen top's slice views are
-# rebuilt from the slice without its clock mend stage beside the slice's
-# sign-off. A step that fails does not stop
+# floorplan check on the frozen placement. The frozen design's slice, the
+# slice without its clock mend stage, is built first beside the slice's
+# sign-off, and its views must equal the ones the frozen top was laid out on. A step that fails does not stop
 # the others that do not need it, and the summary lists every step with
 # its result. The line-end checks measure the GDS of each level and of the
 # ECO.
 SIGNOFF_RUN_CORES ?= 6
 SLICE_STEPS = slice-layout:finish slice-checks:level-checks slice-line-end:line-end-check-wob_slice
-TOP_STEPS   = top-layout:wob-finish eco-layout:response-ready-wob-layout slice-frozen-views:slice-frozen-views
+TOP_STEPS   = slice-frozen-views:slice-frozen-views top-layout:wob-finish eco-layout:response-ready-wob-layout
 TOP_CHECKS  = top-floorplan:wob-floorplan-check top-line-end:line-end-check-wob \
   eco-line-end:response-ready-line-end-check-wob top-flat-timing:response-ready-wob-flat \
   top-checks:response-ready-wob-level-checks scan-shift:response-ready-scan-shift \

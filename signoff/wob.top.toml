@@ -23,12 +23,8 @@ sdc  = ["constraints/wob.sdc"]
 name = "shift_bol"
 sdc  = ["constraints/wob.sdc"]
 
-# Hardened slice
-[[macro]]
-name  = "wob_slice"
-lef   = "build/wob_slice/views/wob_slice.lef"
-gds   = "build/wob_slice/final.gds"
-lib   = { slow = "build/wob_slice/views/wob_slice_slow.lib", fast = "build/wob_slice/views/wob_slice_fast.lib", typical = "build/wob_slice/views/wob_slice_typical.lib" }
+# The hardened slice is named by each top's own configuration: the frozen
+# top with the slice it was laid out on, the ECO with the slice as it is.
 
 # Register files
 [[macro]]

@@ -12,6 +12,13 @@ synth = "build/wob_response_ready/synth.v"
 def   = "build/wob_response_ready/final.def"
 gds   = "build/wob_response_ready/final.gds"
 
+# The slice as it is handed off, with its clock mend stage
+[[macro]]
+name  = "wob_slice"
+lef   = "build/wob_slice/views/wob_slice.lef"
+gds   = "build/wob_slice/final.gds"
+lib   = { slow = "build/wob_slice/views/wob_slice_slow.lib", fast = "build/wob_slice/views/wob_slice_fast.lib", typical = "build/wob_slice/views/wob_slice_typical.lib" }
+
 # The mend adds one gate and its net to the frozen routed database and
 # reroutes the nets around it. Fill cells under the gate's site give way.
 # The pin metal stage then reroutes the top nets that pass too near slice

@@ -47,14 +47,20 @@ SLICE_VIEWS       = $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
 # stood before the slice's clock mend stage, and its databases carry that
 # abstract. Those views stay committed in views/wob_slice_frozen, and the
 # frozen top's synthesis and layout stages read them, so that it rebuilds
-# byte for byte. All that judges the top with the slice as it now is reads
-# the slice's own views and layout: the GDS, the top's timing views, flat
-# timing, the ECO's stages and sign-off.
+# byte for byte, and its GDS and sign-off take that slice too (make
+# slice-frozen-views). All that judges the top with the slice as it now is
+# reads the slice's own views and layout: the ECO's stages, GDS, timing
+# views, flat timing and sign-off.
 SLICE_FROZEN_DIR      = $(abspath views/wob_slice_frozen)
 SLICE_FROZEN_LEF      = $(SLICE_FROZEN_DIR)/wob_slice.lef
 SLICE_FROZEN_SLOW_LIB = $(SLICE_FROZEN_DIR)/wob_slice_slow.lib
 SLICE_FROZEN_FAST_LIB = $(SLICE_FROZEN_DIR)/wob_slice_fast.lib
 SLICE_FROZEN_VIEWS    = $(SLICE_FROZEN_LEF) $(SLICE_FROZEN_SLOW_LIB) $(SLICE_FROZEN_FAST_LIB)
+# The frozen design's GDS takes the slice that it was laid out on, as make
+# slice-frozen-views builds it; an ECO's takes the slice as it is.
+SLICE_FROZEN_GDS      = $(abspath $(SLICE_FROZEN_BUILD))/final.gds
+WOB_SLICE_GDS         = $(if $(WOB_ECO),$(SLICE_DIR)/final.gds,$(SLICE_FROZEN_GDS))
+WOB_SLICE_LEF         = $(if $(WOB_ECO),$(SLICE_LEF),$(SLICE_FROZEN_LEF))
 
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIB = $(KIT_LIB_DIR)/fakeregfile_64x64.lib
@@ -121,7 +127,7 @@ $(eval $(call content_key,eco,$(WOB_BUILD)/route.def $(WOB_FROZEN_SETUP) flow/wo
 $(eval $(call content_key,fix,$(WOB_BUILD)/eco.def $(WOB_FROZEN_SETUP) flow/wob/fix.tcl))
 $(eval $(call content_key,close,$(WOB_BUILD)/fix.def $(WOB_FROZEN_SETUP) flow/wob/close.tcl $(CLOSE_INPUTS)))
 $(eval $(call content_key,finish,$(WOB_BUILD)/$(WOB_FINISH_FROM).def $(WOB_STAGE_SETUP) flow/wob/finish.tcl))
-$(eval $(call content_key,gds,$(WOB_BUILD)/final.def scripts/gds_merge.py $(SLICE_DIR)/final.gds $(SLICE_LEF)))
+$(eval $(call content_key,gds,$(WOB_BUILD)/final.def scripts/gds_merge.py $(WOB_SLICE_GDS) $(WOB_SLICE_LEF)))
 $(eval $(call content_key,views,$(WOB_BUILD)/final.def $(WOB_BUILD)/final.spef $(WOB_SETUP) $(SLICE_TYPICAL_LIB) \
   flow/wob/views.tcl flow/wob/wob.mk))
 $(eval $(call content_key,flat,$(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef $(SLICE_FINAL) $(WOB_SDC_INPUTS) \
@@ -209,11 +215,15 @@ endif
 $(WOB_BUILD)/final.odb $(WOB_BUILD)/final.def $(WOB_BUILD)/final.v $(WOB_BUILD)/final.spef &: $(WOB_BUILD)/finish.key
 	$(call wob_stage,finish,FINISH_FROM=$(WOB_FINISH_FROM))
 
+# The frozen slice is built when its GDS is missing
+$(SLICE_FROZEN_GDS):
+	$(MAKE) --no-print-directory slice-frozen-views
+
 # The register files have no layout of their own and stay empty cells
 $(WOB_BUILD)/final.gds: $(WOB_BUILD)/gds.key
 	klayout -zz -r scripts/gds_merge.py -rd def=$(WOB_BUILD)/final.def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF)" \
-	  -rd gds="$(CELL_GDS) $(SLICE_DIR)/final.gds" \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(WOB_SLICE_LEF)" \
+	  -rd gds="$(CELL_GDS) $(WOB_SLICE_GDS)" \
 	  -rd allow_empty='fakeregfile_64x64|fakeregfile_128x64' > $(WOB_BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(WOB_BUILD)/gds.log; rm -f $@; exit 1; }
 	@grep -h "^GDS" $(WOB_BUILD)/gds.log

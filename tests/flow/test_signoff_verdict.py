@@ -11,8 +11,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 
 STEPS = ["slice-layout:finish", "slice-checks:level-checks", "slice-line-end:line-end-check-wob_slice",
-         "top-layout:wob-finish", "eco-layout:response-ready-wob-layout",
-         "slice-frozen-views:slice-frozen-views", "top-floorplan:wob-floorplan-check",
+         "slice-frozen-views:slice-frozen-views", "top-layout:wob-finish", "eco-layout:response-ready-wob-layout",
+         "top-floorplan:wob-floorplan-check",
          "top-line-end:line-end-check-wob", "eco-line-end:response-ready-line-end-check-wob",
          "top-flat-timing:response-ready-wob-flat", "top-checks:response-ready-wob-level-checks",
          "scan-shift:response-ready-scan-shift", "four-state:response-ready-four-state", "handoff:handoff"]
