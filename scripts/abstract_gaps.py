@@ -44,6 +44,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
     parser.add_argument("lef")
+    parser.add_argument("--current-lef",
+                        help="the slice's abstract as it now is: its shapes outside LEF count as pieces too")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -55,6 +57,9 @@ def main():
     top = tops[0]
     dbu = layout.dbu
     abstract = abstract_shapes(args.lef, dbu)
+    # The current abstract's obstructions, grown clock keep-outs among them,
+    # are what the sign-off routing check holds the top's wires to
+    current = abstract_shapes(args.current_lef, dbu) if args.current_lef else None
 
     # Each piece is written as its bounding boxes, in um from the cell's
     # origin, since the top's obstructions are rectangles
@@ -65,6 +70,8 @@ def main():
             index = layout.find_layer(number, datatype)
             if index is not None:
                 metal.insert(top.begin_shapes_rec(index))
+        if current is not None:
+            metal.insert(current[layer])
         metal.merge()
         left_out = (metal - abstract[layer]).decompose_trapezoids_to_region()
         for polygon in left_out.each():

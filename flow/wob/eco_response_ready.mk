@@ -68,9 +68,12 @@ $(WOB_BUILD)/mend.odb $(WOB_BUILD)/mend.def &: $(WOB_BUILD)/mend.key
 
 # Slice metal outside the abstract that the top used, from the slice's GDS:
 # the frozen databases carry the frozen views' abstract, so the pieces are
-# those that it leaves out, the slice's metal changed since among them
-$(ABSTRACT_GAPS): $(SLICE_DIR)/final.gds $(SLICE_FROZEN_LEF) scripts/abstract_gaps.py | $(WOB_BUILD)
-	python3 scripts/abstract_gaps.py $(SLICE_DIR)/final.gds $(SLICE_FROZEN_LEF) --out $@.next
+# those that it leaves out, the slice's metal changed since among them.
+# The slice's current abstract adds its own shapes outside the frozen one,
+# the keep-outs grown around its moved clock wires among them, since
+# sign-off holds the top's wires to that abstract.
+$(ABSTRACT_GAPS): $(SLICE_DIR)/final.gds $(SLICE_FROZEN_LEF) $(SLICE_LEF) scripts/abstract_gaps.py | $(WOB_BUILD)
+	python3 scripts/abstract_gaps.py $(SLICE_DIR)/final.gds $(SLICE_FROZEN_LEF) --current-lef $(SLICE_LEF) --out $@.next
 	mv $@.next $@
 
 $(WOB_BUILD)/pin_metal.odb $(WOB_BUILD)/pin_metal.def &: $(WOB_BUILD)/pin_metal.key

@@ -113,3 +113,22 @@ def test_metal_outside_the_abstract_is_listed(tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     rows = [line.split("\t") for line in out.read_text().splitlines() if not line.startswith("#")]
     assert rows == [["M6", "1.000", "0.000", "1.060", "0.032"]]
+
+
+def test_current_abstract_outside_the_abstract_is_listed(tmp_path):
+    gds = tmp_path / "block.gds"
+    layout = db.Layout()
+    layout.dbu = 0.001
+    block = layout.create_cell("block")
+    block.shapes(layout.layer(*M6)).insert(db.Box(1060, 0, 3000, 32))
+    layout.write(str(gds))
+    lef = tmp_path / "block.lef"
+    lef.write_text(LEF)
+    current = tmp_path / "current.lef"
+    current.write_text(LEF.replace("  END pin\n", "  END pin\n  OBS\n    LAYER M6 ;\n      RECT 4.000 0.000 4.500 0.200 ;\n  END\n"))
+    out = tmp_path / "gaps.tsv"
+    result = subprocess.run([sys.executable, str(GAPS), str(gds), str(lef), "--current-lef", str(current),
+                             "--out", str(out)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    rows = [line.split("\t") for line in out.read_text().splitlines() if not line.startswith("#")]
+    assert rows == [["M6", "4.000", "0.000", "4.500", "0.200"]]
