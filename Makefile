@@ -19,6 +19,10 @@ PYTHON ?= python3
 LEVELS      = wob_slice wob
 ECO_CONFIGS = wob_response_ready
 CONFIGS     = $(LEVELS) $(ECO_CONFIGS)
+# The frozen design's slice, without its clock mend stage, which the frozen
+# top's sign-off needs signed off as its lower level. Its RTL and bench are
+# the slice's, so CI runs their checks once, as wob_slice.
+FROZEN_CONFIGS = wob_slice_frozen
 
 .PHONY: help ci ci-function ci-early ci-tests signoff signoff-verdict
 
@@ -141,14 +145,16 @@ ci-floorplan-check: build/wob_slice/global.def
 # and the own checks beside the two tops' sign-offs. The own checks of the
 # top run on the ECO's database, which is the one handed off, and its
 # floorplan check on the frozen placement. The frozen design's slice, the
-# slice without its clock mend stage, is built first beside the slice's
-# sign-off, and its views must equal the ones the frozen top was laid out on. A step that fails does not stop
+# slice without its clock mend stage, is built after the slice, its views
+# must equal the ones the frozen top was laid out on, and it is signed off
+# beside the slice, since the frozen top's sign-off needs it. A step that fails does not stop
 # the others that do not need it, and the summary lists every step with
 # its result. The line-end checks measure the GDS of each level and of the
 # ECO.
 SIGNOFF_RUN_CORES ?= 6
-SLICE_STEPS = slice-layout:finish slice-checks:level-checks slice-line-end:line-end-check-wob_slice
-TOP_STEPS   = slice-frozen-views:slice-frozen-views top-layout:wob-finish eco-layout:response-ready-wob-layout
+SLICE_STEPS = slice-layout:finish slice-checks:level-checks slice-line-end:line-end-check-wob_slice \
+  slice-frozen-views:slice-frozen-views
+TOP_STEPS   = top-layout:wob-finish eco-layout:response-ready-wob-layout
 TOP_CHECKS  = top-floorplan:wob-floorplan-check top-line-end:line-end-check-wob \
   eco-line-end:response-ready-line-end-check-wob top-flat-timing:response-ready-wob-flat \
   top-checks:response-ready-wob-level-checks scan-shift:response-ready-scan-shift \
@@ -178,7 +184,8 @@ signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/summary.txt
 	@$(call make_steps,$(SLICE_STEPS))
-	@{ $(call run_signoff,wob_slice); } & { $(call make_steps,$(TOP_STEPS)); }; wait
+	@{ $(call run_signoff,wob_slice); } & { $(call run_signoff,wob_slice_frozen); } & \
+	  { $(call make_steps,$(TOP_STEPS)); }; wait
 	@{ $(call run_signoff,wob); } & { $(call run_signoff,wob_response_ready); } & \
 	  { $(call make_steps,$(TOP_CHECKS)); }; wait
 	@$(MAKE) --no-print-directory signoff-verdict
@@ -195,5 +202,5 @@ signoff-response-ready:
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 
 signoff-verdict:
-	@$(PYTHON) scripts/signoff_verdict.py $(SIGNOFF_SUMMARY) --levels $(CONFIGS) \
+	@$(PYTHON) scripts/signoff_verdict.py $(SIGNOFF_SUMMARY) --levels $(CONFIGS) $(FROZEN_CONFIGS) \
 	  --steps $(foreach step,$(SLICE_STEPS) $(TOP_STEPS) $(TOP_CHECKS),$(firstword $(subst :, ,$(step))))

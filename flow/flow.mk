@@ -278,14 +278,14 @@ level-checks: $(BUILD)/final.def $(BUILD)/final.clock.tsv $(BUILD)/final.electri
 
 # The frozen top's slice views (views/wob_slice_frozen) are those of the
 # slice without its clock mend stage: the slice is built so in a folder of
-# its own, with its GDS for the frozen top, and the views that it writes
-# must equal them byte for byte.
+# its own, to GDS, netlist and views for the frozen top and its sign-off,
+# and the views that it writes must equal them byte for byte.
 SLICE_FROZEN_BUILD = build/wob_slice_frozen
 SLICE_FROZEN_FILES = wob_slice.lef wob_slice_slow.lib wob_slice_fast.lib wob_slice_typical.lib
 
 .PHONY: slice-frozen-views
 slice-frozen-views:
-	$(MAKE) --no-print-directory DESIGN=wob_slice LEVEL_BUILD=$(SLICE_FROZEN_BUILD) FINISH_SOURCE=eco views gds
+	$(MAKE) --no-print-directory DESIGN=wob_slice LEVEL_BUILD=$(SLICE_FROZEN_BUILD) FINISH_SOURCE=eco finish
 	@for view in $(SLICE_FROZEN_FILES); do \
 	  cmp $(SLICE_FROZEN_BUILD)/views/$$view views/wob_slice_frozen/$$view \
 	    || { echo "FROZEN-VIEWS FAIL: $$view differs from views/wob_slice_frozen"; exit 1; }; \

@@ -17,7 +17,8 @@ STEPS = ["slice-layout:finish", "slice-checks:level-checks", "slice-line-end:lin
          "top-flat-timing:response-ready-wob-flat", "top-checks:response-ready-wob-level-checks",
          "scan-shift:response-ready-scan-shift", "four-state:response-ready-four-state", "handoff:handoff"]
 
-PASSED = {"wob_slice": "SIGNOFF PASS", "wob": "SIGNOFF PASS", "wob_response_ready": "SIGNOFF PASS"}
+PASSED = {"wob_slice": "SIGNOFF PASS", "wob": "SIGNOFF PASS", "wob_response_ready": "SIGNOFF PASS",
+          "wob_slice_frozen": "SIGNOFF PASS"}
 
 
 def summary(level_results, failed_step=None, extra=""):
