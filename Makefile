@@ -168,13 +168,14 @@ make_steps = for step in $(1); do \
 done
 
 # run_signoff CONFIG runs the sign-off command on one configuration. With
-# SIGNOFF_RECORD=1 the tops' runs write their figures to runs/signoff.csv,
+# SIGNOFF_RECORD=1 the tops' runs and the frozen slice's write their
+# figures to runs/signoff.csv,
 # which the record check of later runs compares against. SIGNOFF_RELEASE=1
 # applies the release bars at every level, under which an open item fails.
 # The sign-off command writes the record only in a run of its own, so a
 # release run compares its figures with the record instead.
 run_signoff = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) \
-    $(if $(SIGNOFF_RELEASE),--release,$(if $(and $(SIGNOFF_RECORD),$(filter wob $(ECO_CONFIGS),$(1))),--record)) \
+    $(if $(SIGNOFF_RELEASE),--release,$(if $(and $(SIGNOFF_RECORD),$(filter wob $(ECO_CONFIGS) $(FROZEN_CONFIGS),$(1))),--record)) \
     --out build/signoff/$(1) \
     > build/signoff/$(1).log 2>&1; \
   verdict=$$(grep -ho "SIGNOFF [A-Z]*" build/signoff/$(1).log | tail -1); \
