@@ -189,7 +189,20 @@ signoff:
 	  { $(call make_steps,$(TOP_STEPS)); }; wait
 	@{ $(call run_signoff,wob); } & { $(call run_signoff,wob_response_ready); } & \
 	  { $(call make_steps,$(TOP_CHECKS)); }; wait
+	@$(call make_steps,$(PENDING_STEPS))
 	@$(MAKE) --no-print-directory signoff-verdict
+
+# A pending row that covers a slew check names exactly the pins that fail
+# under it, in each configuration's sign-off and in the flat clock
+# transition check on the ECO's layout, so that a new failure under the
+# same key cannot pass as the listed one
+PENDING_STEPS = pending-pins:pending-pins-check
+
+.PHONY: pending-pins-check
+pending-pins-check:
+	$(PYTHON) scripts/pending_pins.py --pending signoff/pending \
+	  --signoff $(foreach config,$(CONFIGS) $(FROZEN_CONFIGS),$(config)=build/signoff/$(config)) \
+	  --own top-clock-transition=$(WOB_ECO_BUILD_response_ready)/flat/func.slow.electrical.rpt:$(CLOCK_TRANSITION_LIMIT)
 
 # The ECO's layout and sign-off alone
 .PHONY: signoff-response-ready
@@ -204,4 +217,4 @@ SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 
 signoff-verdict:
 	@$(PYTHON) scripts/signoff_verdict.py $(SIGNOFF_SUMMARY) --levels $(CONFIGS) $(FROZEN_CONFIGS) \
-	  --steps $(foreach step,$(SLICE_STEPS) $(TOP_STEPS) $(TOP_CHECKS),$(firstword $(subst :, ,$(step))))
+	  --steps $(foreach step,$(SLICE_STEPS) $(TOP_STEPS) $(TOP_CHECKS) $(PENDING_STEPS),$(firstword $(subst :, ,$(step))))

@@ -23,19 +23,10 @@ def fail(message):
     sys.exit(1)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("report", help="violators report of the timer")
-    parser.add_argument("--limit", type=float, required=True, help="clock nets' transition limit, ps")
-    parser.add_argument("--name", default="", help="level and corner named in the result")
-    args = parser.parse_args()
-
-    try:
-        lines = open(args.report).read().splitlines()
-    except OSError as error:
-        fail(f"cannot read {args.report}: {error}")
-
-    over = []
+def slew_rows(lines):
+    """(pin, limit, slew) of every row of the report's maximum slew section;
+    raises ValueError on a line of the section that does not read as a pin"""
+    rows = []
     in_slew = False
     for line in lines:
         text = line.strip()
@@ -49,12 +40,34 @@ def main():
             continue
         row = ROW.match(text)
         if not row:
-            fail(f"unread line in the slew section: '{text}'")
-        pin, limit, slew = row.group(1), float(row.group(2)), float(row.group(3))
-        if abs(limit - args.limit) < 1e-6 and slew > limit:
-            over.append((slew, pin))
+            raise ValueError(f"unread line in the slew section: '{text}'")
+        rows.append((row.group(1), float(row.group(2)), float(row.group(3))))
+    return rows
 
-    over = sorted(set(over), reverse=True)
+
+def clock_pins_over(lines, limit):
+    """(slew, pin) of the clock nets' pins over limit, worst first"""
+    over = {(slew, pin) for pin, pin_limit, slew in slew_rows(lines)
+            if abs(pin_limit - limit) < 1e-6 and slew > pin_limit}
+    return sorted(over, reverse=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="violators report of the timer")
+    parser.add_argument("--limit", type=float, required=True, help="clock nets' transition limit, ps")
+    parser.add_argument("--name", default="", help="level and corner named in the result")
+    args = parser.parse_args()
+
+    try:
+        lines = open(args.report).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {args.report}: {error}")
+
+    try:
+        over = clock_pins_over(lines, args.limit)
+    except ValueError as error:
+        fail(str(error))
     label = f" ({args.name})" if args.name else ""
     if over:
         worst = ", ".join(f"{pin} {slew:.1f} ps" for slew, pin in over[:3])

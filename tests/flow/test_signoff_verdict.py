@@ -15,7 +15,8 @@ STEPS = ["slice-layout:finish", "slice-checks:level-checks", "slice-line-end:lin
          "top-floorplan:wob-floorplan-check",
          "top-line-end:line-end-check-wob", "eco-line-end:response-ready-line-end-check-wob",
          "top-flat-timing:response-ready-wob-flat", "top-checks:response-ready-wob-level-checks",
-         "scan-shift:response-ready-scan-shift", "four-state:response-ready-four-state", "handoff:handoff"]
+         "scan-shift:response-ready-scan-shift", "four-state:response-ready-four-state", "handoff:handoff",
+         "pending-pins:pending-pins-check"]
 
 PASSED = {"wob_slice": "SIGNOFF PASS", "wob": "SIGNOFF PASS", "wob_response_ready": "SIGNOFF PASS",
           "wob_slice_frozen": "SIGNOFF PASS"}
