@@ -7,6 +7,8 @@
 # adds its gate to a copy of the frozen routed database. The pin metal
 # stage then routes again the top wires that end too near slice metal
 # which the slice's abstract leaves out.
+include $(FLOW_ROOT)/tools/eco.mk
+
 ECO_PATCH       = eco/response_ready.patch
 WOB_BUILD       = $(WOB_ECO_BUILD_response_ready)
 ECO_SOURCE      = $(WOB_BUILD)/source
@@ -23,7 +25,8 @@ ECO_SLICE_BUILD := $(BUILD)
 BUILD           := $(WOB_BUILD)
 $(eval $(call content_key,source,$(ECO_COPIED) $(ECO_PATCH)))
 $(eval $(call content_key,mend,$(WOB_BUILD)/start.odb $(WOB_SETUP) flow/wob/mend.tcl))
-$(eval $(call content_key,pin_metal,$(WOB_BUILD)/mend.def $(ABSTRACT_GAPS) $(WOB_SETUP) flow/wob/pin_metal.tcl))
+$(eval $(call content_key,pin_metal,$(WOB_BUILD)/mend.def $(ABSTRACT_GAPS) $(WOB_SETUP) flow/wob/pin_metal.tcl \
+  $(ECO_TOOL_INPUTS)))
 BUILD           := $(ECO_SLICE_BUILD)
 
 .PHONY: wob-eco-source wob-mend wob-pin-metal

@@ -82,22 +82,34 @@ puts [format "MEND unit reset taken from %s, driver %.1f um from the port, of %d
 # Gate
 # ======================================================================
 
-# The port's net keeps its other loads, the credit counter's reset among
-# them, and the gate drives the port alone.
+# The port keeps the buffer that drives it alone, since the sign-off's
+# electrical check asks for a buffer or pad between every port and logic,
+# and the gate goes in front of that buffer. The buffer's input net keeps
+# its other loads, the credit counter's reset among them.
 set ready_net [$port getNet]
 if { $ready_net eq "NULL" } { flow_fail "$ready_port is not connected" }
+set port_driver [net_driver $ready_net]
+if { $port_driver eq "NULL" } { flow_fail "$ready_port has no driver" }
+set port_buffer [$port_driver getInst]
+if { ![string match BUF* [[$port_buffer getMaster] getName]] || [llength [$ready_net getITerms]] != 1 } {
+  flow_fail "$ready_port is not driven by a buffer of its own"
+}
+set buffer_input [$port_buffer findITerm A]
+set gated_net [$buffer_input getNet]
+if { $gated_net eq "NULL" } { flow_fail "[$port_buffer getName] has no input net" }
 set master [[ord::get_db] findMaster $gate_master]
 if { $master eq "NULL" } { flow_fail "no master $gate_master" }
 
-lassign [iterm_center [net_driver $ready_net]] driver_x driver_y
-set gate_x [expr { ($driver_x + $port_x) / 2 }]
-set gate_y [expr { ($driver_y + $port_y) / 2 }]
+lassign [iterm_center [net_driver $gated_net]] driver_x driver_y
+lassign [iterm_center $buffer_input] buffer_x buffer_y
+set gate_x [expr { ($driver_x + $buffer_x) / 2 }]
+set gate_y [expr { ($driver_y + $buffer_y) / 2 }]
 set gate_width [$master getWidth]
 
 # Site of the gate
 # The gate takes the place of fill cells in the run of fill nearest the
-# midpoint of the port and the net's driver, and no other cell moves, so
-# that the frozen placement stays as it was.
+# midpoint of the port's buffer and its input net's driver, and no other
+# cell moves, so that the frozen placement stays as it was.
 set search_distance [ord::microns_to_dbu 10]
 set fill_rows [dict create]
 foreach inst [$block getInsts] {
@@ -153,9 +165,9 @@ puts "MEND fill cells removed for the gate: [lsort $removed]"
 
 set gate_net [odb::dbNet_create $block response_ready_mend]
 set gate [odb::dbInst_create $block $master u_iommu_port/response_ready_mend]
-$port disconnect
-$port connect $gate_net
-[$gate findITerm A] connect $ready_net
+$buffer_input disconnect
+$buffer_input connect $gate_net
+[$gate findITerm A] connect $gated_net
 [$gate findITerm B] connect $reset_net
 [$gate findITerm Y] connect $gate_net
 $gate setOrient [$best_row getOrient]
