@@ -265,8 +265,9 @@ A review of the layout of record after its first full sign-off
 (wob-signoff-8, wob-checks-7), of its run records, pictures and worst
 paths, gave the seven findings below. Each is listed with the failing
 case, the fix, the run that covers it and its state. Trials A to A6 and B
-are those of wob-route-8. The release's layout is still trial R3 of
-wob-route-6, so no finding below has changed the layout handed off.
+are those of wob-route-8. The top's layout handed off is still trial R3 of
+wob-route-6 with the response-ready ECO; of the findings below only C2's
+slice half has changed it, through the slice's clock mend stage.
 
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
 | Item | Failing case                       | State    | Fix                                | Run                                              |
@@ -280,13 +281,15 @@ wob-route-6, so no finding below has changed the layout handed off.
 |      | trial B it placed at -252.5 ps     |          | channel left free.                 | keeps regions exclusive, and the top's own cells |
 |      | with 26% of it there.              |          |                                    | and the IOMMU port share every channel.          |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+
-| C2   | No room for the register files'    | open     | Slice: a BUFx12f for each register | Trial B: the slice has no clock pin over 40 ps   |
-|      | clock drivers. The merge's lower   |          | file clock pin. Top: the buffer    | (44 before), +10.2 ps setup in the flow, but the |
-|      | file's buffer stands 37 um from    |          | held at the row end beside the     | top moved on it (C1). Trial A: the merge files'  |
-|      | its pins (103.8 ps at SS,          |          | pins (A), held where the tree      | pins under 40 ps, but the payload registers'     |
-|      | wob-signoff-8), and each slice     |          | builder put it (A3, A4), or a      | repeaters lost the room in those rows and 45     |
-|      | file's buffer drives two 25 fF     |          | buffer for each pin (A5).          | data pins read over 80 ps at sign-off; A5 missed |
-|      | pins (55.1 ps).                    |          |                                    | setup by 86.4 ps after its ECO stage. The rows   |
+| C2   | No room for the register files'    | open at  | Slice: the clock mend stage gives  | slice-signoff-13 and wob-checks-12: the slice    |
+|      | clock drivers. The merge's lower   | the top; | each file clock pin a BUFx12f of   | has no clock pin over 40 ps (worst 38.4 ps) and  |
+|      | file's buffer stands 37 um from    | met in   | its own and sizes up the drivers   | signs off; the ECO that is handed off carries    |
+|      | its pins (103.8 ps at SS, wob-     | the      | of clock nets over 38 ps. Top: the | it, while the frozen top keeps the slice it was  |
+|      | signoff-8). In each slice one      | slice    | buffer held at the row end beside  | laid out on. Trial A: the merge files' pins      |
+|      | BUFx12f drove both 25 fF clock     |          | the pins (A), held where the tree  | under 40 ps, but the payload registers'          |
+|      | pins of a file (55.1 ps).          |          | builder put it (A3, A4), or a      | repeaters lost the room in those rows and 45     |
+|      |                                    |          | buffer for each pin (A5).          | data pins read over 80 ps at sign-off; A5 missed |
+|      |                                    |          |                                    | setup by 86.4 ps after its ECO stage. The rows   |
 |      |                                    |          |                                    | beside the merge files must give up one payload  |
 |      |                                    |          |                                    | register's room in the floorplan.                |
 +------+------------------------------------+----------+------------------------------------+--------------------------------------------------+

@@ -18,19 +18,20 @@ on ASAP7 for 850 MHz under the long-life set-up of the Godetia-WOB
 specification, section 6.
 
 The layout handed off is the response-ready ECO: the frozen top, trial R3
-of wob-route-6 as its RTL and scripts rebuild it, with one gate added at
-``iommu_rsp_ready`` by the ECO's mend stage on its routed database
-(``eco/response_ready.patch``; wob-route-9), and the top nets that ran
-too near slice pin metal outside the slice's abstract routed again by its
-pin metal stage (section 9). Both are signed off by the run of commit
-11b3142, the frozen top by ``signoff/wob.toml`` and the ECO
-by ``signoff/wob_response_ready.toml``, which has the same limits and a
+of wob-route-6 as its RTL and scripts rebuild it, with one gate added in
+front of the buffer of ``iommu_rsp_ready`` by the ECO's mend stage on its
+routed database (``eco/response_ready.patch``; wob-route-9), and the top
+nets that ran too near slice metal outside the abstract that the top was
+laid out on routed again by its pin metal stage (section 9), with the
+mended slice. Both are signed off by the run of commit e97fef0, the frozen
+top by ``signoff/wob.toml`` with the frozen design's slice and the ECO by
+``signoff/wob_response_ready.toml``, which has the same limits and a
 ``[frozen]`` table on the frozen close database. The slice is signed off
-(slice-signoff-12). Both tops' sign-offs are open on the same two items,
-and the project's own checks miss three targets on the ECO and a fourth,
-line-end spacing, on the frozen top (wob-signoff-12, wob-eco-signoff-2,
-wob-checks-11). Section 11 lists them with their
-figures.
+(slice-signoff-13). Both tops' sign-offs are open on the same two items,
+and the project's own checks miss one target on the ECO, clock
+transition in the flat run, and a second, line-end spacing, on the
+frozen top (wob-signoff-13, wob-eco-signoff-3, wob-checks-12). Section 11
+lists them with their figures.
 
 The ports, their budgets, the registers and the behaviour at each port are
 defined in the Godetia-WOB interface specification. These notes add what the
@@ -435,7 +436,18 @@ layout of wob-signoff-8.
 
 The slice's layout and the top's routing therefore belong together. A new
 route of the slice, even a small ECO, moves its M4 to M6 wires and needs the
-top routed again (Godetia-WOB design review, section 3, R16). Each level's
+top routed again (Godetia-WOB design review, section 3, R16). The slice's
+clock mend stage, which gives each register file clock pin a buffer of its
+own, moved wires of the slice's clock nets on M4 to M6 near the register
+files. The top was laid out on the slice's abstract from before that stage,
+which its databases carry; the ECO's pin metal stage therefore takes as
+obstructions every piece of the mended slice's metal, and of the mended
+slice's abstract, outside that abstract (1,412 a slice: 1,142 on M6, 240
+on M4, 30 on M5, the moved clock wires and their keep-outs among them)
+and routes the top's wires clear of them. It routes the top nets with
+little slew to spare first, so that they give way last to the new wires,
+and changes wires only, since the ECO keeps every cell of the frozen
+design. Each level's
 parasitics are extracted alone, so a flat timing run from the handed-off
 SPEF files leaves out the coupling between the levels (R18). The context
 check times each slice extracted under the top's wires, and all four
@@ -480,7 +492,10 @@ pins, so they can be tighter than the block on those paths.
 
 The LEF and Liberty views of both levels are also kept in the repository
 under ``views/``. They are generated files, and sign-off compares each of
-them with the view just built. ``make commit-views`` refreshes them from
+them with the view just built. ``views/wob_slice_frozen/`` keeps the
+slice's views from before its clock mend stage, on which the frozen top
+was laid out; the hand-off views of the slice are those in
+``views/wob_slice/``. ``make commit-views`` refreshes them from
 the build. The chip is timed under the same long-life set-up as the block,
 as the Godetia-WOB specification, section 6, defines it.
 
@@ -494,47 +509,50 @@ Godetia-WOB 1.0 release notes, section 4, give them.
 ===========================  =====================================================  =================
 Item                         Figure                                                 Run
 ===========================  =====================================================  =================
-sign-off routing             11 end-of-line keep-outs (M4 3, M6 8) between the      wob-eco-signoff-2
+sign-off routing             11 end-of-line keep-outs (M4 3, M6 8) between the      wob-eco-signoff-3
                              top's wires at slice pins and the slices' abstract,
                              at ``ing_in_be[29]`` and ``ing_in_be[58]`` of each
                              slice and ``hdr_out_pasid[13]`` of slices 0 to 2
-sign-off slew (80 ps)        2 pins over in every mode and corner, the clock pins   wob-eco-signoff-2
+sign-off slew (80 ps)        2 pins over in every mode and corner, the clock pins   wob-eco-signoff-3
                              of the merge's lower register file, 103.8 ps at SS,
                              99.8 ps at TT, 97.7 ps at FF
-flat setup                   -16.4 ps at SS (``func``) on the path from             wob-checks-11
-                             ``u_merge/fab_be[31]`` to its port, -11.9 ps on
-                             ``fab_be[0]``, -0.9 ps from ``core_rst_n`` to
-                             ``iommu_rsp_ready``
-clock transition (40 ps)     219 clock pins over at SS in the flat run, 43 on the   wob-checks-11
-                             top and 44 in each slice, worst 102.6 ps at the clock
-                             pins of the merge's lower register file
-slice clock transition       44 pins over 40 ps, worst 55.1 ps at the register      wob-checks-11
-                             files' clock buffers
-top cells                    41,468 after synthesis against the specification's     wob-eco-signoff-2
+clock transition (40 ps)     35 clock pins over at SS in the flat run, all on the   wob-checks-12
+                             top, worst 102.6 ps at the clock pins of the merge's
+                             lower register file; none in the slices
+top cells                    41,468 after synthesis against the specification's     wob-eco-signoff-3
                              limit of 32,000, inside the sign-off size bar of
                              48,000
 ===========================  =====================================================  =================
 
-The flat setup miss bears directly on the chip. Until it is closed, the
-fabric's input registers of ``fab_be[31]`` and ``fab_be[0]`` must take
-16.4 and 11.9 ps less than the 0.530 ns budget, and the IOMMU's register
-of ``iommu_rsp_ready`` 0.9 ps less than its budget. The sign-off run,
-which reads the slices by their views, meets these paths (wob-eco-signoff-2,
-worst slack +10.2 ps). The frozen top, which is not handed off, also has
-two M6 line ends 10 nm from slice pin metal (wob-checks-11).
+The flat run on the handed-off layout meets setup (+4.5 ps at SS),
+but the port paths of ``fab_be[31]``, ``fab_be[0]`` and ``fab_be[29]``
+meet only because its port budgets count from a top register on the clock
+branch of the ``fab_be`` registers. Counted from a register of slice 0,
+as with the slice before its clock mend stage, the same routed top misses
+by 17.7, 8.5 and 7.2 ps (wob-checks-12). Until the top is placed again,
+the fabric's input registers of those three bits should take 17.7, 8.5
+and 7.2 ps less than the 0.530 ns budget. The sign-off run, which reads
+the slices by their views, meets these paths (wob-eco-signoff-3). The
+frozen top, which is not handed off, also has two M6 line ends 10 nm from
+slice pin metal (wob-checks-12).
 
 The weaknesses below fail no check but bear on the chip:
 
 * The sign-off DRC ran on 150 of the die's 750 windows. The project's
   line-end check measures the tip-to-tip rules of M4 to M7 over the whole
   GDS and passes on the ECO; every other rule is judged in the sampled
-  windows only (wob-eco-signoff-2, wob-checks-11, Godetia-WOB design
+  windows only (wob-eco-signoff-3, wob-checks-12, Godetia-WOB design
   review, R17).
 * The IR drop holds only for a supply fed over every M9 strap (section 7.1).
 * Every figure that rests on the register files' typical-only views is an
   estimate, among them the read paths, the power and the IR drop.
 * The context check runs in the ``func`` mode only and leaves out the top's
-  wires within 1.5 um of each slice pin (wob-checks-7).
+  wires within 1.5 um of each slice pin (wob-checks-7). It was not run on
+  the handed-off layout, the ECO on the mended slice.
+* The handed-off top was placed and repaired on the slice's views from
+  before its clock mend stage; it is timed and signed off with the mended
+  slice's views, and only its wires near the moved slice metal were
+  routed again.
 * The top's placement and route are sensitive to small changes. A change
   that moves the placement, the ECO stage or the close stage needs the
   layout judged again (wob-route-5, wob-route-7). A new run of the

@@ -300,7 +300,7 @@ The folder ``build/handoff/wob`` holds the files below.
 6 Changes after 1.0
 ===================
 
-Four faults were mended after 1.0, each with a test or check that failed
+Seven faults were mended after 1.0, each with a test or check that failed
 before its mend, and one test was added for a fault that the bench did
 not see. The changes are listed below.
 
@@ -328,63 +328,122 @@ An advertisement adder that drops      ``+test=advert`` requires the ready write
 its carry passed every bench run       several streams of one slice to leave back to
                                        back, and both levels' sign-offs plant that
                                        fault (slice-signoff-12, wob-signoff-12)
+44 clock pins of the slice over the    the slice's clock mend stage gives each         56e17db,
+specification's 40 ps at SS (55.1 ps   register file clock pin a BUFx12f of its own    ea12980,
+at the register files' clock buffers)  and sizes up four tree drivers: no pin over     42e14f8
+                                       40 ps (slice-signoff-13); the frozen top keeps
+                                       the slice views it was laid out on, and the
+                                       ECO's pin metal stage routes its wires clear
+                                       of the mended slice's metal and abstract
+The ECO's pin metal stage moved        the stage routes the nets with little slew to   9499350,
+neighbouring nets over the slew        spare first, so that they give way last, and    e97fef0
+limits: 5 data pins over 80 ps at      changes wires only; the pending rows name
+sign-off and 3 more top clock pins     every pin that fails under them, which make
+over 40 ps in the flat run, under a    signoff's pending-pins step checks (bc30d7a)
+pending row that named none of them    (wob-eco-1, wob-eco-signoff-3, wob-checks-12)
+The ECO's gate drove                   the gate goes in front of the buffer that       e97fef0
+``iommu_rsp_ready`` with no port       drives the port, still one cell added
+buffer, which the electrical check     (wob-eco-signoff-3)
+failed under the same pending row
 =====================================  ==============================================  ========
 
 The response port's mend is an ECO of the frozen design: the top's RTL,
 testbench and layout scripts stay those of 1.0, make applies
 ``eco/response_ready.patch`` to a copy of them, the ECO's mend stage adds
-the AND2 to a copy of the frozen routed database, and its pin metal stage
-then routes the 82 top nets that the router's check marks against the
-slice pin metal outside the abstract. The configuration
-``signoff/wob.toml`` judges the frozen top, and
+the AND2 to a copy of the frozen routed database, in front of the buffer
+that drives ``iommu_rsp_ready``, and its pin metal stage then routes the
+131 top nets that the router's check marks against slice metal outside
+the abstract that the top was laid out on, with the nets that have little
+slew to spare routed first. The configuration ``signoff/wob.toml`` judges
+the frozen top with the frozen design's slice, and
 ``signoff/wob_response_ready.toml``, with the same limits and a
 ``[frozen]`` table on the frozen close database, judges the ECO, which is
-handed off. The sign-off run of commit 11b3142, from a clean checkout
-(slice-signoff-12, wob-signoff-12, wob-eco-signoff-2, wob-checks-11),
-gives the figures of section 3 again, with the ECO's as listed here:
-slice SIGNOFF PASS; both tops SIGNOFF OPEN on the routing and electrical
-items of section 4; the ECO's frozen check passing with one cell added and
-none removed, resized or moved; sign-off setup +10.2 ps and hold +4.7 ps
-on the ECO; flat setup -16.4 ps on the same three port paths and flat hold
-+7.0 ps, the flat run with the slices' register files derated; 219 clock
-pins over 40 ps in the flat run. The line-end check passes on the slice
-and the ECO and fails on the frozen top (two M6 line ends at 10 nm). The
-synthesized cell count is 41,680 for the frozen top and 41,468 for the
-ECO's patched RTL. The slice's hand-off folder keeps the checksums of
-section 5 except for its GDS, whose header carries the date it was
-written. The top's folder ``build/handoff/wob``, written from the ECO,
-holds the files below.
+handed off with the mended slice. The sign-off run of commit e97fef0,
+from a clean checkout (slice-signoff-13, wob-signoff-13,
+wob-eco-signoff-3, wob-checks-12), gives the figures below: both slices
+SIGNOFF PASS, the mended slice with setup +51.0 ps and hold +7.1 ps and
+no clock pin over 40 ps; both tops SIGNOFF OPEN on the routing and
+electrical items of section 4, the electrical item on the two clock pins
+of the merge's lower register file only; the ECO's frozen check passing
+with one cell added and none removed, resized or moved; sign-off setup
++11.2 ps and hold +5.3 ps on the ECO; flat setup +4.5 ps and flat hold
++7.0 ps, the flat run with the slices' register files derated; 35 clock
+pins over 40 ps in the flat run, all on the top. The line-end check
+passes on the slice and the ECO and fails on the frozen top (two M6 line
+ends at 10 nm). The synthesized cell count is 41,680 for the frozen top
+and 41,468 for the ECO's patched RTL. Both hand-off folders differ from
+section 5, the slice's since its clock mend stage and the top's since
+the ECO; their manifests, written by that run, are below.
+
+The folder ``build/handoff/wob_slice`` holds the files below.
+
+.. code-block:: text
+
+   # Hand-off of wob_slice
+   # The kit's extraction rules hold one RC corner. The SPEF files of the slow, fast and typical corners are copies of one extraction and have the same checksum.
+   # file                                 bytes  sha256
+   wob_slice.gds                     51380358  80fbbbf0d201fc957e072a6aff80e55b0246eb20199e7171ce3c7de35d30c781
+   wob_slice.v                        5236487  c5cf5046c96f859eef65b866ce95043d3e7742212daf11651416215dad12debc
+   wob_slice.lef                      3095477  75ec1a69d12fdeecea163f58c9a5a48ecc6b249e6249a3b5c019b5a2e530556f
+   wob_slice_slow.lib                 6060013  942a001973bd34c60f85265491e92fefa9064e8a40dfb33e7e7ab47705756ce3
+   wob_slice_fast.lib                 6185401  26987ff391a6e439bc64102ccaf1f009e076d010003116668e80447a1e99269b
+   wob_slice_typical.lib              6187531  3576591f0d11fc37646c9ef16f6a16a66fbd23a52eae134c07cb96ec8fbcc4c6
+   wob_slice_slow.spef               44257658  1f789d0e55062c0bb2be841e2fc7168973ffbe1f7240c05c2a0c7712625dcf28
+   wob_slice_fast.spef               44257658  1f789d0e55062c0bb2be841e2fc7168973ffbe1f7240c05c2a0c7712625dcf28
+   wob_slice_typical.spef            44257658  1f789d0e55062c0bb2be841e2fc7168973ffbe1f7240c05c2a0c7712625dcf28
+   longlife.tcl                          1152  5a7a1d12ba28d904912c2a803b82d61e6f84eff571882ed49bab4c93772acf77
+   wob_slice.func.sdc                 1182330  f6f455b9e9c1e8f813a05535f8d7518f0e159483ef039539b06b7c23db6776e2
+   wob_slice.func_bol.sdc             1092924  ae6e74274b474dbe3d06dee4bff6f9ef313a7f639ce017b51faf2680fbf8986b
+   wob_slice.shift.sdc                1182331  e70e08f09a4b17bad0ddcc7f41053c9fb8d15436c4eb11798ff5f09597c7c829
+   wob_slice.shift_bol.sdc            1092925  0bca324f6e7328db9a21d6e11582b94297975bad09ef322cb4f4075827cfbdb9
+   clock_report.txt                       588  4be849434b8b4c635378ec13a4dc3fcdc49638173272cc29c49b4cf1b584f2ce
+   timing/func.slow.rpt                 26844  d9f49f8724c0b1e9567d86bbfd0201f7af4267946d06201a7ebc5617e286af72
+   timing/func.fast.rpt                 27425  6c4096355b8e44d0363eacbf8554fa7cd80b2031c309b943d90e2b723f1d9327
+   timing/func.typical.rpt              27295  2eab46d946aef2214f44190129d103a2bd34a2a4e361bd1dc1c14f4883755351
+   timing/func_bol.slow.rpt             26504  0dee13193ea5260bcc3b8f1fc2d1ed4149f068d61f19927ce08d7145ad16c9e3
+   timing/func_bol.fast.rpt             27085  4c1712495c9b91b4bf78fe785642522d3067b1a59a1508a54d8d54f94153ec0f
+   timing/func_bol.typical.rpt          26955  a55742f92bac89b4da0c6ca4b3e804bc8f89b178d736c9d7ad89be3125a6348f
+   timing/shift.slow.rpt                26914  6a38d82fd84dbd620c9a8340c5494825c7ded36ddc71ce554f924a190553e136
+   timing/shift.fast.rpt                27495  fb30dc26b260767f37b041d27364dc8fb735f9f2a56a0545c0540b73178f5ce6
+   timing/shift.typical.rpt             27365  daffd8b638fda23a7b998c1b70ce44cb5c9c5b70b13ea07a1825470f04e35055
+   timing/shift_bol.slow.rpt            26574  2c127855b276b024d7fa2d578648d90b0feeedebd730b78e05f71dd73ac88f39
+   timing/shift_bol.fast.rpt            27155  37be5446c9180c551f88612c4e42fe7db03e6af703926fee931607474f51242d
+   timing/shift_bol.typical.rpt         27025  9a00c633cbf7bf2dc56727e4f87836ccb9f4a3ee8bb54a00e28efcf2c6bea2c3
+   timing/summary.txt                    1080  3fac93eff43a8e1d52336b7319e1be9337cda283613f71115b79a97a53b82890
+
+The folder ``build/handoff/wob``, written from the ECO, holds the files
+below.
 
 .. code-block:: text
 
    # Hand-off of wob
    # The kit's extraction rules hold one RC corner. The SPEF files of the slow, fast and typical corners are copies of one extraction and have the same checksum.
    # file                                 bytes  sha256
-   wob.gds                          180210134  84af84073772222757281d27be7e4ce501ed41c93ed53ef46330b674e08d6559
-   wob.v                             12489199  1a32234a537577991700c5c71636156c6abaecdedfc673b69f6502cd95beee2d
+   wob.gds                          180496370  3bb9e10e6fc3aed238926ee77fcf913d2464fb1bd3609483f34ac3a529df1bd3
+   wob.v                             12489199  262944db412886f4ea486c4a384ad668a2696ab40ffa9c98fdcf81cfd096562d
    wob.lef                             385592  8f3d7003356c64e3da784fad742ec808c80231719dc6fc708794ea409aa0b35d
-   wob_slow.lib                       3969922  3879ee37ee535e1d615e697ca179e58d8c3fc54a965839cddfb97b7091b56001
-   wob_fast.lib                       4000307  8c71047d7a712f49ee1274dcba2c4e4c3994d27f2813499c44b113776c65b89c
-   wob_typical.lib                    4041708  6a2009f1a0b26204ec6dcbc15a3f33e20ca0746a1dba528aefc9cf20078c28ac
-   wob_slow.spef                    121040886  eeef0a9fd4c4518bd488d89cd2b8861ec28dc76570bd22ca0e01b52076ec736e
-   wob_fast.spef                    121040886  eeef0a9fd4c4518bd488d89cd2b8861ec28dc76570bd22ca0e01b52076ec736e
-   wob_typical.spef                 121040886  eeef0a9fd4c4518bd488d89cd2b8861ec28dc76570bd22ca0e01b52076ec736e
+   wob_slow.lib                       3969469  06b0c5e8b66f3883788b5c7b440c92600d522ea91ee217a941aea36ec8681801
+   wob_fast.lib                       3999717  a6e3b5f870a8fc8b60249717addc1d29943a69c4a9f564fd26625b258c3349cb
+   wob_typical.lib                    4042747  1eae4da3ecfccc29bb198244f80f2a0bbe68dde52b89327b385535daf95befcd
+   wob_slow.spef                    121216934  72420b5c01be4e2a0c128dc93b9a5b1017bb1d4481627789cb1d69d6f41e9a96
+   wob_fast.spef                    121216934  72420b5c01be4e2a0c128dc93b9a5b1017bb1d4481627789cb1d69d6f41e9a96
+   wob_typical.spef                 121216934  72420b5c01be4e2a0c128dc93b9a5b1017bb1d4481627789cb1d69d6f41e9a96
    longlife.tcl                          1152  5a7a1d12ba28d904912c2a803b82d61e6f84eff571882ed49bab4c93772acf77
-   wob.func.sdc                        690634  845bc5aa89a2363fb3ec5f0af7a426beed94cd34b0e6b453268c16d31b008101
-   wob.func_bol.sdc                    693514  0392d537d01e051b15e1b496350e0ce84a1ebf270f385b2947466853c224c142
-   wob.shift.sdc                       690600  b58c8259c51dd923d15740902c9910b0f22ddf5728e2b7ca3926af5f4ba5f23c
-   wob.shift_bol.sdc                   693480  fd1ffe76b6c83003e44f7f96809f66489f276ccdd0cd79dbb377798a28593441
-   clock_report.txt                       602  905da5b020f2d07cb6beb9ea6d76c70e76ca19bbb126929a1c683aad33ca2e85
-   timing/func.slow.rpt                 85933  e5e45e45446f2175500e9bf53c66223e630e1ee65de72a347650004dbb944d88
-   timing/func.fast.rpt                 84268  0d618d30757927d320fb328a1e166a1d63b0865115fda99aa21211d7d35f64e9
-   timing/func.typical.rpt              83835  caab2e7800f643396364575e866743ff211831a5c7a86ea13f6f3a18dbba86c1
-   timing/func_bol.slow.rpt             83669  6624640e73e1e065a558d598a4022ccdc29285dc7af56db4514577919b66db34
-   timing/func_bol.fast.rpt             84037  d3e215599b4f124fbb887e1990d0c291cb86ca64423c69946b35792c67eb6961
-   timing/func_bol.typical.rpt          83671  42b6e9680e3439c913f7aa012997ead047a347db2ed4377e0a02082904ea00af
-   timing/shift.slow.rpt                86368  66372e593da051fef75755069065efd39e2a82037b67a564ac8b49af1a16d669
-   timing/shift.fast.rpt                86702  412c03a0925c4f0484f0f35a1353c083a741221c6d2d87a2c64935484a2ac1f6
-   timing/shift.typical.rpt             86171  56b5b2634ba16d3f1c569a28c209ac0aff15fa7a26e04c81aaa48adb5858430c
-   timing/shift_bol.slow.rpt            83814  49794be29fe1696d78d42a431eb17f3118d8cd0359204fd643ca829fdb9ec115
-   timing/shift_bol.fast.rpt            86470  ad41ba2fa03173cb8c0ee9955eb8616cc351fbaa9298765d89a9feaaaed79a7a
-   timing/shift_bol.typical.rpt         86007  8321fb6e02d0c69e9c733c73d686ac499178870c0220afb5677d3e9e678d5480
-   timing/summary.txt                    1080  12e460500939200a4dc47d94692ceef602d7c84d3dce8abc30189834ff060e24
+   wob.func.sdc                        652492  20bcd42753b6ddce46f1d1d89ca1cbca3db1920d11ecbcfb9cffc60262c3eea5
+   wob.func_bol.sdc                    699382  35127d320aeda8e3a7638c853863b4d19347e1fbf97a3ce8bef7ca342cafe85e
+   wob.shift.sdc                       652458  73db9b8b6f7840c2236a217011e19c1f43fe1c191625395b4d113945b219ae10
+   wob.shift_bol.sdc                   699348  e4d552994d68fbc83446754dc67156b4f6c16907892f4ddcf466922e60495cee
+   clock_report.txt                       602  37a07a5295bbfa1740c3eae3cb431fcd025a54a8999b79396972fe7627cdc70a
+   timing/func.slow.rpt                 88847  87083b52bcb2d593e929331bbb47c5d6117029618230e9dfc88cecce10e6ea85
+   timing/func.fast.rpt                 84103  1ae22f4dde11753290bd7674167ddb835c3c43bef36b72fb46e54fe14ab43606
+   timing/func.typical.rpt              83687  488f1cf85b7eb0d5fc21469310020e1926fb51927a002d654ff231aa840a26dd
+   timing/func_bol.slow.rpt             83311  a58064c52cafe9c5f4e53d0ed205c8b183e5456269a527deecd6d24df04699c0
+   timing/func_bol.fast.rpt             82858  e462957b086b01903921f8a97baf92ad7a7cc013941a58eef56a3bb6e9edf6b4
+   timing/func_bol.typical.rpt          83227  e41cf8332d145eb523f85c5b8ab441d9779a5d489d83407a505452df45367268
+   timing/shift.slow.rpt                86053  e2d01bbe3fbfd9c395ce24e61df5bd9c33ed7150d4c77118458dbbe6ed39b330
+   timing/shift.fast.rpt                86596  fdfcb503a46e150a2c5bd642258cfdf5694af0834097c6908cdf594a40efcee7
+   timing/shift.typical.rpt             86007  95176c93b5591be4fd5c7eb73ca6ebd778dfa031eeec6e4d163aadabf8242fa4
+   timing/shift_bol.slow.rpt            83353  48e2ea4996e471cfad8b857a2bd3eab7bec0b468f7d813a83da316b23f55c6f6
+   timing/shift_bol.fast.rpt            85013  e74b0800838811f2496d53877285014724c0ef6090f2c8bec9606903fbab2450
+   timing/shift_bol.typical.rpt         84627  a375951bcd44f3d92c0c032ca82814d9fc3e4f75d27c9d6b02dc1b00c660f389
+   timing/summary.txt                    1080  ee749fe2f9c53c76c696493c6c6028f4ca106a20212484cf9f4e3d0d84d107a6

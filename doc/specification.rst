@@ -1009,16 +1009,17 @@ the design.
 
 The testbench runs on the RTL of the whole block, and the slice is tested
 where it stands, with each slice instance. The layout figures come from the
-sign-off run of commit 11b3142 (slice-signoff-12, wob-signoff-12,
-wob-eco-signoff-2, wob-checks-11). The top's figures are those of the
-layout handed off, the response-ready ECO: the frozen top, trial R3 of
-wob-route-6, with the response port's gate added by the ECO's mend stage
-(wob-route-9) and the nets near slice pin metal routed again by its pin
-metal stage. The frozen top's sign-off gives the same figures except its
-synthesized cell count, its sign-off slack (+10.8 and +5.2 ps) and its
-line ends. The flat run derates the slices' register
-files as the long-life set-up gives. The figures are
-listed below.
+sign-off run of commit e97fef0 (slice-signoff-13, wob-signoff-13,
+wob-eco-signoff-3, wob-checks-12). The slice's figures are those of the
+slice handed off, with its clock mend stage. The top's figures are those
+of the layout handed off, the response-ready ECO: the frozen top, trial R3
+of wob-route-6, with the response port's gate added by the ECO's mend
+stage (wob-route-9) and the nets near slice metal routed again by its pin
+metal stage, timed with the mended slice. The frozen top's sign-off gives
+the same figures except its synthesized cell count, its sign-off slack
+(+10.8 and +5.2 ps) and its line ends. The flat run derates the slices'
+register files as the long-life set-up gives. The figures are listed
+below.
 
 ==============================  ==============  ==============  ============================================
 Figure                          Result          Limit           Run
@@ -1028,34 +1029,36 @@ Figure                          Result          Limit           Run
 one stream, egress              54.42 GB/s      54.4 or more    ``+test=one_stream``
 ``latency_cycles``              9               10 or fewer     ``+test=latency``
 miss rate, every write a miss   54.42 GB/s      51.68 or more   ``+test=scattered_misses``
-slice setup, signed off         +51.0 ps        0 or more       slice-signoff-12
-slice hold, signed off          +8.5 ps         0 or more       slice-signoff-12
-slice clock insertion, SS       233.4 ps        section 5.6     wob-checks-11
-slice skew                      25.2 ps         100 ps          wob-checks-11
-slice non-leaf clock on M1-M4   2.4%            10%             wob-checks-11
-slice clock nets over 40 ps     **44 pins**     none            wob-checks-11
-slice static IR drop            0.59%           1.0%            slice-signoff-12
-slice power (workload)          72.87 mW        none            slice-signoff-12
-top setup, sign-off             +10.2 ps        0 or more       wob-eco-signoff-2
-top hold, sign-off              +4.7 ps         0 or more       wob-eco-signoff-2
-top pins over 80 ps, SS         **2 pins**      none            wob-eco-signoff-2
-top router markers              0               0               wob-eco-signoff-2
-top setup, flat, extracted      **-16.4 ps**    0 or more       wob-checks-11
-top hold, flat, extracted       +7.0 ps         0 or more       wob-checks-11
-top clock insertion, SS         512.4 ps        600 ps          wob-checks-11
-top skew, flat, SS              96.3 ps         100 ps          wob-checks-11
-top non-leaf clock on M1-M4     1.1%            10%             wob-checks-11
-clock nets over 40 ps, flat     **219 pins**    none            wob-checks-11
-top static IR drop              1.49%           1.5%            wob-eco-signoff-2
-top line ends, M4 to M7         no pair         40 nm or more   wob-checks-11; frozen top: **2 M6 pairs at 10 nm**
+slice setup, signed off         +51.0 ps        0 or more       slice-signoff-13
+slice hold, signed off          +7.1 ps         0 or more       slice-signoff-13
+slice clock insertion, SS       233.5 ps        section 5.6     slice-signoff-13
+slice skew                      26.1 ps         100 ps          slice-signoff-13
+slice non-leaf clock on M1-M4   2.5%            10%             slice-signoff-13
+slice clock nets over 40 ps     none            none            slice-signoff-13 (worst 38.4 ps)
+slice static IR drop            0.69%           1.0%            slice-signoff-13
+slice power (workload)          72.96 mW        none            slice-signoff-13
+top setup, sign-off             +11.2 ps        0 or more       wob-eco-signoff-3
+top hold, sign-off              +5.3 ps         0 or more       wob-eco-signoff-3
+top pins over 80 ps, SS         **2 pins**      none            wob-eco-signoff-3
+top router markers              0               0               wob-eco-signoff-3
+top setup, flat, extracted      +4.5 ps         0 or more       wob-checks-12
+top hold, flat, extracted       +7.0 ps         0 or more       wob-checks-12
+top clock insertion, SS         513.2 ps        600 ps          wob-checks-12
+top skew, flat, SS              97.9 ps         100 ps          wob-checks-12
+top non-leaf clock on M1-M4     1.1%            10%             wob-checks-12
+clock nets over 40 ps, flat     **35 pins**     none            wob-checks-12
+top static IR drop              1.49%           1.5%            wob-eco-signoff-3
+top line ends, M4 to M7         no pair         40 nm or more   wob-checks-12; frozen top: **2 M6 pairs at 10 nm**
 ==============================  ==============  ==============  ============================================
 
 The bench figures are those of the sign-off bench check, at both levels.
 The slice passes every check of its sign-off. The top's sign-off is open
 on the routing check's 11 end-of-line keep-outs at slice pins and on the
-two clock pins of the merge's lower register file, and its flat setup and
-clock nets miss as the table shows. The frozen top's line-end check finds
+two clock pins of the merge's lower register file, and its clock nets in
+the flat run miss as the table shows. The frozen top's line-end check finds
 two M6 line ends 10 nm from slice pin metal, which the ECO clears. The
+frozen design's slice, from before its clock mend stage, has 44 clock pins
+over 40 ps in its own final report, worst 55.1 ps (slice-signoff-13). The
 Godetia-WOB 1.0 release notes, section 4, give the causes of the older
 misses. The register files have typical-only views, so every
 timing figure that depends on them is an estimate.

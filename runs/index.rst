@@ -108,6 +108,15 @@ wob-signoff-12       wob         sign-off run,    +10.8      0           +5.2   
                                  frozen, OPEN
 wob-eco-signoff-2    wob         sign-off run,    +10.2      0           +4.7       -            0        81,349
                                  ECO, OPEN
+wob-eco-1 (C)        wob         pin metal        +4.5       0           +3.8       -            0        81,349
+                                 trial, adopted
+slice-signoff-13     wob_slice   signed off       +51.0      0           +7.1       0            0        47,101
+slice-signoff-13     wob_slice   frozen slice,    +51.0      0           +8.5       0            0        47,091
+(frozen)                         signed off
+wob-signoff-13       wob         sign-off run,    +10.8      0           +5.2       -            0        81,348
+                                 frozen, OPEN
+wob-eco-signoff-3    wob         sign-off run,    +11.2      0           +5.3       -            0        81,349
+                                 ECO, OPEN
 ===================  ==========  ===============  =========  ==========  =========  ===========  =======  ========
 
 Where a record gives the sign-off command's own slack, the flow's figures
@@ -146,6 +155,14 @@ from its close database and signed off by its own configuration with a
 slice-signoff-12, wob-signoff-12 and wob-eco-signoff-2 rows are one
 ``make signoff`` from a clean checkout of commit 11b3142, with the
 advertisement test in the bench and the ECO's pin metal stage;
-wob-checks-11 holds its own checks, the line-end checks among them. The slice-context-1 row gives the worst of the three slices that
+wob-checks-11 holds its own checks, the line-end checks among them. The
+wob-eco-1 row gives the flow's final figures of trial C of the ECO's pin
+metal stage, which the next run adopted. The two slice-signoff-13 rows,
+wob-signoff-13 and wob-eco-signoff-3 are one ``make signoff`` from a
+clean checkout of commit e97fef0: the slice with its clock mend stage,
+the frozen design's slice without it, signed off as the frozen top's
+lower level, the frozen top rebuilt byte for byte, and the ECO with the
+mended slice and trial C's pin metal stage; wob-checks-12 holds that
+run's own checks. The slice-context-1 row gives the worst of the three slices that
 could be extracted under the top's wires, each corner in a session of its
 own; u_slice1 could not, because the route shorts to its wires.

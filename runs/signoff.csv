@@ -31,14 +31,14 @@ wob_response_ready,core_area_um2,71846.1
 wob_response_ready,die_area_um2,71846.1
 wob_response_ready,excepted_endpoints,2236
 wob_response_ready,exceptions,11
-wob_response_ready,hold_slack_ns,0.004745
+wob_response_ready,hold_slack_ns,0.005259
 wob_response_ready,max_delays_ns,26.972
 wob_response_ready,period_ns,1.176
-wob_response_ready,power_mw,336.186
-wob_response_ready,setup_slack_ns,0.010219
+wob_response_ready,power_mw,336.551
+wob_response_ready,setup_slack_ns,0.011168
 wob_response_ready,synth_cells,41468
 wob_response_ready,timed_endpoints,123180
-wob_response_ready,wire_length_um,753090
+wob_response_ready,wire_length_um,753676
 wob_slice,bench_cycles,6141
 wob_slice,bench_egress_gbps,54.42
 wob_slice,bench_ingress_gbps,54.42
@@ -56,3 +56,20 @@ wob_slice,setup_slack_ns,0.051004
 wob_slice,synth_cells,27632
 wob_slice,timed_endpoints,58080
 wob_slice,wire_length_um,261204
+wob_slice_frozen,bench_cycles,6141
+wob_slice_frozen,bench_egress_gbps,54.42
+wob_slice_frozen,bench_ingress_gbps,54.42
+wob_slice_frozen,bench_latency_cycles,9
+wob_slice_frozen,bench_single_stream_egress_gbps,54.42
+wob_slice_frozen,cell_area_um2,5748.34
+wob_slice_frozen,core_area_um2,12407.2
+wob_slice_frozen,die_area_um2,13007.7
+wob_slice_frozen,excepted_endpoints,0
+wob_slice_frozen,exceptions,1
+wob_slice_frozen,hold_slack_ns,0.008531
+wob_slice_frozen,period_ns,1.176
+wob_slice_frozen,power_mw,72.8741
+wob_slice_frozen,setup_slack_ns,0.051004
+wob_slice_frozen,synth_cells,27632
+wob_slice_frozen,timed_endpoints,58080
+wob_slice_frozen,wire_length_um,261204
