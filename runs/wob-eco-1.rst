@@ -72,7 +72,8 @@ slew to spare first, so that they give way last.
 ========
 
 Trial C is the pin metal stage of the layout handed off
-(wob-eco-signoff-3). Its own report of the slowed nets, the flow's
+(wob-eco-signoff-3). Its own report of the slowed nets, on the flow's
 extraction with the limits less 10%, lists the nets that stay slower
-than on the frozen route but under the limits less margin or, in the
-flat run and the sign-off's electrical check, under the limits.
+than on the frozen route and over the limits less margin: 16 nets, of
+whose pins only ``clkbuf_10_10_0_clk/A`` is over its limit (43.4 ps,
+41.2 ps on the frozen route).

@@ -45,9 +45,11 @@ Lines from the ECO's layout step:
    TIMING final      WNS      4.5 ps  TNS        0.0 ps  hold     3.8 ps  cells  81349  SLVT 12.8%
 
 The 35 violators before and after the route are the same pins, all of
-clock nets, over their 40 ps limit in the flow's extraction; the 16 nets
-that the route left slower than on the frozen route stay under their
-limits. The ECO's final DEF has the checksum
+clock nets, over their 40 ps limit in the flow's extraction. Of the pins
+of the 16 nets that the route left slower than on the frozen route, over
+the limits less margin, only ``clkbuf_10_10_0_clk/A`` on
+``clknet_9_8_0_clk`` is over its limit, 43.4 ps against 41.2 ps on the
+frozen route, and it is among those 35. The ECO's final DEF has the checksum
 ``2c405f574886a7cde250ea17106c2535``. The line-end check passes on its
 GDS:
 

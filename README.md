@@ -110,9 +110,9 @@ port's mend moved the placement as well and left 94 router violations
 (wob-route-9).
 
 CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit
-42e14f8 with an empty HOME and `SIGNOFF_CORES=6` in 25 minutes: 5 passed,
-0 failed (the function checks 1,491 s, the early checks 528 s beside
-them). The commits after 42e14f8 change documents and run records only.
+e97fef0 with an empty HOME and `SIGNOFF_CORES=6` in 21 minutes: 5 passed,
+0 failed (the function checks 1,259 s, the early checks 490 s beside
+them). The commits after e97fef0 change documents and run records only.
 CI prints each step's time, runs the function checks of the three
 configurations (slice, frozen top, ECO) side by side, and synthesizes the
 top on the slice's committed views, so it does not route the slice. The
@@ -256,9 +256,11 @@ Known misses and weaknesses, beyond the table:
   cell of the frozen design. It routes the nets with a pin over a slew
   limit less 10% on the frozen route first, so that they give way to the
   touched nets' new wires last, and lists the nets that stay slower than
-  on the frozen route over the limits less margin: 16 nets, all
-  under the limits themselves in the flow, in the flat run and in the
-  sign-off's electrical check (wob-eco-signoff-3). Routing such nets
+  on the frozen route over the limits less margin: 16 nets. Of their
+  pins only `clkbuf_10_10_0_clk/A`, on `clknet_9_8_0_clk`, is over its
+  limit, at 43.4 ps against 41.2 ps on the frozen route; the others are
+  under the limits in the flow, in the flat run and in the sign-off's
+  electrical check (wob-eco-signoff-3). Routing such nets
   again in rounds, or on M6 and M7, moved others over the limits
   (wob-eco-1).
 - The top's placement and route are sensitive to small changes: with the
