@@ -130,8 +130,9 @@ Group       Registers  SS arrival (ps)   SS spread (ps)  FF arrival (ps)   FF sp
 
 The latest registers of the fabric port (``fab_addr`` and ``fab_be``) stand
 39.0 ps after the table's mean at SS. The flat run counts the port budget
-from the mean over both levels' registers, and three ``fab_be`` outputs miss
-there by up to 16.6 ps (section 11).
+from the register nearest the mean over both levels' registers. On the
+handed-off layout every port path meets there; counted from a register of
+slice 0, two ``fab_be`` outputs and ``iommu_rsp_ready`` miss (section 11).
 
 3 Resets
 ========
@@ -525,13 +526,17 @@ top cells                    41,468 after synthesis against the specification's 
 ===========================  =====================================================  =================
 
 The flat run on the handed-off layout meets setup (+4.5 ps at SS),
-but the port paths of ``fab_be[31]``, ``fab_be[0]`` and ``fab_be[29]``
-meet only because its port budgets count from a top register on the clock
-branch of the ``fab_be`` registers. Counted from a register of slice 0,
-as with the slice before its clock mend stage, the same routed top misses
-by 17.7, 8.5 and 7.2 ps (wob-checks-12). Until the top is placed again,
-the fabric's input registers of those three bits should take 17.7, 8.5
-and 7.2 ps less than the 0.530 ns budget. The sign-off run, which reads
+but the port paths of ``fab_be[31]``, ``fab_be[0]`` and
+``iommu_rsp_ready`` meet only because its port budgets count from a top
+register on the clock branch of the ports' registers. Counted from a
+register of slice 0, as with the slice before its clock mend stage, the
+same routed top misses by 17.7 ps on ``fab_be[31]``, 8.5 ps on
+``iommu_rsp_ready`` and 7.2 ps on ``fab_be[0]``, TNS -33.4 ps;
+``fab_be[29]`` meets there (wob-checks-12). Until the top is placed
+again, the IOMMU's register that samples ``iommu_rsp_ready`` should take
+8.5 ps less than the 0.590 ns budget, and the fabric's input registers of
+``fab_be[31]`` and ``fab_be[0]`` 17.7 and 7.2 ps less than the 0.530 ns
+budget. The sign-off run, which reads
 the slices by their views, meets these paths (wob-eco-signoff-3). The
 frozen top, which is not handed off, also has two M6 line ends 10 nm from
 slice pin metal (wob-checks-12).

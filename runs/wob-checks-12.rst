@@ -89,9 +89,30 @@ reconvergence credit for their shared clock path (16.2 ps on
 ``iommu_rsp_ready``). The flat script, run by hand on the same top with
 the frozen slice's netlist and parasitics (``SLICE_DIR`` naming
 ``build/wob_slice_frozen``, ``func`` at the slow corner), reads the
-reference in slice 0 and misses by 17.7 ps on ``fab_be[31]``, 8.5 ps on
-``fab_be[0]`` and 7.2 ps on ``fab_be[29]``, TNS -33.4 ps; ``iommu_rsp_ready``
-meets there.
+reference in slice 0, ``u_slice0/u_payload_hop.g_lane[1].lane_data[15]``
+(clock arrival 357.2 ps, reconvergence credit 7.8 ps), and misses setup by
+17.7 ps, TNS -33.4 ps, on three paths:
+
+===================  ==============================================  ======  =========
+Endpoint             Startpoint                                      Budget  Slack
+===================  ==============================================  ======  =========
+``fab_be[31]``       ``u_merge/fab_be[31]``                          530 ps  -17.65 ps
+``iommu_rsp_ready``  ``core_rst_n``, the top's core reset register,  590 ps  -8.53 ps
+                     through ``u_iommu_port/response_ready_mend``
+                     (AND2x2, 24.5 ps) and
+                     ``u_response_reset_sync/rebuffer10850``
+                     (BUFx3, 32.0 ps)
+``fab_be[0]``        ``u_merge/fab_be[0]``                           530 ps  -7.24 ps
+``fab_be[29]``       ``u_merge/fab_be[29]``                          530 ps  +4.19 ps
+===================  ==============================================  ======  =========
+
+The ``iommu_rsp_ready`` path runs through both the ECO's gate and the
+port's buffer, since the mend puts the gate in front of the buffer.
+The hand run was read again on a rebuild of the same layouts at fcf33fc
+(final DEF md5 44baefd6a40042f8495992522a4deeb9 for the frozen top and
+2c405f574886a7cde250ea17106c2535 for the ECO, those of this run), with
+the same figures; the flow's own flat run there again read
+``iommu_rsp_ready`` at +14.8 ps with 16.2 ps of reconvergence credit.
 
 3 Hand-off
 ==========

@@ -185,20 +185,27 @@ Known misses and weaknesses, beyond the table:
   database. The ECO is timed, checked and signed off with the mended
   slice and its views; its own routes were not placed or repaired on
   those views, only routed clear of the mended slice's metal.
-- The flat run meets setup (+4.5 ps at SS, `func`), and the paths
-  from `u_merge/fab_be[31]` and `fab_be[0]` to their ports are not among
-  its 20 worst endpoints, only because of where its port budgets count
-  from: the clock arrival at one reference register, the one nearest the
-  mean arrival over both levels' registers. With the mended slice that
-  register is `u_merge/fab_addr[33]`, a top register on the clock branch
-  of the `fab_be` registers, so the port paths earn reconvergence credit
-  for the shared part of their clock paths. With the slice before its
-  clock mend stage the reference is a register of slice 0, and the same
-  routed top misses by 17.7 ps on `fab_be[31]`, 8.5 ps on `fab_be[0]`
-  and 7.2 ps on `fab_be[29]` (flat script run by hand on the frozen
-  slice's netlist and parasitics, `func` at SS; wob-checks-12). The
-  `fab_be` registers stand in the rows of slice 3's byte-enable pins and
-  their port pins about 44 um lower, below the east register files. The
+- The flat run meets setup (+4.5 ps at SS, `func`) on the output ports
+  `fab_be[31]`, `fab_be[0]` and `iommu_rsp_ready` only because of where
+  its port budgets count from: the clock arrival at one reference
+  register, the one nearest the mean arrival over both levels' registers.
+  With the mended slice that register is `u_merge/fab_addr[33]`, a top
+  register on the clock branch of the ports' registers, so the port paths
+  earn reconvergence credit for the shared part of their clock paths
+  (16.2 ps on `iommu_rsp_ready`, which meets by +14.8 ps). With the slice
+  before its clock mend stage the reference is
+  `u_slice0/u_payload_hop.g_lane[1].lane_data[15]`, and the same routed
+  top misses by 17.7 ps on `fab_be[31]` (from `u_merge/fab_be[31]`,
+  budget 0.530 ns), 8.5 ps on `iommu_rsp_ready` (from the top's core
+  reset register `core_rst_n` through the ECO's AND2 and the port's
+  buffer, budget 0.590 ns) and 7.2 ps on `fab_be[0]` (from
+  `u_merge/fab_be[0]`), TNS -33.4 ps, while `fab_be[29]` meets there by
+  +4.2 ps: flat script run by hand on the frozen slice's netlist and
+  parasitics, `func` at SS (wob-checks-12). The Godetia-WOB integration notes,
+  section 11, give the allowance that the IOMMU's and the fabric's
+  sampling registers should make for these three paths. The `fab_be`
+  registers stand in the rows of slice 3's byte-enable pins and their
+  port pins about 44 um lower, below the east register files. The
   sign-off command, which reads the slices by their views, passes these
   paths.
 - The line-end check measures only the tip-to-tip rules of M4 to M7 over
